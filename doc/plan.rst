@@ -470,3 +470,13 @@ Event pulses to ``omx_config`` for its counters: ``frame_accepted``,
 The builder drives ``odu_data``, ``odu_valid`` and ``odu_start`` from flops
 and stalls on ``odu_ready``. ``omx_queue`` runs the sweep and raises
 ``sweep_done``, which is ``run`` for every other unit.
+
+Choice timing
+-------------
+
+The queue manager registers a choice at a clock edge only if ``block_ready``
+was high in the cycle before that edge. ``choice_valid`` is registered exactly
+two edges after the choice. The builder loads the block's first word into the
+``odu_data`` register at most six edges after the edge that raised
+``choice_valid``, while ``odu_ready`` is high, so the latency is at most 8
+cycles.
