@@ -1,0 +1,139 @@
+BUILD ?= build
+THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+export PLATFORM_DIR THREADS
+
+include tools/flow.mk
+
+LANE = $(BUILD)/omx_lane
+TOP = $(BUILD)/omx
+STAMP = $(PYTHON) scripts/stamp.py
+
+LANE_RTL = $(addprefix rtl/,omx_lane.sv omx_lane_rx.sv omx_gearbox.sv omx_block_lock.sv \
+    omx_marker_lock.sv omx_descrambler.sv omx_elastic_buffer.sv omx_reset_handshake.sv \
+    omx_deskew_fifo.sv omx_sync.sv omx_reset_sync.sv omx_clock_mux.sv omx_clock_gate.sv)
+TOP_RTL = $(filter-out $(LANE_RTL),$(wildcard rtl/*.sv)) rtl/omx_lane.sv $(LANE_RTL)
+LANE_SDC = constraints/omx_lane_func.sdc constraints/omx_lane_scan_shift.sdc \
+    constraints/omx_lane_crossings.sdc constraints/omx_ports.sdc constraints/omx_derate.sdc
+TOP_SDC = constraints/omx_func.sdc constraints/omx_scan_shift.sdc constraints/omx_ports.sdc \
+    constraints/omx_derate.sdc constraints/omx_macro_derate.sdc
+FLOW_COMMON = flow/common.tcl tools/flow.mk
+
+LANE_VIEWS = $(LANE)/views/omx_lane_est.lef $(addprefix $(LANE)/views/omx_lane_est_,ss.lib tt.lib ff.lib)
+export LANE_VIEWS_DIR = $(LANE)/views
+
+.PHONY: all synth floorplan place views pictures ci ci-flow ci-bench check-floorplan check-floorplan-top \
+    equivalence signoff model clean FORCE
+.PHONY: synth-lane floorplan-lane place-lane synth-top floorplan-top place-top
+.DELETE_ON_ERROR:
+
+all: place
+
+synth: synth-lane synth-top
+floorplan: floorplan-lane floorplan-top
+place: place-lane place-top
+
+synth-lane: $(LANE)/synth/omx_lane.v
+floorplan-lane: $(LANE)/2_power_grid.odb
+place-lane: $(LANE)/6_place.odb
+synth-top: $(TOP)/synth/omx.v
+floorplan-top: $(TOP)/2_power_grid.odb
+place-top: $(TOP)/6_place.odb
+views: $(LANE_VIEWS)
+
+# synthesis
+$(LANE)/synth.key: FORCE
+	@$(STAMP) $@ $(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/flow.mk
+$(LANE)/synth/omx_lane.v: $(LANE)/synth.key
+	mkdir -p $(LANE)/synth $(LANE)/logs
+	$(call synthesize,omx_lane,$(LANE)/synth,constraints/omx_lane_func.sdc)
+
+# The top reads the lane as a hardened block, by the views of its placement.
+$(TOP)/synth.key: FORCE | $(LANE_VIEWS)
+	@$(STAMP) $@ $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/flow.mk $(LANE_VIEWS)
+$(TOP)/synth/omx.v: $(TOP)/synth.key
+	mkdir -p $(TOP)/synth $(TOP)/logs
+	$(call synthesize,omx,$(TOP)/synth,constraints/omx_func.sdc,box=omx_lane lib=$(LANE)/views/omx_lane_est_ss.lib)
+
+# Layout stages, each from the database of the one before. A stage's key
+# holds the content of its inputs, so a stage is redone only when they change.
+# $(call stage,LEVEL,NUMBER_NAME,SCRIPT,INPUT,EXTRA)
+define stage
+$(BUILD)/$(1)/$(2).key: FORCE | $(4) $(5)
+	@$$(STAMP) $$@ $(4) flow/$(3).tcl flow/$(1)_settings.tcl $(FLOW_COMMON) $(5)
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
+	mkdir -p $(BUILD)/$(1)/logs
+	$$(call lay_out,$(1),$(3))
+endef
+
+TOP_FLOORPLAN = flow/omx_outline.tcl flow/omx_macros.tcl $(LANE_VIEWS)
+
+$(eval $(call stage,omx_lane,1_floorplan,floorplan,$(LANE)/synth/omx_lane.v,flow/omx_lane.pins $(LANE_SDC)))
+$(eval $(call stage,omx_lane,2_power_grid,pdn,$(LANE)/1_floorplan.odb))
+$(eval $(call stage,omx_lane,3_scan_swap,scan_swap,$(LANE)/2_power_grid.odb))
+$(eval $(call stage,omx_lane,4_global_place,global_place,$(LANE)/3_scan_swap.odb))
+$(eval $(call stage,omx_lane,5_scan_stitch,scan_stitch,$(LANE)/4_global_place.odb))
+$(eval $(call stage,omx_lane,6_place,detail_place,$(LANE)/5_scan_stitch.odb))
+$(eval $(call stage,omx,1_floorplan,floorplan,$(TOP)/synth/omx.v,flow/omx.pins $(TOP_SDC) $(TOP_FLOORPLAN)))
+$(eval $(call stage,omx,2_power_grid,pdn,$(TOP)/1_floorplan.odb,flow/omx_grid.tcl $(LANE_VIEWS)))
+$(eval $(call stage,omx,3_scan_swap,scan_swap,$(TOP)/2_power_grid.odb,$(LANE_VIEWS)))
+$(eval $(call stage,omx,4_global_place,global_place,$(TOP)/3_scan_swap.odb,$(LANE_VIEWS)))
+$(eval $(call stage,omx,5_scan_stitch,scan_stitch,$(TOP)/4_global_place.odb,$(LANE_VIEWS)))
+$(eval $(call stage,omx,6_place,detail_place,$(TOP)/5_scan_stitch.odb,$(LANE_VIEWS)))
+
+# the lane's abstract and timing view from its placement, estimates for the top
+$(LANE)/views.key: FORCE | $(LANE)/6_place.odb
+	@$(STAMP) $@ $(LANE)/6_place.odb flow/views.tcl $(FLOW_COMMON) $(LANE_SDC)
+$(LANE_VIEWS) &: $(LANE)/views.key
+	mkdir -p $(LANE)/views
+	for corner in SS TT FF; do CORNER=$$corner $(call lay_out,omx_lane,views,_$$corner) || exit 1; done
+
+# constraints, supplies and macros of the placed lane
+$(BUILD)/%/checks.pass: $(BUILD)/%/5_scan_stitch.odb flow/checks.tcl
+	$(call lay_out,$*,checks)
+	! grep -E "$(UNMATCHED_CONSTRAINT)" $(BUILD)/$*/logs/checks.log
+	touch $@
+
+pictures: $(LANE)/images/placement.png $(TOP)/images/placement.png
+$(BUILD)/%/images/placement.png: $(BUILD)/%/6_place.odb flow/picture.tcl
+	mkdir -p $(@D)
+	LEVEL=$* LEVEL_DIR=$(BUILD)/$* QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \
+	    > $(BUILD)/$*/logs/picture.log 2>&1
+
+# floorplan and scan targets
+check-floorplan: $(LANE)/6_place.odb
+	$(PYTHON) scripts/check_floorplan.py omx_lane $(LANE)
+check-floorplan-top: $(TOP)/6_place.odb
+	$(PYTHON) scripts/check_floorplan.py omx $(TOP)
+
+equivalence: $(LANE)/equivalence.pass
+$(LANE)/equivalence.pass: $(LANE)/6_place.odb
+	$(call prove,omx_lane,$(LANE)/6_place.v)
+	touch $@
+
+# continuous integration
+SIGNOFF_LANE ?= signoff/omx_lane.toml
+SIGNOFF_TOP ?= signoff/omx.toml
+
+ci: ci-bench ci-flow
+
+ci-bench:
+	signoff run $(SIGNOFF_TOP) --only lock,design,bench
+
+ci-flow: $(LANE)/checks.pass $(LANE)/equivalence.pass $(LANE)/6_place.odb $(LANE_VIEWS) $(TOP)/synth/omx.v
+	$(PYTHON) scripts/check_floorplan.py omx_lane $(LANE)
+	signoff run $(SIGNOFF_LANE) --early $(LANE)/6_place.def
+	signoff run $(SIGNOFF_TOP) --early $(TOP)/synth/omx.v
+
+signoff:
+	signoff run $(SIGNOFF_LANE)
+	signoff run $(SIGNOFF_TOP)
+
+model:
+	$(MAKE) -C model
+
+clean:
+	rm -rf $(LANE) $(TOP)
+
+FORCE:

@@ -1,0 +1,126 @@
+set level $::env(LEVEL)
+set build $::env(LEVEL_DIR)
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(THREADS)
+source flow/${level}_settings.tcl
+file mkdir $build/reports
+
+# Cells of all three flavours at one corner, the slow one unless CORNER
+# names another. The macros and the lane block come last, as their views
+# carry their own units.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+
+proc read_views {} {
+    global level build platform corner
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach flavour {R L SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    }
+    foreach flavour {RVT LVT SLVT} {
+        foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                       AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                       SEQ_%s_%s_nldm_220123.lib} {
+            read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour $corner]
+        }
+    }
+    if {$level eq "omx"} {
+        foreach macro {fakeram_256x128 fakeregfile_128x64 fakeram7_256x32} {
+            read_lef $platform/lef/$macro.lef
+            read_liberty $platform/lib/NLDM/$macro.lib
+        }
+        read_lef $::env(LANE_VIEWS_DIR)/omx_lane_est.lef
+        read_liberty $::env(LANE_VIEWS_DIR)/omx_lane_est_[string tolower $corner].lib
+    }
+}
+
+proc read_constraints {} {
+    global level platform signal_layers clock_layers
+    read_sdc constraints/${level}_func.sdc
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* DHL* DLL* ICG*}
+}
+
+proc load_stage {name {timed 1}} {
+    global build
+    read_views
+    read_db $build/$name.odb
+    if {$timed} {
+        read_constraints
+    }
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc save_stage {name} {
+    global build
+    write_db $build/$name.odb
+    write_def $build/$name.def
+    write_verilog $build/$name.v
+}
+
+# {edge group pins} for each group of a pin order file, where name[a:b]
+# stands for the bits from a to b in that order.
+proc read_pin_order {path} {
+    set groups {}
+    set edge ""
+    set group ""
+    set pins {}
+    set handle [open $path]
+    foreach line [split [read $handle] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        if {[lindex $line 0] in {edge group}} {
+            if {[llength $pins]} {
+                lappend groups [list $edge $group $pins]
+            }
+            set pins {}
+            if {[lindex $line 0] eq "edge"} {
+                set edge [lindex $line 1]
+            } else {
+                set group [lindex $line 1]
+            }
+            continue
+        }
+        if {[regexp {^(.+)\[(\d+):(\d+)\]$} $line -> bus first last]} {
+            set step [expr {$last >= $first ? 1 : -1}]
+            for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+                lappend pins "$bus\[$bit\]"
+            }
+        } else {
+            lappend pins $line
+        }
+    }
+    close $handle
+    if {[llength $pins]} {
+        lappend groups [list $edge $group $pins]
+    }
+    return $groups
+}
+
+# Places the pins of one group on an edge, centred in the span from low to
+# high (um along the edge), one pin every pin_pitch.
+proc place_pin_group {edge pins low high} {
+    global pin_layer pin_pitch
+    set die [ord::get_die_area]
+    lassign $die die_x0 die_y0 die_x1 die_y1
+    set count [llength $pins]
+    set needed [expr {$count * $pin_pitch}]
+    if {$needed > $high - $low} {
+        error "$count pins need $needed um on the $edge edge, but only [expr {$high - $low}] um are free"
+    }
+    set start [expr {($low + $high - $needed) / 2 + $pin_pitch / 2}]
+    # pins of the vertical layer sit on its tracks, which start at 0.012 um
+    set start [expr {round(($start - 0.012) / 0.048) * 0.048 + 0.012}]
+    set index 0
+    foreach pin $pins {
+        set along [expr {$start + $index * $pin_pitch}]
+        switch $edge {
+            south { set location [list $along [expr {$die_y0 + 0.1}]] }
+            north { set location [list $along [expr {$die_y1 - 0.1}]] }
+        }
+        place_pin -pin_name $pin -layer $pin_layer -location $location -pin_size {0.024 0.2}
+        incr index
+    }
+}

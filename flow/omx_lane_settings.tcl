@@ -1,0 +1,30 @@
+# floorplan
+set core_utilization 0.58
+set core_aspect 1.156
+set core_margin 1.08
+set macro_halo 1.0
+set pin_layer M5
+set pin_pitch 0.192
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set strap_pitch 5.4
+set m5_strap_width 0.12
+set m6_strap_width 0.288
+set supply_pin_layer M6
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# placement
+set place_density 0.66
+
+# scan
+set clock_roots {rx u_rx_clock_mux.u_mux core core_clk}
+set chains {
+    {0 rx scan_in[0] scan_out[0]}
+    {1 core scan_in[1] scan_out[1]}
+}
+set chain_band 1.08
