@@ -1,0 +1,536 @@
+const
+  LANES : 2;
+  BUFFER_DEPTH : 2;
+  POINTER_RANGE : 4;
+  FIFO_DEPTH : 1;
+  PERIOD : 4;
+  TAGS : 8;
+  GAP : TAGS;
+  SKEW : 1;
+
+  -- a request is raised only after the acknowledge of the last one is seen low
+  WAIT_ACK_LOW : true;
+
+type
+  lane_t : 0..LANES-1;
+  -- lanes after lane 0 cross ideally, without a handshake
+  ideal_t : 1..LANES-1;
+  tag_t : 0..TAGS-1;
+  entry_value_t : 0..TAGS;
+  pointer_t : 0..POINTER_RANGE-1;
+  entry_t : 0..BUFFER_DEPTH-1;
+  slot_t : 0..FIFO_DEPTH-1;
+  count_t : 0..FIFO_DEPTH;
+  handshake_t : enum { IDLE, PEND, REQ };
+
+  source_t : record
+    reset : boolean;
+    reset_seen : boolean;
+    position : tag_t;
+    locked : boolean;
+    dropped : boolean;
+    ticked : boolean;
+  end;
+
+  handshake_side_t : record
+    state : handshake_t;
+    ack : boolean;
+    seen_request : boolean;
+    seen_ack : boolean;
+  end;
+
+var
+  source : array [lane_t] of source_t;
+  fifo : array [lane_t] of array [slot_t] of tag_t;
+  count : array [lane_t] of count_t;
+  place : array [ideal_t] of entry_value_t;
+
+  rx : handshake_side_t;
+  core : handshake_side_t;
+  storage : array [entry_t] of entry_value_t;
+  write_pointer : pointer_t;
+  read_copy : pointer_t;
+  read_pointer : pointer_t;
+  write_copy : pointer_t;
+
+  core_reset : boolean;
+  core_reset_seen : boolean;
+  aligned : boolean;
+  last_out : tag_t;
+
+  -- checker state
+  write_jumped : boolean;
+  read_jumped : boolean;
+  armed : boolean;
+  owned : boolean;
+  quiet : boolean;
+
+function is_marker(tag : tag_t) : boolean;
+begin
+  return tag % PERIOD = 0;
+end;
+
+function next_tag(tag : tag_t) : tag_t;
+begin
+  return (tag + 1) % TAGS;
+end;
+
+function may_advance(lane : lane_t) : boolean;
+var
+  lead : 0..TAGS-1;
+begin
+  if source[lane].ticked then
+    return false;
+  end;
+  for other : lane_t do
+    if other != lane then
+      lead := (source[lane].position + TAGS - source[other].position) % TAGS;
+      if lead >= SKEW & lead < TAGS - SKEW then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+function next_request_state(side : handshake_side_t; reset : boolean) : handshake_t;
+begin
+  switch side.state
+  case IDLE:
+    if reset then
+      if side.seen_ack & WAIT_ACK_LOW then
+        return PEND;
+      else
+        return REQ;
+      end;
+    end;
+  case PEND:
+    if !side.seen_ack then
+      return REQ;
+    end;
+  case REQ:
+    if !reset & side.seen_ack then
+      return IDLE;
+    end;
+  end;
+  return side.state;
+end;
+
+function handshake_clear() : boolean;
+begin
+  return rx.state = IDLE & !rx.ack & !rx.seen_request & !rx.seen_ack
+       & core.state = IDLE & !core.ack & !core.seen_request & !core.seen_ack;
+end;
+
+procedure check_messages(side : handshake_side_t; peer : handshake_side_t);
+begin
+  if peer.ack & !side.seen_ack then
+    assert side.state = REQ "acknowledge rises with no request";
+  end;
+  if !peer.ack & side.seen_ack then
+    assert side.state != REQ "acknowledge falls under a request";
+  end;
+  if peer.state = REQ & !side.seen_request then
+    assert !side.ack "request rises before the last acknowledge fell";
+  end;
+  if peer.state != REQ & side.seen_request then
+    assert side.ack "request falls before it was acknowledged";
+  end;
+end;
+
+procedure step_handshake(var side : handshake_side_t; peer : handshake_side_t; reset : boolean);
+begin
+  if armed then
+    check_messages(side, peer);
+  end;
+  side.ack := side.seen_request;
+  side.state := next_request_state(side, reset);
+  side.seen_request := peer.state = REQ;
+  side.seen_ack := peer.ack;
+end;
+
+-- block from the lane, marker lock restarts at a marker after a reset
+function accept_block(lane : lane_t) : boolean;
+var
+  tag : tag_t;
+begin
+  tag := source[lane].position;
+  if source[lane].reset then
+    source[lane].locked := false;
+    return false;
+  end;
+  if is_marker(tag) then
+    source[lane].locked := true;
+  end;
+  return source[lane].locked;
+end;
+
+procedure end_rx_cycle(lane : lane_t);
+begin
+  source[lane].position := next_tag(source[lane].position);
+  source[lane].ticked := true;
+end;
+
+procedure fifo_pop(lane : lane_t);
+begin
+  for slot : slot_t do
+    if slot + 1 < count[lane] then
+      fifo[lane][slot] := fifo[lane][slot + 1];
+    end;
+  end;
+  count[lane] := count[lane] - 1;
+  undefine fifo[lane][count[lane]];
+end;
+
+procedure fifo_flush(lane : lane_t);
+begin
+  count[lane] := 0;
+  undefine fifo[lane];
+end;
+
+-- rx clock of lane 0, one block a cycle
+
+rule "rx clock, lane 0"
+  may_advance(0)
+==>
+var
+  held : boolean;
+  in_reset : boolean;
+  flush_buffer : boolean;
+  pass : boolean;
+begin
+  held := rx.seen_request;
+  in_reset := source[0].reset | rx.state != IDLE | held;
+
+  -- buffer cleared only while the core side is held
+  flush_buffer := held | (rx.state = REQ & rx.seen_ack);
+  if flush_buffer & armed then
+    owned := true;
+  end;
+  if flush_buffer then
+    if write_pointer != 0 then
+      write_jumped := true;
+    end;
+    write_pointer := 0;
+    source[0].dropped := false;
+    undefine storage;
+  end;
+
+  -- after a block dropped on overflow, the next entry is written as a gap
+  pass := accept_block(0);
+  if pass & !in_reset then
+    if (write_pointer + POINTER_RANGE - read_copy) % POINTER_RANGE = BUFFER_DEPTH then
+      source[0].dropped := true;
+    else
+      assert !owned | isundefined(storage[write_pointer % BUFFER_DEPTH]) "rx overwrites an unread entry";
+      storage[write_pointer % BUFFER_DEPTH] := (source[0].dropped ? GAP : source[0].position);
+      write_pointer := (write_pointer + 1) % POINTER_RANGE;
+      source[0].dropped := false;
+    end;
+  end;
+
+  -- read pointer synchronizer, held at zero in reset
+  if in_reset then
+    read_copy := 0;
+    read_jumped := false;
+  else
+    assert !owned | !read_jumped "rx samples a read pointer that jumped";
+    read_copy := read_pointer;
+  end;
+
+  step_handshake(rx, core, source[0].reset);
+  end_rx_cycle(0);
+  if source[0].reset then
+    source[0].reset_seen := true;
+  end;
+  if handshake_clear() then
+    armed := true;
+  end;
+end;
+
+-- rx clock of an ideal lane, cleared at once by either reset, whose reset lasts at least one core cycle
+
+ruleset lane : ideal_t do
+  rule "rx clock, ideal lane"
+    may_advance(lane)
+  ==>
+  var
+    pass : boolean;
+  begin
+    pass := accept_block(lane);
+    if source[lane].reset | core_reset then
+      undefine place[lane];
+      source[lane].dropped := false;
+    elsif pass then
+      if !isundefined(place[lane]) then
+        source[lane].dropped := true;
+      else
+        place[lane] := (source[lane].dropped ? GAP : source[lane].position);
+        source[lane].dropped := false;
+      end;
+    end;
+    end_rx_cycle(lane);
+  end;
+end;
+
+-- core clock, both lanes and the deskew control
+
+rule "core clock"
+var
+  held : boolean;
+  in_reset : array [lane_t] of boolean;
+  waiting : array [lane_t] of boolean;
+  read : array [lane_t] of boolean;
+  value : array [lane_t] of entry_value_t;
+  any_reset : boolean;
+  gap : boolean;
+  fifo_overflow : boolean;
+  flush : boolean;
+  pop : array [lane_t] of boolean;
+  all_ready : boolean;
+  markers : 0..LANES;
+  head : tag_t;
+  flush_buffer : boolean;
+begin
+  held := core.seen_request;
+  in_reset[0] := core_reset | core.state != IDLE | held;
+  waiting[0] := write_copy != read_pointer;
+  for lane : ideal_t do
+    in_reset[lane] := core_reset | source[lane].reset;
+    if in_reset[lane] then
+      undefine place[lane];
+    end;
+    waiting[lane] := !isundefined(place[lane]);
+  end;
+
+  -- elastic buffer reads, a full fifo with an entry waiting is an overflow
+  any_reset := false;
+  gap := false;
+  fifo_overflow := false;
+  for lane : lane_t do
+    any_reset := any_reset | in_reset[lane];
+    pop[lane] := false;
+    read[lane] := !in_reset[lane] & waiting[lane] & count[lane] < FIFO_DEPTH;
+    if !in_reset[lane] & waiting[lane] & count[lane] = FIFO_DEPTH then
+      fifo_overflow := true;
+    end;
+    if read[lane] then
+      if lane = 0 then
+        if isundefined(storage[read_pointer % BUFFER_DEPTH]) then
+          assert !owned "core reads an entry it does not own";
+          value[lane] := 0;
+        else
+          value[lane] := storage[read_pointer % BUFFER_DEPTH];
+        end;
+        undefine storage[read_pointer % BUFFER_DEPTH];
+        read_pointer := (read_pointer + 1) % POINTER_RANGE;
+      else
+        value[lane] := place[lane];
+        undefine place[lane];
+      end;
+      if value[lane] = GAP then
+        gap := true;
+        read[lane] := false;
+      end;
+    end;
+  end;
+
+  -- deskew release
+  flush := false;
+  all_ready := true;
+  markers := 0;
+  for lane : lane_t do
+    if count[lane] = 0 then
+      all_ready := false;
+    elsif is_marker(fifo[lane][0]) then
+      markers := markers + 1;
+    end;
+  end;
+
+  if any_reset | gap | fifo_overflow then
+    flush := true;
+  elsif !aligned then
+    if all_ready & markers = LANES then
+      head := fifo[0][0];
+      for lane : lane_t do
+        assert !owned | fifo[lane][0] = head "markers of different periods released together";
+        pop[lane] := true;
+      end;
+      aligned := true;
+      last_out := head;
+    else
+      for lane : lane_t do
+        if count[lane] > 0 & !is_marker(fifo[lane][0]) then
+          pop[lane] := true;
+        end;
+      end;
+    end;
+  elsif all_ready then
+    if markers = 0 | markers = LANES then
+      head := fifo[0][0];
+      for lane : lane_t do
+        assert !owned | fifo[lane][0] = head "lanes released out of step";
+        pop[lane] := true;
+      end;
+      assert !owned | head = next_tag(last_out) "blocks released out of order";
+      last_out := head;
+    else
+      flush := true;
+    end;
+  end;
+
+  if flush then
+    aligned := false;
+    undefine last_out;
+  end;
+
+  -- deskew fifos, an entry read in a flush cycle is kept
+  for lane : lane_t do
+    if flush then
+      fifo_flush(lane);
+    elsif pop[lane] then
+      fifo_pop(lane);
+    end;
+    if read[lane] then
+      fifo[lane][count[lane]] := value[lane];
+      count[lane] := count[lane] + 1;
+    end;
+  end;
+
+  -- read pointer cleared only while the rx side is held
+  flush_buffer := held | (core.state = REQ & core.seen_ack);
+  if flush_buffer then
+    if read_pointer != 0 then
+      read_jumped := true;
+    end;
+    read_pointer := 0;
+  end;
+
+  -- write pointer synchronizer, held at zero in reset
+  if in_reset[0] then
+    write_copy := 0;
+    write_jumped := false;
+  else
+    assert !owned | !write_jumped "core samples a write pointer that jumped";
+    write_copy := write_pointer;
+  end;
+
+  step_handshake(core, rx, core_reset);
+  if handshake_clear() then
+    armed := true;
+  end;
+
+  if core_reset then
+    core_reset_seen := true;
+  end;
+  for lane : ideal_t do
+    if source[lane].reset then
+      source[lane].reset_seen := true;
+    end;
+  end;
+  for lane : lane_t do
+    source[lane].ticked := false;
+  end;
+end;
+
+-- resets at any time, each held for at least one cycle of its own clock
+
+ruleset lane : lane_t do
+  rule "rx reset asserted"
+    !quiet & !source[lane].reset
+  ==>
+  begin
+    source[lane].reset := true;
+    source[lane].reset_seen := false;
+  end;
+
+  rule "rx reset released"
+    source[lane].reset & source[lane].reset_seen
+  ==>
+  begin
+    source[lane].reset := false;
+    source[lane].reset_seen := false;
+  end;
+end;
+
+rule "core reset asserted"
+  !quiet & !core_reset
+==>
+begin
+  core_reset := true;
+  core_reset_seen := false;
+end;
+
+rule "core reset released"
+  core_reset & core_reset_seen
+==>
+begin
+  core_reset := false;
+  core_reset_seen := false;
+end;
+
+rule "resets stop"
+  !quiet & !core_reset & forall lane : lane_t do !source[lane].reset end
+==>
+begin
+  quiet := true;
+end;
+
+-- power up with the handshake flops and the reset pins in a random state
+
+ruleset rx_start : 0..23 do
+ruleset core_start : 0..23 do
+ruleset resets : 0..7 do
+  startstate "random handshake flops"
+  begin
+    undefine fifo;
+    undefine place;
+    undefine storage;
+    undefine last_out;
+    for lane : lane_t do
+      source[lane].reset := (resets / (lane + 1)) % 2 = 1;
+      source[lane].reset_seen := false;
+      source[lane].position := 0;
+      source[lane].locked := false;
+      source[lane].dropped := false;
+      source[lane].ticked := false;
+      count[lane] := 0;
+    end;
+
+    rx.state := (rx_start % 3 = 0 ? IDLE : (rx_start % 3 = 1 ? PEND : REQ));
+    rx.ack := (rx_start / 3) % 2 = 1;
+    rx.seen_request := (rx_start / 6) % 2 = 1;
+    rx.seen_ack := (rx_start / 12) % 2 = 1;
+    core.state := (core_start % 3 = 0 ? IDLE : (core_start % 3 = 1 ? PEND : REQ));
+    core.ack := (core_start / 3) % 2 = 1;
+    core.seen_request := (core_start / 6) % 2 = 1;
+    core.seen_ack := (core_start / 12) % 2 = 1;
+
+    write_pointer := 0;
+    read_copy := 0;
+    read_pointer := 0;
+    write_copy := 0;
+    core_reset := resets / 4 = 1;
+    core_reset_seen := false;
+    aligned := false;
+    write_jumped := false;
+    read_jumped := false;
+    armed := false;
+    owned := false;
+    quiet := false;
+  end;
+end;
+end;
+end;
+
+-- checks
+
+invariant "fifo slots beyond the count are idle"
+  forall lane : lane_t do
+    forall slot : slot_t do
+      slot >= count[lane] -> isundefined(fifo[lane][slot])
+    end
+  end;
+
+liveness "handshakes resolve and the lanes align once resets stop"
+  !quiet | (aligned & handshake_clear());
