@@ -7,234 +7,311 @@ recovers the stream of 192-byte OSU frames and multiplexes up to 128 clients
 into 192-byte payload blocks for the ODU4 framer. It is built on ASAP7 as two
 levels. The lane partition ``omx_lane`` is hardened once and placed four times
 (``u_lane0`` to ``u_lane3``). The top level ``omx`` holds the core logic, nine
-SRAM macros and the four lanes.
+SRAM macros and the four lanes. The ports, the formats on them, the registers
+and the outcome of colliding requests are specified in the document
+*Interface of omx*.
 
-Conventions
-===========
+Each lane takes the 32-bit receive word on its own recovered clock, finds the
+block boundary and the alignment markers, descrambles the data and carries
+the blocks through an elastic buffer into the core clock, where they wait in
+a deskew FIFO. The deskew control releases the four lanes together and merges
+them into one 128-bit word per core cycle. The delineator finds the 192-byte
+frames, the queue manager stores client frames in a shared buffer of 128
+slots and keeps one queue per client, and the interleaver picks one client
+for each block position. The block builder reads the chosen frame, rewrites
+its header and sends it to the framer. Configuration frames are executed by
+the configuration unit, which answers reads through the builder.
 
-Bit 0 of ``rx_data`` is the first bit received. A 66-bit block is held with
-the first received bit in bit 0. Bits 1:0 are the sync header and bits 65:2
-the payload, so payload bit 0 is received first. Byte k of a payload is bits
-8k+7:8k. On every 128-bit word inside the core and at ``odu_data``, byte k of
-the stream is bits 8k+7:8k, so byte 0 is in the lowest bits.
+The input capacity is two 66-bit blocks per core cycle, one 128-bit word, and
+nothing between the lanes and the frame buffer can stall the stream. The
+output carries one 128-bit word per core cycle while ``odu_ready`` is high,
+which is one payload block every 12 cycles.
 
-All registers use synchronous reset. Only the reset synchronizers have
-asynchronous set or clear.
+Control registers use synchronous reset. Storage flops (buffer and FIFO
+entries, data registers), synchronizer flops and the reset handshakes have
+no reset, since their contents are qualified by control flops or set by the
+local reset itself. Only the reset synchronizers have asynchronous set or
+clear, because no ASAP7 scan flop has an asynchronous reset.
 
-Lane link
-=========
+Lane receive path
+=================
 
-Blocks
-------
+The lane link format is given in *Interface of omx*, section Lane link. The
+receive path of ``omx_lane_rx`` runs on ``rx_clk`` and has five stages: input
+register, gearbox, block lock, marker lock with marker recognition on the raw
+block, and descrambler.
 
-Each lane carries 64b/66b blocks at 26.5625 Gb/s, 32 bits per ``rx_clk``
-cycle, so one block arrives every 2.0625 cycles (2.485 ns).
+Gearbox
+-------
 
-=============  ================  ==========================================
-sync header    bits 1:0          meaning
-=============  ================  ==========================================
-data           ``2'b10``         eight bytes of the frame stream
-control        ``2'b01``         alignment marker (no other control block is sent)
-invalid        ``2'b00``, ``2'b11``  counted by block lock only
-=============  ================  ==========================================
-
-The transmitter stripes the stream over four logical lanes: block 4n+j of the
-stream is sent on logical lane j. Logical lane j may arrive on any physical
-lane, and the lane ID in the markers gives the order back.
-
-Scrambling
-----------
-
-The payload of every data block is scrambled by the self-synchronizing
-scrambler x^58 + x^39 + 1, bit-serially in payload order:
-``s[i] = p[i] ^ s[i-39] ^ s[i-58]``. The descrambler computes
-``p[i] = s[i] ^ s[i-39] ^ s[i-58]`` from the last 58 received scrambled
-payload bits. Sync headers are never scrambled. Each lane has its own
-scrambler.
-
-Alignment markers
------------------
-
-A marker is inserted on every lane after the scrambler, once every 1024 blocks
-per lane (one marker and 1023 data blocks), at the same position on all four
-lanes. It is a control block with these payload bytes:
-
-=======  ======  ======  ======  =====  =======  =======  =======  ======
-byte     0       1       2       3      4        5        6        7
-=======  ======  ======  ======  =====  =======  =======  =======  ======
-content  M0      M1      M2      BIP    ~M0      ~M1      ~M2      ~BIP
-=======  ======  ======  ======  =====  =======  =======  =======  ======
-
-=============  ======  ======  ======
-logical lane   M0      M1      M2
-=============  ======  ======  ======
-0              0xC1    0x68    0x21
-1              0x9D    0x71    0x8E
-2              0x59    0x4B    0xE8
-3              0x4D    0x95    0x7B
-=============  ======  ======  ======
-
-A block is a marker when its header is control, bytes 0 to 2 match one row of
-the table and bytes 4 to 6 are their complements. Bytes 3 and 7 are not used
-to recognize it. A marker is not scrambled, and neither the transmitter's
-scrambler nor the receiver's descrambler advances over it, so the
-descrambler's 58-bit history is held for that block.
-
-BIP-8 bit b (0 to 7) is the even parity of every bit j with j mod 8 = b of
-all 66-bit blocks sent on the lane after the previous marker, that marker
-included and the current one excluded. Headers count, and data blocks count
-as sent, that is scrambled. The first marker after a lock is not checked.
+The gearbox keeps the last three received words and takes a 66-bit block only
+while the block starts in the oldest word, so its shifter has 32 positions.
+The start moves on by 66 bits for each block taken and back by 32 bits for
+each word. A slip request from block lock moves the boundary by one bit.
+After reset the first block is taken once four new words have arrived.
 
 Block lock
 ----------
 
-Block lock follows the usual 64b/66b rule. While unlocked, one invalid header
-slips the block boundary by one bit. Lock is declared after 64 consecutive
-valid headers. While locked, 16 invalid headers within a window of 64 blocks
-drop the lock.
+While unlocked, each invalid header slips the boundary by one bit, and lock
+is declared after 64 consecutive valid headers. While locked, 16 invalid
+headers within any 64 consecutive blocks drop the lock, and that header also
+slips the boundary. The slip is not registered. The gearbox never takes a
+block in the cycle after a block, so the slip moves the boundary before the
+next one. From a random bit offset, block lock takes between 135 and 434
+``rx_clk`` cycles of valid blocks (simulation of the receive path alone).
 
 Marker lock
 -----------
 
-With block lock, a marker starts the search. Marker lock is declared when the
-next marker comes exactly 1024 blocks later with the same lane ID. While
-locked, a block at a marker position that is not a marker, or a marker with
-another lane ID, counts as a miss. Four consecutive misses drop the lock. A
-good marker clears the miss count. A BIP mismatch is counted and does not
-affect the lock. Loss of block lock drops marker lock. Blocks are passed to
-the elastic buffer only while in marker lock.
+A block is recognized as a marker on the raw block, ahead of the descrambler,
+by the rule in the interface document. With block lock, the first marker
+starts a search. Marker lock is declared when the next marker comes exactly
+1024 blocks later with the same lane ID. In the search, an earlier marker, or
+a marker with another lane ID at the expected position, restarts the search
+from that marker, and a block that is not a marker at the expected position
+ends the search.
+
+While locked, the block at each marker position is checked. A marker with the
+locked lane ID clears the miss count. Any other block there counts as a miss,
+and the fourth consecutive miss drops the lock. When the block at the fourth
+miss is a marker with another lane ID, a new search starts from it. Loss of
+block lock drops marker lock. Markers at other positions do not affect the
+lock.
+
+The BIP-8 sum restarts at each marker position, whether or not a marker was
+found there, because the transmitter counts its marker in the next sum. The
+marker that starts the search is not checked. Every later marker at its
+expected position with the locked lane ID is checked, including the one that
+declares lock. A mismatch pulses ``bip_error`` and does not affect the lock.
+
+Blocks are passed on only in marker lock. The marker that declares lock is the
+first block passed, and the block at the fourth miss is not passed. A passed
+marker is always flagged, whatever its lane ID or position, so a stray marker
+pattern at an unexpected position reaches the deskew FIFO as a marker. The
+deskew control then reports a deskew error.
+
+Descrambler
+-----------
+
+Every block that is not a recognized marker is descrambled and advances the
+58-bit history, including blocks with an invalid header and control blocks
+that are not markers. A marker passes unchanged and leaves the history as it
+was. Sync headers pass unchanged.
 
 Elastic buffer and deskew
 =========================
 
-*The sizing and the release loop are derived in the section on deskew
-coverage.*
+Elastic buffer
+--------------
 
-Each lane writes its blocks, as 67-bit entries (sync header, payload with the
-data descrambled, marker flag), into an 8-entry elastic buffer in the
-``rx_clk`` domain. Its core side moves entries into the deskew FIFO of
-``DESKEW_DEPTH`` entries (default 24, range 16 to 28) and stalls while that
-FIFO is full, so the buffer's spare entries add to the covered skew.
+``omx_elastic_buffer`` holds 8 entries of 67 bits (sync header, payload,
+marker flag) in clock-gated flops, written on ``rx_clk`` and read on
+``core_clk``. The write and read pointers are 4-bit Gray counters, and each
+crosses through a two-flop ``omx_sync``. The write side sees the buffer full
+when eight entries are unread by its synchronized read pointer. A block that
+arrives while the buffer is full is lost and toggles the lane's overflow
+flag. The read side moves one entry per core cycle into the deskew FIFO while
+the FIFO is not full, so the buffer fills only while the FIFO is full.
 
-The deskew control in the top waits until the heads of all four deskew FIFOs
-are markers, discarding blocks of lanes whose head is not yet a marker. It
-then removes the four markers together and from then on pops all four lanes in
-the same cycle, at most every second cycle, while every lane has data. The
-four blocks of a pop are ordered by lane ID and leave as two 128-bit words:
+The buffer is the only structure shared by two reset domains. Each side has
+its own ``omx_reset_handshake``, and only their requests and acknowledges
+cross. A side whose local reset is asserted raises its request. Each side
+holds its part of the buffer (pointer and, on the core side, the deskew FIFO)
+in reset while its own request or the other side's is up, and the other side
+acknowledges once it holds. The requesting
+side drops its request once its local reset has ended, the acknowledge has
+arrived, and the other side's synchronized pointer reads zero. The other side
+leaves its hold when the request has dropped. No side waits for the other to
+leave reset, so the handshake cannot hold itself, and any start state of its
+flops resolves. The pointer check covers a pointer bit that resolves one cycle
+later than the acknowledge in its synchronizer. While either side holds, the
+write side drops arriving blocks and the read side moves no entry.
+
+Depth against the pointer round trip
+------------------------------------
+
+A written entry is seen and moved by the read side within three core cycles
+(phase, two synchronizer stages), and a read entry is seen free by the write
+side within three rx cycles. The round trip is therefore at most
+3 x 0.941 + 3 x 1.204 = 6.44 ns, or 8.58 ns when a synchronizer bit resolves
+one cycle late on each side. That is less than 3.45 block times of 2.485 ns,
+so at most four entries are in use in normal flow. At the 918-ps clocks of
+the line-rate test the round trip is at most 7.44 ns, less than 3.93 blocks
+of 1.893 ns, which again needs four. The other four entries are spare, and
+they add to the skew that a lane can hold while the deskew FIFO is full.
+
+The write pointer moves at most every second rx cycle (1.84 ns at 918 ps)
+and the read pointer at most once per core cycle, so the delay of every Gray
+bus to its first synchronizer stage must stay below 941 ps. The crossing
+constraints bound it to 470 ps.
+
+Deskew FIFO
+-----------
+
+``omx_deskew_fifo`` holds ``DESKEW_DEPTH`` entries of 67 bits in flops. A
+head register drives the lane's ``dsk_*`` outputs, and ``DESKEW_DEPTH - 1``
+entries are stored behind it. After a flush it
+drops entries until a marker, so its head is a marker as soon as it holds
+anything. Its full flag is registered and stalls the elastic buffer's read
+side, so the FIFO itself never overflows. Level flags (two or more, at least
+half full, full) are registered and sent with the head.
+
+Deskew control
+--------------
+
+``omx_deskew`` registers the heads and flags of the lanes beside itself and runs
+three states.
+
+=======  =====================================================================
+state    action
+=======  =====================================================================
+FLUSH    flushes all four FIFOs until every lane has been in marker lock with
+         its core side out of reset for 128 consecutive cycles after the
+         initialization sweep
+HUNT     the FIFOs drop blocks until their head is a marker. When all four
+         heads are markers with four different lane IDs, the markers are
+         removed together and the state is ALIGNED
+ALIGNED  pops all four lanes in the same cycle, at most every second cycle,
+         while each lane has a block
+=======  =====================================================================
+
+A pop reaches the lane flags four cycles later, so while a pop is in flight
+the next one needs two blocks in each lane. The four blocks of a pop are
+ordered by lane ID and leave as two 128-bit words in consecutive cycles:
 logical lanes 0 and 1 first (lane 0 in bits 63:0), then lanes 2 and 3.
-Markers are never forwarded. When the heads are markers on some lanes and not
-on others, or a FIFO overflows, the control reports a deskew error, flushes
-all four lanes and starts again.
+Markers are not forwarded. The release loop is registered at both ends and
+is decided from the level flags, so no path crosses the lane row with logic
+in one cycle.
+
+The 128 cycles (120 ns) are longer than the largest skew that the lanes can
+hold, so a hunt that follows a lane's relock never starts between the markers
+of one period. After a core reset the lanes are still locked, and a hunt can
+start between the markers of one period. The first overflow of a hunt
+therefore restarts it through FLUSH without reporting an error.
+
+A deskew error is reported, and the state returns to FLUSH, when in HUNT or
+ALIGNED a lane loses marker lock, overflows (other than the first overflow of
+a hunt), or has its core side held in reset, when in HUNT the four heads are
+markers with repeated lane IDs, or when in ALIGNED the popped heads are
+markers on some lanes and not on others.
+
+Deskew coverage
+---------------
+
+A block lasts 2.485 ns on a lane, and the release pops four blocks at most
+every 1.882 ns, so once aligned the lanes drain towards the latest one.
+After a flush the earliest lane must hold its marker and the blocks after it
+until the latest lane's marker has reached its head and the first pop has
+made room. With the FIFO alone, the marker and the release loop take two
+entries, so the FIFO covers (DESKEW_DEPTH - 2) x 2.485 ns. The elastic
+buffer's four spare entries add four blocks, and the covered skew is
+
+  (DESKEW_DEPTH + 2) x 2.485 ns, 74.6 ns at 28.
+
+In detail, the earliest lane holds its marker and DESKEW_DEPTH + 7 more
+blocks, DESKEW_DEPTH in the FIFO and 8 in the elastic buffer. Its next block
+is lost, and an overflow reported, unless room has been made by then. Room is
+made by a chain that starts when the latest lane's marker is written into its
+elastic buffer:
+
+==================================================================  =========================
+step                                                                at most
+==================================================================  =========================
+core synchronizer of the latest lane's write pointer                2 core cycles, 3 when a
+                                                                    bit resolves late
+latest head, deskew input register, pop register, lane pop          6 core cycles
+register, earliest head and full flag, earliest buffer read
+rx synchronizer of the earliest read pointer, and the write edge    3 rx cycles, 4 when a bit
+                                                                    resolves late
+==================================================================  =========================
+
+The chain takes at most 8 x 0.941 + 3 x 1.204 = 11.14 ns (13.29 ns with a
+late bit) and at least 7 x 0.941 + 2 x 1.204 = 9.0 ns. The gearbox releases
+blocks on rx edges, which moves each block by up to 1.204 ns. With D for
+``DESKEW_DEPTH``, the skew is therefore covered when it is at most
+
+  (D + 8) x 2.485 ns - 12.34 ns, that is D + 3.03 blocks,
+
+and with a late bit at most
+
+  (D + 8) x 2.485 ns - 14.5 ns, that is D + 2.2 blocks,
+
+which gives the figure above. A skew above (D + 8) x 2.485 ns - 7.8 ns, or
+D + 4.86 blocks, always ends in a deskew error, so D + 5 blocks or more always
+do. Between D + 3 and D + 4 blocks the outcome depends on the clock phases.
+
+=============  ================  ================  =====================
+DESKEW_DEPTH   FIFO alone (ns)   covered (ns)      always an error (ns)
+=============  ================  ================  =====================
+16             14 blocks, 34.8   18 blocks, 44.7   21 blocks, 52.2
+24             22 blocks, 54.7   26 blocks, 64.6   29 blocks, 72.1
+28             26 blocks, 64.6   30 blocks, 74.6   33 blocks, 82.0
+=============  ================  ================  =====================
+
+A simulation of the lanes and the deskew control at 1204 ps with skews swept
+in fractions of a block aligned at all skews up to DESKEW_DEPTH + 3 blocks,
+gave the first errors at DESKEW_DEPTH + 3.33 blocks and errors at all phases
+from DESKEW_DEPTH + 4.33 blocks, at depths 16, 24 and 28.
+
+``DESKEW_DEPTH`` is 28, the top of the accepted range. Trial synthesis put
+the lane at 6,172 cells at 24 and 6,656 at 28, far below the estimate of
+21,000, so the deepest FIFO costs little, and its 74.6 ns cover the 60 ns of
+lane skew with 14.6 ns of margin.
 
 Frames
 ======
 
-OSU frame
----------
-
-An OSU frame has 192 bytes. Its header is bytes 0 to 3:
-
-=====  =================================================================
-byte   content
-=====  =================================================================
-0      bits 6:0 client ID (0 to 127); bit 7 is zero and is ignored
-1      type: 0x00 client data, 0x01 configuration, 0x02 idle; others are dropped
-2      header CRC bits 15:8
-3      header CRC bits 7:0
-=====  =================================================================
-
-The header CRC is CRC-16 with polynomial x^16 + x^12 + x^5 + 1 (0x1021),
-initial value 0xFFFF, no reflection and no final inversion, over byte 0 and
-then byte 1, most significant bit first. Bytes 4 to 191 are the payload.
-
 Delineation
 -----------
 
-The delineator checks the header CRC at all 16 byte offsets of each word while
-hunting. A match moves it to presync at that offset. In presync it checks the
-header 192 bytes (12 words) later. Two more good headers in a row declare
-sync, and one bad header returns it to hunt. In sync, a frame with a bad
-header CRC is dropped and counted. Three bad headers in a row return to hunt.
-A frame is passed on when its own header is good and the delineator is in sync
-after checking it. Frames leave the delineator aligned to words, 12 words a
-frame. Loss of deskew alignment returns it to hunt and cuts the frame in
-progress, which the queue manager discards.
+``omx_delineator`` keeps the previous deskew word and checks the header CRC
+at all 16 byte offsets of the older word. While hunting it takes the lowest
+matching offset of the earliest word, and moves to presync at that offset. A
+header is checked only once the following word has arrived. In presync the
+header 192 bytes (12 words) later is checked, and two more good headers in a
+row declare sync, while one bad header returns to hunt. In sync a frame with
+a bad header is dropped and counted (``crc_error``), and three bad headers in
+a row return to hunt. The third one is counted too. When presync fails or
+sync is lost, the hunt restarts on the word that failed, so its other offsets
+can still match.
 
-Idle frames and frames of an unknown type are dropped after the CRC check and
-count for sync like any other frame.
+A frame is passed on when its own header is good and the delineator is in
+sync after checking it. Client and configuration frames are passed, and idle
+frames and frames of an unknown type are dropped after the check. The output
+is registered, one cycle after the deskew word that holds the frame word's
+last byte, with frames aligned to words, 12 words a frame.
 
-Payload block
--------------
+A loss of deskew alignment, or the core reset, returns the delineator to hunt.
+A passed frame in progress is then cut. ``frame_cut`` pulses, without
+``frame_valid``, one cycle after ``desk_aligned`` falls, and the queue manager
+discards the frame. A header in the last word before alignment is lost is
+not checked.
 
-Each output payload block is 192 bytes, sent as 12 words with ``odu_start``
-on the first. Its header is bytes 0 to 3:
+Configuration unit
+------------------
 
-=====  =================================================================
-byte   content
-=====  =================================================================
-0      tributary identifier: client ID 0x00 to 0x7F, 0xFE configuration response, 0xFF idle
-1      justification count
-2, 3   CRC-16 over bytes 0 and 1, as for the OSU header
-=====  =================================================================
+``omx_config`` captures the command of a configuration frame at its first word
+(bytes 4 to 11 of word 0) and executes it in the cycle of the frame's last
+word, so a cut frame is not executed. Counters and lane status are local.
+WEIGHT, CAL, SLOT_CAP and CAL_LENGTH are held by the queue manager and the
+interleaver, and are reached by one table access at a time. An access takes
+effect at the edge that raises ``table_done``. Counting from the first cycle t
+with ``table_request`` high, ``table_done`` is high in cycle t+1 for SLOT_CAP,
+CAL_LENGTH and other addresses, t+1 or t+2 for a CAL write (t+2 when the
+calendar read-ahead holds the port), t+2 or t+3 for a CAL read, and t+2 or t+3
+for a WEIGHT access (t+3 when a dequeue holds the credit port). Nothing is
+accepted before the sweep has ended. The unit clamps SLOT_CAP and CAL_LENGTH
+before the access. Read results go into the response queue of four entries,
+whose head is offered to the builder. The formats and register behaviour are
+given in *Interface of omx*, sections Configuration and Registers.
 
-Bytes 4 to 191 of a client block are bytes 4 to 191 of the client's frame,
-unchanged. An idle block has all payload bytes zero. The justification count
-of a client block is the number of block positions since the same client's
-previous block, or since the end of the initialization sweep for its first
-block, saturated at 255. It is zero in idle and response blocks.
-
-Configuration
-=============
-
-Packets
--------
-
-A configuration frame (type 0x01) carries one command in bytes 4 to 11:
-
-=======  ==============================================================
-byte     content
-=======  ==============================================================
-4        opcode: 0x01 write, 0x02 read; others are ignored and counted
-5        tag, returned in the response
-6, 7     register address, byte 6 low
-8 to 11  write data, byte 8 lowest
-=======  ==============================================================
-
-The client ID of a configuration frame is ignored. A read is answered by a
-response block on tributary 0xFE. Its bytes 4 to 11 are the command as
-received with bytes 8 to 11 replaced by the read data, byte 12 is the status
-(0x00 done, 0x01 unknown address) and the other payload bytes are zero. A
-write has no response. Responses wait in a queue of four. A read that finds
-the queue full is dropped and counted. A response block is sent at the next
-block boundary, ahead of the calendar, and takes no calendar position.
-
-Registers
----------
-
-All registers are 32 bits wide. Unused bits read as zero.
-
-===============  ==========  ====  =====================================================  ===========
-address          name        type  fields                                                 reset
-===============  ==========  ====  =====================================================  ===========
-0x0000 + c       WEIGHT[c]   rw    7:0 weight of client c; 0 disables the client          1
-0x0100 + p       CAL[p]      rw    0 OPEN; 15 PREF_VALID; 14:8 PREF_CLIENT                OPEN = 1
-0x0200           SLOT_CAP    rw    7:0 most frames queued for one client, 1 to 128        32
-0x0201           CAL_LENGTH  rw    8:0 calendar positions in use, 1 to 256                256
-0x0210           FRAMES_IN   ro    client frames accepted into the buffer
-0x0211           DROP_CRC    ro    frames dropped for a bad header CRC in sync
-0x0212           DROP_FULL   ro    frames dropped with no free slot or at SLOT_CAP
-0x0213           DROP_OFF    ro    frames dropped because their client has weight 0
-0x0214           DROP_CUT    ro    frames cut by loss of alignment
-0x0215           DESKEW_ERR  ro    deskew errors
-0x0216           CMD_ERR     ro    unknown opcodes and dropped reads
-0x0218 + n       BIP_ERR[n]  ro    BIP mismatches of physical lane n
-0x0220 + n       LANE[n]     ro    7:0 lane status of physical lane n, 9:8 its lane ID
-0x0228           ALIGN       ro    0 deskew aligned; 2:1 delineation state (0 hunt, 1 presync, 2 sync)
-===============  ==========  ====  =====================================================  ===========
-
-Counters are 32 bits and wrap. A write of 0 to SLOT_CAP or CAL_LENGTH is
-taken as 1, and values above the range as its top. A write to a read-only or
-unknown address is ignored.
+BIP toggles of the lanes are counted only while ``run`` is high, because the
+first samples after a core reset are not toggles. A lane reset can still add
+one false count to BIP_ERR when its toggle bit returns to zero after the core
+has seen it set. The LANE and ALIGN values are taken from the lane flags into
+the response queue in one cycle, so that path runs from the lane row to the
+configuration unit within one period.
 
 Queueing and interleaving
 =========================
@@ -242,16 +319,77 @@ Queueing and interleaving
 Frame buffer
 ------------
 
-The buffer holds 128 frames (slots). Slot s holds word w (0 to 11) in bank
-w mod 6 at row 2s + w div 6. A slot is taken from the free list at a frame's
-first word and returned when the frame is dropped, or after the block builder
-has read its word 11. A frame joins its client's queue only once its last word
-is in its bank.
+The buffer holds 128 frames (slots) in six single-port banks of 256 x 128.
+Slot s holds word w (0 to 11) in bank w mod 6 at row 2s + w div 6. The queue
+manager holds one free slot ready. It gives it to a client frame at the
+frame's first word, and takes the next free slot from the free list in the
+following cycle. A slot returns to the free list when its frame is dropped or
+cut, or after the builder has read its word 11, so a slot being read counts
+as used. A slot freed in one cycle can be taken again from the next.
 
-A client frame is dropped at its first word when no slot is free or the
-client's weight is 0, and at its last word when the client already has
-SLOT_CAP frames queued. When a client's weight is set to 0, its queued frames
-are removed without being sent and their slots are freed.
+A client frame is dropped at its first word when its client's weight is 0
+or, failing that, when no slot is ready. It joins its client's queue only once
+word 11 is in its bank, and is dropped there when its client already has
+SLOT_CAP frames queued. ``fb_stored_valid`` pulses in the cycle after word 11
+is written, when all 12 words are in their banks. The queue manager holds one
+frame waiting for that pulse, and the frame buffer gives it by the cycle of
+the next frame's last word.
+
+A ``frame_cut`` frees the slot of the frame in progress and is passed to the
+buffer as ``fb_write_cut`` in the next cycle. A word in the same cycle as the
+cut is discarded, and a cut outside a frame that holds a slot is ignored. The
+slot's words still in the write skid are written anyway. The skid is in
+order, so the words of a new frame in the same slot land after them, and a
+word 11 of the cut frame raises no ``fb_stored_valid``.
+
+Bank schedule
+-------------
+
+In each cycle at most one word is written and one is read, each in its own
+bank. The builder's reads have priority. A write that meets the read bank
+waits in a write skid of four words, and writes leave the skid in order. When
+the skid is full and the new write meets the read bank, ``fb_read_ready``
+falls, and the builder yields that cycle.
+
+Reads and writes both step through the banks in order, one bank per cycle,
+because a slot's words are sequential and word 11 (bank 5) is followed by word
+0 (bank 0) of the next slot. After one meeting the write therefore trails the
+read by one bank and does not meet it again until either stream pauses. At
+the nominal line rate the lanes deliver 0.76 words per cycle, so about one
+cycle in four has no write and the skid drains. It fills only after several
+read pauses without a write gap. A read and a write of the same slot cannot
+coincide, because a slot is read only after its word 11 is stored and written
+only after its word 11 is read.
+
+A read taken in cycle n (``fb_read_valid`` and ``fb_read_ready`` high) is on
+``fb_read_data`` in cycle n+2, through the 6:1 mux and its output register.
+``fb_read_ready`` is combinational and falls only when the skid is full, a
+word is arriving, and the skid head needs the requested bank.
+
+Queue state
+-----------
+
+Head, tail and count of each client's queue sit in ``u_queue_state`` (128 x
+64, one read and one write port). The next-slot pointers (128 x 7 bits), the
+free map and two flag bitmaps (non-empty, one-frame-left) are in flops. The
+read port serves, in order of priority, the dequeue of a choice, the link of
+a stored frame, and the background removal of frames of clients with weight
+0. A request that loses waits. Each operation reads its client's word in one
+cycle and writes the new word at the end of the next. When an operation reads
+the word that is written in the same cycle, it takes the written value from a
+forwarding register.
+
+When a frame is linked in the cycle after its client was chosen, the chosen
+frame no longer counts against SLOT_CAP, while a choice at the same edge as
+the link still counts. The removal of a disabled client's frames takes one
+frame per access and frees its slot. A removal whose client gets a weight
+back between its read and its write-back is dropped, because the client can
+be chosen on the old flags in that cycle.
+
+The counter events follow the data. ``frame_accepted`` and a drop at
+SLOT_CAP come three or four cycles after ``fb_stored_valid``, a drop at the
+first word one cycle after it, or two when a drop at SLOT_CAP lands in the
+same cycle, and ``drop_cut`` in the cycle after ``frame_cut``.
 
 Calendar and weighted-fair choice
 ---------------------------------
@@ -267,45 +405,432 @@ above 0. At position p with entry CAL[p]:
 3. Otherwise, or with no client eligible, the position carries an idle block.
 
 When OPEN is set and no client is eligible although some client has frames
-queued and a weight above 0, a new round starts: every client's credit is
-set to its weight, and the choice is made again. A chosen client's credit
-falls by one. After the initialization sweep, every credit equals its weight.
+queued and a weight above 0, a new round starts in the same cycle. Every
+client's credit is set to its weight, and the choice is made with the new
+credits. A chosen client's credit falls by one. A new round starts only at
+an OPEN position, so a calendar without OPEN entries carries only idle blocks
+once the preferred clients have used their credit. After the initialization
+sweep, all weights and credits are 1.
+
+The interleaver holds the current and the next calendar entry in flops, read
+ahead from ``u_calendar``. After reset both held entries are OPEN and valid,
+as the sweep leaves all entries. A configuration write to CAL replaces a copy
+held ahead. A write to CAL_LENGTH leaves the two held positions as they are
+and applies from the step after them, so the current entry is not read
+again.
+
+The credit word of each client in ``u_credit`` holds weight, credit and the
+position of the client's last block, from a 16-bit position counter that
+starts at 1. Flop bitmaps hold weight above zero, weight of one, credit above
+zero, credit of one and a stale flag per client. A new round takes one cycle:
+it sets the credit bitmaps from the weight bitmaps and all stale flags, and a
+stale credit word reads as its weight. The stale flag of a client is cleared
+when its credit word is written. A per-client flag is used because one
+global round bit would alias after two rounds. An age check visits one
+client's credit word at each block position and moves a last position 256 or
+more behind up to exactly 256 behind, so that the justification count
+saturates and the 16-bit distance does not wrap.
+
+The credit port serves the dequeue first, then a WEIGHT access, then the age
+check. A new round at the edge of a credit read treats the word read as
+stale, and a new round at the edge of a weight write gives the new weight as
+credit. Remaining credit of a round is kept when the weight is written, and
+the new weight applies from the next round.
+
+The rotating find-first over 128 bits is built in two levels, 16 group flags
+of 8 bits and the first bit of each group, because a flat one misses the
+period in RVT at the slow corner.
+
+Eligibility loop
+----------------
+
+A choice is registered at the edge that ends every cycle in which
+``block_ready`` is high, except in the cycle right after a choice, so choices
+are at most one every second cycle. Counting from the cycle in which a choice
+is made (cycle 0):
+
+=====  ======================================================================
+cycle  action
+=====  ======================================================================
+0      find-first over non-empty, weight and credit bitmaps, new round if
+       needed, choice registered at the end of the cycle
+1      the dequeue reads ``u_queue_state`` and ``u_credit`` for the chosen
+       client. At the end of the cycle non-empty is cleared when the
+       one-frame-left flag was set, and credit-above-zero when the
+       credit-of-one flag was set
+2      new count and credit written back, and the flags set from them at the
+       end of the cycle. A new choice can be registered at the end of this
+       cycle with exact flags
+3      the dequeue of a cycle-2 choice uses the one-left flags written in
+       cycle 2
+=====  ======================================================================
+
+The occupancy update and the next-eligible choice therefore take two core
+cycles. The latency harness measured 2 cycles from a dequeue, from an enqueue
+and from a new round to the next choice that depends on it. When a write-back
+and the cycle-1 update of a new choice meet on the same client, the write-back
+wins. Only a link can meet it, and a link then leaves at least two frames, so
+the dequeue of the new choice rewrites the one-left flag before it is used.
+
+Block builder
+-------------
+
+``omx_builder`` counts the words that are committed but not yet taken at
+``odu_data``. It decides a block when at most 8 words are ahead, counted
+after the take of that cycle, and adds 12. A decision is one of three kinds:
+a ``block_ready`` pulse, on which the interleaver registers exactly one
+choice (client or idle), a response block when a response is waiting, or an
+idle block of the builder's own when its reader has fallen behind. The last
+two take no calendar position and are made at the output stage, without a
+read cycle. With ``odu_ready`` high exactly 7 words are ahead at the edge
+that registers the choice, and 8 when it is low.
+
+The reader issues one frame-buffer read per cycle while fewer than five read
+words are in flight. Words that arrive before the output register is free
+wait in an output FIFO of five words, bypassed when empty. In steady flow
+four words are in flight, two in the bank and mux stages and two in the FIFO,
+which leaves two words of slack. Each reader yield costs one word of that
+slack, which comes back only with a stall of ``odu_ready`` or a block made at
+the output stage. So when a decision finds the reader with words
+still to read and fewer than four in flight, the builder sends an idle block
+and holds ``block_ready`` low. Such idle blocks appear only after reader
+yields. In the builder's unit bench (six seeds of 400,000 cycles with random
+stalls and yields) they were 0.2 to 0.5% of the blocks, and with neither
+there were none.
+
+Word 0 gets the new header on its way in: tributary identifier,
+justification count and their CRC-16. ``slot_free_valid`` pulses in the
+cycle after word 11 has been read from its bank. ``response_taken`` pulses
+when the response block's first word is loaded into ``odu_data``, and
+``omx_config`` holds the response unchanged until then. ``odu_valid`` stays
+high after the sweep, and a word held with ``odu_ready`` low does not change.
 
 Latency
 -------
 
-A choice is made only when the block builder can send the block's first word
-within 8 core cycles with ``odu_ready`` high. The latency from the cycle in
-which a choice is registered to the cycle in which the block's first word is
-taken at ``odu_data`` is at most 8 cycles while ``odu_ready`` is high.
+Latency is counted in core cycles from the edge that registers a choice
+(edge 0) to the edge at which the block's first word is taken at
+``odu_data``, leaving out cycles in which ``odu_ready`` is low. With
+``odu_ready`` high:
+
+=====  ======================================================================
+edge   action
+=====  ======================================================================
+-1     ``block_ready`` rises
+0      choice registered in the interleaver
+1      dequeue has read the head slot from ``u_queue_state``
+2      ``choice_valid``, ``choice_slot`` and the justification count
+       registered. ``choice_slot`` drives bank 0's address in the next cycle
+       through the builder and the frame-buffer arbiter
+3      word 0 read from bank 0
+4      6:1 mux registered in ``fb_read_data``
+5      header rewritten, word enters the output FIFO (or ``odu_data`` when
+       the previous block has left)
+7      word 0 loaded into ``odu_data`` as the last of the 7 words ahead
+       leaves
+8      word 0 taken
+=====  ======================================================================
+
+The first word is presented at ``odu_data`` after 7 cycles and taken at the
+8th, which meets the limit of 8 exactly. The pipeline itself needs 5 cycles
+to the output FIFO, so the first block after the sweep, with no words ahead,
+is taken sooner. Because a decision waits until at most 8 words are ahead,
+words that pile up in a stall of ``odu_ready`` do not delay a later block, and
+the latency after a stall of any length is the same. The builder checks the
+bound with an assertion in simulation. The project's latency harness
+(``tests/latency``, 30,000 cycles) measured 8 cycles for each block after
+the first, also after stalls of 1 to 12 cycles. Words 1 to 11 are read at
+edges 4 to 14 when no read yields.
 
 Resets
 ======
 
-``core_rst_n`` and each ``rx_rst_nN`` are asynchronous at the pins and
-synchronized inside. Each must be held low for at least 16 cycles of the
-slowest clock (16 x 1204 ps, 19.3 ns). While a domain is in reset, its ports
-accept nothing: ``rx_dataN`` is ignored, and ``odu_ready`` is ignored while
-the core is in reset or sweeping.
+Domains
+-------
 
-After the core reset, an initialization sweep writes every word of
-``u_queue_state``, ``u_credit`` and ``u_calendar`` (256 cycles). Until it
-ends, the deskew control keeps the lanes flushed, the delineator, the
-configuration unit and the queue manager are idle, and ``odu_valid`` is low.
+``core_rst_n`` is synchronized at the top by ``omx_reset_sync`` and then sent
+through two flop stages, the second with one flop for each unit and each
+lane, so every destination is two stages after the synchronizer. Each lane
+registers its ``core_reset`` pin once more. ``rx_rst_nN`` is synchronized in
+its lane and registered once. In ``scan_shift`` the synchronizers are
+bypassed by ``test_mode``.
 
-A lane reset drops deskew alignment for all four lanes, and the delineator
-hunts again. It never touches the output. ``odu_valid``, once high after the
-sweep, stays high until the next core reset, and a word presented with
-``odu_ready`` low is held unchanged until taken.
+A lane reset alone resets that lane's receive path, and through the
+handshake its elastic buffer and deskew FIFO on both sides. The deskew
+control sees the lane's core side held, reports a deskew error and flushes
+all four lanes, and the delineator hunts again. A partial frame is cut and
+discarded by the queue manager, and no slot is lost. The lane reset never
+touches the output. The builder keeps sending queued frames and idle blocks,
+and holds a presented word until ``odu_ready`` takes it.
+
+A core reset alone resets the core-domain control flops, holds the core side
+of each lane and, through the handshakes, each elastic buffer's write side, and
+then runs the initialization sweep. The receive paths keep their lock. The
+sweep writes all words of ``u_queue_state`` and ``u_credit`` (twice) and of
+``u_calendar`` in 256 cycles, because SRAMs have no reset and gate
+simulation fills them at random. Until it ends, the deskew control keeps the
+lanes flushed, and the delineator, the configuration unit and the queue
+manager are idle, so no frame can enter a queue that the sweep then erases.
+``odu_valid`` is low during the reset and the sweep.
+
+While a domain is in reset, no port accepts a transfer behind it. Lane data
+is dropped while either side of its elastic buffer is held, and
+``odu_ready`` is ignored while ``odu_valid`` is low.
+
+Reset lengths
+-------------
+
+A side of the elastic buffer must not leave reset on an acknowledge that is
+left over from the previous handshake. Such an acknowledge lasts at most four
+cycles of the other clock (synchronizer with its phase, hold, acknowledge)
+and three cycles of the side's own clock (synchronizer with its phase), so
+the local reset at the handshake must outlast it:
+
+=================  ==================================  ===========
+reset              leftover acknowledge                time
+=================  ==================================  ===========
+``rx_rst_nN``      4 x 0.941 + 3 x 1.204               7.4 ns
+``core_rst_n``     4 x 1.204 + 3 x 0.941               7.6 ns
+=================  ==================================  ===========
+
+Both are within eight cycles of the slower clock. The minimum length of each
+reset at its pin is 16 cycles of 1.204 ns, 19.3 ns, about twice that, with
+both clocks of each lane running. The reset pipeline behind the synchronizer
+only lengthens the local reset. In the elastic buffer's unit bench, 400 runs
+with local resets of 7 rx and 9 core cycles passed, and resets of 3 cycles
+failed with stale entries. *Interface of omx*, section Resets, states the
+minimum at the ports.
+
+A lane whose ``rx_clk`` is stopped keeps its core side held (status bit 4)
+until the clock runs again. The other lanes overflow and report deskew
+errors, and after a core reset the deskew control waits in FLUSH without
+errors.
+
+Clocks and clock trees
+======================
+
+=============  ===============  ================================  ==========================
+clock          period in SDC    source                            tree
+=============  ===============  ================================  ==========================
+``core_clk``   941 ps           chip PLL                          one tree over the top and
+                                                                  the four lanes
+``rx_clkN``    1204 ps          recovered clock of lane N         one tree in lane N
+``scan_clk``   10000 ps         test controller                   core tree and every rx tree
+=============  ===============  ================================  ==========================
+
+Both periods are rounded down from 1/1.0625 GHz and 1/830.08 MHz. Setup
+uncertainty is 30 ps on ``core_clk`` and 35 ps on ``rx_clk``, and hold
+uncertainty 8 ps. The rx clocks are asynchronous to ``core_clk`` and to each
+other and are not grouped with it. Every crossing is bounded by
+``set_max_delay -ignore_clock_latency`` of 470 ps with ``set_false_path
+-hold``, in ``scan_shift`` as well, where the same paths join two trees of
+``scan_clk``.
+
+Clock muxes are built from AND-OR cells inside ``omx_clock_mux``, because
+ASAP7 has no mux cell, and are kept by dont_touch. The core tree has one mux
+at its root, ahead of the trunk, and that mux drives the top's registers and
+the four lanes' ``core_clk`` pins, so both modes use the same balanced core
+tree. Each lane has one mux of its own, on ``rx_clk``.
+
+Core tree
+---------
+
+``core_clk`` enters at the east end of the south edge and passes the root mux
+there. A trunk runs to the centre of the die and feeds the top's registers,
+the SRAM clock pins, hung on the register tree after clock tree synthesis,
+and the four lanes' ``core_clk`` pins. Each lane pin is balanced against the
+lane's own insertion delay, taken from the lane's timing views. The far
+corner is about 490 um from the pin. With RVT clock buffers the insertion
+there comes to about 605 ps (estimate from the design review), so the trunk
+uses LVT clock buffers and clock wires on M5 and above.
+
+Rx trees
+--------
+
+Each ``rx_clkN`` goes straight up into its lane, under its own pins. Inside
+the lane the elastic buffer's pointer registers and the first synchronizer
+stages that they feed are placed together, so that the bits of each Gray bus
+arrive within 250 ps of one another. The rx tree and the lane's share of the
+core tree sit side by side in the lane, and the Gray buses cross between
+them.
+
+==========================  ==========  ============================================
+target                      limit       measured at
+==========================  ==========  ============================================
+core skew                   100 ps      every core register and SRAM pin of the top
+                                        and the lanes
+core insertion              595 ps      from the ``core_clk`` pin
+rx skew                     80 ps       every register of one lane's rx tree
+rx insertion                350 ps      from the lane's ``rx_clk`` pin
+Gray-bus spread             250 ps      first synchronizer stage, for each bus
+==========================  ==========  ============================================
+
+Floorplan
+=========
+
+Sizes
+-----
+
+Lane utilization is the lane's cell area over the lane core. Top utilization
+is the top's cell area, the SRAMs and the four lane footprints over the top
+core, which is what the placer reports at the top. Flops are counted as their
+scan twins in both. The starting utilization is 58% for the lane and 52% for
+the top.
+
+The first estimate before synthesis is about 2,750 um2 of cells per lane and
+2,300 um2 of top cells, with 9,340 um2 of SRAMs (six banks of 16.72 x 84.0 um,
+two regfiles of 8.36 x 33.6 um and the calendar of 8.36 x 42.0 um). The lane
+core is then 2,750 / 0.58 = 4,740 um2, about 64 x 74 um at the aspect of
+1.156 (height over width) set for the lane's floorplan. With a margin of
+1.08 um on each side the lane block is about 66 x 76 um, 5,040 um2. The top
+core holds 4 x 5,040 + 9,340 + 2,300 = 31,800 um2 at 52%, 61,200 um2, about
+350 x 175 um at 2:1.
+
+Trial synthesis of the units has since given much smaller logic: 1,180 um2
+of cells for a lane at depth 28 (6,656 cells, before scan insertion), which
+puts the lane core near 42 x 49 um, and about 24,000 cells for the top's own
+logic. The floorplan script derives every size from the synthesized netlist,
+so the figures above give way to those of the runs. At the end of the run
+``first_route`` (run table in ``runs/``) the lane held 1,607 um2 of cells at
+64% utilization, and the top 25,172 um2 of cells, SRAMs and lane blocks at
+54%. The height of the top is set by
+the port strip, the lane row and its channel under the upright banks (84 um),
+and the width by the utilization, never less than the lane row.
+
+Placement
+---------
+
+- South band: a strip of rows for the port buffers along the edge, then lanes
+  0 to 3 from the west, at most 12 um apart, each under its own pins. East of
+  lane 3 an output column of about 45 um holds the ODU pins, the output FIFO
+  and the output register, so the 128-bit bus never passes through a lane
+  channel. 4 x 66 + 3 x 12 + 45 = 345 um of the 350 um.
+- North band, west and centre: the deskew control above the middle of the
+  lane row, with equal wire from all four lanes, then the delineator, the
+  configuration unit and the queue manager.
+- North band, east: the six banks along the north edge as three mirrored
+  pairs with their pin edges facing across a logic channel, then the two
+  regfiles and the calendar next to the interleaver, and the builder at the
+  east end above the output column. 76 um of lanes, 84 um of banks and the
+  port strip give the height of 175 um.
+
+SRAM pins are on M4 at the west edge (east when mirrored), and their
+obstructions cover M1 to M4, so M5 to M7 can cross them. The lane uses M1 to
+M6 and the top M1 to M7. M8 and M9 carry power.
+
+Lane port budgets
+-----------------
+
+Every signal port of the lane is registered inside it, so the lane has no
+path from port to port and each budget is one register and a wire.
+
+==================================  ========================  ===================
+ports                               budget                    reference
+==================================  ========================  ===================
+``rx_data``                         input 540 ps              ``rx_clk``
+``core_reset``, ``dsk_pop``,        input 376 ps              ``core_clk``
+``dsk_flush``
+``dsk_data``, ``dsk_marker``,       output 376 ps             ``core_clk``
+``dsk_valid``, ``dsk_lane_id``,
+``dsk_status``
+``scan_in[0]``, ``scan_out[0]``     480 ps                    ``rx_clk``
+``scan_in[1]``, ``scan_out[1]``     376 ps                    ``core_clk``
+==================================  ========================  ===================
+
+The top's port buffer and wire take about 60 ps of the 480 ps that the line
+allows at the top port, which leaves 540 ps outside the lane pin. The core
+interface is registered at both ends, and each side gets 40% of the period.
+All budgets count from the mean clock arrival at the block's registers, as at
+the top.
+
+Power grid and IR drop
+======================
+
+The IR limit of 3% per rail (18.9 mV at 0.63 V) is shared as 0.5% (3.2 mV)
+inside the lane and 2.5% (15.8 mV) at the top, because the drops of the two
+levels add.
+
+The lane has rails on M1 and M2 and straps on M5 and M6 at a 5.4 um pitch,
+with its supply pins on the M6 straps. It is fed over its whole area at those
+pins, so its own drop is small, about 0.2% (estimate from the design review).
+
+The top has straps on M5 and M7 over the logic, on M5 over the SRAMs, and M8
+and M9 as the main grid, joined to the lanes' M6 pins through M7. It is fed
+at a flip-chip bump array on M9, which is the assumed package. VDD and VSS
+bumps alternate on a 50 um grid, each with a 16 x 16 um pad, and the array is
+placed so that a row of bumps lies over the bank row. Each bump is modelled as
+source points on the M9 straps across its pad footprint, and the top's
+sign-off configuration lists these points for VDD and VSS. The grid is never
+fed at every strap. The drop is judged at the power of the workload run.
+
+The six banks draw 3.0 mW of read power each, 18 mW over the bank row of about
+144 x 84 um as placed with its channels, or 1.5 W/mm2, and 2.1 W/mm2 over the
+macros alone. The design review used 1.7 W/mm2. The read power used for IR is
+3.0 mW per 256 x 128, 1.5 mW per 128 x 64 and 1.0 mW per 256 x 32 macro, 22 mW
+in all (estimates from the requirements). With point feeds the top would drop
+about 2.9% (estimate from the design review), which is why the bumps are
+modelled over their pads and placed over the banks. The sign-off IR run gives
+the figures.
+
+Timing targets
+==============
+
+Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF,
+in both modes, with extracted parasitics. The SRAMs have typical timing only,
+so their own delays carry a 10% derate and any figure that rests on them is
+an estimate.
+
+==============================================  ===============================
+target                                          limit
+==============================================  ===============================
+setup and hold, ``func`` and ``scan_shift``     closed at every corner
+SLVT cells                                      at most 32% of cells
+core and rx clock trees                         see Clocks and clock trees
+latency, choice to first word out               at most 8 core cycles
+occupancy update and next-eligible choice       2 core cycles
+static IR drop                                  3% per rail, shared as above
+core cycles per payload block                   at most 12.0 (workload run)
+data blocks in per core cycle                   at least 1.98 (line-rate run)
+==============================================  ===============================
+
+Protocol models
+===============
+
+Two Murphi models in ``model/`` check the protocols that the RTL must get
+right, and a Python model gives the formats and the block's behaviour at
+frame level. ``model/README.rst`` lists their sizes, run times and what they
+leave out.
+
+The queue-state model runs the queue manager cycle by cycle at 2 clients, 3
+slots and SLOT_CAP 2, with the state memory's read latency, the free list,
+the next pointers and the flags. It checks that every slot has exactly one
+owner, that frames of a client leave in order from the head that was linked,
+that no client is chosen with no frame left, that the flags agree with the
+queue within two cycles, and that waiting frames are linked and disabled
+clients emptied. It confirms the rules of the section Queue state: the
+forwarding of a word written in the cycle of its read, no choice in the cycle
+after a choice, the clearing of non-empty in the cycle after a choice of a
+client with one frame left, the removal of a disabled client's frames through
+the same pipeline, and a slot that stays with the builder until its word 11
+has been read. Without the forwarding two links of one client lose a slot,
+and with choices in consecutive cycles a client whose only frame was just
+chosen is chosen again.
+
+The lane-link model covers one lane's elastic buffer with its handshake from
+every start state of the handshake flops, and the release over two lanes. It
+confirms that the handshake flops need no reset and that the marker period
+must exceed the blocks that one lane can hold beyond its marker, which 1024
+blocks do by far.
 
 Units
 =====
 
-Every module is in ``rtl/``, one module a file named after it. Internal
-interfaces are given below. A signal named ``*_valid`` is a one-cycle
-qualifier unless stated. All core-domain units take ``core_clk`` and the
-active-high synchronous ``core_reset``, and the units of the top also take
-``run``, which is high once the initialization sweep has ended.
+Every module is in ``rtl/``, one module a file named after it. A signal named
+``*_valid`` is a one-cycle qualifier unless stated. All core-domain units take
+the core clock and an active-high synchronous reset from their own stage of
+the reset tree, and the units of the top also take ``run``, which is
+``sweep_done`` of the queue manager, high once the initialization sweep has
+ended. Where a port below differs from the module's file, the file wins.
 
 Wrappers
 --------
@@ -313,145 +838,145 @@ Wrappers
 =========================  ========================================================================
 module                     ports
 =========================  ========================================================================
-``omx_sync``               ``clk``, ``d``, ``q``; parameter ``WIDTH``; two flops a bit
+``omx_sync``               ``clk``, ``d``, ``q``, parameter ``WIDTH``, two flops a bit, no reset
 ``omx_reset_sync``         ``clk``, ``rst_n_in``, ``test_mode``, ``reset_out`` (active high)
 ``omx_clock_mux``          ``clk_func``, ``clk_scan``, ``select_scan``, ``clk_out``
 ``omx_clock_gate``         ``clk``, ``enable``, ``scan_en``, ``clk_gated``
 ``omx_sram_256x128``       ``clk``, ``enable``, ``write``, ``address[7:0]``, ``write_data[127:0]``, ``read_data[127:0]``
 ``omx_sram_256x32``        ``clk``, ``enable``, ``write``, ``address[7:0]``, ``write_data[31:0]``, ``read_data[31:0]``
 ``omx_regfile_128x64``     ``clk``, ``read_enable``, ``read_address[6:0]``, ``read_data[63:0]``, ``write_enable``, ``write_address[6:0]``, ``write_data[63:0]``
+``omx_reset_handshake``    ``clk``, ``local_reset``, ``peer_request``, ``peer_acknowledge``, ``peer_pointer_zero``, ``request``, ``acknowledge``, ``hold``, ``block``
 =========================  ========================================================================
 
-SRAM read data is valid in the cycle after the read. A regfile read and a
-write of the same address in one cycle return the old word.
+Each macro wrapper instantiates ``u_macro`` with active-high enables. The
+regfile wrapper ties both port clocks to ``clk`` and its write mask to all
+ones. SRAM read data is valid in the cycle after the read and holds while the
+macro is not enabled. A regfile read and a write of the same address in one
+cycle return the old word.
 
 Lane
 ----
 
-``omx_lane_rx`` holds the rx data path: input register, gearbox, block lock,
-descrambler and marker lock. Its output, in the ``rx_clk`` domain:
+``omx_lane_rx`` holds the receive path. Its outputs are in the ``rx_clk``
+domain:
 
-=====================  ===  ===================================================
-port                   dir  meaning
-=====================  ===  ===================================================
-``rx_clk``, ``rx_reset``  in  clock and synchronous reset (active high)
-``rx_data[31:0]``      in   from the lane's input register
-``block_valid``        out  one block in this cycle, only in marker lock
-``block_data[65:0]``   out  header and payload, data descrambled, markers raw
-``block_marker``       out  the block is a marker
-``block_lock``         out  level
-``marker_lock``        out  level
-``lane_id[1:0]``       out  lane ID of the locked markers
-``bip_error``          out  one-cycle pulse at a marker whose BIP-8 mismatches
-=====================  ===  ===================================================
+=========================  ===  ===================================================
+port                       dir  meaning
+=========================  ===  ===================================================
+``rx_clk``, ``rx_reset``   in   clock and synchronous reset (active high)
+``rx_data[31:0]``          in   into the input register
+``block_valid``            out  one block in this cycle, only in marker lock
+``block_data[65:0]``       out  header and payload, data descrambled, markers raw
+``block_marker``           out  the block is a marker
+``block_lock``             out  level
+``marker_lock``            out  level
+``lane_id[1:0]``           out  lane ID of the locked markers
+``bip_error``              out  one-cycle pulse at a marker whose BIP-8 mismatches
+=========================  ===  ===================================================
 
-``omx_lane`` ports are fixed by the architecture. ``dsk_status[7:0]``:
-
-====  ===============================================================
-bit   meaning
-====  ===============================================================
-0     block lock (synchronized)
-1     marker lock (synchronized)
-2     toggles at each BIP mismatch (synchronized)
-3     overflow of the elastic buffer or deskew FIFO since the last flush
-4     the lane's core side is held in reset
-7:5   deskew FIFO level flags for the release loop
-====  ===============================================================
+``omx_lane`` has the ports ``rx_clk``, ``rx_rst_n``, ``rx_data[31:0]`` on its
+south edge, ``core_clk``, ``core_reset``, ``dsk_data[65:0]``, ``dsk_marker``,
+``dsk_valid``, ``dsk_lane_id[1:0]``, ``dsk_status[7:0]``, ``dsk_pop`` and
+``dsk_flush`` on its north edge, and ``scan_clk``, ``test_mode``,
+``scan_en``, ``scan_in[1:0]`` and ``scan_out[1:0]``. Chain 0 is in the rx
+domain and chain 1 in the core domain. ``dsk_status`` holds the bits of the
+LANE register (*Interface of omx*, section LANE), with bits 2:0 through
+synchronizers, bit 3 the overflow flag, cleared by a flush or the core-side
+hold, bit 4 the core-side hold, and bits 7:5 the FIFO level flags.
 
 Top
 ---
 
-``omx_deskew`` to ``omx_delineator``:
+``omx_deskew`` to ``omx_delineator`` and ``omx_config``:
 
 =====================  ===============================================================
 signal                 meaning
 =====================  ===============================================================
 ``desk_data[127:0]``   merged word, byte 0 in bits 7:0
 ``desk_valid``         one word this cycle
-``desk_aligned``       level; its fall cuts the frame in progress
+``desk_aligned``       level, its fall cuts the frame in progress
 ``deskew_error``       pulse, one per error
 =====================  ===============================================================
 
-``omx_delineator`` to ``omx_queue``, ``omx_frame_buffer`` and ``omx_config``:
+``omx_delineator`` to ``omx_queue`` and ``omx_config``:
 
-=====================  ===============================================================
-signal                 meaning
-=====================  ===============================================================
-``frame_data[127:0]``  frame word, header still in word 0
-``frame_valid``        one word this cycle
-``frame_first``        word 0, with ``frame_valid``
-``frame_last``         word 11, with ``frame_valid``
-``frame_cut``          pulse: the frame in progress ends here and is discarded
-``frame_client[6:0]``  client ID, held from ``frame_first`` to the end of the frame
-``frame_config``       configuration frame, held like ``frame_client``
-``crc_error``          pulse per frame dropped for its header CRC in sync
-``delineation_state[1:0]``  0 hunt, 1 presync, 2 sync
-=====================  ===============================================================
+============================  ===============================================================
+signal                        meaning
+============================  ===============================================================
+``frame_data[127:0]``         frame word, header still in word 0
+``frame_valid``               one word this cycle
+``frame_first``               word 0, with ``frame_valid``
+``frame_last``                word 11, with ``frame_valid``
+``frame_cut``                 pulse without ``frame_valid``: the frame in progress ends here
+``frame_client[6:0]``         client ID, held from ``frame_first`` to the end of the frame
+``frame_config``              configuration frame, held like ``frame_client``
+``crc_error``                 pulse for every bad header checked in sync
+``delineation_state[1:0]``    0 hunt, 1 presync, 2 sync
+============================  ===============================================================
 
-Client frames (type 0x00) and configuration frames (0x01) are passed.
-Configuration frames go to ``omx_config`` only, and the queue manager ignores
-frames with ``frame_config`` set.
+Configuration frames go to ``omx_config`` only (``command`` is
+``frame_data[95:32]``), and the queue manager ignores frames with
+``frame_config`` set.
 
 ``omx_queue`` to ``omx_frame_buffer`` (write side):
-
-=======================  ==================================================
-signal                   meaning
-=======================  ==================================================
-``fb_write_valid``       one frame word to store
-``fb_write_slot[6:0]``   its slot
-``fb_write_word[3:0]``   its word number, 0 to 11
-``fb_write_data[127:0]`` the word
-``fb_write_cut``         pulse: the slot's frame is abandoned, nothing more comes
-``fb_stored_valid``      from the buffer: pulse when word 11 of a slot is in its bank
-``fb_stored_slot[6:0]``  that slot
-=======================  ==================================================
-
-``omx_queue`` (with the interleaver) to ``omx_builder``:
-
-=======================  ==================================================
-signal                   meaning
-=======================  ==================================================
-``block_ready``          from the builder: a choice may be registered now
-``choice_valid``         pulse: a block position is decided
-``choice_idle``          with ``choice_valid``: idle block
-``choice_slot[6:0]``     slot to send
-``choice_client[6:0]``   tributary identifier
-``choice_justify[7:0]``  justification count
-``slot_free_valid``      from the builder: pulse after word 11 of a slot is read
-``slot_free[6:0]``       that slot
-=======================  ==================================================
-
-``choice_valid`` may come some cycles after the choice is registered. The
-latency limit counts from the cycle in which the choice is registered, which
-is at most one cycle after ``block_ready`` is seen high.
-
-``omx_builder`` reads the frame buffer through ``omx_frame_buffer``:
-
-=======================  ==================================================
-signal                   meaning
-=======================  ==================================================
-``fb_read_valid``        read one word
-``fb_read_slot[6:0]``    slot
-``fb_read_word[3:0]``    word 0 to 11
-``fb_read_data[127:0]``  data, a fixed number of cycles after the request
-=======================  ==================================================
-
-The builder's reads have priority. A write that meets the read bank waits in a
-skid of four words. When the skid is full, ``fb_read_ready`` falls for one
-cycle and the builder yields that cycle.
-
-``omx_config`` to ``omx_queue`` (table access, one at a time):
 
 =========================  ==================================================
 signal                     meaning
 =========================  ==================================================
-``table_request``          level until ``table_done``
-``table_write``            write (1) or read (0)
-``table_address[9:0]``     0x000 to 0x07F WEIGHT, 0x100 to 0x1FF CAL, 0x200 SLOT_CAP, 0x201 CAL_LENGTH
-``table_write_data[31:0]`` write data
-``table_done``             pulse: the access is complete
-``table_read_data[31:0]``  read data, with ``table_done``
+``fb_write_valid``         one frame word to store
+``fb_write_slot[6:0]``     its slot
+``fb_write_word[3:0]``     its word number, 0 to 11
+``fb_write_data[127:0]``   the word
+``fb_write_cut``           pulse: the slot's frame is abandoned, nothing more comes
+``fb_stored_valid``        from the buffer: pulse when word 11 of a slot is in its bank
+``fb_stored_slot[6:0]``    that slot
 =========================  ==================================================
+
+``omx_queue`` contains ``omx_interleaver``, which holds ``u_credit`` and
+``u_calendar`` and serves the table accesses. Between the two:
+``nonempty[127:0]`` to the interleaver, and ``chosen_valid``,
+``chosen_idle``, ``chosen_client[6:0]``, ``weight_nonzero[127:0]`` and
+``slot_cap[7:0]`` back.
+
+``omx_queue`` to ``omx_builder``:
+
+=========================  ==================================================
+signal                     meaning
+=========================  ==================================================
+``block_ready``            from the builder: a choice may be registered now
+``choice_valid``           pulse: a block position is decided
+``choice_idle``            with ``choice_valid``: idle block
+``choice_slot[6:0]``       slot to send
+``choice_client[6:0]``     tributary identifier
+``choice_justify[7:0]``    justification count
+``slot_free_valid``        from the builder: pulse after word 11 of a slot is read
+``slot_free[6:0]``         that slot
+=========================  ==================================================
+
+``omx_builder`` to ``omx_frame_buffer``:
+
+=========================  ==================================================
+signal                     meaning
+=========================  ==================================================
+``fb_read_valid``          read one word
+``fb_read_slot[6:0]``      slot
+``fb_read_word[3:0]``      word 0 to 11
+``fb_read_ready``          from the buffer: the read is taken this cycle
+``fb_read_data[127:0]``    data, registered two cycles after the read is taken
+=========================  ==================================================
+
+``omx_config`` to ``omx_queue`` (table access, one at a time):
+
+============================  ==================================================
+signal                        meaning
+============================  ==================================================
+``table_request``             level until ``table_done``
+``table_write``               write (1) or read (0)
+``table_address[9:0]``        0x000 to 0x07F WEIGHT, 0x100 to 0x1FF CAL, 0x200 SLOT_CAP, 0x201 CAL_LENGTH
+``table_write_data[31:0]``    write data, SLOT_CAP and CAL_LENGTH already clamped
+``table_done``                pulse: the access is complete
+``table_read_data[31:0]``     read data, with ``table_done``
+============================  ==================================================
 
 ``omx_config`` to ``omx_builder``:
 
@@ -459,24 +984,22 @@ signal                     meaning
 signal                     meaning
 =========================  ==================================================
 ``response_valid``         a response is waiting
-``response_data[71:0]``    bytes 4 to 12 of the response block
+``response_data[71:0]``    bytes 4 to 12 of the response block, byte 4 in bits 7:0
 ``response_taken``         pulse: the builder has started the block
 =========================  ==================================================
 
-Event pulses to ``omx_config`` for its counters: ``frame_accepted``,
-``drop_full``, ``drop_off``, ``drop_cut`` (from the queue manager),
-``crc_error`` (delineator), ``deskew_error`` (deskew), and the lanes' status.
-
-The builder drives ``odu_data``, ``odu_valid`` and ``odu_start`` from flops
-and stalls on ``odu_ready``. ``omx_queue`` runs the sweep and raises
-``sweep_done``, which is ``run`` for every other unit.
+Event pulses to ``omx_config`` for its counters are ``frame_accepted``,
+``drop_full``, ``drop_off`` and ``drop_cut`` from the queue manager,
+``crc_error`` from the delineator and ``deskew_error`` from the deskew
+control. The lanes' ``dsk_status`` and ``dsk_lane_id`` and the delineation
+state go to ``omx_config`` as levels.
 
 Choice timing
 -------------
 
-The queue manager registers a choice at a clock edge only if ``block_ready``
+The interleaver registers a choice at a clock edge only if ``block_ready``
 was high in the cycle before that edge. ``choice_valid`` is registered exactly
 two edges after the choice. The builder loads the block's first word into the
-``odu_data`` register at most six edges after the edge that raised
-``choice_valid``, while ``odu_ready`` is high, so the latency is at most 8
-cycles.
+``odu_data`` register at most five edges after the edge that raised
+``choice_valid``, not counting cycles with ``odu_ready`` low, and the word is
+taken at the next edge, so the latency is at most 8 cycles.
