@@ -21,11 +21,14 @@ TOP_SDC = constraints/omx_func.sdc constraints/omx_scan_shift.sdc constraints/om
 FLOW_COMMON = flow/common.tcl tools/flow.mk
 
 LANE_VIEWS = $(LANE)/views/omx_lane_est.lef $(addprefix $(LANE)/views/omx_lane_est_,ss.lib tt.lib ff.lib)
+LANE_ROUTED_VIEWS = $(LANE)/views/omx_lane.lef $(addprefix $(LANE)/views/omx_lane_,ss.lib tt.lib ff.lib)
 export LANE_VIEWS_DIR = $(LANE)/views
+export LANE_VIEW = omx_lane
 
 .PHONY: all synth floorplan place views pictures ci ci-flow ci-bench check-floorplan check-floorplan-top \
     equivalence signoff model clean FORCE
-.PHONY: synth-lane floorplan-lane place-lane synth-top floorplan-top place-top
+.PHONY: route gds route-lane route-top
+.PHONY: checks xcheck xcheck-netlist latency synth-lane floorplan-lane place-lane synth-top floorplan-top place-top
 .DELETE_ON_ERROR:
 
 all: place
@@ -33,6 +36,8 @@ all: place
 synth: synth-lane synth-top
 floorplan: floorplan-lane floorplan-top
 place: place-lane place-top
+route: route-lane route-top
+gds: $(LANE)/omx_lane.gds $(TOP)/omx.gds
 
 synth-lane: $(LANE)/synth/omx_lane.v
 floorplan-lane: $(LANE)/2_power_grid.odb
@@ -40,7 +45,9 @@ place-lane: $(LANE)/6_place.odb
 synth-top: $(TOP)/synth/omx.v
 floorplan-top: $(TOP)/2_power_grid.odb
 place-top: $(TOP)/6_place.odb
-views: $(LANE_VIEWS)
+route-lane: $(LANE)/11_final.odb
+route-top: $(TOP)/11_final.odb
+views: $(LANE_VIEWS) $(LANE_ROUTED_VIEWS)
 
 # synthesis
 $(LANE)/synth.key: FORCE
@@ -67,7 +74,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
 	$$(call lay_out,$(1),$(3))
 endef
 
-TOP_FLOORPLAN = flow/omx_outline.tcl flow/omx_macros.tcl $(LANE_VIEWS)
+TOP_FLOORPLAN = flow/omx_outline.tcl flow/omx_macros.tcl $(LANE_ROUTED_VIEWS)
 
 $(eval $(call stage,omx_lane,1_floorplan,floorplan,$(LANE)/synth/omx_lane.v,flow/omx_lane.pins $(LANE_SDC)))
 $(eval $(call stage,omx_lane,2_power_grid,pdn,$(LANE)/1_floorplan.odb))
@@ -76,11 +83,24 @@ $(eval $(call stage,omx_lane,4_global_place,global_place,$(LANE)/3_scan_swap.odb
 $(eval $(call stage,omx_lane,5_scan_stitch,scan_stitch,$(LANE)/4_global_place.odb))
 $(eval $(call stage,omx_lane,6_place,detail_place,$(LANE)/5_scan_stitch.odb))
 $(eval $(call stage,omx,1_floorplan,floorplan,$(TOP)/synth/omx.v,flow/omx.pins $(TOP_SDC) $(TOP_FLOORPLAN)))
-$(eval $(call stage,omx,2_power_grid,pdn,$(TOP)/1_floorplan.odb,flow/omx_grid.tcl $(LANE_VIEWS)))
-$(eval $(call stage,omx,3_scan_swap,scan_swap,$(TOP)/2_power_grid.odb,$(LANE_VIEWS)))
-$(eval $(call stage,omx,4_global_place,global_place,$(TOP)/3_scan_swap.odb,$(LANE_VIEWS)))
-$(eval $(call stage,omx,5_scan_stitch,scan_stitch,$(TOP)/4_global_place.odb,$(LANE_VIEWS)))
-$(eval $(call stage,omx,6_place,detail_place,$(TOP)/5_scan_stitch.odb,$(LANE_VIEWS)))
+$(eval $(call stage,omx,2_power_grid,pdn,$(TOP)/1_floorplan.odb,flow/omx_grid.tcl $(LANE_ROUTED_VIEWS)))
+$(eval $(call stage,omx,3_scan_swap,scan_swap,$(TOP)/2_power_grid.odb,$(LANE_ROUTED_VIEWS)))
+$(eval $(call stage,omx,4_global_place,global_place,$(TOP)/3_scan_swap.odb,$(LANE_ROUTED_VIEWS)))
+$(eval $(call stage,omx,5_scan_stitch,scan_stitch,$(TOP)/4_global_place.odb,$(LANE_ROUTED_VIEWS)))
+$(eval $(call stage,omx,6_place,detail_place,$(TOP)/5_scan_stitch.odb,$(LANE_ROUTED_VIEWS)))
+
+# Clock trees, routing, the ECO round and fill. From the tree on, both
+# modes are timed at the slow and the fast corner.
+$(eval $(call stage,omx_lane,7_clock_tree,clock_tree,$(LANE)/6_place.odb,$(LANE_SDC)))
+$(eval $(call stage,omx_lane,8_global_route,global_route,$(LANE)/7_clock_tree.odb,$(LANE_SDC)))
+$(eval $(call stage,omx_lane,9_route,detail_route,$(LANE)/8_global_route.odb,$(LANE_SDC)))
+$(eval $(call stage,omx_lane,10_eco,eco,$(LANE)/9_route.odb,$(LANE_SDC)))
+$(eval $(call stage,omx_lane,11_final,finish,$(LANE)/10_eco.odb,$(LANE_SDC)))
+$(eval $(call stage,omx,7_clock_tree,clock_tree,$(TOP)/6_place.odb,$(TOP_SDC) $(LANE_ROUTED_VIEWS)))
+$(eval $(call stage,omx,8_global_route,global_route,$(TOP)/7_clock_tree.odb,$(TOP_SDC) $(LANE_ROUTED_VIEWS)))
+$(eval $(call stage,omx,9_route,detail_route,$(TOP)/8_global_route.odb,$(TOP_SDC) $(LANE_ROUTED_VIEWS)))
+$(eval $(call stage,omx,10_eco,eco,$(TOP)/9_route.odb,$(TOP_SDC) $(LANE_ROUTED_VIEWS)))
+$(eval $(call stage,omx,11_final,finish,$(TOP)/10_eco.odb,$(TOP_SDC) $(LANE_ROUTED_VIEWS)))
 
 # the lane's abstract and timing view from its placement, estimates for the top
 $(LANE)/views.key: FORCE | $(LANE)/6_place.odb
@@ -89,17 +109,42 @@ $(LANE_VIEWS) &: $(LANE)/views.key
 	mkdir -p $(LANE)/views
 	for corner in SS TT FF; do CORNER=$$corner $(call lay_out,omx_lane,views,_$$corner) || exit 1; done
 
+# The lane's abstract and timing views from its routed layout, which the
+# top is placed and routed with.
+$(LANE)/views_routed.key: FORCE | $(LANE)/11_final.odb
+	@$(STAMP) $@ $(LANE)/11_final.odb $(LANE)/omx_lane.spef flow/views_routed.tcl $(FLOW_COMMON) $(LANE_SDC)
+$(LANE_ROUTED_VIEWS) &: $(LANE)/views_routed.key
+	mkdir -p $(LANE)/views
+	for corner in SS TT FF; do CORNER=$$corner $(call lay_out,omx_lane,views_routed,_$$corner) || exit 1; done
+
+# GDS of each level: the cells' layouts, and the lane's in the top. The
+# SRAM models have no layout and stay empty.
+KIT_GDS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+KIT_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+SRAM_LEF = $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
+$(LANE)/omx_lane.gds: $(LANE)/11_final.odb scripts/merge_gds.py
+	$(PYTHON) scripts/merge_gds.py $@ $(LANE)/11_final.def $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(KIT_LEF) --gds $(KIT_GDS) > $(LANE)/logs/gds.log 2>&1 || { tail -5 $(LANE)/logs/gds.log; exit 1; }
+$(TOP)/omx.gds: $(TOP)/11_final.odb $(LANE)/omx_lane.gds scripts/merge_gds.py
+	$(PYTHON) scripts/merge_gds.py $@ $(TOP)/11_final.def $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(KIT_LEF) $(SRAM_LEF) $(LANE)/views/omx_lane.lef --gds $(LANE)/omx_lane.gds $(KIT_GDS) \
+	    --empty '^fake' > $(TOP)/logs/gds.log 2>&1 || { tail -5 $(TOP)/logs/gds.log; exit 1; }
+
 # constraints, supplies and macros of the placed lane
 $(BUILD)/%/checks.pass: $(BUILD)/%/5_scan_stitch.odb flow/checks.tcl
 	$(call lay_out,$*,checks)
 	! grep -E "$(UNMATCHED_CONSTRAINT)" $(BUILD)/$*/logs/checks.log
 	touch $@
 
-pictures: $(LANE)/images/placement.png $(TOP)/images/placement.png
+pictures: $(LANE)/images/placement.png $(TOP)/images/placement.png $(LANE)/images/final.png $(TOP)/images/final.png
 $(BUILD)/%/images/placement.png: $(BUILD)/%/6_place.odb flow/picture.tcl
 	mkdir -p $(@D)
-	LEVEL=$* LEVEL_DIR=$(BUILD)/$* QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \
-	    > $(BUILD)/$*/logs/picture.log 2>&1
+	LEVEL=$* LEVEL_DIR=$(BUILD)/$* LAYOUT=$(BUILD)/$*/6_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+$(BUILD)/%/images/final.png: $(BUILD)/%/11_final.odb flow/picture.tcl
+	mkdir -p $(@D)
+	LEVEL=$* LEVEL_DIR=$(BUILD)/$* LAYOUT=$(BUILD)/$*/11_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$*/logs/picture_final.log 2>&1
 
 # floorplan and scan targets
 check-floorplan: $(LANE)/6_place.odb
@@ -116,17 +161,27 @@ $(LANE)/equivalence.pass: $(LANE)/6_place.odb
 SIGNOFF_LANE ?= signoff/omx_lane.toml
 SIGNOFF_TOP ?= signoff/omx.toml
 
-ci: ci-bench ci-flow
+ci: ci-bench ci-flow checks
 
 ci-bench:
-	signoff run $(SIGNOFF_TOP) --only lock,design,bench
+	signoff run $(SIGNOFF_TOP) --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci_omx
+	signoff run $(SIGNOFF_LANE) --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci_omx_lane
+
+# four-state reset check, latency and eligibility loop
+checks: xcheck latency
+xcheck:
+	tools/sim_checks.sh xcheck $(BUILD)/checks/xcheck
+xcheck-netlist: $(TOP)/6_place.odb $(LANE)/6_place.odb
+	tools/sim_checks.sh xcheck-netlist $(BUILD)/checks/xcheck_netlist $(TOP)/6_place.v $(LANE)/6_place.v
+latency:
+	tools/sim_checks.sh latency $(BUILD)/checks/latency
 
 ci-flow: $(LANE)/checks.pass $(LANE)/equivalence.pass $(LANE)/6_place.odb $(LANE_VIEWS) $(TOP)/synth/omx.v
 	$(PYTHON) scripts/check_floorplan.py omx_lane $(LANE)
 	signoff run $(SIGNOFF_LANE) --early $(LANE)/6_place.def
 	signoff run $(SIGNOFF_TOP) --early $(TOP)/synth/omx.v
 
-signoff:
+signoff: $(LANE)/omx_lane.gds $(TOP)/omx.gds
 	signoff run $(SIGNOFF_LANE)
 	signoff run $(SIGNOFF_TOP)
 

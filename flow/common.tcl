@@ -7,37 +7,89 @@ file mkdir $build/reports
 
 # Cells of all three flavours at one corner, the slow one unless CORNER
 # names another. The macros and the lane block come last, as their views
-# carry their own units.
+# carry their own units. From the clock tree on, the stages read the slow
+# and the fast corner together, and then time both modes.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set view_corners [list $corner]
+set corner_libs {}
+set clock_tree_built 0
 
 proc read_views {} {
-    global level build platform corner
+    global level build platform view_corners corner_libs
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach flavour {R L SL} {
         read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
     }
-    foreach flavour {RVT LVT SLVT} {
-        foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
-                       AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                       SEQ_%s_%s_nldm_220123.lib} {
-            read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour $corner]
-        }
-    }
     if {$level eq "omx"} {
         foreach macro {fakeram_256x128 fakeregfile_128x64 fakeram7_256x32} {
             read_lef $platform/lef/$macro.lef
-            read_liberty $platform/lib/NLDM/$macro.lib
         }
-        read_lef $::env(LANE_VIEWS_DIR)/omx_lane_est.lef
-        read_liberty $::env(LANE_VIEWS_DIR)/omx_lane_est_[string tolower $corner].lib
+        read_lef $::env(LANE_VIEWS_DIR)/$::env(LANE_VIEW).lef
+    }
+    if {[llength $view_corners] > 1} {
+        define_corners {*}$view_corners
+    }
+    foreach view_corner $view_corners {
+        set scene [expr {[llength $view_corners] > 1 ? [list -corner $view_corner] : {}}]
+        set files {}
+        foreach flavour {RVT LVT SLVT} {
+            foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                           AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                           SEQ_%s_%s_nldm_220123.lib} {
+                lappend files $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour $view_corner]
+            }
+        }
+        if {$level eq "omx"} {
+            foreach macro {fakeram_256x128 fakeregfile_128x64 fakeram7_256x32} {
+                lappend files $platform/lib/NLDM/$macro.lib
+            }
+            lappend files $::env(LANE_VIEWS_DIR)/$::env(LANE_VIEW)_[string tolower $view_corner].lib
+        }
+        foreach file $files {
+            read_liberty {*}$scene $file
+        }
+        dict set corner_libs $view_corner $files
     }
 }
 
+# Both modes are read when both corners are, and each mode gets a scene
+# for each corner. Behind the tree every clock is propagated, and the port
+# delays count from the mean arrival that the tree gives.
 proc read_constraints {} {
-    global level platform signal_layers clock_layers
-    read_sdc constraints/${level}_func.sdc
+    global level platform view_corners corner_libs
+    if {[llength $view_corners] > 1} {
+        # The shift scenes come before their constraints, which measure the
+        # clock arrival in them.
+        read_sdc -mode func constraints/${level}_func.sdc
+        set_mode scan_shift
+        foreach view_corner $view_corners {
+            if {[sta::find_scene shift_$view_corner] eq "NULL"} {
+                define_scene shift_$view_corner -mode scan_shift -liberty [dict get $corner_libs $view_corner]
+            }
+        }
+        read_sdc -mode scan_shift constraints/${level}_scan_shift.sdc
+        set_mode func
+        set modes {func scan_shift}
+    } else {
+        read_sdc constraints/${level}_func.sdc
+        set modes {}
+    }
+    if {$::clock_tree_built} {
+        foreach mode $modes {
+            set_mode $mode
+            set_propagated_clock [all_clocks]
+        }
+        if {[llength $modes]} {
+            set_mode func
+        } else {
+            set_propagated_clock [all_clocks]
+        }
+    }
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M5
+    # the kit leaves M8 and M9 without resistance, which stops grid analysis
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* DHL* DLL* ICG*}
 }
 
@@ -56,6 +108,30 @@ proc save_stage {name} {
     write_db $build/$name.odb
     write_def $build/$name.def
     write_verilog $build/$name.v
+}
+
+# Worst setup and hold paths of each group, skew and latency of every
+# scene, and the cell area, for the run records.
+proc report_stage {name} {
+    global build
+    set handle [open $build/reports/$name.txt w]
+    foreach scene [sta::scenes] {
+        set scene_name [$scene name]
+        with_output_to_variable text {
+            report_checks -scenes $scene_name -path_delay min_max -format end -group_path_count 1
+            report_clock_skew -scenes $scene_name
+            report_clock_latency -scenes $scene_name
+        }
+        puts $handle "scene $scene_name\n$text"
+    }
+    with_output_to_variable text {
+        report_tns -max
+        report_tns -min
+        report_check_types -max_slew -max_capacitance -max_fanout -violators
+        report_design_area
+    }
+    puts $handle $text
+    close $handle
 }
 
 # {edge group pins} for each group of a pin order file, where name[a:b]

@@ -17,22 +17,25 @@ foreach port [$block getBTerms] {
     if {$outer eq "NULL"} {
         continue
     }
+    # The port keeps its net, so that a netlist names it as the port, and
+    # the cells move to the inner net. The buffer's name has no brackets,
+    # which parasitics files cannot match in an instance name, and differs
+    # from the net's, since a netlist cannot give both one name.
     set name [$port getName]
     set inner [odb::dbNet_create $block port_$name]
-    set cell [odb::dbInst_create $block $buffer port_$name]
+    set cell [odb::dbInst_create $block $buffer port_buffer_[string map {[ _ ] {}} $name]]
+    foreach iterm [$outer getITerms] {
+        $iterm connect $inner
+    }
     if {[$port getIoType] eq "INPUT"} {
-        foreach iterm [$outer getITerms] {
-            $iterm connect $inner
-        }
         [$cell findITerm A] connect $outer
         [$cell findITerm Y] connect $inner
     } else {
-        $port disconnect
-        $port connect $inner
-        [$cell findITerm A] connect $outer
-        [$cell findITerm Y] connect $inner
+        [$cell findITerm A] connect $inner
+        [$cell findITerm Y] connect $outer
     }
-    lassign [$port getFirstPinLocation] x y
+    $cell setDoNotTouch 1
+    lassign [$port getFirstPinLocation] found x y
     set x [expr {min(max($x, round($core_x0 * $dbu)), round($core_x1 * $dbu) - [$buffer getWidth])}]
     set y [expr {min(max($y, round($core_y0 * $dbu)), round($core_y1 * $dbu) - [$buffer getHeight])}]
     $cell setLocation $x $y

@@ -17,6 +17,9 @@ set supply_pin_layer M6
 # routing
 set signal_layers M2-M6
 set clock_layers M4-M6
+# share of each layer's tracks that global routing keeps free
+set route_adjustment 0.25
+set route_end_iterations 64
 
 # placement
 set place_density 0.66
@@ -28,3 +31,20 @@ set chains {
     {1 core scan_in[1] scan_out[1]}
 }
 set chain_band 1.08
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 40
+set clock_cluster_size 16
+set clock_cluster_diameter 20
+
+# repair
+set setup_margin 10
+set hold_margin 6
+
+# ECO
+set eco_hold_margin 3
+
+# finish
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

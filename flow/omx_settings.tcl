@@ -24,7 +24,10 @@ set main_strap_pitch 21.6
 
 # routing
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M5-M7
+# share of each layer's tracks that global routing keeps free
+set route_adjustment 0.25
+set route_end_iterations 64
 
 # placement
 set place_density 0.62
@@ -38,3 +41,20 @@ set chains {
     {11 core scan_in[11] scan_out[11]}
 }
 set chain_band 2.16
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 60
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+
+# repair
+set setup_margin 10
+set hold_margin 4
+
+# ECO
+set eco_hold_margin 3
+
+# finish
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -10,9 +10,9 @@ if {$level eq "omx"} {
     foreach macro {fakeram_256x128 fakeregfile_128x64 fakeram7_256x32} {
         read_lef $platform/lef/$macro.lef
     }
-    read_lef $::env(LANE_VIEWS_DIR)/omx_lane_est.lef
+    read_lef $::env(LANE_VIEWS_DIR)/$::env(LANE_VIEW).lef
 }
-read_def $build/6_place.def
+read_def $::env(LAYOUT)
 
 # the supply straps would hide the cells, so they are left out of the picture
 foreach net [[ord::get_db_block] getNets] {
@@ -22,4 +22,4 @@ foreach net [[ord::get_db_block] getNets] {
         }
     }
 }
-save_image -width 1200 $build/images/placement.png
+save_image -width 1200 $::env(IMAGE)

@@ -1,0 +1,106 @@
+source flow/common.tcl
+set view_corners {SS FF}
+load_stage 6_place
+
+set block [ord::get_db_block]
+
+# The driver of a clock net, or an empty string for a port.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# The net at the head of the chain of buffers and inverters that drives net.
+proc tree_root {net} {
+    while {[set driver [net_driver $net]] ne ""} {
+        if {![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+            break
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    return $net
+}
+
+# The builder would give the SRAMs a tree of their own, clocked well ahead
+# of the registers around them, so their clock pins are taken off before
+# the tree is built and joined to the nearest register leaf after it.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "omx_lane"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[sta::is_clock [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]} {
+            lappend sram_pins [list $iterm $net]
+            $iterm disconnect
+        }
+    }
+}
+puts "SRAM clock pins held off the tree: [llength $sram_pins]"
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+
+# leaves: nets of tree buffers that drive register clock pins directly
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set driver [net_driver $net]
+    if {$driver ne "" && [regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+        dict set leaves [$net getName] [list $net $driver]
+    }
+}
+foreach entry $sram_pins {
+    lassign $entry iterm root
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    dict for {name leaf} $leaves {
+        lassign $leaf net driver
+        if {[[tree_root $net] getName] ne [$root getName]} {
+            continue
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no register leaf of [$root getName] for [[$iterm getInst] getName]"
+    }
+    $iterm connect $best
+    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+}
+
+# port budgets and repair against the built tree
+set clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage clock_tree
+
+save_stage 7_clock_tree

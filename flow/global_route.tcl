@@ -1,0 +1,21 @@
+source flow/common.tcl
+set view_corners {SS FF}
+set clock_tree_built 1
+load_stage 7_clock_tree
+
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# repair on the routes' wires, then route again where cells changed
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+report_stage global_route
+
+save_stage 8_global_route

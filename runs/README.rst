@@ -1,0 +1,22 @@
+====
+Runs
+====
+
+Each row is one run of the flow from a clean build folder, with the
+figures of its last stage. Slack is in ps, from the flow's own extraction
+(SS for setup, FF for hold, both modes), and the area is the cells' area
+without fill. Overflow is that of the last global route, and the DRC count
+is the router's at the end of detailed routing.
+
+========================  =============  ======  =====  =======  =====  =========  ======  ==========  ========================
+run                       level          stage   WNS    TNS      hold   hold TNS   over-   DRC count   area (um2)
+                                                                                   flow
+========================  =============  ======  =====  =======  =====  =========  ======  ==========  ========================
+first_route (1)           ``omx_lane``   GDS     +215   0        -0.1   -0.1       0       0           1,607 (64%)
+first_route (1)           ``omx``        GDS     +101   0        -78    -487       0       0           25,172 (54%, with macros)
+========================  =============  ======  =====  =======  =====  =========  ======  ==========  ========================
+
+The records:
+
+- ``first_route.rst``: the first layout of both levels to GDS, and the
+  first sign-off runs, which fail.
