@@ -12,11 +12,15 @@ is the router's at the end of detailed routing.
 run                       level          stage   WNS    TNS      hold   hold TNS   over-   DRC count   area (um2)
                                                                                    flow
 ========================  =============  ======  =====  =======  =====  =========  ======  ==========  ========================
+trial_placement           ``omx_lane``   place   +116   0        n/a    n/a        n/a     n/a         1,452 (58%)
+trial_placement           ``omx``        place   +32    0        n/a    n/a        n/a     n/a         24,348 (52%, with macros)
 first_route (1)           ``omx_lane``   GDS     +215   0        -0.1   -0.1       0       0           1,607 (64%)
 first_route (1)           ``omx``        GDS     +101   0        -78    -487       0       0           25,172 (54%, with macros)
 ========================  =============  ======  =====  =======  =====  =========  ======  ==========  ========================
 
 The records:
 
+- ``trial_placement.rst``: the first full-size netlists placed at the
+  real clocks, the cell counts and the choice of the deskew depth.
 - ``first_route.rst``: the first layout of both levels to GDS, and the
   first sign-off runs, which fail.
