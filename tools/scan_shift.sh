@@ -1,0 +1,54 @@
+#!/bin/sh
+# run from the project root:
+#   tools/scan_shift.sh LEVEL BUILD OUT_DIR
+# LEVEL is omx_lane or omx, BUILD the folder that holds both levels
+set -eu
+
+level=$1
+build=$2
+out=$3
+mkdir -p "$out"
+
+cells=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}/verilog/stdcell
+simulate="poppy sim --threads ${THREADS:-4} --timescale 1ns/1ps -nospecify"
+
+case $level in
+omx_lane) netlists="$build/omx_lane/11_final.v" ;;
+omx) netlists="$build/omx/11_final.v $build/omx_lane/11_final.v" ;;
+*) echo "unknown level $level"; exit 1 ;;
+esac
+for netlist in $netlists; do
+    [ -f "$netlist" ] || { echo "scan shift $level: FAIL, netlist missing: $netlist"; exit 1; }
+done
+
+python3 scripts/scan_bench.py "$level" "$build" "$out"
+
+# The kit models only its RVT cells, so the LVT and SLVT names are copies
+# under their own names, made here and never in the project.
+mkdir -p "$out/cells"
+models=""
+for file in "$cells"/asap7sc7p5t_*_RVT_*.v "$cells/empty.v"; do
+    [ -f "$file" ] || { echo "scan shift $level: FAIL, cell models missing in $cells"; exit 1; }
+    name=$(basename "$file" .v)
+    for flavour in L SL; do
+        sed "s/_ASAP7_75t_R\\b/_ASAP7_75t_$flavour/g" "$file" > "$out/cells/${name}_$flavour.v"
+        models="$models -v $out/cells/${name}_$flavour.v"
+    done
+    models="$models -v $file"
+done
+for macro in macros/*.v; do
+    models="$models -v $macro"
+done
+
+log=$out/scan_shift.log
+status=0
+$simulate -I "$out" tests/scan/omx_scan_bench.sv $netlists $models --top omx_scan_bench --seed 1 \
+    --cache "$out/cache" +seed=1 > "$log" 2>&1 || status=$?
+grep "^SCAN" "$log" | grep -v "position\|edge [0-9]" || true
+if [ $status -ne 0 ] || ! grep -q "^SCAN PASS" "$log"; then
+    grep "^SCAN chain [0-9]* \(position\|edge\)" "$log" | head -10 || true
+    grep "^ERROR" "$log" | head -10 || true
+    echo "scan shift $level: FAIL (status $status, $log)"
+    exit 1
+fi
+echo "scan shift $level: PASS"
