@@ -28,7 +28,7 @@ export LANE_VIEW = omx_lane
 .PHONY: all synth floorplan place views pictures ci ci-flow ci-bench check-floorplan check-floorplan-top \
     equivalence signoff model clean FORCE
 .PHONY: route gds route-lane route-top
-.PHONY: checks xcheck xcheck-netlist latency synth-lane floorplan-lane place-lane synth-top floorplan-top place-top
+.PHONY: checks xcheck xcheck-netlist latency layout-reports flat-timing clock-report slvt-share scan-shift synth-lane floorplan-lane place-lane synth-top floorplan-top place-top
 .DELETE_ON_ERROR:
 
 all: place
@@ -184,6 +184,36 @@ ci-flow: $(LANE)/checks.pass $(LANE)/equivalence.pass $(LANE)/6_place.odb $(LANE
 signoff: $(LANE)/omx_lane.gds $(TOP)/omx.gds
 	signoff run $(SIGNOFF_LANE)
 	signoff run $(SIGNOFF_TOP)
+	$(MAKE) -k layout-reports xcheck-netlist checks
+
+# the project's own checks on the final layouts of both levels
+FINAL_LAYOUTS = $(LANE)/11_final.odb $(TOP)/11_final.odb
+
+layout-reports: flat-timing clock-report slvt-share scan-shift
+
+flat-timing: $(FINAL_LAYOUTS)
+	@status=0; for mode in func scan_shift; do for corner in SS FF; do \
+	    log=$(TOP)/logs/report_flat_$${mode}_$$corner.log; \
+	    LEVEL_DIR=$(TOP) MODE=$$mode CORNER=$$corner $(LAYOUT) flow/report_flat.tcl > $$log 2>&1 \
+	        || status=1; \
+	    grep -E "^(flat|Error)" $$log; \
+	done; done; exit $$status
+
+clock-report: $(FINAL_LAYOUTS)
+	@status=0; for corner in SS FF; do \
+	    log=$(TOP)/logs/report_clocks_$$corner.log; \
+	    LEVEL_DIR=$(TOP) CORNER=$$corner $(LAYOUT) flow/report_clocks.tcl > $$log 2>&1 \
+	        || status=1; \
+	    grep -E "^(clock|gray|Error) " $$log; \
+	done; exit $$status
+
+slvt-share: $(FINAL_LAYOUTS)
+	$(PYTHON) scripts/slvt_share.py $(BUILD)
+
+scan-shift: $(FINAL_LAYOUTS)
+	@status=0; for level in omx_lane omx; do \
+	    tools/scan_shift.sh $$level $(BUILD) $(BUILD)/checks/scan_$$level || status=1; \
+	done; exit $$status
 
 model:
 	$(MAKE) -C model

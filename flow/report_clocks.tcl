@@ -1,0 +1,159 @@
+set ::env(MODE) func
+source flow/report_load.tcl
+
+# limits in ps, which hold at the slow corner
+set core_skew_limit 100
+set core_insertion_limit 595
+set rx_skew_limit 80
+set rx_insertion_limit 350
+set gray_spread_limit 250
+
+set report [open $build/reports/clocks_$corner.txt w]
+set failed 0
+
+# Each sink counts with its late arrival, so skew is the spread of the
+# derated arrivals and insertion the latest one.
+proc late_arrival {pin} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    return $arrival
+}
+
+# {count skew insertion latest earliest} of the sinks against the source pin
+proc tree_figures {sinks source} {
+    if {![llength $sinks]} {
+        error "no sinks behind [get_full_name $source]"
+    }
+    set start [late_arrival $source]
+    set arrivals {}
+    foreach pin $sinks {
+        lappend arrivals [list [expr {[late_arrival $pin] - $start}] [get_full_name $pin]]
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    set earliest [lindex $arrivals 0]
+    set latest [lindex $arrivals end]
+    list [llength $arrivals] [expr {[lindex $latest 0] - [lindex $earliest 0]}] [lindex $latest 0] \
+        [lindex $latest 1] [lindex $earliest 1]
+}
+
+# The fast corner is printed for information.
+proc judge {figure limit text} {
+    global report failed corner
+    set line [format "%s %.1f ps (limit %d)" $text $figure $limit]
+    if {$corner ne "SS"} {
+        append line " info"
+    } elseif {$figure > $limit} {
+        append line " FAIL"
+        incr failed
+    } else {
+        append line " ok"
+    }
+    puts $line
+    puts $report $line
+}
+
+# No register of these trees takes the falling edge, so rise arrivals are
+# the active ones.
+foreach clock {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3} {
+    if {[llength [all_registers -fall_clock $clock -edge_triggered]]} {
+        error "$clock has registers on its falling edge"
+    }
+}
+
+# core tree, every register and SRAM clock pin of the top and the lanes
+set sinks [all_registers -clock core_clk -edge_triggered -clock_pins]
+set macros [get_cells -hierarchical -filter "ref_name =~ fake*"]
+if {[llength $macros] != 9} {
+    error "expected 9 SRAMs, found [llength $macros]"
+}
+foreach macro $macros {
+    set clock_pins {}
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+        if {[get_property $pin is_clock]} {
+            lappend clock_pins $pin
+        }
+    }
+    if {![llength $clock_pins]} {
+        error "core_clk reaches no clock pin of [get_full_name $macro]"
+    }
+    lappend sinks {*}$clock_pins
+}
+set groups {}
+foreach pin $sinks {
+    set group top
+    regexp {^(u_lane\d)/} [get_full_name $pin] -> group
+    dict lappend groups $group $pin
+}
+if {[lsort [dict keys $groups]] ne {top u_lane0 u_lane1 u_lane2 u_lane3}} {
+    error "core_clk reaches only [dict keys $groups]"
+}
+lassign [tree_figures $sinks [get_ports core_clk]] count skew insertion latest earliest
+judge $skew $core_skew_limit "clock $corner core_clk skew over $count sinks"
+judge $insertion $core_insertion_limit "clock $corner core_clk insertion from the port"
+puts $report "  latest $latest, earliest $earliest"
+
+# where the core skew comes from, in the report only
+dict for {group members} $groups {
+    lassign [tree_figures $members [get_ports core_clk]] count skew insertion latest earliest
+    puts $report [format "  %s alone: skew %.1f ps, insertion %.1f ps, earliest %s" $group $skew $insertion $earliest]
+}
+
+# rx trees, from each lane's pin
+foreach lane {0 1 2 3} {
+    set sinks [all_registers -clock rx_clk$lane -edge_triggered -clock_pins]
+    foreach pin $sinks {
+        if {![string match u_lane$lane/* [get_full_name $pin]]} {
+            error "rx_clk$lane reaches [get_full_name $pin] outside its lane"
+        }
+    }
+    lassign [tree_figures $sinks [get_pins u_lane$lane/rx_clk]] count skew insertion latest earliest
+    judge $skew $rx_skew_limit "clock $corner rx_clk$lane skew over $count sinks"
+    judge $insertion $rx_insertion_limit "clock $corner rx_clk$lane insertion from u_lane$lane/rx_clk"
+    puts $report "  latest $latest, earliest $earliest"
+}
+
+# Gray buses, at the first synchronizer stage. The spread runs from the
+# earliest early arrival to the latest late arrival of any bit and edge.
+foreach lane {0 1 2 3} {
+    foreach bus {write_pointer_gray read_pointer_gray} sync {u_write_pointer_sync u_read_pointer_sync} {
+        set prefix u_lane$lane/u_elastic_buffer
+        set early {}
+        set late {}
+        foreach bit {0 1 2 3} {
+            set pin [get_pins -quiet "$prefix.$sync.stage1\[$bit\]\$_DFF_P_/D"]
+            set launch [get_cells -quiet "$prefix.$bus\[$bit\]*"]
+            if {[llength $pin] != 1 || [llength $launch] != 1} {
+                error "bit $bit of $prefix.$bus or its synchronizer not found"
+            }
+            set starts [get_fanin -to $pin -startpoints_only -flat]
+            if {![llength $starts]} {
+                error "nothing reaches [get_full_name $pin]"
+            }
+            foreach start $starts {
+                if {[string first "[get_full_name $launch]/" [get_full_name $start]] != 0} {
+                    error "[get_full_name $pin] is also launched from [get_full_name $start]"
+                }
+            }
+            foreach edge {rise fall} {
+                lappend late [get_property $pin arrival_max_$edge]
+                lappend early [get_property $pin arrival_min_$edge]
+            }
+        }
+        foreach value [concat $early $late] {
+            if {![string is double -strict $value]} {
+                error "no arrival at the first stage of $prefix.$sync"
+            }
+        }
+        set spread [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]
+        judge $spread $gray_spread_limit "gray $corner u_lane$lane $bus spread"
+    }
+}
+
+close $report
+if {$failed} {
+    puts "clock report $corner: FAIL ($failed figures)"
+    exit 1
+}
+puts "clock report $corner: PASS"

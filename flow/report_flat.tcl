@@ -1,0 +1,64 @@
+source flow/report_load.tcl
+
+set clocks [dict get {func {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3} scan_shift {scan_clk}} $mode]
+set report [open $build/reports/flat_${mode}_$corner.txt w]
+set failed 0
+
+# The worst path of a check, as {slack endpoint}, with the paths limited to
+# those that a clock captures when one is named.
+proc worst_path {delay args} {
+    set worst {}
+    foreach path_end [find_timing_paths {*}$args -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $path_end slack]
+        if {![string is double -strict $slack]} {
+            error "unreadable slack '$slack'"
+        }
+        if {![llength $worst] || $slack < [lindex $worst 0]} {
+            set worst [list $slack [get_full_name [get_property $path_end endpoint]]]
+        }
+    }
+    return $worst
+}
+
+# worst setup and hold by capturing clock
+set worst_of_clocks {}
+foreach clock $clocks {
+    set figures {}
+    foreach {check delay} {setup max hold min} {
+        set worst [worst_path $delay -to [get_clocks $clock]]
+        if {![llength $worst]} {
+            error "$clock captures no path for $check"
+        }
+        lassign $worst slack endpoint
+        dict lappend worst_of_clocks $delay $slack
+        set verdict [expr {$slack < 0 ? "FAIL" : "ok"}]
+        if {$slack < 0} {
+            incr failed
+        }
+        set line [format "flat %s %s %s %s slack %.1f ps %s" $mode $corner $clock $check $slack $verdict]
+        puts $line
+        puts $report "$line at $endpoint"
+    }
+}
+
+# Any path that none of these clocks captures is worse than all of them.
+foreach {check delay} {setup max hold min} {
+    set worst [worst_path $delay]
+    if {![llength $worst]} {
+        error "no $check path in the design"
+    }
+    lassign $worst slack endpoint
+    if {$slack < [tcl::mathfunc::min {*}[dict get $worst_of_clocks $delay]]} {
+        set line [format "flat %s %s other %s slack %.1f ps FAIL" $mode $corner $check $slack]
+        puts $line
+        puts $report "$line at $endpoint"
+        incr failed
+    }
+}
+
+close $report
+if {$failed} {
+    puts "flat timing $mode $corner: FAIL ($failed checks)"
+    exit 1
+}
+puts "flat timing $mode $corner: PASS"

@@ -1,0 +1,149 @@
+`timescale 1ns/1ps
+
+module omx_scan_bench;
+
+  logic scan_clk = 1'b0;
+  logic test_mode = 1'b1;
+  logic scan_en = 1'b1;
+
+  // chain table and flop probes of the level
+  `include "scan_chains.svh"
+
+  logic [SCAN_WIDTH-1:0] scan_in = '0;
+  wire  [SCAN_WIDTH-1:0] scan_out;
+
+  // bits taken by each scan input, one per rising edge
+  bit sent [SCAN_WIDTH][$];
+  int edges;
+  int out_errors [CHAINS];
+  int flop_errors [CHAINS];
+  int unknown [CHAINS];
+
+`ifdef SCAN_TOP
+  omx dut (
+    .core_clk   (1'b0),
+    .core_rst_n (1'b1),
+    .rx_clk0    (1'b0),
+    .rx_clk1    (1'b0),
+    .rx_clk2    (1'b0),
+    .rx_clk3    (1'b0),
+    .rx_rst_n0  (1'b1),
+    .rx_rst_n1  (1'b1),
+    .rx_rst_n2  (1'b1),
+    .rx_rst_n3  (1'b1),
+    .rx_data0   (32'd0),
+    .rx_data1   (32'd0),
+    .rx_data2   (32'd0),
+    .rx_data3   (32'd0),
+    .odu_ready  (1'b0),
+    .odu_data   (),
+    .odu_valid  (),
+    .odu_start  (),
+    .scan_clk   (scan_clk),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+`else
+  // The top's root mux sends scan_clk down the core tree, so the lane
+  // alone gets it on core_clk too.
+  omx_lane dut (
+    .rx_clk      (1'b0),
+    .rx_rst_n    (1'b1),
+    .rx_data     (32'd0),
+    .core_clk    (scan_clk),
+    .core_reset  (1'b0),
+    .dsk_pop     (1'b0),
+    .dsk_flush   (1'b0),
+    .dsk_data    (),
+    .dsk_marker  (),
+    .dsk_valid   (),
+    .dsk_lane_id (),
+    .dsk_status  (),
+    .scan_clk    (scan_clk),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+`endif
+
+  // Every SDFH inverts from SI to QN, so the flop at a position holds the
+  // bit taken that many edges earlier, inverted once for itself and once
+  // for each flop ahead of it.
+  function automatic bit expected(int chain, int position);
+    int taken = edges - 1 - position;
+    return sent[CHAIN_IN[chain]][taken] ^ ((position + 1) % 2);
+  endfunction
+
+  task automatic check_flop(int chain, int position, logic value);
+    if (value === 1'bx || value === 1'bz) begin
+      unknown[chain]++;
+    end else if (value !== expected(chain, position)) begin
+      if (flop_errors[chain] < 5) begin
+        $display("SCAN chain %0d position %0d holds %b, expected %b", chain, position, value,
+                 expected(chain, position));
+      end
+      flop_errors[chain]++;
+    end
+  endtask
+
+  initial begin
+    int seed;
+    int failed;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+
+    // shift random bits through every chain and one more length
+    for (edges = 1; edges <= 2 * LONGEST + 8; edges++) begin
+      for (int port = 0; port < SCAN_WIDTH; port++) begin
+        automatic bit value = 1'($urandom);
+        scan_in[port] = value;
+        sent[port].push_back(value);
+      end
+      #5 scan_clk = 1'b1;
+      #5 scan_clk = 1'b0;
+
+      // Two neighbours swapped in the report hold equal bits half the
+      // time, so the flops are compared over the last eight edges.
+      if (edges > 2 * LONGEST) begin
+        check_flops();
+      end
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (edges >= CHAIN_LENGTH[chain]) begin
+          automatic bit want = expected(chain, CHAIN_LENGTH[chain] - 1);
+          if (scan_out[CHAIN_OUT[chain]] !== want) begin
+            if (out_errors[chain] < 5) begin
+              $display("SCAN chain %0d edge %0d scan_out[%0d] is %b, expected %b", chain, edges,
+                       CHAIN_OUT[chain], scan_out[CHAIN_OUT[chain]], want);
+            end
+            out_errors[chain]++;
+          end
+        end
+      end
+    end
+    edges--;
+
+    failed = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      $display("SCAN chain %0d scan_in[%0d] to scan_out[%0d] length %0d: %0d output errors, %0d flop errors, %0d unknown %s",
+               chain, CHAIN_IN[chain], CHAIN_OUT[chain], CHAIN_LENGTH[chain], out_errors[chain],
+               flop_errors[chain], unknown[chain],
+               (out_errors[chain] || flop_errors[chain] || unknown[chain]) ? "FAIL" : "ok");
+      if (out_errors[chain] || flop_errors[chain] || unknown[chain]) begin
+        failed++;
+      end
+    end
+    if (failed) begin
+      $display("SCAN FAIL (%0d of %0d chains)", failed, CHAINS);
+      $error("scan shift failed");
+    end else begin
+      $display("SCAN PASS (%0d chains, %0d edges)", CHAINS, edges);
+    end
+    $finish;
+  end
+
+endmodule
