@@ -116,17 +116,22 @@ the FIFO is not full, so the buffer fills only while the FIFO is full.
 
 The buffer is the only structure shared by two reset domains. Each side has
 its own ``omx_reset_handshake``, and only their requests and acknowledges
-cross. A side whose local reset is asserted raises its request. Each side
-holds its part of the buffer (pointer and, on the core side, the deskew FIFO)
-in reset while its own request or the other side's is up, and the other side
-acknowledges once it holds. The requesting
-side drops its request once its local reset has ended, the acknowledge has
-arrived, and the other side's synchronized pointer reads zero. The other side
-leaves its hold when the request has dropped. No side waits for the other to
-leave reset, so the handshake cannot hold itself, and any start state of its
-flops resolves. The pointer check covers a pointer bit that resolves one cycle
-later than the acknowledge in its synchronizer. While either side holds, the
-write side drops arriving blocks and the read side moves no entry.
+cross. A side whose local reset is asserted raises its request, but only once
+it has seen the acknowledge of any earlier handshake low, so a reset of any
+length is taken. The other side clears its own pointer in the cycle it first
+sees the request and acknowledges on the same edge. The requesting side clears
+its pointer only once it sees that acknowledge, because until then the other
+side still samples the pointer, and a cleared Gray pointer changes several
+bits at once. Each side blocks its part of the buffer (pointer and, on the
+core side, the deskew FIFO) while its local reset, its own request or the
+other side's request is up, and for one cycle after, which covers a pointer
+bit that resolves one cycle later than the request in its synchronizer. The
+requesting side drops its request once its local reset has ended and the
+acknowledge has arrived, and the other side leaves its hold when the request
+has dropped. No side waits for the other to leave reset, so the handshake
+cannot hold itself, and any start state of its flops resolves. While either
+side blocks, the write side drops arriving blocks and the read side moves no
+entry. The link model checks these rules (*Protocol models* below).
 
 Depth against the pointer round trip
 ------------------------------------
@@ -580,26 +585,22 @@ is dropped while either side of its elastic buffer is held, and
 Reset lengths
 -------------
 
-A side of the elastic buffer must not leave reset on an acknowledge that is
-left over from the previous handshake. Such an acknowledge lasts at most four
-cycles of the other clock (synchronizer with its phase, hold, acknowledge)
-and three cycles of the side's own clock (synchronizer with its phase), so
-the local reset at the handshake must outlast it:
+One cycle of local reset at a handshake is enough, since it is latched into
+the request or the waiting flop, and every other flop that a reset clears is
+reset synchronously in one cycle. The pin synchronizer asserts at once and
+releases on the second rising edge, so any pulse that it accepts gives at
+least two cycles of local reset. The handshake itself then needs both clocks
+of the lane to run for about four cycles of each (request, acknowledge and
+release through two-flop synchronizers).
 
-=================  ==================================  ===========
-reset              leftover acknowledge                time
-=================  ==================================  ===========
-``rx_rst_nN``      4 x 0.941 + 3 x 1.204               7.4 ns
-``core_rst_n``     4 x 1.204 + 3 x 0.941               7.6 ns
-=================  ==================================  ===========
-
-Both are within eight cycles of the slower clock. The minimum length of each
-reset at its pin is 16 cycles of 1.204 ns, 19.3 ns, about twice that, with
-both clocks of each lane running. The reset pipeline behind the synchronizer
-only lengthens the local reset. In the elastic buffer's unit bench, 400 runs
-with local resets of 7 rx and 9 core cycles passed, and resets of 3 cycles
-failed with stale entries. *Interface of omx*, section Resets, states the
-minimum at the ports.
+The specification sets the minimum length of each reset at its pin to 16
+cycles of the slowest clock, 16 x 1.204 ns = 19.3 ns, with both clocks of
+each lane running. This is far above the one cycle that the logic needs and
+leaves room for the reset's own distribution at the chip level. In the
+elastic buffer's unit bench about 1,000 runs with local resets of 1 to 12
+cycles in each phase of the handshake passed, with ideal and with
+late-resolving synchronizer bits. *Interface of omx*, section Resets, states
+the minimum at the ports.
 
 A lane whose ``rx_clk`` is stopped keeps its core side held (status bit 4)
 until the clock runs again. The other lanes overflow and report deskew

@@ -10,6 +10,10 @@ const
 
   -- a request is raised only after the acknowledge of the last one is seen low
   WAIT_ACK_LOW : true;
+  -- the requesting side clears its pointer only once it sees the acknowledge
+  CLEAR_ON_ACK : true;
+  -- a side stays blocked for one cycle after its hold terms fall
+  HOLD_CYCLE : true;
 
 type
   lane_t : 0..LANES-1;
@@ -35,6 +39,7 @@ type
   handshake_side_t : record
     state : handshake_t;
     ack : boolean;
+    hold : boolean;
     seen_request : boolean;
     seen_ack : boolean;
   end;
@@ -52,6 +57,8 @@ var
   read_copy : pointer_t;
   read_pointer : pointer_t;
   write_copy : pointer_t;
+  read_copy_suspect : boolean;
+  write_copy_suspect : boolean;
 
   core_reset : boolean;
   core_reset_seen : boolean;
@@ -118,8 +125,20 @@ end;
 
 function handshake_clear() : boolean;
 begin
-  return rx.state = IDLE & !rx.ack & !rx.seen_request & !rx.seen_ack
-       & core.state = IDLE & !core.ack & !core.seen_request & !core.seen_ack;
+  return rx.state = IDLE & !rx.ack & !rx.hold & !rx.seen_request & !rx.seen_ack
+       & core.state = IDLE & !core.ack & !core.hold & !core.seen_request & !core.seen_ack;
+end;
+
+-- the side moves no entry and ignores the other side's pointer
+function blocked(side : handshake_side_t; reset : boolean) : boolean;
+begin
+  return reset | side.state != IDLE | (side.hold & HOLD_CYCLE) | side.seen_request;
+end;
+
+-- the side clears its own pointer
+function clearing(side : handshake_side_t) : boolean;
+begin
+  return side.seen_request | (side.state = REQ & (side.seen_ack | !CLEAR_ON_ACK));
 end;
 
 procedure check_messages(side : handshake_side_t; peer : handshake_side_t);
@@ -144,6 +163,7 @@ begin
     check_messages(side, peer);
   end;
   side.ack := side.seen_request;
+  side.hold := reset | side.state != IDLE | side.seen_request;
   side.state := next_request_state(side, reset);
   side.seen_request := peer.state = REQ;
   side.seen_ack := peer.ack;
@@ -194,16 +214,17 @@ rule "rx clock, lane 0"
   may_advance(0)
 ==>
 var
-  held : boolean;
   in_reset : boolean;
   flush_buffer : boolean;
   pass : boolean;
 begin
-  held := rx.seen_request;
-  in_reset := source[0].reset | rx.state != IDLE | held;
+  in_reset := blocked(rx, source[0].reset);
+  if !in_reset then
+    assert !owned | !read_copy_suspect "rx uses a read pointer sampled while it jumped";
+  end;
 
-  -- buffer cleared only while the core side is held
-  flush_buffer := held | (rx.state = REQ & rx.seen_ack);
+  -- buffer cleared only while the core side is blocked
+  flush_buffer := clearing(rx);
   if flush_buffer & armed then
     owned := true;
   end;
@@ -229,14 +250,16 @@ begin
     end;
   end;
 
-  -- read pointer synchronizer, held at zero in reset
-  if in_reset then
-    read_copy := 0;
-    read_jumped := false;
-  else
+  -- read pointer synchronizer, without reset
+  -- A sample taken after a jump may hold any value, and the next sample is
+  -- exact. A request sampled in the same cycle may itself settle a cycle
+  -- late, so a side must already be blocked when it samples a jump.
+  if !in_reset then
     assert !owned | !read_jumped "rx samples a read pointer that jumped";
-    read_copy := read_pointer;
   end;
+  read_copy := read_pointer;
+  read_copy_suspect := read_jumped;
+  read_jumped := false;
 
   step_handshake(rx, core, source[0].reset);
   end_rx_cycle(0);
@@ -277,7 +300,6 @@ end;
 
 rule "core clock"
 var
-  held : boolean;
   in_reset : array [lane_t] of boolean;
   waiting : array [lane_t] of boolean;
   read : array [lane_t] of boolean;
@@ -292,8 +314,10 @@ var
   head : tag_t;
   flush_buffer : boolean;
 begin
-  held := core.seen_request;
-  in_reset[0] := core_reset | core.state != IDLE | held;
+  in_reset[0] := blocked(core, core_reset);
+  if !in_reset[0] then
+    assert !owned | !write_copy_suspect "core uses a write pointer sampled while it jumped";
+  end;
   waiting[0] := write_copy != read_pointer;
   for lane : ideal_t do
     in_reset[lane] := core_reset | source[lane].reset;
@@ -397,8 +421,8 @@ begin
     end;
   end;
 
-  -- read pointer cleared only while the rx side is held
-  flush_buffer := held | (core.state = REQ & core.seen_ack);
+  -- read pointer cleared only while the rx side is blocked
+  flush_buffer := clearing(core);
   if flush_buffer then
     if read_pointer != 0 then
       read_jumped := true;
@@ -406,14 +430,13 @@ begin
     read_pointer := 0;
   end;
 
-  -- write pointer synchronizer, held at zero in reset
-  if in_reset[0] then
-    write_copy := 0;
-    write_jumped := false;
-  else
+  -- write pointer synchronizer, without reset
+  if !in_reset[0] then
     assert !owned | !write_jumped "core samples a write pointer that jumped";
-    write_copy := write_pointer;
   end;
+  write_copy := write_pointer;
+  write_copy_suspect := write_jumped;
+  write_jumped := false;
 
   step_handshake(core, rx, core_reset);
   if handshake_clear() then
@@ -478,8 +501,8 @@ end;
 
 -- power up with the handshake flops and the reset pins in a random state
 
-ruleset rx_start : 0..23 do
-ruleset core_start : 0..23 do
+ruleset rx_start : 0..47 do
+ruleset core_start : 0..47 do
 ruleset resets : 0..7 do
   startstate "random handshake flops"
   begin
@@ -501,15 +524,19 @@ ruleset resets : 0..7 do
     rx.ack := (rx_start / 3) % 2 = 1;
     rx.seen_request := (rx_start / 6) % 2 = 1;
     rx.seen_ack := (rx_start / 12) % 2 = 1;
+    rx.hold := rx_start / 24 = 1;
     core.state := (core_start % 3 = 0 ? IDLE : (core_start % 3 = 1 ? PEND : REQ));
     core.ack := (core_start / 3) % 2 = 1;
     core.seen_request := (core_start / 6) % 2 = 1;
     core.seen_ack := (core_start / 12) % 2 = 1;
+    core.hold := core_start / 24 = 1;
 
     write_pointer := 0;
     read_copy := 0;
     read_pointer := 0;
     write_copy := 0;
+    read_copy_suspect := false;
+    write_copy_suspect := false;
     core_reset := resets / 4 = 1;
     core_reset_seen := false;
     aligned := false;
