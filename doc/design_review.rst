@@ -65,3 +65,15 @@ S4     medium    A 3-cycle ``odu_ready`` stall let the output FIFO gain three   
                  words that never drained, so every later block missed the         let its first word out within 8 cycles.                           every stall length from 1 to 12 cycles.
                  8-cycle latency.
 =====  ========  ================================================================  ================================================================  ================================================================
+
+Found later
+===========
+
+=====  ========  ================================================================  ================================================================  ================================================================
+id     severity  failing case                                                      fix                                                               covered by
+=====  ========  ================================================================  ================================================================  ================================================================
+L1     high      The requesting side of the elastic buffer cleared its Gray        The requesting side clears only once it sees the acknowledge,     Link model ``model/lane_link.m`` with its broken variants
+                 pointer as soon as its request rose, while the other side still   the held side clears when it first sees the request, a request    ``CLEAR_ON_ACK``, ``HOLD_CYCLE`` and ``WAIT_ACK_LOW``, the bench
+                 sampled it, so several bits changed at once under a live          waits for the old acknowledge to fall, and each side blocks one   runs ``reset_lane`` and ``reset_core``.
+                 synchronizer and a stray entry could be read.                     cycle after the request drops.
+=====  ========  ================================================================  ================================================================  ================================================================
