@@ -28,7 +28,7 @@ export LANE_VIEW = omx_lane
 .PHONY: all synth floorplan place views pictures ci ci-flow ci-bench check-floorplan check-floorplan-top \
     equivalence signoff model clean FORCE
 .PHONY: route gds route-lane route-top
-.PHONY: checks xcheck xcheck-netlist latency layout-reports flat-timing clock-report slvt-share scan-shift synth-lane floorplan-lane place-lane synth-top floorplan-top place-top
+.PHONY: ci-bench-top ci-bench-lane checks xcheck xcheck-netlist latency layout-reports flat-timing clock-report slvt-share scan-shift synth-lane floorplan-lane place-lane synth-top floorplan-top place-top
 .DELETE_ON_ERROR:
 
 all: place
@@ -163,9 +163,12 @@ SIGNOFF_TOP ?= signoff/omx.toml
 
 ci: ci-bench ci-flow checks
 
-ci-bench:
-	signoff run $(SIGNOFF_TOP) --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci_omx
-	signoff run $(SIGNOFF_LANE) --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci_omx_lane
+# the two levels' function checks run side by side under make -j
+ci-bench: ci-bench-top ci-bench-lane
+ci-bench-top:
+	signoff run $(SIGNOFF_TOP) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j 5 --out $(BUILD)/signoff/ci_omx
+ci-bench-lane:
+	signoff run $(SIGNOFF_LANE) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j 5 --out $(BUILD)/signoff/ci_omx_lane
 
 # four-state reset check, latency and eligibility loop
 checks: xcheck latency
