@@ -30,6 +30,10 @@ design_list() {
 
 # Random lane data at four seeds and a valid link at two more, one of them
 # with macro read data unknown while a port is idle.
+# The elastic buffer's reset handshake has no reset of its own and resolves
+# from any start state in silicon. Four states would keep its unknown start
+# for ever, so it starts from drawn values as a real power-up does.
+resolved=""
 run_xcheck() {
     list=$1
     shift
@@ -43,7 +47,7 @@ run_xcheck() {
         files=$list
         [ "$kind" = random ] || words="$words +traffic"
         [ "$kind" = idle ] && files=$list.idle
-        if $simulate -f "$files" "$@" --top omx_xcheck --seed "$seed" --cache "$out/cache" $words \
+        if $simulate -f "$files" "$@" $resolved --top omx_xcheck --seed "$seed" --cache "$out/cache" $words \
             > "$log" 2>&1 && grep -q "^XCHECK PASS" "$log"; then
             grep "^XCHECK [0-9s]" "$log" | tail -3
         else
@@ -57,6 +61,7 @@ run_xcheck() {
 
 case $mode in
 xcheck)
+    resolved="--two-state=random --two-state-module omx_reset_handshake"
     design_list tests/xcheck/rtl.f "${1:-rtl}" > "$out/files.f"
     run_xcheck "$out/files.f" $rtl_cells
     ;;
