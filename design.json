@@ -106,7 +106,8 @@
       "+test=lane_loss",
       "+test=delineation",
       "+test=buffer_full",
-      "+test=config"
+      "+test=config",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -79,7 +79,8 @@
       "+test=lane_loss",
       "+test=delineation",
       "+test=buffer_full",
-      "+test=config"
+      "+test=config",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",
