@@ -61,7 +61,8 @@ Coverage and mutants
 ====================
 
 The runs reach 99.1% of the RTL's lines and 98.6% of its branches (CI run at commit 8264cd0, before the test-mode run was added). The
-sign-off command's mutant check passes its bars at both levels: at the top 28
+sign-off command's mutant check passes its bars at both levels (runs on the
+testbench of commit b87d275): at the top 28
 of 30 mutants over all modules and 18 of 20 in control logic are caught, in
 the lane 26 of 30 and 18 of 20. Every survivor was examined. None can be
 caught at the ports, for the reasons below.
