@@ -110,12 +110,20 @@ $(LANE_VIEWS) &: $(LANE)/views.key
 	for corner in SS TT FF; do CORNER=$$corner $(call lay_out,omx_lane,views,_$$corner) || exit 1; done
 
 # The lane's abstract and timing views from its routed layout, which the
-# top is placed and routed with.
+# top is placed and routed with. No register of the top is on a line
+# clock, so the views given to the top count rx_clk from the mean arrival
+# at the lane's registers, where the port budgets count from; the views
+# named _pin_ count it from the pin.
 $(LANE)/views_routed.key: FORCE | $(LANE)/11_final.odb
-	@$(STAMP) $@ $(LANE)/11_final.odb $(LANE)/omx_lane.spef flow/views_routed.tcl $(FLOW_COMMON) $(LANE_SDC)
+	@$(STAMP) $@ $(LANE)/11_final.odb $(LANE)/omx_lane.spef flow/views_routed.tcl $(FLOW_COMMON) $(LANE_SDC) \
+	    scripts/shift_clock_view.py
 $(LANE_ROUTED_VIEWS) &: $(LANE)/views_routed.key
 	mkdir -p $(LANE)/views
-	for corner in SS TT FF; do CORNER=$$corner $(call lay_out,omx_lane,views_routed,_$$corner) || exit 1; done
+	for corner in ss tt ff; do \
+	    CORNER=$$(echo $$corner | tr a-z A-Z) $(call lay_out,omx_lane,views_routed,_$$corner) || exit 1; \
+	    $(PYTHON) scripts/shift_clock_view.py $(LANE)/views/omx_lane_pin_$$corner.lib rx_clk \
+	        $(LANE)/views/omx_lane_pin_$$corner.rx_clk $(LANE)/views/omx_lane_$$corner.lib || exit 1; \
+	done
 
 # GDS of each level: the cells' layouts, and the lane's in the top. The
 # SRAM models have no layout and stay empty.
@@ -181,12 +189,13 @@ latency:
 
 ci-flow: $(LANE)/checks.pass $(LANE)/equivalence.pass $(LANE)/6_place.odb $(LANE_VIEWS) $(TOP)/synth/omx.v
 	$(PYTHON) scripts/check_floorplan.py omx_lane $(LANE)
-	signoff run $(SIGNOFF_LANE) --early $(LANE)/6_place.def
-	signoff run $(SIGNOFF_TOP) --early $(TOP)/synth/omx.v
+	signoff run $(SIGNOFF_LANE) -D build=$(BUILD) --early $(LANE)/6_place.def
+	signoff run $(SIGNOFF_TOP) -D build=$(BUILD) --early $(TOP)/synth/omx.v
 
+# The lane is signed off first, since the top's sign-off reads its report.
 signoff: $(LANE)/omx_lane.gds $(TOP)/omx.gds
-	signoff run $(SIGNOFF_LANE)
-	signoff run $(SIGNOFF_TOP)
+	signoff run $(SIGNOFF_LANE) -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/omx_lane
+	signoff run $(SIGNOFF_TOP) -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/omx
 	$(MAKE) -k layout-reports xcheck-netlist checks
 
 # the project's own checks on the final layouts of both levels

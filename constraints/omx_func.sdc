@@ -20,8 +20,16 @@ source [file join $here omx_macro_derate.sdc]
 source /opt/signoff/sdc.tcl
 
 # lanes
+# Every register of a line clock is inside its lane. Where the lane is a
+# hardened block, no mean arrival of the top can see them, so the lane's
+# timing view counts rx_clk from the mean arrival at its registers and its
+# clock pin is the reference. Timed flat, the registers are seen directly.
 foreach lane {0 1 2 3} {
-    set rx_outside [at_mean_arrival rx_clk$lane]
+    if {[get_property [get_cells u_lane$lane] is_hierarchical]} {
+        set rx_outside [at_mean_arrival rx_clk$lane]
+    } else {
+        set rx_outside [list -clock rx_clk$lane -reference_pin [get_pins u_lane$lane/rx_clk]]
+    }
     set_input_delay {*}$rx_outside -max 480 [get_ports rx_data$lane*]
     set_input_delay {*}$rx_outside -min 0 [get_ports rx_data$lane*]
     set_input_delay {*}$rx_outside -max 480 [get_ports "scan_in\[[expr {2 * $lane}]\]"]

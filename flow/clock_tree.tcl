@@ -66,6 +66,11 @@ foreach inst [$block getInsts] {
         dict set leaves [$net getName] [list $net $driver]
     }
 }
+
+# Each SRAM clock pin gets a buffer of its own beside the macro, a twin of
+# the nearest register leaf's buffer on the same feed, so that the macro is
+# clocked with the registers around it and loads no leaf of theirs.
+set index 0
 foreach entry $sram_pins {
     lassign $entry iterm root
     lassign [$iterm getAvgXY] found x y
@@ -79,16 +84,47 @@ foreach entry $sram_pins {
         lassign [$driver getLocation] driver_x driver_y
         set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $net
+            set best $driver
             set best_distance $distance
         }
     }
     if {$best eq ""} {
         error "no register leaf of [$root getName] for [[$iterm getInst] getName]"
     }
-    $iterm connect $best
-    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+    set feed ""
+    foreach leaf_pin [$best getITerms] {
+        if {[$leaf_pin isInputSignal]} {
+            set feed [$leaf_pin getNet]
+        }
+    }
+
+    set name sram_clock_buffer_$index
+    set buffer [odb::dbInst_create $block [$best getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    foreach buffer_pin [$buffer getITerms] {
+        if {[$buffer_pin isInputSignal]} {
+            $buffer_pin connect $feed
+        } elseif {[$buffer_pin isOutputSignal]} {
+            $buffer_pin connect $net
+        }
+    }
+    $iterm connect $net
+
+    # just outside the macro's pin edge, legalized below
+    set macro_box [[$iterm getInst] getBBox]
+    set step [expr {2 * [$block getDbUnitsPerMicron]}]
+    if {abs($x - [$macro_box xMin]) < abs($x - [$macro_box xMax])} {
+        set buffer_x [expr {[$macro_box xMin] - 2 * $step}]
+    } else {
+        set buffer_x [expr {[$macro_box xMax] + $step}]
+    }
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $name, fed as [$best getName]"
+    incr index
 }
+detailed_placement
 
 # port budgets and repair against the built tree
 set clock_tree_built 1

@@ -3,23 +3,50 @@ set view_corners {SS FF}
 set clock_tree_built 1
 load_stage 9_route
 
-# The routed layout is kept as it stands unless a check misses its margin.
-# It is saved before extraction, which drops the router's patches. Hold
-# keeps a few picoseconds, since sign-off's own extraction read up to 3 ps
-# less than the flow's on the lane.
+# Extraction drops the router's patches, so the routed layout is saved
+# first. The timer sees the extracted wires only once they are read back
+# from the SPEF.
 save_stage 10_eco
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/reports/route.spef
+read_spef $build/reports/route.spef
 report_stage route
 
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts "routed: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
-if {$setup_slack >= 0 && $hold_slack >= $eco_hold_margin} {
+# scan_en is held constant in both modes, so the timer gives its nets no
+# slew and the earlier repairs left a slow branch of its tree. Its case
+# analysis is lifted while slew is judged and repaired.
+proc free_scan_enable {free} {
+    foreach {mode value} {func 0 scan_shift 1} {
+        set_mode $mode
+        if {$free} {
+            unset_case_analysis [get_ports scan_en]
+        } else {
+            set_case_analysis $value [get_ports scan_en]
+        }
+    }
+    set_mode func
+}
+
+# The routed layout is kept as it stands unless a check misses its margin.
+# Hold keeps a few picoseconds, since flat timing over both levels reads a
+# block's hold a little worse than the block alone.
+proc routed_slack {} {
+    free_scan_enable 1
+    set slew_violations [sta::max_slew_violation_count]
+    free_scan_enable 0
+    list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $slew_violations
+}
+lassign [routed_slack] setup_slack hold_slack slew_violations
+puts "routed: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps, $slew_violations pins over slew"
+if {$setup_slack >= 0 && $hold_slack >= $eco_hold_margin && $slew_violations == 0} {
     exit
 }
 
 # repair on the extracted wires, new and moved cells routed again
 global_route -start_incremental
+free_scan_enable 1
+repair_design
+free_scan_enable 0
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
@@ -28,4 +55,8 @@ detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $route_en
 
 save_stage 10_eco
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/reports/eco.spef
+read_spef $build/reports/eco.spef
+lassign [routed_slack] setup_slack hold_slack slew_violations
+puts "after the ECO: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps, $slew_violations pins over slew"
 report_stage eco

@@ -11,4 +11,5 @@ save_stage 11_final
 # parasitics and timing of the final layout, after the database is written
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/$level.spef
+read_spef $build/$level.spef
 report_stage final

@@ -8,7 +8,10 @@ add_pdn_stripe -grid top -layer M8 -width $main_strap_width -spacing 1.0 -pitch 
 add_pdn_stripe -grid top -layer M9 -width $main_strap_width -spacing 1.0 -pitch $main_strap_pitch -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+# The stack from M5 to M8 keeps its M6 pads at the minimum width and its
+# cuts apart, since full pads broke the width limit of M6 and the default
+# arrays the cut spacing of V6.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -min_width_layers {M6}
 add_pdn_connect -grid top -layers {M7 M8}
 # The default via arrays break the cut spacing of V8.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
@@ -18,7 +21,7 @@ define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeregfile_128x64 fak
     -voltage_domains Core -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid sram -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $m5_strap_pitch -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -min_width_layers {M6}
 
 # lanes, joined where the M7 straps cross their M6 supply pins
 # V6 at the default pitch breaks the cut spacing of the kit's rules.

@@ -44,7 +44,7 @@ set setup_margin 10
 set hold_margin 6
 
 # ECO
-set eco_hold_margin 3
+set eco_hold_margin 8
 
 # finish
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

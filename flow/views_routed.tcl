@@ -12,4 +12,11 @@ read_spef $build/$level.spef
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
 }
-write_timing_model -library_name ${level}_[string tolower $corner] $build/views/${level}_[string tolower $corner].lib
+set view $build/views/${level}_pin_[string tolower $corner]
+write_timing_model -library_name ${level}_[string tolower $corner] $view.lib
+
+# rx_clk reaches no register of the top, so the top's rx budgets count from
+# this mean arrival, which the view then takes as its rx_clk reference
+set handle [open $view.rx_clk w]
+puts $handle [mean_clock_arrival rx_clk]
+close $handle

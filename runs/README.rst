@@ -16,6 +16,8 @@ trial_placement           ``omx_lane``   place   +116   0        n/a    n/a     
 trial_placement           ``omx``        place   +32    0        n/a    n/a        n/a     n/a         24,348 (52%, with macros)
 first_route (1)           ``omx_lane``   GDS     +215   0        -0.1   -0.1       0       0           1,607 (64%)
 first_route (1)           ``omx``        GDS     +101   0        -78    -487       0       0           25,172 (54%, with macros)
+second_route (2)          ``omx_lane``   GDS     +84    0        +8.3   0          0       0           1,590 (63%)
+second_route (2)          ``omx``        GDS     +40    0        +8.1   0          3       0           24,931 (53%, with macros)
 ========================  =============  ======  =====  =======  =====  =========  ======  ==========  ========================
 
 The records:
@@ -24,3 +26,7 @@ The records:
   real clocks, the cell counts and the choice of the deskew depth.
 - ``first_route.rst``: the first layout of both levels to GDS, and the
   first sign-off runs, which fail.
+- ``second_route.rst``: both levels rebuilt with the ECO timed on the
+  extracted wires, the SRAM clock buffers, the lane views referenced to
+  the mean rx_clk arrival and the macros on the routing tracks, and
+  signed off whole.

@@ -70,7 +70,7 @@ reason = "asynchronous assertion at the pin, released through the two-flop reset
 scheme = "other"
 from = ["core_rst_n"]
 to = ["core_reset_trunk"]
-reason = "test bypass of the reset synchronizer, which test_mode opens only in scan modes; in func it is held at 0"
+reason = "test bypass of the reset synchronizer, which passes the pin only while test_mode is 1, and test_mode is 0 in func"
 
 [[crossing]]
 scheme = "other"
