@@ -95,6 +95,9 @@
       "tb/omx_tb.sv"
     ],
     "inc": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -107,7 +110,8 @@
       "+test=delineation",
       "+test=buffer_full",
       "+test=config",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=vectors"
     ]
   },
   "spec": "doc/plan.rst",

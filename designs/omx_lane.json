@@ -67,6 +67,9 @@
       "tb/omx_tb.sv"
     ],
     "inc": [],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_lane0",
     "seconds": 40,
     "plusargs": [
@@ -80,7 +83,8 @@
       "+test=delineation",
       "+test=buffer_full",
       "+test=config",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=vectors"
     ]
   },
   "spec": "doc/plan.rst",

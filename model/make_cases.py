@@ -183,6 +183,11 @@ def main():
         "%d blocks. The planned frames start %d frames after the third marker," % (link.BLOCKS_PER_MARKER, LEAD_FRAMES),
         "and idle frames fill the stream around them.",
         "",
+        "The testbench run ``+test=vectors`` replays the three cases in turn with",
+        "``odu_ready`` held high, after holding the core reset and the four lane resets",
+        "for 16 rx cycles, and fails on any block that is missing, out of order or not",
+        "listed.",
+        "",
     ]
     for name in arguments.cases:
         rx_cycles, blocks, instance = write_case(arguments.output, name, CASES[name])
