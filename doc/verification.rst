@@ -51,9 +51,11 @@ run                  what it adds
                      response queue of four
 ``test_mode``        ``test_mode`` 1 with ``scan_en`` 0 on ``scan_clk``, the reset
                      synchronizers bypassed, each lane reset alone and a core reset
+``vectors``          the three cases that the Python reference model generated in
+                     ``tests/cases``, every non-idle block compared per tributary
 ===================  ==================================================================
 
-The 11 runs take about 14 s of processor time together. The sign-off
+The 12 runs take about 15 s together. The sign-off
 command runs them on the RTL, on the synthesized netlists and on the final
 netlists.
 
