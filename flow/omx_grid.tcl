@@ -8,20 +8,21 @@ add_pdn_stripe -grid top -layer M8 -width $main_strap_width -spacing 1.0 -pitch 
 add_pdn_stripe -grid top -layer M9 -width $main_strap_width -spacing 1.0 -pitch $main_strap_pitch -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-# The stack from M5 to M8 keeps its M6 pads at the minimum width and its
-# cuts apart, since full pads broke the width limit of M6 and the default
-# arrays the cut spacing of V6.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -min_width_layers {M6}
+# Six rows of cuts keep the stack's M6 pads at 0.44 um, inside the width
+# limit of M6, with the V5 and V6 cuts 78 nm apart for the cut spacing.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid top -layers {M7 M8}
 # The default via arrays break the cut spacing of V8.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # M5 straps across the SRAMs' M4 supply bars
+set macro_strap_width 0.312
+set macro_strap_pitch 2.16
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeregfile_128x64 fakeram7_256x32} \
     -voltage_domains Core -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid sram -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $m5_strap_pitch -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width $macro_strap_width -spacing 0.072 -pitch $macro_strap_pitch -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -min_width_layers {M6}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 
 # lanes, joined where the M7 straps cross their M6 supply pins
 # V6 at the default pitch breaks the cut spacing of the kit's rules.

@@ -20,7 +20,7 @@ set m5_strap_pitch 5.4
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
 set main_strap_width 1.6
-set main_strap_pitch 21.6
+set main_strap_pitch 7.2
 
 # routing
 set signal_layers M2-M7

@@ -18,6 +18,7 @@ first_route (1)           ``omx_lane``   GDS     +215   0        -0.1   -0.1    
 first_route (1)           ``omx``        GDS     +101   0        -78    -487       0       0           25,172 (54%, with macros)
 second_route (2)          ``omx_lane``   GDS     +84    0        +8.3   0          0       0           1,590 (63%)
 second_route (2)          ``omx``        GDS     +40    0        +8.1   0          3       0           24,931 (53%, with macros)
+ir_closure                ``omx``        GDS     +47    0        +8.7   0          9       0           24,931 (53%, with macros)
 ========================  =============  ======  =====  =======  =====  =========  ======  ==========  ========================
 
 The records:
@@ -30,3 +31,6 @@ The records:
   extracted wires, the SRAM clock buffers, the lane views referenced to
   the mean rx_clk arrival and the macros on the routing tracks, and
   signed off whole.
+- ``ir_closure.rst``: the top's grid rebuilt for its static IR drop, with
+  denser M8 and M9 straps, via stacks with six rows of cuts, wider straps
+  over the SRAMs and a bump row over the regfiles.

@@ -4,10 +4,10 @@
 usage: bump_sources.py DEF [PITCH_UM PAD_UM]
 
 VDD and VSS bumps alternate on a square grid of PITCH_UM (50), with one row
-over the middle of the bank row. Each bump is fed at three points on each
-M9 strap of its own net that crosses its pad of PAD_UM (16). The grid is
-moved along x to the place where the most bumps meet a strap, and a bump
-that meets none is reported.
+over the middle of the regfiles, which stand beside the banks. Each bump
+is fed at eight points along each M9 strap of its own net that crosses its
+pad of PAD_UM (16). The grid is moved along x to the place where the most
+bumps meet a strap, and a bump that meets none is reported.
 """
 import re
 import sys
@@ -17,7 +17,7 @@ def read_def(path):
     units = 1000.0
     die = None
     straps = {"VDD": [], "VSS": []}
-    banks = []
+    regfiles = []
     net = None
     with open(path) as handle:
         for line in handle:
@@ -35,21 +35,22 @@ def read_def(path):
                 width, x0, y0, x1, y1 = (int(value) / units for value in match.groups())
                 if x0 == x1:
                     straps[net].append((x0, min(y0, y1), max(y0, y1)))
-            match = re.match(r"\s+- \S+ fakeram_256x128 \+ \w+ \( (\d+) (\d+) \)", line)
+            match = re.match(r"\s+- \S+ fakeregfile_128x64 \+ \w+ \( (\d+) (\d+) \)", line)
             if match:
-                banks.append(int(match.group(2)) / units)
-    return die, straps, banks
+                regfiles.append(int(match.group(2)) / units)
+    return die, straps, regfiles
 
 
 def main(argv):
     path = argv[1]
     pitch = float(argv[2]) if len(argv) > 2 else 50.0
     pad = float(argv[3]) if len(argv) > 3 else 16.0
-    die, straps, banks = read_def(path)
+    die, straps, regfiles = read_def(path)
     x0, y0, x1, y1 = die
 
-    # one row over the bank row, whose banks are 84 um tall
-    row = min(banks) + 42.0 if banks else (y0 + y1) / 2
+    # The regfiles draw the most current per area, so a row passes over
+    # their middle (they are 33.6 um tall) rather than that of the banks.
+    row = min(regfiles) + 16.8 if regfiles else (y0 + y1) / 2
     rows = []
     y = row
     while y - pitch >= y0 + pad / 2:
@@ -68,7 +69,7 @@ def main(argv):
                 points = []
                 for strap_x, low, high in straps[net]:
                     if abs(strap_x - x) <= pad / 2 and low <= y - pad / 2 and y + pad / 2 <= high:
-                        points += [(strap_x, y + step) for step in (-pad / 3, 0.0, pad / 3)]
+                        points += [(strap_x, y - pad / 2 + pad * (step + 0.5) / 8) for step in range(8)]
                 placed.append((net, x, y, points))
                 x += pitch
                 column += 1
