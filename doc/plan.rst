@@ -758,11 +758,20 @@ pins, so its own drop is small, about 0.2% (estimate from the design review).
 The top has straps on M5 and M7 over the logic, on M5 over the SRAMs, and M8
 and M9 as the main grid, joined to the lanes' M6 pins through M7. It is fed
 at a flip-chip bump array on M9, which is the assumed package. VDD and VSS
-bumps alternate on a 50 um grid, each with a 16 x 16 um pad, and the array is
-placed so that a row of bumps lies over the bank row. Each bump is modelled as
-source points on the M9 straps across its pad footprint, and the top's
-sign-off configuration lists these points for VDD and VSS. The grid is never
-fed at every strap. The drop is judged at the power of the workload run.
+bumps alternate on a 50 um grid, each with a 16 x 16 um pad. The array is
+placed so that a row of bumps lies over the middle of the two regfiles, which
+stand at the north edge beside the banks, because they draw the most current
+per area. Each bump is modelled as eight source points along every M9 strap
+of its net under its pad, and the top's sign-off configuration lists these
+points for VDD and VSS. The grid is never fed at every strap. The drop is
+judged at the power of the workload run.
+
+M9 is thin (0.4 ohm per square), so the M8 and M9 straps are 1.6 um wide at a
+7.2 um pitch, which gives each net about 1.8 ohm per square on each layer. At
+a 10.8 um pitch the drop was still over the top's share. The M5 straps
+over the SRAMs are 0.312 um wide at a 2.16 um pitch, so a regfile is joined by
+four straps of each net. Every stack from M5 to M8 carries six rows of V5, V6
+and V7 cuts, which keeps its M6 pad at 0.44 um, inside the width limit of M6.
 
 The six banks draw 3.0 mW of read power each, 18 mW over the bank row of about
 144 x 84 um as placed with its channels, or 1.5 W/mm2, and 2.1 W/mm2 over the
@@ -822,6 +831,26 @@ every start state of the handshake flops, and the release over two lanes. It
 confirms that the handshake flops need no reset and that the marker period
 must exceed the blocks that one lane can hold beyond its marker, which 1024
 blocks do by far.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``f15a80a``, the last change to ``rtl/`` and
+``macros/``. From then on an RTL change needs a reason from a report, a
+review or a failing test, and is recorded with that reason. The outline
+frozen with it, from the floorplan of the sign-off run of commit
+``eab62f7``, is:
+
+=============  =================  =================  =============================
+level          die (um)           core (um)          utilization at the floorplan
+=============  =================  =================  =============================
+``omx_lane``   48.816 x 56.160    46.656 x 54.000    0.575 (lane cells over core)
+``omx``        303.696 x 160.920  299.376 x 156.600  0.520 (top cells, SRAMs and
+                                                     lane footprints over core)
+=============  =================  =================  =============================
+
+After the clock trees, repair and the ECO the lane reaches 63% and the top
+53% in the same run.
 
 Units
 =====
