@@ -19,6 +19,8 @@ first_route (1)           ``omx``        GDS     +101   0        -78    -487    
 second_route (2)          ``omx_lane``   GDS     +84    0        +8.3   0          0       0           1,590 (63%)
 second_route (2)          ``omx``        GDS     +40    0        +8.1   0          3       0           24,931 (53%, with macros)
 ir_closure                ``omx``        GDS     +47    0        +8.7   0          9       0           24,931 (53%, with macros)
+third_route (3)           ``omx_lane``   GDS     +92    0        +8.1   0          0       0           1,576 (63%)
+third_route (3)           ``omx``        GDS     +50    0        +8.4   0          9       0           24,720 (53%, with macros)
 ========================  =============  ======  =====  =======  =====  =========  ======  ==========  ========================
 
 The records:
@@ -34,3 +36,6 @@ The records:
 - ``ir_closure.rst``: the top's grid rebuilt for its static IR drop, with
   denser M8 and M9 straps, via stacks with six rows of cuts, wider straps
   over the SRAMs and a bump row over the regfiles.
+- ``third_route.rst``: ``make signoff`` of commits ``eab62f7`` (lane) and
+  ``ea44931`` (top): the lane signs off, the top fails only the record of
+  its power figure.
