@@ -13,7 +13,7 @@ id     severity  failing case                                                   
 R1     high      Elastic-buffer reset in which each side waited for the other to   Four-phase request and acknowledge in each direction. Only the    Bench runs ``reset_core`` and ``reset_lane``
                  leave reset, so a reset of one domain held both sides in reset    requests cross, and no side waits for the other to leave reset.   (minimum length, mid-traffic, random phase, both together, random
                  for ever, also from a random start with both flags set.                                                                             start), the link model ``model/lane_link.m``, gate simulation
-                                                                                                                                                     from random starts (not run yet).
+                                                                                                                                                     from random starts (passes, run 3).
 R2     high      A slot returned to the free list at the choice. With the buffer   A slot is freed only after the builder has read its word 11.      Bench run ``buffer_full`` (``odu_ready`` toggling inside blocks),
                  full and ``odu_ready`` low inside a block, the next frame                                                                           queue-state model ``model/queue_state.m`` (slot ownership).
                  overwrote words 6 to 11 of the block being read.
@@ -23,7 +23,7 @@ R4     high      A lane reset forced ``odu_valid`` low and withdrew a word held 
                  with ``odu_ready`` low, and a stopped lane clock stopped the      reset drops alignment only.                                       ``lane_loss`` (lane clock stopped).
                  output.
 R5     high      In ``scan_shift`` the lanes' core flops took ``scan_clk`` at a    One clock mux at the root of the core tree, ahead of the trunk.   Sign-off timing in ``scan_shift`` at the fast corner, flat timing
-                 mux inside each lane, skipping the core trunk, so about 300                                                                         over the hierarchy (not run yet).
+                 mux inside each lane, skipping the core trunk, so about 300                                                                         over the hierarchy (run 3: sign-off passes, flat hold in shift open).
                  lane-to-top bits failed hold at FF.
 R6     high      The descrambler came before marker detection, so markers never    Markers recognized on the raw block ahead of the descrambler,     Bench runs with scrambled traffic and markers in every run,
                  locked and polluted the descrambler history.                      passed unchanged, descrambler history held, BIP-8 over raw        BIP error injection in ``lane_errors``.
@@ -35,13 +35,13 @@ R7     high      The eligibility bitmaps could not tell a count of 2 from 5, so 
 R8     high      The input-rate figure counted an internal bus and its run         The figure counts blocks sent on the lanes and is printed only    Bench run ``line_rate_max``.
                  offered 1.9999 of 2.0 blocks per cycle, so clock rounding         when every frame came out. Rx clocks at 918 ps (1.988 offered).
                  overran a correct design.
-R9     medium    IR with point feeds at a 50 um bump pitch dropped about 2.9% at   Shares of 0.5% in the lane and 2.5% at the top, bumps modelled    Sign-off IR at both levels (not run yet).
+R9     medium    IR with point feeds at a 50 um bump pitch dropped about 2.9% at   Shares of 0.5% in the lane and 2.5% at the top, bumps modelled    Sign-off IR, run 3: 0.17% lane, 1.87% top.
                  the top against a 2% share.                                       as source points across their pads, bumps over the bank row.
 R10    medium    The deskew release loop was about 890 of 911 ps at SS across up   Release loop registered at both ends and decided from FIFO        Placed timing of those paths (run record of the first
                  to 180 um.                                                        level flags.                                                      placement).
 R11    medium    A flat 128-bit rotating find-first is about 1,150 ps in RVT at    Two-level find-first with group flags.                            Placed timing of the interleaver (run record of the first
                  SS.                                                                                                                                 placement).
-R12    medium    Core insertion to the far corner is about 605 ps with RVT clock   LVT clock buffers and clock wires on M5 and above on the trunk.   The project's clock report (not run yet).
+R12    medium    Core insertion to the far corner is about 605 ps with RVT clock   LVT clock buffers and clock wires on M5 and above on the trunk.   The project's clock report, run 3: 478.6 ps.
                  buffers, over 595 ps.
 =====  ========  ================================================================  ================================================================  ================================================================
 
@@ -58,7 +58,7 @@ S1     high      A client with weight 0 whose frames keep arriving fills the    
                  their slots are never freed, so every other client is starved.    and frees their slots. SLOT_CAP bounds any one client's share.
 S2     high      Traffic entering the queues during the initialization sweep is    Deskew control, delineator, configuration and queue manager       Bench run ``reset_core`` (core reset with a marker in each part of
                  erased by it (head and count cleared under a non-empty flag).     stay idle until the sweep ends.                                   the sweep).
-S3     medium    The ODU port budgets had no agreed clock reference, and the core  Port delays count from the mean arrival of ``core_clk`` at the    Sign-off port-skew and slack checks (not run yet), interface
+S3     medium    The ODU port budgets had no agreed clock reference, and the core  Port delays count from the mean arrival of ``core_clk`` at the    Sign-off port-skew and slack checks (pass, run 3), interface
                  tree's insertion used up the output budget under one reading.     block's registers. The framer's clock must be balanced to that    document.
                                                                                    insertion, which the interface document gives per corner.
 S4     medium    A 3-cycle ``odu_ready`` stall let the output FIFO gain three      The builder holds back each choice until the words ahead of it    Latency assertion in the builder, bench run ``workload`` with

@@ -42,7 +42,10 @@ Timing at the ports
 The port budgets count from the mean arrival of ``core_clk`` (or of the
 lane's ``rx_clkN``) at the block's registers, not from the clock pin. The
 framer's clock must therefore be balanced to the core-clock insertion delay
-of the block, which the sign-off run reports for each corner.
+of the block, which the sign-off run reports for each corner. In the run
+recorded as ``third_route`` the latest arrival of ``core_clk`` at a register,
+counted from the port, is 478.6 ps at SS and 285.2 ps at FF, and the sign-off
+command gives a clock latency of 466 ps at SS over the top's own registers.
 
 =================================  ==================  ===================
 port                               budget              reference
