@@ -9,7 +9,7 @@ omx,exceptions,11
 omx,hold_slack_ns,0.003137
 omx,max_delays_ns,12.145
 omx,period_ns,0.941
-omx,power_mw,67.8828
+omx,power_mw,77.4436
 omx,setup_slack_ns,0.045265
 omx,synth_cells,25891
 omx,timed_endpoints,24073
