@@ -122,7 +122,7 @@ versions and the step each runs, are listed in [tools/README.rst](tools/README.r
 | `tests/` | generated vector cases, the four-state, latency and scan harnesses |
 | `constraints/` | SDC per level and mode |
 | `flow/` | layout stage scripts and settings |
-| `scripts/` | Python helpers and checks of the flow |
+| `scripts/` | Python scripts and checks of the flow |
 | `tools/` | everything that names the flow's programs |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | the run table, run records and layout pictures |
