@@ -1,0 +1,415 @@
+==================
+Integration of omx
+==================
+
+``omx`` is delivered as one hardened block of 303.696 x 160.920 um on ASAP7.
+Four instances of the hardened lane ``omx_lane`` stand in a row along its
+south edge, the nine SRAM macros along its north edge, and the core logic
+fills the space between them. Every port is on the south edge. The block
+has one supply domain (VDD and VSS), five functional clocks and one scan
+clock.
+
+The design is not signed off. The lane gives SIGNOFF PASS, and the top
+fails one check of the sign-off command (see Open items). Figures in this
+document come from the run recorded as ``third_route`` unless another run
+is named, and they will be replaced by those of the release run. Figures
+that rest on the SRAM views, which are typical only, are estimates. The
+ports, their formats and the registers are specified in *Interface of omx*.
+
+Hand-off set
+============
+
+``make handoff`` builds the hand-off set into ``build/handoff/`` from the
+routed databases of both levels. The set holds these views of ``omx_lane``
+and of ``omx``:
+
+=============  ===================================================================
+view           contents
+=============  ===================================================================
+routed GDS     the level merged with the layouts of its cells. The top includes
+               the lane's layout, and each SRAM macro is an empty cell under
+               its master's name, to be filled with the chip's SRAM layout
+final netlist  Verilog of the routed level, with clock trees, hold buffers and
+               scan chains
+SPEF           extracted parasitics of the routed level, one file for each of
+               SS, TT and FF
+LEF abstract   outline, pins, supply pins and obstructions
+Liberty        timing views at SS, TT and FF
+SDC            one file for each mode (``func`` and ``scan_shift``)
+pin order      the pin order table of the level, west to east on each edge
+=============  ===================================================================
+
+The set also holds the Gray-bus spread report of the four lanes and a
+manifest of its files.
+
+The constraints in ``constraints/`` read other files of the folder and a
+helper of the sign-off command that finds the mean clock arrival at a
+block's registers. The hand-off SDC files are written with all of this
+resolved, so each one reads alone. The kit has one set of RC rules, so the
+three SPEF files of a level carry the same parasitics, and the sign-off
+command reports the same wire capacitance at every corner.
+
+Floorplan
+=========
+
+==============  =================  =================  ======  ============  ============================
+level           die (um)           core (um)          margin  signals       power
+==============  =================  =================  ======  ============  ============================
+``omx_lane``    48.816 x 56.160    46.656 x 54.000    1.08    M1 to M6      rails on M1 and M2, straps
+                                                                            on M5 and M6
+``omx``         303.696 x 160.920  299.376 x 156.600  2.16    M1 to M7      rails on M1 and M2, straps
+                                                                            on M5 and M7, grid on M8
+                                                                            and M9
+==============  =================  =================  ======  ============  ============================
+
+M1 holds only cell pins and rails, and M8 and M9 carry only power. The lane
+abstract obstructs M1 to M6 over its whole area, so top-level wires cross a
+lane only on M7. The SRAM macros obstruct M1 to M4, so M5 to M7 cross them.
+Every signal pin of both levels is on M5 at a 0.192 um pitch. The lane has
+its line and test pins on its south edge and its core interface on its
+north edge, and its supply pins are its M6 straps.
+
+The macros are placed as follows in the routed layout of the run
+``third_route``. Origins are lower-left corners in die coordinates, and FN
+is mirrored about the vertical axis.
+
+============================================  ======================  =================  ===========
+instance                                      master                  origin (um)        orientation
+============================================  ======================  =================  ===========
+``u_lane0``                                   ``omx_lane``            8.160, 6.480       N
+``u_lane1``                                   ``omx_lane``            68.976, 6.480      N
+``u_lane2``                                   ``omx_lane``            129.792, 6.480     N
+``u_lane3``                                   ``omx_lane``            190.608, 6.480     N
+``u_frame_buffer.u_bank0.u_macro``            ``fakeram_256x128``     62.316, 74.544     FN
+``u_frame_buffer.u_bank1.u_macro``            ``fakeram_256x128``     91.044, 74.544     N
+``u_frame_buffer.u_bank2.u_macro``            ``fakeram_256x128``     111.818, 74.544    FN
+``u_frame_buffer.u_bank3.u_macro``            ``fakeram_256x128``     140.616, 74.544    N
+``u_frame_buffer.u_bank4.u_macro``            ``fakeram_256x128``     161.390, 74.544    FN
+``u_frame_buffer.u_bank5.u_macro``            ``fakeram_256x128``     190.296, 74.544    N
+``u_queue.u_interleaver.u_credit.u_macro``    ``fakeregfile_128x64``  211.086, 125.040   FN
+``u_queue.u_queue_state.u_macro``             ``fakeregfile_128x64``  231.498, 125.040   FN
+``u_queue.u_interleaver.u_calendar.u_macro``  ``fakeram7_256x32``     252.018, 116.640   FN
+============================================  ======================  =================  ===========
+
+The lanes are not mirrored, so each lane's pins keep the same order under
+their group of top pins. They stand 12 um apart, 6 um from the west edge
+of the core, above a 4.32 um strip of port buffers. East of lane 3 a column
+of about 50 um holds the ODU, core and test pins. The reasons for this
+arrangement are given in *Zokor-OMX specification*, section Placement.
+
+The layout has no placement or routing blockages. Each SRAM macro has a
+keep-out of 2.0 um on every side, which is kept free of cells.
+
+Clocks
+======
+
+============  ============  =================================  =========  ============  ==============
+clock         port          source                             period     uncertainty,  mode
+                                                                          setup / hold
+============  ============  =================================  =========  ============  ==============
+``core_clk``  ``core_clk``  chip PLL, 1.0625 GHz               941 ps     30 / 8 ps     ``func``
+``rx_clkN``   ``rx_clkN``   SerDes recovered clock of lane N,  1204 ps    35 / 8 ps     ``func``
+                            830.08 MHz
+``scan_clk``  ``scan_clk``  test controller, 100 MHz           10,000 ps  30 / 8 ps     ``scan_shift``
+============  ============  =================================  =========  ============  ==============
+
+Each clock is created at its port in the SDC of its mode
+(``constraints/omx_func.sdc`` and ``constraints/omx_scan_shift.sdc``), and
+the locked limits give the same periods and uncertainties to the sign-off
+command. The four rx clocks are asynchronous to ``core_clk`` and to each
+other. The lane's constraints create ``rx_clk`` and ``core_clk`` at its
+pins, and in ``scan_shift`` they create ``scan_clk`` on both its
+``scan_clk`` and ``core_clk`` pins, because the top's root mux sends
+``scan_clk`` down the core tree. The trees are described in
+*Zokor-OMX specification*, section Clocks and clock trees.
+
+Every port budget counts from the mean arrival of its clock at the
+registers behind the port. The framer must therefore launch ``odu_ready``
+and capture the ODU outputs on a clock balanced to the mean ``core_clk``
+arrival below, and the SerDes of lane N must launch ``rx_dataN`` on a clock
+balanced to the mean ``rx_clkN`` arrival at the lane's registers. Arrivals
+are counted from the top's clock pin, or from the lane's ``rx_clk`` pin for
+the rx clocks.
+
+============================================  ===============  ======  ===============  ==================
+figure (run ``third_route``)                  SS               TT      FF               report
+============================================  ===============  ======  ===============  ==================
+``core_clk`` mean arrival at the top's        418.7 ps         313.5   254.2 ps         sign-off of ``omx``
+registers
+``core_clk`` latest arrival at a register or  478.6 ps                 285.2 ps         clock report
+SRAM pin, top and lanes
+``core_clk`` skew, top and lanes              49.6 ps                  30.3 ps          clock report
+``scan_clk`` mean arrival at the top's        466.2 ps         346.6   279.3 ps         sign-off of ``omx``
+registers
+``rx_clkN`` mean arrival at the lane's        215.6 ps         153.8   119.2 ps         sign-off of
+registers, from the lane pin                                                            ``omx_lane``
+``rx_clkN`` latest arrival from the lane pin  230.1 to 236.4            126.6 to 129.0  clock report
+                                              ps                        ps
+============================================  ===============  ======  ===============  ==================
+
+Between its ``rx_clkN`` pin and the lane's pin the top adds a clock
+buffer and a port buffer, and for lanes 1 and 3 a second clock buffer. The
+run did not report the delay of this path, so the SerDes reference at the
+top pin is not yet known, and it differs between the lanes. The clock
+report gives no TT figures.
+
+Resets
+======
+
+Both resets are active low and asynchronous at the pins. They need no
+timing budget outside the block, only the minimum length and the running
+clocks given in *Interface of omx*, section Resets. Inside, one cycle of
+local reset is enough (*Zokor-OMX specification*, section Reset lengths).
+
+===============  ===========================================  ==================  ==============================================
+reset            path inside                                  clocks that must    a reset of this domain alone
+                                                              run
+===============  ===========================================  ==================  ==============================================
+``core_rst_n``   ``omx_reset_sync`` at the top, two flop      ``core_clk``, and   clears the core control flops and holds the
+                 stages to every unit and lane, one more      each ``rx_clkN``    core side of every lane and, through the
+                 stage in each lane                           for its handshake   handshakes, each elastic buffer's write side.
+                                                                                  The receive paths keep their lock. The three
+                                                                                  state memories are then swept for 256
+                                                                                  ``core_clk`` cycles.
+``rx_rst_nN``    ``omx_reset_sync`` in lane N, registered     ``rx_clkN`` and     resets lane N's receive path and, through the
+                 once                                         ``core_clk``        handshake, its elastic buffer and deskew FIFO
+                                                                                  on both sides. The deskew control reports an
+                                                                                  error and flushes all four lanes, and the
+                                                                                  output goes on with queued frames and idle
+                                                                                  blocks.
+===============  ===========================================  ==================  ==============================================
+
+No order is required at power-up. The resets can be asserted and released
+in any order. Each must be held for its minimum length with its clocks
+running, so a lane reset is released only after that lane's recovered clock
+has run for the minimum length. ``test_mode`` and ``scan_en`` must be 0
+before any reset is released. A lane whose ``rx_clkN`` does not run yet
+keeps its core side held until the clock starts, and after a core reset the
+deskew control waits for it without reporting errors.
+
+From the bounds of the specification, the four lanes are aligned again at
+most about 8.3 us after a lane reset ends with valid data on the line (434
+``rx_clk`` cycles to block lock, 2,048 blocks to marker lock, then 128 core
+cycles and 1,024 blocks to alignment). This is a derived bound, not a
+measurement.
+
+Port timing
+===========
+
+The budgets of the top's ports in both modes, and their reference, are
+given in *Interface of omx*, section Timing at the ports. The other port
+constraints, and where each one is set, are listed below. The SDC files
+named are in ``constraints/``.
+
+=================================  =====================================  ====================================
+constraint                         value                                  set in
+=================================  =====================================  ====================================
+drive of every input               ``BUFx2_ASAP7_75t_R``                  locked limits, ``omx_ports.sdc``
+load of every output               4 fF                                   locked limits, ``omx_ports.sdc``
+budgets of ``rx_dataN`` and the    as in the interface                    locked limits, ``omx_func.sdc``
+ODU ports
+budgets of the scan ports in       as in the interface                    top's sign-off configuration,
+``func`` and of all ports in                                              ``omx_func.sdc``,
+``scan_shift``                                                            ``omx_scan_shift.sdc``
+``core_rst_n`` to its              941 ps in ``func``, 10,000 ps in       ``omx_func.sdc``,
+synchronizer                       ``scan_shift``, no hold check          ``omx_scan_shift.sdc``
+``rx_rst_nN`` to the lane's        1204 ps in ``func``, 10,000 ps in      ``omx_func.sdc``,
+synchronizer                       ``scan_shift``, no hold check          ``omx_scan_shift.sdc``
+``test_mode`` and ``scan_en``      constant, 0 in ``func`` and 1 in       ``omx_func.sdc``,
+                                   ``scan_shift``                         ``omx_scan_shift.sdc``
+on-chip variation                  5% early and late on cells and nets    ``omx_derate.sdc``
+derate of the SRAM macros          10%, since their views are typical     ``omx_macro_derate.sdc``
+                                   only
+=================================  =====================================  ====================================
+
+In the top's timing the lanes are hard macros, and the reference of
+``rx_dataN`` is the lane's ``rx_clk`` pin. The lane's timing views count
+``rx_clk`` from the mean arrival at its registers, so the budget still
+counts from there. The lane's budgets, derived from those of the top,
+are given in *Zokor-OMX specification*, section Lane port budgets.
+
+Power
+=====
+
+============  ====================================  =========================================
+level         grid                                  supply
+============  ====================================  =========================================
+``omx_lane``  rails on M1 and M2, straps on M5      ten M6 straps of each net are its supply
+              (0.12 um) and M6 (0.288 um) at a      pins, which the top joins through M7 over
+              5.4 um pitch                          the whole lane
+``omx``       rails on M1 and M2, M5 straps at      flip-chip bumps on M9 (the assumed
+              5.4 um and M7 straps at 10.8 um over  package)
+              the logic, M5 straps of 0.312 um at
+              2.16 um over the SRAMs, M8 and M9
+              straps of 1.6 um at 7.2 um
+============  ====================================  =========================================
+
+The bump array alternates VDD and VSS on a 50 um grid, with 16 x 16 um
+pads, in three rows at y = 41.84, 91.84 and 141.84 um. The north row lies
+over the middle of the two regfiles, which draw the most current per area.
+That gives 9 VDD and 9 VSS bumps over the die. Each bump is modelled as
+eight feed points along every M9 strap of its net under its pad, 192
+points for VDD and 144 for VSS, which the top's sign-off configuration
+lists (``scripts/bump_sources.py``). A chip package must feed the grid at
+least as well, or the drop below no longer holds.
+
+The limit of 3% static drop per rail is shared between the levels, because
+their drops add. The sign-off command solves the drop at the typical corner
+at the power of the workload run, and reports it as 0.17% in the lane and
+1.87% at the top of its 0.7 V supply.
+
+==============================  =====================  =======================
+level                           share of 3% at 0.63 V  static drop, worst rail
+                                                       (``third_route``)
+==============================  =====================  =======================
+``omx_lane``                    0.5%, 3.2 mV           1.18 mV
+``omx``                         2.5%, 15.8 mV          13.08 mV
+both levels, worst cases added  3%, 18.9 mV            14.26 mV
+==============================  =====================  =======================
+
+The SRAM read powers used for IR are the estimates of the requirements,
+3.0 mW for each 256 x 128 bank, 1.5 mW for each 128 x 64 regfile and
+1.0 mW for the 256 x 32 calendar, 22 mW in all. The sign-off command adds
+them to each macro's own Liberty power, so the macros carry about twice
+the stated power in the drop analysis (6.02 mW a bank, 7.35 mW a regfile,
+3.99 mW for the calendar).
+
+The top's power in the workload run (17.7 us of simulated traffic) is
+77.4 mW, made up as follows:
+
+===========================================  ========
+part (sign-off of ``omx``, ``third_route``)  power
+===========================================  ========
+top cells                                    12.9 mW
+nine SRAM macros, Liberty power              32.8 mW
+SRAM estimates added                         22.0 mW
+four lanes, 2.43 mW each (sign-off of        9.7 mW
+``omx_lane``)
+total                                        77.4 mW
+===========================================  ========
+
+The macro figures rest on typical-only views and are estimates. Without
+the added estimates the figure is 55.4 mW.
+
+Scan
+====
+
+The block has 12 scan chains, shifted in parallel at 100 MHz on
+``scan_clk``. Chains 0 to 7 are the two chains of each lane, and chains 8
+to 11 are the top's. Each chain runs from ``scan_in[k]`` to
+``scan_out[k]``.
+
+=============  ============================  ==========  ========================
+chain ``k``    flops                         length      shift at 100 MHz
+=============  ============================  ==========  ========================
+2N             lane N, ``rx_clk`` domain     1,085       10.85 us
+2N + 1         lane N, ``core_clk`` domain   1,937       19.37 us
+8, 9, 10       top, ``core_clk`` domain      1,360       13.60 us
+11             top, ``core_clk`` domain      1,358       13.58 us
+=============  ============================  ==========  ========================
+
+A full load or unload therefore takes 1,937 shift cycles, 19.37 us. The
+chains hold 17,526 scan flops, which are every register except the two
+flops of each reset synchronizer. Each scan flop passes its scan input to
+an inverted output, so bits are inverted at every flop along a chain. The
+chain order is written by the scan stitch to ``reports/scan_chains.txt`` in
+each level's build folder. The chain lengths come from that report in the
+run ``third_route``, where the project's scan shift simulation passed on
+both levels' final netlists.
+
+=================  ===============  ============  ===========================================
+state              ``test_mode``    ``scan_en``   behaviour
+=================  ===============  ============  ===========================================
+functional         0                0             line clocks and ``core_clk``
+shift              1                1             every flop on ``scan_clk``, through the
+                                                  core root mux and each lane's rx mux, takes
+                                                  its scan input, and every clock gate is
+                                                  open. The reset synchronizers are bypassed.
+=================  ===============  ============  ===========================================
+
+Only shift is constrained and signed off (mode ``scan_shift``). Capture has
+no constraints of its own and is not simulated. The testbench ran the block
+with ``test_mode`` at 1 and ``scan_en`` at 0 on ``scan_clk``, with the
+reset synchronizers bypassed, and all its checks passed there.
+
+Sign-off coverage
+=================
+
+The sign-off command judges each level by its configuration
+(``signoff/omx_lane.toml``, ``signoff/omx.toml``) over the locked limits.
+The lane is signed off first, and the top's run reads the lane's report,
+its power and its routed views.
+
+==============================  ==========================================  ==========================================
+check                           ``omx_lane``                                ``omx``
+==============================  ==========================================  ==========================================
+verdict (``third_route``)       SIGNOFF PASS                                SIGNOFF FAIL, on the record of its power
+                                                                            figure only
+testbench, coverage, mutants,   on RTL, synthesized and final netlists      on RTL, synthesized and final netlists
+gate simulation
+equivalence with the RTL        with ``scan_en`` at 0, scan outputs not     with ``scan_en`` at 0, scan outputs not
+                                compared                                    compared
+clock-domain crossings          structure only, ``scan_shift`` not          crossings inside the lanes not seen,
+                                searched                                    ``scan_shift`` not searched
+setup and hold                  both modes at SS, TT and FF, extracted,     the lanes timed by their views, which
+                                5% OCV                                      hold functional arcs only
+SRAM timing and power           none in the lane                            typical-only views, derated 10%
+DRC                             13,416 markers in 12 rules that stock       83,881 markers in 18 rules that stock
+                                blocks break too are not judged             blocks break too are not judged. The deck
+                                                                            ran on 106 of 527 windows, and the SRAMs
+                                                                            are black boxes
+LVS                             metal and vias traced to the cells' pins,   the same, with the lanes traced to their
+                                no device extracted (no ASAP7 deck)         pins and the SRAMs taken as their LEF pins
+antennas                        not judged (the kit has no rules)           not judged (the kit has no rules)
+static IR drop                  the lane's drop                             the top's drop, with each lane's power
+                                                                            from the lane's run
+placement, grid, routing,       checked (fanout is limited by neither       checked (fanout is limited by neither
+slew and capacitance, port      Liberty nor the SDC)                        Liberty nor the SDC)
+budgets and port skew
+==============================  ==========================================  ==========================================
+
+The project's reports cover the boundary between the levels, which the
+top's run sees only through the lane views. They run on the final layouts
+of both levels together (``make layout-reports``).
+
+=============================================  ================================  =========  ======
+report (``third_route``)                       figure                            limit      result
+=============================================  ================================  =========  ======
+flat timing over top and lanes, ``func``       setup +34.5 ps at SS, hold        0          pass
+                                               +8.3 ps at FF
+flat timing over top and lanes,                setup +83.5 ps at SS, hold        0          fail
+``scan_shift``                                 -4.0 ps at SS and -4.6 ps at FF
+Gray-bus spread, worst of 8 buses, SS          100.3 ps                          250 ps     pass
+=============================================  ================================  =========  ======
+
+The clock figures of these reports are in the section Clocks. The SLVT
+share, the four-state check and the scan shift simulation are recorded
+with the run.
+
+Open items
+==========
+
+These items stand in ``signoff/pending`` or were found in writing these
+notes.
+
+====================================  ==================================================================
+item                                  state
+====================================  ==================================================================
+record of the top's power figure      77.4 mW against the 67.9 mW recorded before the grid change. It
+                                      was recorded again by a power-only run, and a whole sign-off run
+                                      has not been repeated
+flat hold in ``scan_shift``           -4.0 ps at SS, from an input through a lane pin to its input
+                                      register, and -4.6 ps at FF, at ``scan_out[6]``
+four-state check on the netlists      fails on the flat netlists, because the elastic buffer's reset
+                                      handshake has no reset and stays unknown in four states. The RTL
+                                      form passes
+false-hold exceptions in the lane     the lane's ``scan_shift`` hold exceptions inside ``scan_clk`` rest
+                                      on a written argument, with no proof or assertion
+planned size                          59,319 routed cells against the 102,000 of the requirements. The
+                                      corrected size is given in *Zokor-OMX specification*, section
+                                      Planned size
+rx clock reference at the top pin     the delay from ``rx_clkN`` to the lane pin is not reported
+clock figures at TT                   the clock report gives SS and FF only
+scan capture                          not constrained and not simulated
+hand-off set                          not yet built from a release run
+====================================  ==================================================================
