@@ -15,7 +15,8 @@ and nine SRAM macros).
 ![routed top level](runs/images/omx_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
-are in [doc/interface.rst](doc/interface.rst), and the review table is in
+are in [doc/interface.rst](doc/interface.rst), the integration notes are in
+[doc/integration.rst](doc/integration.rst), and the review table is in
 [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
@@ -126,4 +127,4 @@ versions and the step each runs, are listed in [tools/README.rst](tools/README.r
 | `tools/` | everything that names the flow's programs |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | the run table, run records and layout pictures |
-| `doc/` | specification, interface, review |
+| `doc/` | specification, interface, integration notes, review |
