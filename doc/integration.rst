@@ -43,7 +43,7 @@ The set also holds the Gray-bus spread report of the four lanes and a
 manifest of its files.
 
 The constraints in ``constraints/`` read other files of the folder and a
-helper of the sign-off command that finds the mean clock arrival at a
+script of the sign-off command that finds the mean clock arrival at a
 block's registers. The hand-off SDC files are written with all of this
 resolved, so each one reads alone. The kit has one set of RC rules, so the
 three SPEF files of a level carry the same parasitics, and the sign-off
