@@ -34,6 +34,15 @@ set core_width [expr {ceil($core_width / (4 * $site_width)) * 4 * $site_width}]
 set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "outline from the starting utilization: %.3f x %.3f um" $die_width $die_height]
+
+# The outline was frozen with the RTL, so later cell counts move the
+# utilization and leave the outline as it is.
+lassign $frozen_die die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+puts [format "frozen outline: %.3f x %.3f um, starting utilization %.1f%%" $die_width $die_height \
+    [expr {100.0 * ($cell_area + ($level eq "omx" ? $macro_area : 0)) / ($core_width * $core_height)}]]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

@@ -1,6 +1,7 @@
 # floorplan
 set core_utilization 0.58
 set core_aspect 1.156
+set frozen_die {48.816 56.160}
 set core_margin 1.08
 set macro_halo 1.0
 set pin_layer M5

@@ -1,5 +1,6 @@
 # floorplan
 set core_utilization 0.52
+set frozen_die {303.696 160.920}
 set core_margin 2.16
 set buffer_strip 4.32
 set lane_west_gap 6.0
@@ -31,6 +32,8 @@ set route_end_iterations 64
 
 # placement
 set place_density 0.62
+# most that cells may fill of the strip above the lane row, in percent
+set channel_density 30
 
 # scan
 set clock_roots {core u_core_clock_mux.u_mux}
