@@ -113,16 +113,22 @@ $(LANE_VIEWS) &: $(LANE)/views.key
 # top is placed and routed with. No register of the top is on a line
 # clock, so the views given to the top count rx_clk from the mean arrival
 # at the lane's registers, where the port budgets count from; the views
-# named _pin_ count it from the pin.
+# named _pin_ count it from the pin. The scan_shift view's arcs of the
+# lane's scan_clk pin then join the functional view, so that the top's
+# shift mode times its paths into the lane's rx-domain registers.
 $(LANE)/views_routed.key: FORCE | $(LANE)/11_final.odb
 	@$(STAMP) $@ $(LANE)/11_final.odb $(LANE)/omx_lane.spef flow/views_routed.tcl $(FLOW_COMMON) $(LANE_SDC) \
-	    scripts/shift_clock_view.py
+	    scripts/shift_clock_view.py scripts/merge_mode_view.py
 $(LANE_ROUTED_VIEWS) &: $(LANE)/views_routed.key
 	mkdir -p $(LANE)/views
 	for corner in ss tt ff; do \
 	    CORNER=$$(echo $$corner | tr a-z A-Z) $(call lay_out,omx_lane,views_routed,_$$corner) || exit 1; \
+	    MODE=scan_shift CORNER=$$(echo $$corner | tr a-z A-Z) \
+	        $(call lay_out,omx_lane,views_routed,_shift_$$corner) || exit 1; \
 	    $(PYTHON) scripts/shift_clock_view.py $(LANE)/views/omx_lane_pin_$$corner.lib rx_clk \
-	        $(LANE)/views/omx_lane_pin_$$corner.rx_clk $(LANE)/views/omx_lane_$$corner.lib || exit 1; \
+	        $(LANE)/views/omx_lane_pin_$$corner.rx_clk $(LANE)/views/omx_lane_func_$$corner.lib || exit 1; \
+	    $(PYTHON) scripts/merge_mode_view.py $(LANE)/views/omx_lane_func_$$corner.lib \
+	        $(LANE)/views/omx_lane_shift_pin_$$corner.lib scan_clk $(LANE)/views/omx_lane_$$corner.lib || exit 1; \
 	done
 
 # GDS of each level: the cells' layouts, and the lane's in the top. The
@@ -144,7 +150,12 @@ $(BUILD)/%/checks.pass: $(BUILD)/%/5_scan_stitch.odb flow/checks.tcl
 	! grep -E "$(UNMATCHED_CONSTRAINT)" $(BUILD)/$*/logs/checks.log
 	touch $@
 
-pictures: $(LANE)/images/placement.png $(TOP)/images/placement.png $(LANE)/images/final.png $(TOP)/images/final.png
+pictures: $(LANE)/images/placement.png $(TOP)/images/placement.png $(LANE)/images/final.png $(TOP)/images/final.png \
+    $(TOP)/images/congestion.png
+$(TOP)/images/congestion.png: $(TOP)/8_global_route.odb scripts/congestion_map.py
+	mkdir -p $(TOP)/images
+	$(PYTHON) scripts/congestion_map.py $(TOP)/8_global_route.def $(TOP)/reports/route.guide \
+	    $(TOP)/reports/congestion_repaired.rpt $@ --lef $(LANE)/views/omx_lane.lef $(SRAM_LEF)
 $(BUILD)/%/images/placement.png: $(BUILD)/%/6_place.odb flow/picture.tcl
 	mkdir -p $(@D)
 	LEVEL=$* LEVEL_DIR=$(BUILD)/$* LAYOUT=$(BUILD)/$*/6_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \

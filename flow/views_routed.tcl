@@ -1,22 +1,43 @@
-# The lane's abstract and the timing view of one corner from its routed
-# layout. Each corner's view is written in a session of its own, since a
+# The lane's abstract and the timing view of one corner and mode from its
+# routed layout. Each view is written in a session of its own, since a
 # session with several corners gives every view the slow clock-to-output,
 # and without the ports' driving cell, which the view would count into
 # every arc.
 set ::env(OMX_VIEW) 1
 source flow/common.tcl
 set clock_tree_built 1
-load_stage 11_final
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 
-read_spef $build/$level.spef
-if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
+if {$mode eq "func"} {
+    load_stage 11_final
+    read_spef $build/$level.spef
+    if {$corner eq "SS"} {
+        write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
+    }
+    set view $build/views/${level}_pin_[string tolower $corner]
+    write_timing_model -library_name ${level}_[string tolower $corner] $view.lib
+
+    # rx_clk reaches no register of the top, so the top's rx budgets count
+    # from this mean arrival, which the view then takes as its rx_clk
+    # reference
+    set handle [open $view.rx_clk w]
+    puts $handle [mean_clock_arrival rx_clk]
+    close $handle
+} else {
+    # In scan_shift the top drives the lane's scan_clk and core_clk pins from
+    # two different points, the first by its own wire and the second through
+    # the root mux and the core tree. The view keeps them apart as two clocks,
+    # so that each port's arcs are related to the pin whose tree clocks its
+    # registers.
+    load_stage 11_final 0
+    read_sdc constraints/${level}_scan_shift.sdc
+    create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+    create_clock -name scan_clk_core -period 10000 [get_ports core_clk]
+    set_clock_uncertainty -setup 30 [get_clocks {scan_clk scan_clk_core}]
+    set_clock_uncertainty -hold 8 [get_clocks {scan_clk scan_clk_core}]
+    set_propagated_clock [all_clocks]
+    source $platform/setRC.tcl
+    read_spef $build/$level.spef
+    write_timing_model -library_name ${level}_shift_[string tolower $corner] \
+        $build/views/${level}_shift_pin_[string tolower $corner].lib
 }
-set view $build/views/${level}_pin_[string tolower $corner]
-write_timing_model -library_name ${level}_[string tolower $corner] $view.lib
-
-# rx_clk reaches no register of the top, so the top's rx budgets count from
-# this mean arrival, which the view then takes as its rx_clk reference
-set handle [open $view.rx_clk w]
-puts $handle [mean_clock_arrival rx_clk]
-close $handle
