@@ -15,6 +15,7 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
 
+write_guides $build/reports/route.guide
 estimate_parasitics -global_routing
 report_stage global_route
 
