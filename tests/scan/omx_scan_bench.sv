@@ -89,15 +89,39 @@ module omx_scan_bench;
     end
   endtask
 
+  // Every end of a false or multicycle path between registers of one clock
+  // must take SI at each of its clock edges in the shift, so that what the
+  // exception leaves untimed is never captured.
+  bit shifting = 1'b0;
+  int end_edges [ENDS];
+  int captures = 0;
+
+  property no_capture_in_shift(clock, scan_enable);
+    @(posedge clock) disable iff (!shifting) scan_enable === 1'b1;
+  endproperty
+
+  function automatic void capture_fault(int index, string name, logic scan_enable);
+    end_edges[index]++;
+    if (captures < 5) begin
+      $display("SCAN no_capture_in_shift: %s captures at %0.3f ns, its SE is %b", name, $realtime, scan_enable);
+    end
+    captures++;
+  endfunction
+
+  `include "scan_ends.svh"
+
   initial begin
     int seed;
     int failed;
+    int unclocked;
+    longint checked;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
     void'($urandom(seed));
 
     // shift random bits through every chain and one more length
+    shifting = 1'b1;
     for (edges = 1; edges <= 2 * LONGEST + 8; edges++) begin
       for (int port = 0; port < SCAN_WIDTH; port++) begin
         automatic bit value = 1'($urandom);
@@ -126,6 +150,18 @@ module omx_scan_bench;
       end
     end
     edges--;
+    shifting = 1'b0;
+
+    unclocked = 0;
+    checked = 0;
+    foreach (end_edges[index]) begin
+      checked += end_edges[index];
+      if (end_edges[index] == 0) begin
+        unclocked++;
+      end
+    end
+    $display("SCAN no_capture_in_shift over %0d exception ends: %0d edges checked, %0d captures, %0d ends never clocked %s",
+             ENDS, checked, captures, unclocked, (captures || unclocked) ? "FAIL" : "ok");
 
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -137,11 +173,11 @@ module omx_scan_bench;
         failed++;
       end
     end
-    if (failed) begin
-      $display("SCAN FAIL (%0d of %0d chains)", failed, CHAINS);
+    if (failed || captures || unclocked) begin
+      $display("SCAN FAIL (%0d of %0d chains, %0d faults at exception ends)", failed, CHAINS, captures + unclocked);
       $error("scan shift failed");
     end else begin
-      $display("SCAN PASS (%0d chains, %0d edges)", CHAINS, edges);
+      $display("SCAN PASS (%0d chains, %0d edges, %0d exception ends)", CHAINS, edges, ENDS);
     end
     $finish;
   end
