@@ -216,7 +216,7 @@ clock-report: $(FINAL_LAYOUTS)
 	    log=$(TOP)/logs/report_clocks_$$corner.log; \
 	    LEVEL_DIR=$(TOP) CORNER=$$corner $(LAYOUT) flow/report_clocks.tcl > $$log 2>&1 \
 	        || status=1; \
-	    grep -E "^(clock|gray|Error) " $$log; \
+	    grep -E "^(clock|gray) |^Error" $$log; \
 	done; exit $$status
 
 slvt-share: $(FINAL_LAYOUTS)

@@ -474,7 +474,9 @@ def main():
     findings = []
     try:
         check(arguments.level, arguments.folder, arguments.stage, findings.append)
-    except (Failure, OSError, KeyError, ValueError) as error:
+    except OSError as error:
+        findings.append(f"cannot check: {error}")
+    except (Failure, KeyError, ValueError) as error:
         findings.append(f"cannot check: {error!r}")
     for finding in findings:
         print(f"FLOORPLAN FAIL: {finding}")
