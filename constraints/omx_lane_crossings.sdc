@@ -6,6 +6,8 @@
 # are named by their registers, not by their clocks. There scan_en holds
 # every scan flop on SI and every clock gate open, so the D and ENA ends
 # named here capture nothing, and dropping their hold check loses nothing.
+# The scan shift simulation asserts this for each of these ends at every
+# shift edge (no_capture_in_shift).
 set crossing_bound 470
 
 set rx_to_core_sync [get_pins -hierarchical {u_status_sync.stage1*/D u_elastic_buffer.u_write_pointer_sync.stage1*/D u_elastic_buffer.u_core_handshake.u_peer_sync.stage1*/D}]

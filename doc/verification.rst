@@ -114,7 +114,8 @@ harness                checks                                                  m
                        resets and the sweep, on the RTL and the netlists       ``xcheck-netlist``
 ``tests/latency``      selection to first word at most 8 cycles, also after    ``latency``
                        stalls of 1 to 12 cycles, and the two-cycle loop
-``tests/scan``         a shift through every chain of the final netlists       ``scan-shift``
+``tests/scan``         a shift through every chain of the final netlists,      ``scan-shift``
+                       with the assertion ``no_capture_in_shift``
 =====================  ======================================================  =================
 
 The reset handshake of the elastic buffer has no reset of its own and
@@ -123,6 +124,56 @@ never resolves, so the four-state and latency harnesses start that module
 from drawn values. The netlist form of the four-state check runs flat
 netlists, where this is not possible, and was last run on the design before
 the handshake change.
+
+Exceptions in scan shift
+------------------------
+
+``omx_lane_crossings.sdc`` drops the hold checks into the synchronizers'
+first stages and from the elastic buffer's entries to the D and ENA pins of
+the deskew FIFO. In ``func`` these paths cross from ``rx_clk`` to
+``core_clk``. In ``scan_shift`` both ends run on ``scan_clk``, so they become
+false paths between registers of one clock. They are safe there only because
+``scan_en`` holds every scan flop on SI and every clock gate open, so that
+the named D and ENA pins are never captured.
+
+The scan bench checks this with the concurrent assertion
+``no_capture_in_shift``. At every rising edge of its own clock pin during
+the shift, each named end must have its SE pin at 1 (SE of the SDFH flop
+whose D is named, SE of the ICG whose ENA is named). An end that is never
+clocked also fails. The bench generator finds the ends on the final netlist
+with the constraint file's own patterns, and it stops the run if a pattern
+finds nothing, if an end is not the D pin of a scan flop or the ENA pin of a
+clock gate, or if a false or multicycle path in either mode names its ends
+in another way. Read by static timing on the lane's final netlist, the same
+file names the same 1,942 pins (12 and 6 first stages, 1,924 FIFO ends). The top checks the
+ends in each lane copy, because flat timing reads the lane's crossing file
+over all four.
+
+==========  ======  ======  ========  ==============  ===========
+level       ends    flop D  gate ENA  edges checked   captures
+==========  ======  ======  ========  ==============  ===========
+omx_lane    1,942   1,914   28        7,538,844       0
+omx         7,768   7,656   112       30,155,376      0
+==========  ======  ======  ========  ==============  ===========
+
+No other false or multicycle path between registers exists at either
+level. The remaining false paths drop the hold checks from the reset ports
+(``rx_rst_n``, ``core_rst_n``), which start at ports, not at registers. The
+470 ps bounds of the crossings stay in force in ``scan_shift`` and are far
+tighter than the scan period, so they remove no setup check.
+
+The assertion was seen to fire on the lane in a scratch copy:
+
+- ``scan_en`` low for the 1000th edge of the shift: ``SCAN no_capture_in_shift
+  over 1942 exception ends: 7538844 edges checked, 1942 captures, 0 ends
+  never clocked FAIL``, led by ``u_deskew_fifo.count[0]$_DFF_P_/D captures at
+  9995.000 ns, its SE is 0``.
+- SE of ``u_elastic_buffer.u_write_pointer_sync.stage1[2]$_DFF_P_`` tied to
+  0 in the netlist: ``3882 captures``, one at each edge, the first at
+  5.000 ns.
+- the pattern ``u_status_sync.stage1*/D`` misspelled in the constraints:
+  ``scan exceptions: FAIL, omx_lane_crossings.sdc:11: pattern
+  u_status_synch.stage1*/D matches nothing in the omx_lane netlist``.
 
 Known weaknesses
 ================
