@@ -175,6 +175,82 @@ The assertion was seen to fire on the lane in a scratch copy:
   ``scan exceptions: FAIL, omx_lane_crossings.sdc:11: pattern
   u_status_synch.stage1*/D matches nothing in the omx_lane netlist``.
 
+Checks seen to fail
+===================
+
+Each of the project's own checks was run once on a broken input in a
+scratch copy of the repository and of the routed layouts of the third run,
+and once with an input removed. Every run failed, with the lines below. The
+broken copies were not kept. The four-state check and the latency harness
+were broken by a force added at the end of a copy of their harness.
+
+==========================  ==========================================  ==========================================
+check (make target)         broken in the copy                          printed
+==========================  ==========================================  ==========================================
+``check-floorplan``         pin ``rx_data[0]`` moved to the north edge  ``FLOORPLAN FAIL: pin rx_data[0] is not
+                            in the lane's ``6_place.def``               on the south edge``
+``check-floorplan-top``     ``u_frame_buffer.u_bank1.u_macro`` turned   ``FLOORPLAN FAIL: macro
+                            FN in the top's ``6_place.def``             u_frame_buffer.u_bank1.u_macro is turned
+                                                                        FN, not N``
+``clock-report``            limits in ``flow/report_clocks.tcl`` set    ``clock SS core_clk skew over 13208 sinks
+                            to 40 ps core skew, 200 ps rx insertion     49.6 ps (limit 40) FAIL``, four rx
+                            and 90 ps Gray spread                       insertion and four read-pointer spread
+                                                                        lines FAIL, ``clock report SS: FAIL (9
+                                                                        figures)``
+``flat-timing``             ``core_clk`` period 900 ps in               ``flat func SS core_clk setup slack -6.5
+                            ``constraints/omx_func.sdc``                ps FAIL``, ``flat timing func SS: FAIL
+                                                                        (1 checks)``
+``slvt-share``              ``LIMIT_PERCENT = 3.0`` in                  ``slvt omx: 1036 of 30275 cells, 3.4%
+                            ``scripts/slvt_share.py``                   (limit 3%), LVT 3049, RVT 26190 FAIL``
+``scan-shift``              SI of ``u_elastic_buffer.g_entry[5].        ``SCAN chain 0 scan_in[0] to scan_out[0]
+                            value[14]$_DFF_P_`` (chain 0, position      length 1085: 1375 output errors, 2416
+                            500) tied to 0 in the lane's netlist        flop errors, 0 unknown FAIL``, and
+                                                                        chains 0, 2, 4 and 6 of the top
+``xcheck``                  ``force dut.u_builder.odu_start = 1'bx``    ``XCHECK 543.983 ns, cycle 556 after
+                            for one core cycle, 300 cycles after the    release: odu_valid 1, odu_start x``,
+                            sweep                                       ``four-state reset check: FAIL at seed
+                                                                        1, random``
+``latency``                 ``force dut.u_builder.load = 1'b0`` for     ``latency_choice_to_first_word 9 limit 8
+                            one cycle as a client block starts, 5000    2176 events FAIL``, histogram
+                            cycles after frame sync                     ``8:2174 9:1``, ``LATENCY FAIL``
+==========================  ==========================================  ==========================================
+
+In the xcheck and latency runs the builder's own assertion fired as well.
+The flat-timing run also shows the open ``scan_shift`` hold figures of
+-4.0 ps and -4.6 ps, which fail without any change.
+
+==========================  ==========================================  ==========================================
+check (make target)         removed from the copy                       printed
+==========================  ==========================================  ==========================================
+``check-floorplan``         the lane's ``6_place.def``                  ``FLOORPLAN FAIL: cannot check: [Errno 2]
+                                                                        No such file or directory:
+                                                                        'build/omx_lane/6_place.def'``
+``check-floorplan-top``     the top's ``1_floorplan.def``, then the     ``FLOORPLAN FAIL: cannot check`` with the
+                            lane's ``omx_lane_est.lef``                 missing file
+``clock-report``            the lane's ``omx_lane.spef``                the error line of each corner's run, and
+                                                                        make stops with an error
+``flat-timing``             the top's ``omx.spef``                      the error line of each mode and corner,
+                                                                        and make stops with an error
+``slvt-share``              the top's ``11_final.def``, or ``END        ``slvt: FAIL, [Errno 2] No such file or
+                            DESIGN`` cut from the lane's                directory: 'build/omx/11_final.def'``,
+                                                                        ``slvt: FAIL, ... no END DESIGN, the file
+                                                                        is cut short``
+``scan-shift``              the top's ``11_final.v``, or the lane's     ``scan shift omx: FAIL, netlist missing:
+                            chain report                                build/omx/11_final.v``, ``scan chains:
+                                                                        FAIL, [Errno 2] No such file or
+                                                                        directory``
+``xcheck``                  ``rtl/omx_builder.sv``, or the cell         ``four-state reset check: FAIL at seed 1,
+                            models (``PLATFORM_DIR`` elsewhere)         random``, ``cell models missing``
+``latency``                 ``tests/latency/omx_choice_probe.sv``, or   every figure ``FAIL (not measured)``,
+                            the log given to ``judge_latency.py``       ``the harness did not reach its end``,
+                                                                        ``cannot read the log``, ``LATENCY
+                                                                        FAIL``
+==========================  ==========================================  ==========================================
+
+No check passed a broken or missing input. Before these runs the clock
+report printed nothing but make's error when its run stopped, and the
+floorplan check did not name the missing file. Both now print the reason.
+
 Known weaknesses
 ================
 
