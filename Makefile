@@ -29,6 +29,7 @@ export LANE_VIEW = omx_lane
     equivalence signoff model clean FORCE
 .PHONY: route gds route-lane route-top
 .PHONY: ci-bench-top ci-bench-lane checks xcheck xcheck-netlist latency layout-reports flat-timing clock-report slvt-share scan-shift synth-lane floorplan-lane place-lane synth-top floorplan-top place-top
+.PHONY: gray-report
 .DELETE_ON_ERROR:
 
 all: place
@@ -201,7 +202,7 @@ signoff: $(LANE)/omx_lane.gds $(TOP)/omx.gds
 # the project's own checks on the final layouts of both levels
 FINAL_LAYOUTS = $(LANE)/11_final.odb $(TOP)/11_final.odb
 
-layout-reports: flat-timing clock-report slvt-share scan-shift
+layout-reports: flat-timing clock-report gray-report slvt-share scan-shift
 
 flat-timing: $(FINAL_LAYOUTS)
 	@status=0; for mode in func scan_shift; do for corner in SS FF; do \
@@ -216,8 +217,22 @@ clock-report: $(FINAL_LAYOUTS)
 	    log=$(TOP)/logs/report_clocks_$$corner.log; \
 	    LEVEL_DIR=$(TOP) CORNER=$$corner $(LAYOUT) flow/report_clocks.tcl > $$log 2>&1 \
 	        || status=1; \
-	    grep -E "^(clock|gray|Error) " $$log; \
+	    grep -E "^(clock|Error) " $$log; \
 	done; exit $$status
+
+# Gray-bus spread at the first synchronizer stage, both corners in one report
+GRAY_REPORT = $(TOP)/reports/gray_spread.txt
+gray-report: $(GRAY_REPORT)
+	@cat $(GRAY_REPORT)
+$(GRAY_REPORT): $(FINAL_LAYOUTS) flow/report_gray.tcl flow/report_load.tcl $(TOP_SDC) constraints/omx_lane_crossings.sdc
+	@rm -f $(TOP)/reports/gray_spread_SS.txt $(TOP)/reports/gray_spread_FF.txt
+	@status=0; for corner in SS FF; do \
+	    log=$(TOP)/logs/report_gray_$$corner.log; \
+	    LEVEL_DIR=$(TOP) CORNER=$$corner $(LAYOUT) flow/report_gray.tcl > $$log 2>&1 || status=1; \
+	    grep -E "^(gray .*FAIL|gray report|Error)" $$log; \
+	done; \
+	cat $(TOP)/reports/gray_spread_SS.txt > $@ && grep -v "^#" $(TOP)/reports/gray_spread_FF.txt >> $@ || status=1; \
+	exit $$status
 
 slvt-share: $(FINAL_LAYOUTS)
 	$(PYTHON) scripts/slvt_share.py $(BUILD)

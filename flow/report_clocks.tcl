@@ -6,7 +6,6 @@ set core_skew_limit 100
 set core_insertion_limit 595
 set rx_skew_limit 80
 set rx_insertion_limit 350
-set gray_spread_limit 250
 
 set report [open $build/reports/clocks_$corner.txt w]
 set failed 0
@@ -112,43 +111,6 @@ foreach lane {0 1 2 3} {
     judge $skew $rx_skew_limit "clock $corner rx_clk$lane skew over $count sinks"
     judge $insertion $rx_insertion_limit "clock $corner rx_clk$lane insertion from u_lane$lane/rx_clk"
     puts $report "  latest $latest, earliest $earliest"
-}
-
-# Gray buses, at the first synchronizer stage. The spread runs from the
-# earliest early arrival to the latest late arrival of any bit and edge.
-foreach lane {0 1 2 3} {
-    foreach bus {write_pointer_gray read_pointer_gray} sync {u_write_pointer_sync u_read_pointer_sync} {
-        set prefix u_lane$lane/u_elastic_buffer
-        set early {}
-        set late {}
-        foreach bit {0 1 2 3} {
-            set pin [get_pins -quiet "$prefix.$sync.stage1\[$bit\]\$_DFF_P_/D"]
-            set launch [get_cells -quiet "$prefix.$bus\[$bit\]*"]
-            if {[llength $pin] != 1 || [llength $launch] != 1} {
-                error "bit $bit of $prefix.$bus or its synchronizer not found"
-            }
-            set starts [get_fanin -to $pin -startpoints_only -flat]
-            if {![llength $starts]} {
-                error "nothing reaches [get_full_name $pin]"
-            }
-            foreach start $starts {
-                if {[string first "[get_full_name $launch]/" [get_full_name $start]] != 0} {
-                    error "[get_full_name $pin] is also launched from [get_full_name $start]"
-                }
-            }
-            foreach edge {rise fall} {
-                lappend late [get_property $pin arrival_max_$edge]
-                lappend early [get_property $pin arrival_min_$edge]
-            }
-        }
-        foreach value [concat $early $late] {
-            if {![string is double -strict $value]} {
-                error "no arrival at the first stage of $prefix.$sync"
-            }
-        }
-        set spread [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]
-        judge $spread $gray_spread_limit "gray $corner u_lane$lane $bus spread"
-    }
 }
 
 close $report
