@@ -29,7 +29,7 @@ export LANE_VIEW = omx_lane
     equivalence signoff model clean FORCE
 .PHONY: route gds route-lane route-top
 .PHONY: ci-bench-top ci-bench-lane checks xcheck xcheck-netlist latency layout-reports flat-timing clock-report slvt-share scan-shift synth-lane floorplan-lane place-lane synth-top floorplan-top place-top
-.PHONY: gray-report
+.PHONY: pin-order gray-report
 .DELETE_ON_ERROR:
 
 all: place
@@ -202,7 +202,7 @@ signoff: $(LANE)/omx_lane.gds $(TOP)/omx.gds
 # the project's own checks on the final layouts of both levels
 FINAL_LAYOUTS = $(LANE)/11_final.odb $(TOP)/11_final.odb
 
-layout-reports: flat-timing clock-report gray-report slvt-share scan-shift
+layout-reports: flat-timing clock-report gray-report pin-order slvt-share scan-shift
 
 flat-timing: $(FINAL_LAYOUTS)
 	@status=0; for mode in func scan_shift; do for corner in SS FF; do \
@@ -233,6 +233,12 @@ $(GRAY_REPORT): $(FINAL_LAYOUTS) flow/report_gray.tcl flow/report_load.tcl $(TOP
 	done; \
 	cat $(TOP)/reports/gray_spread_SS.txt > $@ && grep -v "^#" $(TOP)/reports/gray_spread_FF.txt >> $@ || status=1; \
 	exit $$status
+
+# placed pins of both levels against their pin order files
+PIN_TABLES = $(LANE)/reports/pin_order.txt $(TOP)/reports/pin_order.txt
+pin-order: $(PIN_TABLES)
+$(BUILD)/%/reports/pin_order.txt: $(BUILD)/%/11_final.odb flow/%.pins scripts/pin_order.py scripts/check_floorplan.py
+	$(PYTHON) scripts/pin_order.py $(BUILD)/$*/11_final.def flow/$*.pins $@
 
 slvt-share: $(FINAL_LAYOUTS)
 	$(PYTHON) scripts/slvt_share.py $(BUILD)
