@@ -29,7 +29,7 @@ export LANE_VIEW = omx_lane
     equivalence signoff model clean FORCE
 .PHONY: route gds route-lane route-top
 .PHONY: ci-bench-top ci-bench-lane checks xcheck xcheck-netlist latency layout-reports flat-timing clock-report slvt-share scan-shift synth-lane floorplan-lane place-lane synth-top floorplan-top place-top
-.PHONY: pin-order gray-report
+.PHONY: handoff pin-order gray-report
 .DELETE_ON_ERROR:
 
 all: place
@@ -247,6 +247,34 @@ scan-shift: $(FINAL_LAYOUTS)
 	@status=0; for level in omx_lane omx; do \
 	    tools/scan_shift.sh $$level $(BUILD) $(BUILD)/checks/scan_$$level || status=1; \
 	done; exit $$status
+
+# Hand-off set of both levels from their final layouts: GDS, netlist, SPEF
+# at each sign-off corner, abstracts and timing views, constraints of each
+# mode, pin order and the Gray-bus spread, with a manifest.
+TOP_ROUTED_VIEWS = $(TOP)/views/omx.lef $(addprefix $(TOP)/views/omx_,ss.lib tt.lib ff.lib)
+LANE_HANDOFF_SDC = $(addprefix $(LANE)/handoff/omx_lane_,func.sdc scan_shift.sdc)
+TOP_HANDOFF_SDC = $(addprefix $(TOP)/handoff/omx_,func.sdc scan_shift.sdc)
+
+handoff: $(LANE)/omx_lane.gds $(TOP)/omx.gds $(LANE_ROUTED_VIEWS) $(TOP_ROUTED_VIEWS) \
+    $(LANE_HANDOFF_SDC) $(TOP_HANDOFF_SDC) $(PIN_TABLES) $(GRAY_REPORT) scripts/handoff.py
+	$(PYTHON) scripts/handoff.py $(BUILD) $(BUILD)/handoff
+
+# the top's abstract and timing views for the chip, one corner a session
+$(TOP)/handoff_views.key: FORCE | $(TOP)/11_final.odb
+	@$(STAMP) $@ $(TOP)/11_final.odb $(TOP)/omx.spef flow/handoff_views.tcl $(FLOW_COMMON) $(TOP_SDC) $(LANE_ROUTED_VIEWS)
+$(TOP_ROUTED_VIEWS) &: $(TOP)/handoff_views.key
+	mkdir -p $(TOP)/views
+	for corner in SS TT FF; do CORNER=$$corner $(call lay_out,omx,handoff_views,_$$corner) || exit 1; done
+
+# constraints of each mode with their sourced files and reference pins resolved
+$(LANE)/handoff_sdc.key: FORCE | $(LANE)/11_final.odb
+	@$(STAMP) $@ $(LANE)/11_final.odb $(LANE)/omx_lane.spef flow/handoff_sdc.tcl $(FLOW_COMMON) $(LANE_SDC)
+$(LANE_HANDOFF_SDC) &: $(LANE)/handoff_sdc.key
+	for mode in func scan_shift; do MODE=$$mode $(call lay_out,omx_lane,handoff_sdc,_$$mode) || exit 1; done
+$(TOP)/handoff_sdc.key: FORCE | $(TOP)/11_final.odb
+	@$(STAMP) $@ $(TOP)/11_final.odb $(TOP)/omx.spef flow/handoff_sdc.tcl $(FLOW_COMMON) $(TOP_SDC) $(LANE_ROUTED_VIEWS)
+$(TOP_HANDOFF_SDC) &: $(TOP)/handoff_sdc.key
+	for mode in func scan_shift; do MODE=$$mode $(call lay_out,omx,handoff_sdc,_$$mode) || exit 1; done
 
 model:
 	$(MAKE) -C model

@@ -105,6 +105,20 @@ reports (flat timing, clock report, Gray-bus spread, SLVT share, scan shift,
 four-state check on the netlists). `make model` runs the protocol models
 (needs the Debian package rumur). Results go to `build/`.
 
+`make handoff` writes the hand-off set of both levels into `build/handoff/`
+from their final layouts. It holds the routed GDS, the final netlist, the
+SPEF at SS, TT and FF, the LEF abstract and the Liberty views at SS, TT and
+FF, the constraints of each mode as plain SDC, the placed pin order and,
+for the top, the Gray-bus spread report. The lane's views are the ones that
+the top is routed and signed off with. The top's views are written the same
+way, one corner a session and without a driving cell on the ports. The SDC
+files are the sign-off constraints with their sourced files and the mean
+clock arrival resolved on the final layout, so they stand alone. The kit's
+extraction rules hold a single RC corner, so the three SPEF files of a level
+hold the same parasitics. `manifest.csv` lists every file with the commit it
+was built from and the verdict of the level's last sign-off run, and says
+whether that run read the same layout. The set is not committed.
+
 The project needs these installed programs: the sign-off command `signoff`
 (the project's sign-off; only SIGNOFF PASS is signed off), Verilator, Yosys,
 OpenROAD, KLayout, Python 3 and the ASAP7 platform in `$FLOW_HOME`. The
