@@ -30,11 +30,6 @@ design_list() {
 
 # Random lane data at four seeds and a valid link at two more, one of them
 # with macro read data unknown while a port is idle.
-# The elastic buffer's reset handshake has no reset of its own and resolves
-# from any start state in silicon. Four states would keep its unknown start
-# for ever, so it starts from drawn values as a real power-up does, here and
-# in the latency harness.
-resolved=""
 run_xcheck() {
     list=$1
     shift
@@ -48,7 +43,7 @@ run_xcheck() {
         files=$list
         [ "$kind" = random ] || words="$words +traffic"
         [ "$kind" = idle ] && files=$list.idle
-        if $simulate -f "$files" "$@" $resolved --top omx_xcheck --seed "$seed" --cache "$out/cache" $words \
+        if $simulate -f "$files" "$@" --top omx_xcheck --seed "$seed" --cache "$out/cache" $words \
             > "$log" 2>&1 && grep -q "^XCHECK PASS" "$log"; then
             grep "^XCHECK [0-9s]" "$log" | tail -3
         else
@@ -62,7 +57,6 @@ run_xcheck() {
 
 case $mode in
 xcheck)
-    resolved="--two-state=random --two-state-module omx_reset_handshake"
     design_list tests/xcheck/rtl.f "${1:-rtl}" > "$out/files.f"
     run_xcheck "$out/files.f" $rtl_cells
     ;;
@@ -99,7 +93,7 @@ latency)
     design_list tests/latency/rtl.f "$design" > "$out/files.f"
     design_list tests/latency/loop.f "$design" > "$out/loop.f"
     status=0
-    $simulate -f "$out/files.f" $rtl_cells --two-state=random --two-state-module omx_reset_handshake --top omx_latency --seed 1 --cache "$out/cache" > "$out/latency.log" 2>&1 \
+    $simulate -f "$out/files.f" $rtl_cells --top omx_latency --seed 1 --cache "$out/cache" > "$out/latency.log" 2>&1 \
         || { status=$?; echo "latency harness: the simulation ended with status $status ($out/latency.log)"; }
     $simulate -f "$out/loop.f" --top omx_loop --seed 1 --cache "$out/loop_cache" > "$out/loop.log" 2>&1 \
         || { status=$?; echo "loop harness: the simulation ended with status $status ($out/loop.log)"; }
