@@ -182,8 +182,8 @@ ci-bench-lane:
 checks: xcheck latency
 xcheck:
 	tools/sim_checks.sh xcheck $(BUILD)/checks/xcheck
-xcheck-netlist: $(TOP)/6_place.odb $(LANE)/6_place.odb
-	tools/sim_checks.sh xcheck-netlist $(BUILD)/checks/xcheck_netlist $(TOP)/6_place.v $(LANE)/6_place.v
+xcheck-netlist: $(LANE)/11_final.odb $(TOP)/11_final.odb
+	tools/sim_checks.sh xcheck-netlist $(BUILD)/checks/xcheck_netlist $(TOP)/11_final.v $(LANE)/11_final.v
 latency:
 	tools/sim_checks.sh latency $(BUILD)/checks/latency
 
