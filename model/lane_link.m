@@ -14,6 +14,8 @@ const
   CLEAR_ON_ACK : true;
   -- a side stays blocked for one cycle after its hold terms fall
   HOLD_CYCLE : true;
+  -- a reset lasts over a cycle of the other clock and one more of its own
+  RESET_SPANS_PEER : true;
 
 type
   lane_t : 0..LANES-1;
@@ -26,10 +28,13 @@ type
   slot_t : 0..FIFO_DEPTH-1;
   count_t : 0..FIFO_DEPTH;
   handshake_t : enum { IDLE, PEND, REQ };
+  -- 1 once its own clock has seen the reset, 2 once the other clock has run
+  -- after that, 3 once its own clock has run again
+  reset_age_t : 0..3;
 
   source_t : record
     reset : boolean;
-    reset_seen : boolean;
+    reset_age : reset_age_t;
     position : tag_t;
     locked : boolean;
     dropped : boolean;
@@ -42,6 +47,8 @@ type
     hold : boolean;
     seen_request : boolean;
     seen_ack : boolean;
+    -- checker only: the acknowledge is held low by a reset under a request
+    withdrawn : boolean;
   end;
 
 var
@@ -61,7 +68,7 @@ var
   write_copy_suspect : boolean;
 
   core_reset : boolean;
-  core_reset_seen : boolean;
+  core_reset_age : reset_age_t;
   aligned : boolean;
   last_out : tag_t;
 
@@ -80,6 +87,24 @@ end;
 function next_tag(tag : tag_t) : tag_t;
 begin
   return (tag + 1) % TAGS;
+end;
+
+function age_own_cycle(age : reset_age_t) : reset_age_t;
+begin
+  if age = 0 then
+    return 1;
+  elsif age = 2 then
+    return 3;
+  end;
+  return age;
+end;
+
+function long_enough(age : reset_age_t; at_handshake : boolean) : boolean;
+begin
+  if at_handshake & RESET_SPANS_PEER then
+    return age = 3;
+  end;
+  return age >= 1;
 end;
 
 function may_advance(lane : lane_t) : boolean;
@@ -146,14 +171,14 @@ begin
   if peer.ack & !side.seen_ack then
     assert side.state = REQ "acknowledge rises with no request";
   end;
-  if !peer.ack & side.seen_ack then
+  if !peer.ack & side.seen_ack & !peer.withdrawn then
     assert side.state != REQ "acknowledge falls under a request";
   end;
   if peer.state = REQ & !side.seen_request then
     assert !side.ack "request rises before the last acknowledge fell";
   end;
   if peer.state != REQ & side.seen_request then
-    assert side.ack "request falls before it was acknowledged";
+    assert side.ack | side.withdrawn "request falls before it was acknowledged";
   end;
 end;
 
@@ -162,7 +187,8 @@ begin
   if armed then
     check_messages(side, peer);
   end;
-  side.ack := side.seen_request;
+  side.ack := side.seen_request & !reset;
+  side.withdrawn := side.seen_request & reset;
   side.hold := reset | side.state != IDLE | side.seen_request;
   side.state := next_request_state(side, reset);
   side.seen_request := peer.state = REQ;
@@ -264,7 +290,10 @@ begin
   step_handshake(rx, core, source[0].reset);
   end_rx_cycle(0);
   if source[0].reset then
-    source[0].reset_seen := true;
+    source[0].reset_age := age_own_cycle(source[0].reset_age);
+  end;
+  if core_reset & core_reset_age = 1 then
+    core_reset_age := 2;
   end;
   if handshake_clear() then
     armed := true;
@@ -444,11 +473,14 @@ begin
   end;
 
   if core_reset then
-    core_reset_seen := true;
+    core_reset_age := age_own_cycle(core_reset_age);
+  end;
+  if source[0].reset & source[0].reset_age = 1 then
+    source[0].reset_age := 2;
   end;
   for lane : ideal_t do
     if source[lane].reset then
-      source[lane].reset_seen := true;
+      source[lane].reset_age := 1;
     end;
   end;
   for lane : lane_t do
@@ -456,7 +488,9 @@ begin
   end;
 end;
 
--- resets at any time, each held for at least one cycle of its own clock
+-- Resets at any time. A reset at the handshake lasts over a cycle of the
+-- other clock and one more of its own, and that of an ideal lane over one
+-- core cycle.
 
 ruleset lane : lane_t do
   rule "rx reset asserted"
@@ -464,15 +498,15 @@ ruleset lane : lane_t do
   ==>
   begin
     source[lane].reset := true;
-    source[lane].reset_seen := false;
+    source[lane].reset_age := 0;
   end;
 
   rule "rx reset released"
-    source[lane].reset & source[lane].reset_seen
+    source[lane].reset & long_enough(source[lane].reset_age, lane = 0)
   ==>
   begin
     source[lane].reset := false;
-    source[lane].reset_seen := false;
+    source[lane].reset_age := 0;
   end;
 end;
 
@@ -481,15 +515,15 @@ rule "core reset asserted"
 ==>
 begin
   core_reset := true;
-  core_reset_seen := false;
+  core_reset_age := 0;
 end;
 
 rule "core reset released"
-  core_reset & core_reset_seen
+  core_reset & long_enough(core_reset_age, true)
 ==>
 begin
   core_reset := false;
-  core_reset_seen := false;
+  core_reset_age := 0;
 end;
 
 rule "resets stop"
@@ -512,7 +546,7 @@ ruleset resets : 0..7 do
     undefine last_out;
     for lane : lane_t do
       source[lane].reset := (resets / (lane + 1)) % 2 = 1;
-      source[lane].reset_seen := false;
+      source[lane].reset_age := 0;
       source[lane].position := 0;
       source[lane].locked := false;
       source[lane].dropped := false;
@@ -525,11 +559,13 @@ ruleset resets : 0..7 do
     rx.seen_request := (rx_start / 6) % 2 = 1;
     rx.seen_ack := (rx_start / 12) % 2 = 1;
     rx.hold := rx_start / 24 = 1;
+    rx.withdrawn := false;
     core.state := (core_start % 3 = 0 ? IDLE : (core_start % 3 = 1 ? PEND : REQ));
     core.ack := (core_start / 3) % 2 = 1;
     core.seen_request := (core_start / 6) % 2 = 1;
     core.seen_ack := (core_start / 12) % 2 = 1;
     core.hold := core_start / 24 = 1;
+    core.withdrawn := false;
 
     write_pointer := 0;
     read_copy := 0;
@@ -538,7 +574,7 @@ ruleset resets : 0..7 do
     read_copy_suspect := false;
     write_copy_suspect := false;
     core_reset := resets / 4 = 1;
-    core_reset_seen := false;
+    core_reset_age := 0;
     aligned := false;
     write_jumped := false;
     read_jumped := false;
