@@ -13,6 +13,7 @@ module omx_xcheck;
   int  margin_cycles = 64;
   int  check_cycles = 2000;
   bit  traffic = 0;
+  bit  alone = 0;
   int  report_limit = 8;
 
   logic         core_clk = 1'b0;
@@ -80,7 +81,8 @@ module omx_xcheck;
     void'($value$plusargs("reset_ns=%f", reset_ns));
     void'($value$plusargs("margin=%d", margin_cycles));
     void'($value$plusargs("cycles=%d", check_cycles));
-    traffic = $test$plusargs("traffic");
+    alone = $test$plusargs("alone");
+    traffic = $test$plusargs("traffic") || alone;
     random_state = random_state ^ (32'(seed) * 32'h85EBCA77);
     if (random_state == 0) random_state = 32'h1;
     core_phase_ns = (random32() % 1000) / 1000.0 * CORE_PERIOD_NS;
@@ -161,11 +163,65 @@ module omx_xcheck;
     end
   end
 
+  // a lane reset and then a core reset alone, each in mid-traffic
+  int reset_lane = -1;
+  int alone_done = -1;
+
+  initial begin
+    int blocks;
+
+    if ($test$plusargs("alone")) begin
+      wait (client_blocks > 0);
+      repeat (int'(random32() % 200)) @(posedge core_clk);
+      reset_lane = seed % 4;
+      $display("XCHECK %0.3f ns: lane %0d reset alone", $realtime, reset_lane);
+      rx_rst_n[reset_lane] = 1'b0;
+      #(reset_ns);
+      rx_rst_n[reset_lane] = 1'b1;
+
+      // more blocks than the shared buffer holds, so the last came through the relocked lane
+      blocks = client_blocks;
+      wait (client_blocks > blocks + 130);
+      repeat (int'(random32() % 200)) @(posedge core_clk);
+      $display("XCHECK %0.3f ns: core reset alone", $realtime);
+      core_rst_n = 1'b0;
+      #(reset_ns);
+      core_rst_n = 1'b1;
+
+      blocks = client_blocks;
+      wait (client_blocks > blocks);
+      alone_done = checked_cycles;
+    end
+  end
+
   // client frames from the start; those ahead of frame sync are lost
   always @(negedge core_clk) begin
     if (traffic && source.frame_queue.size() < 2) begin
       source.frame_queue.push_back(client_frame(frames_queued % 8, frames_queued / 8, seed));
       frames_queued++;
+    end
+  end
+
+  // control outputs of the lanes, once the first resets have acted
+  logic [3:0] lane_valid;
+  logic [3:0] lane_marker;
+  logic [7:0] lane_status [4];
+  logic [1:0] lane_number [4];
+
+  assign lane_valid = {dut.u_lane3.dsk_valid, dut.u_lane2.dsk_valid, dut.u_lane1.dsk_valid, dut.u_lane0.dsk_valid};
+  assign lane_marker = {dut.u_lane3.dsk_marker, dut.u_lane2.dsk_marker, dut.u_lane1.dsk_marker, dut.u_lane0.dsk_marker};
+  assign lane_status = '{dut.u_lane0.dsk_status, dut.u_lane1.dsk_status, dut.u_lane2.dsk_status, dut.u_lane3.dsk_status};
+  assign lane_number = '{dut.u_lane0.dsk_lane_id, dut.u_lane1.dsk_lane_id, dut.u_lane2.dsk_lane_id, dut.u_lane3.dsk_lane_id};
+
+  always @(negedge core_clk) begin
+    if (cycles_after_release > margin_cycles) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if ($isunknown({lane_valid[lane], lane_marker[lane], lane_status[lane], lane_number[lane]})) begin
+          control_errors++;
+          report($sformatf("lane %0d: dsk_valid %b, dsk_marker %b, dsk_status %b, dsk_lane_id %b", lane,
+                           lane_valid[lane], lane_marker[lane], lane_status[lane], lane_number[lane]));
+        end
+      end
     end
   end
 
@@ -177,12 +233,13 @@ module omx_xcheck;
 
   // The outputs seen here are those of the next edge, and so is the
   // odu_ready set here. odu_ready is ignored while odu_valid is low, so it
-  // stays unknown then.
+  // stays unknown then. A word still offered in the first edges of a core
+  // reset can be taken.
   always @(negedge core_clk) begin
     logic ready;
     bit   taken;
 
-    if (!core_rst_n || odu_valid !== 1'b1) begin
+    if (odu_valid !== 1'b1) begin
       ready = 1'bx;
     end else begin
       ready = random32() % 4 != 0;
@@ -219,14 +276,17 @@ module omx_xcheck;
       end
     end
 
-    if (traffic ? first_client >= 0 && checked_cycles == first_client + check_cycles : checked_cycles == check_cycles) begin
+    if (alone ? alone_done >= 0 && checked_cycles == alone_done + check_cycles
+        : traffic ? first_client >= 0 && checked_cycles == first_client + check_cycles
+        : checked_cycles == check_cycles) begin
       finish_run();
     end
   end
 
   task automatic finish_run();
     $display("XCHECK seed %0d, %s, reset %0.3f ns, %0d edges in reset, odu_valid first high %0d cycles after release",
-             seed, traffic ? "link traffic" : "random lane data", reset_ns, edges_in_reset, first_valid);
+             seed, alone ? $sformatf("link traffic, lane %0d and core reset alone", reset_lane)
+             : traffic ? "link traffic" : "random lane data", reset_ns, edges_in_reset, first_valid);
     $display("XCHECK %0d cycles checked, odu_valid high in %0d, %0d words taken, %0d client blocks",
              checked_cycles, valid_cycles, taken_words, client_blocks);
     $display("XCHECK %0d cycles with an unknown control output, %0d with unknown odu_data",
@@ -245,7 +305,8 @@ module omx_xcheck;
 
   // a run that hangs never ends in a pass
   initial begin
-    #(reset_ns + (SWEEP_CYCLES + margin_cycles + check_cycles + 1000) * CORE_PERIOD_NS + (traffic ? 30000.0 : 0.0));
+    #(reset_ns + (SWEEP_CYCLES + margin_cycles + check_cycles + 1000) * CORE_PERIOD_NS + (traffic ? 30000.0 : 0.0)
+      + (alone ? 60000.0 : 0.0));
     $error("XCHECK FAIL: time-out%s", traffic ? ", or no client block came out" : "");
     $finish;
   end
