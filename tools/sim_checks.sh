@@ -11,7 +11,7 @@ shift 2
 mkdir -p "$out"
 
 cells=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}/verilog/stdcell
-runs=${XCHECK_RUNS:-1:random 2:random 3:random 4:random 5:link 6:idle}
+runs=${XCHECK_RUNS:-1:random 2:random 3:random 4:random 5:link 6:idle 7:alone 8:alone}
 simulate="poppy sim --threads ${THREADS:-4} --timescale 1ns/1ps -nospecify"
 
 for file in "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
@@ -28,8 +28,9 @@ design_list() {
     sed "s#^-y rtl\$#-y $2#; s#^rtl/#$2/#" "$1"
 }
 
-# Random lane data at four seeds and a valid link at two more, one of them
-# with macro read data unknown while a port is idle.
+# Random lane data at four seeds and a valid link at four more, one of them
+# with macro read data unknown while a port is idle and two with a lane reset
+# and a core reset alone in mid-traffic.
 run_xcheck() {
     list=$1
     shift
@@ -43,6 +44,7 @@ run_xcheck() {
         files=$list
         [ "$kind" = random ] || words="$words +traffic"
         [ "$kind" = idle ] && files=$list.idle
+        [ "$kind" = alone ] && words="$words +alone"
         if $simulate -f "$files" "$@" --top omx_xcheck --seed "$seed" --cache "$out/cache" $words \
             > "$log" 2>&1 && grep -q "^XCHECK PASS" "$log"; then
             grep "^XCHECK [0-9s]" "$log" | tail -3
