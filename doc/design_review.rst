@@ -76,4 +76,9 @@ L1     high      The requesting side of the elastic buffer cleared its Gray     
                  pointer as soon as its request rose, while the other side still   the held side clears when it first sees the request, a request    ``CLEAR_ON_ACK``, ``HOLD_CYCLE`` and ``WAIT_ACK_LOW``, the bench
                  sampled it, so several bits changed at once under a live          waits for the old acknowledge to fall, and each side blocks one   runs ``reset_lane`` and ``reset_core``.
                  synchronizer and a stray entry could be read.                     cycle after the request drops.
+L2     medium    The four-state reset check on the final netlists found no client  Each side holds its acknowledge low in local reset, and the       Four-state check on RTL and final netlists, with the lanes'
+                 block in its link run, and ``odu_valid`` was unknown from cycle   other flops of both handshakes settle from it. A local reset      control outputs and a lane reset and a core reset alone (passes,
+                 3526 on. The elastic buffer's reset handshake had no reset, so    must then last longer than three cycles of each clock of the      run record Handshake reset), link model with its broken variant
+                 its flops kept their unknown start in four states. The RTL form   lane (6.44 ns, within the specified 19.3 ns). The checks draw no  ``RESET_SPANS_PEER``, bench runs ``reset_core`` and
+                 passed only from drawn start values.                              start values.                                                     ``reset_lane``.
 =====  ========  ================================================================  ================================================================  ================================================================

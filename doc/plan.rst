@@ -28,10 +28,11 @@ output carries one 128-bit word per core cycle while ``odu_ready`` is high,
 which is one payload block every 12 cycles.
 
 Control registers use synchronous reset. Storage flops (buffer and FIFO
-entries, data registers), synchronizer flops and the reset handshakes have
-no reset, since their contents are qualified by control flops or set by the
-local reset itself. Only the reset synchronizers have asynchronous set or
-clear, because no ASAP7 scan flop has an asynchronous reset.
+entries, data registers) and synchronizer flops have no reset, since their
+contents are qualified by control flops. A reset handshake resets only its
+acknowledge, and its other flops settle from that (section Elastic buffer).
+Only the reset synchronizers have asynchronous set or clear, because no
+ASAP7 scan flop has an asynchronous reset.
 
 Lane receive path
 =================
@@ -117,9 +118,9 @@ the FIFO is not full, so the buffer fills only while the FIFO is full.
 The buffer is the only structure shared by two reset domains. Each side has
 its own ``omx_reset_handshake``, and only their requests and acknowledges
 cross. A side whose local reset is asserted raises its request, but only once
-it has seen the acknowledge of any earlier handshake low, so a reset of any
-length is taken. The other side clears its own pointer in the cycle it first
-sees the request and acknowledges on the same edge. The requesting side clears
+it has seen the acknowledge of any earlier handshake low. The other side
+clears its own pointer in the cycle it first sees the request and, unless it
+is in reset itself, acknowledges on the same edge. The requesting side clears
 its pointer only once it sees that acknowledge, because until then the other
 side still samples the pointer, and a cleared Gray pointer changes several
 bits at once. Each side blocks its part of the buffer (pointer and, on the
@@ -128,10 +129,24 @@ other side's request is up, and for one cycle after, which covers a pointer
 bit that resolves one cycle later than the request in its synchronizer. The
 requesting side drops its request once its local reset has ended and the
 acknowledge has arrived, and the other side leaves its hold when the request
-has dropped. No side waits for the other to leave reset, so the handshake
-cannot hold itself, and any start state of its flops resolves. While either
-side blocks, the write side drops arriving blocks and the read side moves no
-entry. The link model checks these rules (*Protocol models* below).
+has dropped. While either side blocks, the write side drops arriving blocks
+and the read side moves no entry.
+
+A side holds its acknowledge low while its local reset is asserted, so a
+request is acknowledged only once the other side's reset has ended. This adds
+at most one synchronizer round trip to the hold of the requesting side,
+because the request that the other side raises in its reset holds it for as
+long. No request waits for the other side to leave reset before it rises, so
+the two handshakes cannot hold each other, and any start state of their flops
+resolves. The acknowledge is the only flop of the handshake with a reset. When
+both sides are in reset, as at power-up, the request and waiting flops of each
+side take known values from the other side's acknowledge, and the
+synchronizers and remaining flops from those, so every flop of both handshakes
+is known a few cycles into the resets, also in a four-state simulation that
+starts from unknown values. A later reset of one side alone starts from known
+values. The acknowledge that a reset pulls low sets a minimum length of local
+reset (section Reset lengths). The link model checks these rules (*Protocol
+models* below).
 
 Depth against the pointer round trip
 ------------------------------------
@@ -585,22 +600,29 @@ is dropped while either side of its elastic buffer is held, and
 Reset lengths
 -------------
 
-One cycle of local reset at a handshake is enough, since it is latched into
-the request or the waiting flop, and every other flop that a reset clears is
-reset synchronously in one cycle. The pin synchronizer asserts at once and
-releases on the second rising edge, so any pulse that it accepts gives at
-least two cycles of local reset. The handshake itself then needs both clocks
+A local reset at a handshake must last longer than three cycles of each
+clock of the lane, 3 x 1.204 + 3 x 0.941 = 6.44 ns. The acknowledge is held
+low in reset, and the other side may drop its request during the reset on
+an acknowledge that it sampled before. That drop must reach this side's
+synchronizer output before the reset ends, or the acknowledge rises again
+for the dropped request and the other side takes it as the answer to its
+next one. The other side drops the request at most two of its cycles after
+the acknowledge falls (synchronizer output, then its request flop), and this
+side sees the drop at most two of its own cycles later (two stages). A
+synchronizer bit that resolves one cycle late adds a cycle on each side,
+which gives the three cycles of each clock. Every other flop that a reset
+clears is reset synchronously in one cycle. The pin synchronizer asserts at
+once and releases on the second rising edge, so a local reset lasts at least
+as long as the pulse at the pin. The handshake itself then needs both clocks
 of the lane to run for about four cycles of each (request, acknowledge and
 release through two-flop synchronizers).
 
 The specification sets the minimum length of each reset at its pin to 16
 cycles of the slowest clock, 16 x 1.204 ns = 19.3 ns, with both clocks of
-each lane running. This is far above the one cycle that the logic needs and
-leaves room for the reset's own distribution at the chip level. In the
-elastic buffer's unit bench about 1,000 runs with local resets of 1 to 12
-cycles in each phase of the handshake passed, with ideal and with
-late-resolving synchronizer bits. *Interface of omx*, section Resets, states
-the minimum at the ports.
+each lane running. This is three times the 6.44 ns that the handshake needs
+and leaves room for the reset's own distribution at the chip level. The
+testbench applies the resets at this minimum. *Interface of omx*, section
+Resets, states the minimum at the ports.
 
 A lane whose ``rx_clk`` is stopped keeps its core side held (status bit 4)
 until the clock runs again. The other lanes overflow and report deskew
@@ -828,9 +850,10 @@ chosen is chosen again.
 
 The lane-link model covers one lane's elastic buffer with its handshake from
 every start state of the handshake flops, and the release over two lanes. It
-confirms that the handshake flops need no reset and that the marker period
-must exceed the blocks that one lane can hold beyond its marker, which 1024
-blocks do by far.
+confirms that an acknowledge held low in reset is the only reset that the
+handshake needs, that a reset at the handshake must then last over a cycle
+of the other clock, and that the marker period must exceed the blocks that
+one lane can hold beyond its marker, which 1024 blocks do by far.
 
 RTL freeze
 ==========
@@ -851,6 +874,15 @@ level          die (um)           core (um)          utilization at the floorpla
 
 After the clock trees, repair and the ECO the lane reaches 63% and the top
 53% in the same run.
+
+One change was made after the freeze. ``omx_reset_handshake`` holds its
+acknowledge low in local reset. The four-state reset check on the final
+netlists found no client block in its link run, because the handshake had no
+reset and its unknown start never resolved in four states. The RTL form of
+the check had passed only because it started that module from drawn values.
+The change adds no flop and no port, and it sets the minimum length of local
+reset in section Reset lengths. The run record *Handshake reset* gives the
+checks before and after.
 
 Units
 =====
@@ -875,7 +907,7 @@ module                     ports
 ``omx_sram_256x128``       ``clk``, ``enable``, ``write``, ``address[7:0]``, ``write_data[127:0]``, ``read_data[127:0]``
 ``omx_sram_256x32``        ``clk``, ``enable``, ``write``, ``address[7:0]``, ``write_data[31:0]``, ``read_data[31:0]``
 ``omx_regfile_128x64``     ``clk``, ``read_enable``, ``read_address[6:0]``, ``read_data[63:0]``, ``write_enable``, ``write_address[6:0]``, ``write_data[63:0]``
-``omx_reset_handshake``    ``clk``, ``local_reset``, ``peer_request``, ``peer_acknowledge``, ``peer_pointer_zero``, ``request``, ``acknowledge``, ``hold``, ``block``
+``omx_reset_handshake``    ``clk``, ``local_reset``, ``peer_request``, ``peer_acknowledge``, ``request``, ``acknowledge``, ``clear``, ``hold``, ``block``
 =========================  ========================================================================
 
 Each macro wrapper instantiates ``u_macro`` with active-high enables. The

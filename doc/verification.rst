@@ -64,10 +64,13 @@ Coverage and mutants
 
 The runs reach 99.1% of the RTL's lines and 98.6% of its branches (CI run at commit 8264cd0, before the test-mode run was added). The
 sign-off command's mutant check passes its bars at both levels (runs on the
-testbench of commit b87d275): at the top 28
-of 30 mutants over all modules and 18 of 20 in control logic are caught, in
-the lane 26 of 30 and 18 of 20. Every survivor was examined. None can be
-caught at the ports, for the reasons below.
+testbench of commit b87d275, repeated with the same counts after the
+handshake's acknowledge reset): at the top 28 of 30 mutants over all modules
+and 18 of 20 in control logic are caught, in the lane 26 of 30 and 18 of 20.
+The same mutants survive in both runs, and every survivor was examined. None
+can be caught at the ports, for the reasons below. The three survivors in
+the handshake were examined before its acknowledge reset and have not been
+examined again since.
 
 =====================================  ==============================================================
 survivor                               reason
@@ -111,18 +114,22 @@ Project harnesses
 harness                checks                                                  make target
 =====================  ======================================================  =================
 ``tests/xcheck``       four-state reset: no control output unknown after the   ``xcheck``,
-                       resets and the sweep, on the RTL and the netlists       ``xcheck-netlist``
+                       resets, together and alone, and the sweep, on the RTL   ``xcheck-netlist``
+                       and the final netlists
 ``tests/latency``      selection to first word at most 8 cycles, also after    ``latency``
                        stalls of 1 to 12 cycles, and the two-cycle loop
 ``tests/scan``         a shift through every chain of the final netlists       ``scan-shift``
 =====================  ======================================================  =================
 
-The reset handshake of the elastic buffer has no reset of its own and
-resolves from any start state in silicon. In four states its unknown start
-never resolves, so the four-state and latency harnesses start that module
-from drawn values. The netlist form of the four-state check runs flat
-netlists, where this is not possible, and was last run on the design before
-the handshake change.
+The four-state check starts every flop unknown, on the RTL and on the final
+netlists of both levels, and draws no start values. Its eight runs begin
+with both resets together at their minimum length. Four carry random lane
+data and four a valid link, one of these with macro read data unknown while
+a port is idle and two with a reset of one lane and then a core reset alone
+in mid-traffic. It checks ``odu_valid``, ``odu_start`` and ``odu_data`` and
+the control outputs of the four lanes (``dsk_valid``, ``dsk_marker``,
+``dsk_status``, ``dsk_lane_id``). The latency harness also starts every flop
+unknown.
 
 Known weaknesses
 ================
