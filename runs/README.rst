@@ -39,3 +39,7 @@ The records:
 - ``third_route.rst``: ``make signoff`` of commits ``eab62f7`` (lane) and
   ``ea44931`` (top): the lane signs off, the top fails only the record of
   its power figure.
+- ``handshake_reset.rst``: the elastic buffer's handshake holds its
+  acknowledge low in reset, so the four-state reset check passes on the RTL
+  and the final netlists with no drawn start values; the lane rebuilt
+  through routing.

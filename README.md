@@ -53,18 +53,19 @@ logic was added to reach a size.
 
 ## State
 
-The design is **not signed off**. The lane `omx_lane` gives SIGNOFF PASS. The
-top `omx` passed 29 of the sign-off command's checks in its last whole run
-and failed one, the record of its power figure, which moved with the new
-power grid and has since been recorded again by a power-only run; a whole
-run has not been repeated. `signoff/pending` lists every open item with its
-figure:
+The design is **not signed off**. The lane `omx_lane` gave SIGNOFF PASS
+before the handshake change below. The top `omx` passed 29 of the sign-off
+command's checks in its last whole run and failed one, the record of its
+power figure, which moved with the new power grid and has since been
+recorded again by a power-only run; a whole run has not been repeated.
+`signoff/pending` lists every open item with its figure:
 
 - the record of the top's power figure, until a whole run confirms it;
+- a whole sign-off run of the lane since the handshake change, which has
+  been rebuilt through routing and passes the function checks; the lane's
+  figures above are of the RTL before that change;
 - flat timing over top and lanes: scan_shift hold -4.0 ps at SS, -4.6 ps at
   FF, from an input through a lane pin to its input register;
-- the four-state reset check on the flat netlists, which cannot resolve the
-  reset-less handshake of the elastic buffer (the RTL form passes);
 - a proof or testbench assertion for the lane's scan_shift false-hold
   exceptions inside scan_clk;
 - the planned size: 59,319 placed cells against about 102,000 (the lane is
@@ -72,14 +73,17 @@ figure:
 
 Closed: the specification and interface ([doc/plan.rst](doc/plan.rst),
 [doc/interface.rst](doc/interface.rst)), the review table with the cases of
-both reviews and one found later by the link model, the protocol models and
-the Python reference model, the full RTL, the testbench (12 runs, both
-figures met, coverage 99.1% of lines, mutant bars met at both levels),
-constraints for both modes and levels, the flow from RTL to GDS at both
-levels with an ECO stage, the lane's hand-off views, and the project's
-reports. The RTL is frozen at commit `f15a80a`; the outline is in the
-specification, section RTL freeze. The verification is summarized in
-[doc/verification.rst](doc/verification.rst), with every surviving mutant
+both reviews and two found later (by the link model and the four-state
+check), the protocol models and the Python reference model, the full RTL,
+the testbench (12 runs, both figures met, coverage 99.1% of lines, mutant
+bars met at both levels), constraints for both modes and levels, the flow
+from RTL to GDS at both levels with an ECO stage, the lane's hand-off views,
+and the project's reports. The RTL is frozen at commit `f15a80a`; the
+outline is in the specification, section RTL freeze. One change followed,
+for the four-state reset check: the elastic buffer's handshake holds its
+acknowledge low in reset, and the check now passes on the RTL and on the
+final netlists (`runs/handshake_reset.rst`). The verification is summarized
+in [doc/verification.rst](doc/verification.rst), with every surviving mutant
 and its reason.
 
 Known weaknesses: the selection-to-first-word latency is exactly 8 cycles
