@@ -176,22 +176,25 @@ proc read_pin_order {path} {
 }
 
 # Places the pins of one group on an edge, centred in the span from low to
-# high (um along the edge), one pin every pin_pitch.
-proc place_pin_group {edge pins low high} {
+# high (um along the edge), one pin every pitch, pin_pitch unless given.
+proc place_pin_group {edge pins low high {pitch ""}} {
     global pin_layer pin_pitch
+    if {$pitch eq ""} {
+        set pitch $pin_pitch
+    }
     set die [ord::get_die_area]
     lassign $die die_x0 die_y0 die_x1 die_y1
     set count [llength $pins]
-    set needed [expr {$count * $pin_pitch}]
+    set needed [expr {$count * $pitch}]
     if {$needed > $high - $low} {
         error "$count pins need $needed um on the $edge edge, but only [expr {$high - $low}] um are free"
     }
-    set start [expr {($low + $high - $needed) / 2 + $pin_pitch / 2}]
+    set start [expr {($low + $high - $needed) / 2 + $pitch / 2}]
     # pins of the vertical layer sit on its tracks, which start at 0.012 um
     set start [expr {round(($start - 0.012) / 0.048) * 0.048 + 0.012}]
     set index 0
     foreach pin $pins {
-        set along [expr {$start + $index * $pin_pitch}]
+        set along [expr {$start + $index * $pitch}]
         switch $edge {
             south { set location [list $along [expr {$die_y0 + 0.1}]] }
             north { set location [list $along [expr {$die_y1 - 0.1}]] }

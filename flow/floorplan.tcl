@@ -69,9 +69,12 @@ foreach group [read_pin_order flow/$level.pins] {
     }
     dict lappend spans [list $edge {*}$span] {*}$pins
 }
+# The lane's core pins are spread along its north edge, so that its buses
+# leave it over most of its width and do not all turn at one corner.
 dict for {key pins} $spans {
     lassign $key edge low high
-    place_pin_group $edge $pins $low $high
+    set pitch [expr {$level eq "omx_lane" && $edge eq "north" ? $north_pin_pitch : $pin_pitch}]
+    place_pin_group $edge $pins $low $high $pitch
 }
 
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

@@ -18,6 +18,31 @@ if {$level eq "omx"} {
     set lane_top [expr {double($lane_top) / $dbu}]
     set channel [create_blockage -region [list $core_x0 $lane_top $core_x1 [expr {$lane_top + $lane_channel}]] \
         -max_density $channel_density]
+
+    # Right above a lane's north pins all of its buses turn along the strip,
+    # so no cell takes the tracks there. The keep-out stays inside the
+    # lanes' tap halo, where the legalizer finds no fixed cell under it.
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "omx_lane"} {
+            continue
+        }
+        set top [[$inst getBBox] yMax]
+        set low ""
+        set high ""
+        foreach iterm [$inst getITerms] {
+            set box [$iterm getBBox]
+            if {[$iterm getSigType] ne "SIGNAL" || [$box yMax] != $top} {
+                continue
+            }
+            set low [expr {$low eq "" ? [$box xMin] : min($low, [$box xMin])}]
+            set high [expr {$high eq "" ? [$box xMax] : max($high, [$box xMax])}]
+        }
+        if {$low eq ""} {
+            error "no north pin on [$inst getName]"
+        }
+        create_blockage -region [list [expr {double($low) / $dbu - $pin_keepout}] $lane_top \
+            [expr {double($high) / $dbu + $pin_keepout}] [expr {$lane_top + $pin_keepout}]]
+    }
 }
 
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1

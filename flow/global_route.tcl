@@ -3,7 +3,9 @@ set view_corners {SS FF}
 set clock_tree_built 1
 load_stage 7_clock_tree
 
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+foreach {layers adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 
 # repair on the routes' wires, then route again where cells changed

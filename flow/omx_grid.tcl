@@ -8,9 +8,13 @@ add_pdn_stripe -grid top -layer M8 -width $main_strap_width -spacing 1.0 -pitch 
 add_pdn_stripe -grid top -layer M9 -width $main_strap_width -spacing 1.0 -pitch $main_strap_pitch -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-# Six rows of cuts keep the stack's M6 pads at 0.44 um, inside the width
-# limit of M6, with the V5 and V6 cuts 78 nm apart for the cut spacing.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
+# Each stack from an M5 strap to M8 leaves an M6 pad that cuts the
+# horizontal M6 tracks under every M8 strap, the only horizontal layer over
+# the SRAMs. Two rows of cuts, 78 nm apart for the V5 and V6 cut spacing,
+# keep the pad to about 0.16 um, where six rows took 0.44 um and left the
+# global route short of M6 tracks along the strap rows above the lanes and
+# beside the banks' pins.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $m5_stack_rows
 add_pdn_connect -grid top -layers {M7 M8}
 # The default via arrays break the cut spacing of V8.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
@@ -22,7 +26,7 @@ define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeregfile_128x64 fak
     -voltage_domains Core -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid sram -layer M5 -width $macro_strap_width -spacing 0.072 -pitch $macro_strap_pitch -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $m5_stack_rows
 
 # lanes, joined where the M7 straps cross their M6 supply pins
 # V6 at the default pitch breaks the cut spacing of the kit's rules.

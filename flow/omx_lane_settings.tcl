@@ -6,6 +6,7 @@ set core_margin 1.08
 set macro_halo 1.0
 set pin_layer M5
 set pin_pitch 0.192
+set north_pin_pitch 0.48
 set tap_distance 25
 
 # power grid
@@ -19,7 +20,7 @@ set supply_pin_layer M6
 set signal_layers M2-M6
 set clock_layers M4-M6
 # share of each layer's tracks that global routing keeps free
-set route_adjustment 0.25
+set route_adjustment {M2-M6 0.25}
 set route_end_iterations 64
 
 # placement

@@ -6,7 +6,7 @@ set buffer_strip 4.32
 set lane_west_gap 6.0
 set lane_channel 12.0
 set output_column 45.0
-set bank_channel 12.0
+set bank_channel 16.0
 set macro_gap 4.0
 set builder_width 30.0
 set macro_halo 2.0
@@ -22,18 +22,25 @@ set m7_strap_width 0.544
 set m7_strap_pitch 10.8
 set main_strap_width 1.6
 set main_strap_pitch 7.2
+set m5_stack_rows 2
 
 # routing
 set signal_layers M2-M7
 set clock_layers M5-M7
-# share of each layer's tracks that global routing keeps free
-set route_adjustment 0.25
+# Share of each layer's tracks that global routing keeps free. M2 and M3
+# carry the cells' pin access beside the rails and keep the most. M6 is the
+# only horizontal layer over the SRAMs, and the supply stacks' pads are
+# already taken out of its capacity under every M8 strap, so it keeps the
+# least.
+set route_adjustment {M2 0.3 M3 0.2 M4 0.15 M5 0.15 M6 0.1 M7 0.15}
 set route_end_iterations 64
 
 # placement
 set place_density 0.62
 # most that cells may fill of the strip above the lane row, in percent
 set channel_density 30
+# cell-free margin beside and above each lane's north pins, um
+set pin_keepout 1.89
 
 # scan
 set clock_roots {core u_core_clock_mux.u_mux}
