@@ -205,9 +205,12 @@ ci-flow: $(LANE)/checks.pass $(LANE)/equivalence.pass $(LANE)/6_place.odb $(LANE
 	signoff run $(SIGNOFF_TOP) -D build=$(BUILD) --early $(TOP)/synth/omx.v
 
 # The lane is signed off first, since the top's sign-off reads its report.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures; --release applies the release bars.
+SIGNOFF_FLAGS ?=
 signoff: $(LANE)/omx_lane.gds $(TOP)/omx.gds
-	signoff run $(SIGNOFF_LANE) -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/omx_lane
-	signoff run $(SIGNOFF_TOP) -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/omx
+	signoff run $(SIGNOFF_LANE) -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/omx_lane $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_TOP) -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/omx $(SIGNOFF_FLAGS)
 	$(MAKE) -k layout-reports xcheck-netlist checks
 
 # the project's own checks on the final layouts of both levels

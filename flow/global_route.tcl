@@ -3,6 +3,9 @@ set view_corners {SS FF}
 set clock_tree_built 1
 load_stage 7_clock_tree
 
+# the router writes no congestion report when there is no overflow
+file delete -force $build/reports/congestion.rpt $build/reports/congestion_repaired.rpt
+
 foreach {layers adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layers $adjustment
 }
@@ -17,6 +20,20 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
 
+foreach report {congestion.rpt congestion_repaired.rpt} {
+    if {![file exists $build/reports/$report]} {
+        set handle [open $build/reports/$report w]
+        puts $handle "no gcell edge over capacity"
+        close $handle
+    }
+}
+# detailed routing starts only from a global route without overflow
+set handle [open $build/reports/congestion_repaired.rpt]
+set over [regexp -all {violation type} [read $handle]]
+close $handle
+if {$over} {
+    error "global route ends with $over gcells over capacity (reports/congestion_repaired.rpt)"
+}
 write_guides $build/reports/route.guide
 estimate_parasitics -global_routing
 report_stage global_route

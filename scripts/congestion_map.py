@@ -125,7 +125,7 @@ def main():
     units = 1000
     sizes = {}
     for lef in args.lef:
-        for name, size_x, size_y in re.findall(r"MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", open(lef).read(), re.S):
+        for name, size_x, size_y in re.findall(r"^MACRO (\S+)\s*$.*?SIZE ([\d.]+) BY ([\d.]+)", open(lef).read(), re.S | re.M):
             sizes[name] = (float(size_x) * units, float(size_y) * units)
     for name, master, x, y in placed:
         if master in sizes:
