@@ -710,9 +710,11 @@ core holds 4 x 5,040 + 9,340 + 2,300 = 31,800 um2 at 52%, 61,200 um2, about
 350 x 175 um at 2:1.
 
 Synthesis has since given a much smaller lane and a larger top than
-estimated (see Planned size below). The floorplan script derives every size
-from the synthesized netlist, so the figures above give way to those of the
-runs. At the end of the run
+estimated (see Planned size below). The floorplan script derived every size
+from the synthesized netlist until the RTL freeze, which fixed the outlines
+at 48.816 x 56.160 um for the lane and 303.696 x 160.920 um for the die. The
+floorplan now keeps these outlines, and later cell counts move only the
+utilization. At the end of the run
 ``first_route`` (run table in ``runs/``) the lane held 1,607 um2 of cells at
 64% utilization, and the top 25,172 um2 of cells, SRAMs and lane blocks at
 54%. The height of the top is set by
@@ -831,9 +833,11 @@ Placement
   lane 3 an output column of about 45 um holds the ODU pins, the output FIFO
   and the output register, so the 128-bit bus never passes through a lane
   channel. 4 x 66 + 3 x 12 + 45 = 345 um of the 350 um.
-- North band, west and centre: the deskew control above the middle of the
-  lane row, with equal wire from all four lanes, then the delineator, the
-  configuration unit and the queue manager.
+- North band, west and centre: the deskew control, the delineator, the
+  configuration unit and the queue manager. The deskew control is left to
+  the placer. Held above the middle of the lane row, it could stand only in
+  the 12 um strip under the banks, and the global route then ran over
+  capacity at 214 gcell edges (run ``closure_route``).
 - North band, east: the six banks along the north edge as three mirrored
   pairs with their pin edges facing across a logic channel, then the two
   regfiles and the calendar next to the interleaver, and the builder at the
@@ -843,6 +847,20 @@ Placement
 SRAM pins are on M4 at the west edge (east when mirrored), and their
 obstructions cover M1 to M4, so M5 to M7 can cross them. The lane uses M1 to
 M6 and the top M1 to M7. M8 and M9 carry power.
+
+The channels between the banks of a pair are 16 um wide, so that the logic
+that drives 2 x 267 pins leaves M4 free in front of them. Over the banks M6
+is the only horizontal layer. The four lanes' buses run along the strip
+between the lane row and the banks to the deskew control. Cells may fill at
+most 30% of that strip in global placement, and none stand within 1.89 um of
+a lane's north pins. The lane's core pins are spread along its north edge at
+a 0.48 um pitch.
+
+Global routing keeps free a share of each layer's tracks for the detailed
+router: 30% on M2 and 20% on M3, which carry the cells' pin access beside the
+rails, 15% on M4, M5 and M7, and 10% on M6, whose capacity under the M8
+straps already has the supply stacks' pads taken out. The flow stops before
+detailed routing if the global route ends with any gcell edge over capacity.
 
 Lane port budgets
 -----------------
@@ -895,8 +913,11 @@ M9 is thin (0.4 ohm per square), so the M8 and M9 straps are 1.6 um wide at a
 7.2 um pitch, which gives each net about 1.8 ohm per square on each layer. At
 a 10.8 um pitch the drop was still over the top's share. The M5 straps
 over the SRAMs are 0.312 um wide at a 2.16 um pitch, so a regfile is joined by
-four straps of each net. Every stack from M5 to M8 carries six rows of V5, V6
-and V7 cuts, which keeps its M6 pad at 0.44 um, inside the width limit of M6.
+four straps of each net. Every stack from M5 to M8 carries two rows of V5,
+V6 and V7 cuts, 78 nm apart. Six rows gave an M6 pad of 0.44 um under each
+M8 strap at every M5 strap, and so cut the horizontal M6 tracks along every
+strap row, which is where the global route ran over capacity above the lanes
+and beside the banks' pins. Two rows keep the pad to about 0.16 um.
 
 The six banks draw 3.0 mW of read power each, 18 mW over the bank row of about
 144 x 84 um as placed with its channels, or 1.5 W/mm2, and 2.1 W/mm2 over the

@@ -223,8 +223,9 @@ check (make target)         broken in the copy                          printed
 ==========================  ==========================================  ==========================================
 
 In the xcheck and latency runs the builder's own assertion fired as well.
-The flat-timing run also shows the open ``scan_shift`` hold figures of
--4.0 ps and -4.6 ps, which fail without any change.
+The flat-timing run on the third run's layouts also showed the
+``scan_shift`` hold figures of -4.0 ps and -4.6 ps, which failed without any
+change then and pass on the rebuilt layouts (run ``closure_route``).
 
 ==========================  ==========================================  ==========================================
 check (make target)         removed from the copy                       printed
@@ -257,6 +258,25 @@ check (make target)         removed from the copy                       printed
 No check passed a broken or missing input. Before these runs the clock
 report printed nothing but make's error when its run stopped, and the
 floorplan check did not name the missing file. Both now print the reason.
+
+The checks added later were broken in the same way:
+
+==========================  ==========================================  ==========================================
+check (make target)         broken in the copy                          printed
+==========================  ==========================================  ==========================================
+``gray-report``             limit 90 ps in ``flow/report_gray.tcl``;    ``... 100.3  FAIL``, ``gray report SS:
+                            a third bus ``marker_pointer_gray``         FAIL (4 buses)``; ``gray SS
+                            expected in each lane                       u_lane0/u_elastic_buffer.
+                                                                        marker_pointer_gray FAIL, not found``
+``pin-order``               ``odu_data[5]`` and ``odu_data[6]``         ``PIN ORDER FAIL: south edge, place 142:
+                            swapped in the top's ``11_final.def``;      odu_data[6] stands where the order wants
+                            the lane's ``rx_clk`` moved north and       odu_data[5]``; ``PIN ORDER FAIL: rx_clk
+                            ``scan_en`` deleted                         is on the north edge, not the south
+                                                                        edge``, ``scan_en is not placed``
+overflow stop of the        the third run's                             ``global route ends with 7 gcells over
+global-route stage          ``congestion_repaired.rpt``, read by the    capacity``
+                            stage's test alone
+==========================  ==========================================  ==========================================
 
 Known weaknesses
 ================
