@@ -299,9 +299,22 @@ CAL
 ---
 
 ``CAL[p]`` controls block position p of the calendar. Bits 31:16 and 7:1
-are not stored and read as zero. A write applies to every choice made after
-it has been done, including a position already read ahead by the
-interleaver.
+are not stored and read as zero.
+
+A write takes effect at the ``core_clk`` edge that completes its table
+access (*Zokor-OMX specification*, section Configuration unit). The choice
+registered at that edge and every earlier one use the old entry, and every
+later choice uses the new one. This also holds for a position that the
+interleaver has already read ahead, because the write replaces the copy that
+was read.
+
+Seen at the ports, the block positions that use p therefore follow the old
+entry up to some position and the new entry from the next one on, and no
+position after that follows the old entry again. Which position is the first
+to follow the new entry is not fixed at the ports. It leaves after the last
+block of the configuration frame has been received on the lanes, and no later
+than the first block position that leaves after the response to a read in a
+later configuration frame.
 
 SLOT_CAP and CAL_LENGTH
 -----------------------
@@ -410,10 +423,14 @@ chosen                                                every frame already queued
                                                       order of their arrival.
 The last queued frame of a client is chosen           The client is not eligible for the next choice. It is eligible again
                                                       once a new frame of it is linked.
-A configuration write to CAL[p] meets the             The interleaver's read goes first and the write waits one cycle.
-interleaver's read of the calendar                    The write also replaces any copy of the entry already read ahead, so
-                                                      no choice after the write uses the old entry. The order of the
-                                                      write and the choices made while its frame is received is free.
+A configuration write to CAL[p] meets the             The read-ahead goes first, and a write in the same cycle waits one
+interleaver's read-ahead of position p                cycle. A write one cycle before the read-ahead is read by it, and a
+                                                      write in the same cycle or later replaces the copy that was read.
+                                                      Every order therefore gives the outcome in section CAL: the choice
+                                                      at the edge of the write uses the old entry and every later choice
+                                                      the new one. At the ports the order of the write and the choices
+                                                      made while its frame is received is free, within the bounds given
+                                                      there.
 A configuration access to WEIGHT[c] meets a choice    The choice's credit update goes first and the access waits one
 of client c                                           cycle. The write keeps the credit that the choice left, and a read
                                                       returns the weight. A choice at the edge that completes the write
