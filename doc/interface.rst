@@ -338,10 +338,13 @@ Counters are 32 bits and wrap. A read returns the value before any event of
 the same cycle. A frame is counted once at most, so a frame dropped at its
 first word is not counted again if it is later cut. DESKEW_ERR also counts the
 deskew error that a lane reset or a lane's loss of marker lock causes while
-the lanes are aligned or hunting. The first overflow of a hunt, which can
-follow a core reset, restarts the hunt without a count. BIP_ERR[n] counts
-only from the end of the initialization sweep, and a reset of lane n can add
-one count to it.
+the lanes are aligned or hunting, and it counts an overflow in a hunt. The
+exception is the first overflow in a hunt since the lanes were last aligned,
+since a lane was last out of marker lock or held in reset, or since a core
+reset. It restarts the hunt without a count, because a hunt after a core
+reset can start between the markers of one period. BIP_ERR[n] counts only
+from the end of the initialization sweep, and a reset of lane n can add one
+count to it.
 
 LANE
 ----
@@ -400,8 +403,14 @@ starts only then. The first configuration command can be executed as soon as
 a frame is delineated after the sweep.
 
 A lane whose ``rx_clk`` stops is seen at the output like a lane in reset,
-except that DESKEW_ERR counts again each time the other lanes overflow while
-they wait for it.
+except for DESKEW_ERR. The other lanes overflow once the stopped lane has run
+out of blocks, which counts one. While they hunt, they overflow again each
+time they hold a marker, and these overflows count from the second one on.
+The words that arrive while the clock is stopped are lost, so the lane
+usually loses its lock when the clock runs again, which counts as a loss of
+marker lock if the lanes are hunting. When a core reset comes while a lane
+clock is stopped, the lane's core side stays held in reset (LANE bit 4) until
+the clock runs again, and no deskew error is counted in that time.
 
 After a lane reset is released, the lane locks again (block lock within about
 450 ``rx_clk`` cycles of valid data, marker lock with the second marker after

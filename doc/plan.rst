@@ -192,14 +192,17 @@ in one cycle.
 The 128 cycles (120 ns) are longer than the largest skew that the lanes can
 hold, so a hunt that follows a lane's relock never starts between the markers
 of one period. After a core reset the lanes are still locked, and a hunt can
-start between the markers of one period. The first overflow of a hunt
-therefore restarts it through FLUSH without reporting an error.
+start between the markers of one period. The first overflow in HUNT
+therefore restarts the hunt through FLUSH without reporting an error. This
+allowance is used once. It is given back in ALIGNED, during a core reset and
+the sweep, and while a lane is out of marker lock or held in reset, so hunts
+that follow one another without these report their overflows.
 
 A deskew error is reported, and the state returns to FLUSH, when in HUNT or
-ALIGNED a lane loses marker lock, overflows (other than the first overflow of
-a hunt), or has its core side held in reset, when in HUNT the four heads are
-markers with repeated lane IDs, or when in ALIGNED the popped heads are
-markers on some lanes and not on others.
+ALIGNED a lane loses marker lock, overflows (other than the allowed first
+overflow in HUNT), or has its core side held in reset, when in HUNT the four
+heads are markers with repeated lane IDs, or when in ALIGNED the popped heads
+are markers on some lanes and not on others.
 
 Deskew coverage
 ---------------
@@ -602,9 +605,11 @@ cycles in each phase of the handshake passed, with ideal and with
 late-resolving synchronizer bits. *Interface of omx*, section Resets, states
 the minimum at the ports.
 
-A lane whose ``rx_clk`` is stopped keeps its core side held (status bit 4)
-until the clock runs again. The other lanes overflow and report deskew
-errors, and after a core reset the deskew control waits in FLUSH without
+A lane whose ``rx_clk`` stops is not held by its handshake, since only a
+local reset raises a request. Its blocks stop, and the other lanes overflow
+and report deskew errors. After a core reset the handshake cannot finish
+without the lane clock, so the lane's core side stays held (status bit 4)
+until the clock runs again, and the deskew control waits in FLUSH without
 errors.
 
 Clocks and clock trees
