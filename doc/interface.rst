@@ -299,9 +299,22 @@ CAL
 ---
 
 ``CAL[p]`` controls block position p of the calendar. Bits 31:16 and 7:1
-are not stored and read as zero. A write applies to every choice made after
-it has been done, including a position already read ahead by the
-interleaver.
+are not stored and read as zero.
+
+A write takes effect at the ``core_clk`` edge that completes its table
+access (*Zokor-OMX specification*, section Configuration unit). The choice
+registered at that edge and every earlier one use the old entry, and every
+later choice uses the new one. This also holds for a position that the
+interleaver has already read ahead, because the write replaces the copy that
+was read.
+
+Seen at the ports, the block positions that use p therefore follow the old
+entry up to some position and the new entry from the next one on, and no
+position after that follows the old entry again. Which position is the first
+to follow the new entry is not fixed at the ports. It leaves after the last
+block of the configuration frame has been received on the lanes, and no later
+than the first block position that leaves after the response to a read in a
+later configuration frame.
 
 SLOT_CAP and CAL_LENGTH
 -----------------------
@@ -325,10 +338,13 @@ Counters are 32 bits and wrap. A read returns the value before any event of
 the same cycle. A frame is counted once at most, so a frame dropped at its
 first word is not counted again if it is later cut. DESKEW_ERR also counts the
 deskew error that a lane reset or a lane's loss of marker lock causes while
-the lanes are aligned or hunting. The first overflow of a hunt, which can
-follow a core reset, restarts the hunt without a count. BIP_ERR[n] counts
-only from the end of the initialization sweep, and a reset of lane n can add
-one count to it.
+the lanes are aligned or hunting, and it counts an overflow in a hunt. The
+exception is the first overflow in a hunt since the lanes were last aligned,
+since a lane was last out of marker lock or held in reset, or since a core
+reset. It restarts the hunt without a count, because a hunt after a core
+reset can start between the markers of one period. BIP_ERR[n] counts only
+from the end of the initialization sweep, and a reset of lane n can add one
+count to it.
 
 LANE
 ----
@@ -387,8 +403,14 @@ starts only then. The first configuration command can be executed as soon as
 a frame is delineated after the sweep.
 
 A lane whose ``rx_clk`` stops is seen at the output like a lane in reset,
-except that DESKEW_ERR counts again each time the other lanes overflow while
-they wait for it.
+except for DESKEW_ERR. The other lanes overflow once the stopped lane has run
+out of blocks, which counts one. While they hunt, they overflow again each
+time they hold a marker, and these overflows count from the second one on.
+The words that arrive while the clock is stopped are lost, so the lane
+usually loses its lock when the clock runs again, which counts as a loss of
+marker lock if the lanes are hunting. When a core reset comes while a lane
+clock is stopped, the lane's core side stays held in reset (LANE bit 4) until
+the clock runs again, and no deskew error is counted in that time.
 
 After a lane reset is released, the lane locks again (block lock within about
 450 ``rx_clk`` cycles of valid data, marker lock with the second marker after
@@ -410,10 +432,14 @@ chosen                                                every frame already queued
                                                       order of their arrival.
 The last queued frame of a client is chosen           The client is not eligible for the next choice. It is eligible again
                                                       once a new frame of it is linked.
-A configuration write to CAL[p] meets the             The interleaver's read goes first and the write waits one cycle.
-interleaver's read of the calendar                    The write also replaces any copy of the entry already read ahead, so
-                                                      no choice after the write uses the old entry. The order of the
-                                                      write and the choices made while its frame is received is free.
+A configuration write to CAL[p] meets the             The read-ahead goes first, and a write in the same cycle waits one
+interleaver's read-ahead of position p                cycle. A write one cycle before the read-ahead is read by it, and a
+                                                      write in the same cycle or later replaces the copy that was read.
+                                                      Every order therefore gives the outcome in section CAL: the choice
+                                                      at the edge of the write uses the old entry and every later choice
+                                                      the new one. At the ports the order of the write and the choices
+                                                      made while its frame is received is free, within the bounds given
+                                                      there.
 A configuration access to WEIGHT[c] meets a choice    The choice's credit update goes first and the access waits one
 of client c                                           cycle. The write keeps the credit that the choice left, and a read
                                                       returns the weight. A choice at the edge that completes the write
