@@ -391,7 +391,9 @@ while this reset is asserted      seen at the ports
                                   output goes on with queued frames and idle blocks, and a word
                                   held with ``odu_ready`` low stays unchanged.
 ``core_rst_n``                    ``odu_valid`` falls within three ``core_clk`` cycles and the
-                                  word is withdrawn. ``odu_ready`` and all lane data are ignored.
+                                  word is withdrawn. Until it falls, a word is still transferred
+                                  in a cycle with ``odu_ready`` high. Lane data is ignored at
+                                  once, and ``odu_ready`` once ``odu_valid`` is low.
                                   Every queued frame, credit, register and counter is lost.
 ================================  ==============================================================
 
