@@ -14,6 +14,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The test controller holds scan_clk low in this mode. The lanes' views
+# carry the arcs of their scan_clk pins for the shift mode, and this keeps
+# those pins still here, as the line clocks are held in scan_shift.
+set_case_analysis 0 [get_ports scan_clk]
+
 source [file join $here omx_ports.sdc]
 source [file join $here omx_derate.sdc]
 source [file join $here omx_macro_derate.sdc]

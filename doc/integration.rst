@@ -351,8 +351,10 @@ equivalence with the RTL        with ``scan_en`` at 0, scan outputs not     with
                                 compared                                    compared
 clock-domain crossings          structure only, ``scan_shift`` not          crossings inside the lanes not seen,
                                 searched                                    ``scan_shift`` not searched
-setup and hold                  both modes at SS, TT and FF, extracted,     the lanes timed by their views, which
-                                5% OCV                                      hold functional arcs only
+setup and hold                  both modes at SS, TT and FF, extracted,     the lanes timed by their views: the
+                                5% OCV                                      functional arcs, and in ``scan_shift``
+                                                                            the arcs of the lane's ``scan_clk``
+                                                                            pin. Paths inside a lane are not timed
 SRAM timing and power           none in the lane                            typical-only views, derated 10%
 DRC                             13,416 markers in 12 rules that stock       83,881 markers in 18 rules that stock
                                 blocks break too are not judged             blocks break too are not judged. The deck
