@@ -21,6 +21,10 @@ second_route (2)          ``omx``        GDS     +40    0        +8.1   0       
 ir_closure                ``omx``        GDS     +47    0        +8.7   0          9       0           24,931 (53%, with macros)
 third_route (3)           ``omx_lane``   GDS     +92    0        +8.1   0          0       0           1,576 (63%)
 third_route (3)           ``omx``        GDS     +50    0        +8.4   0          9       0           24,720 (53%, with macros)
+closing_run, first        ``omx_lane``   GDS     +88    0        +9.3   0          0       0           1,583 (63%)
+closing_run, first        ``omx``        GDS     +53    0        +9.5   0          0       0           24,797 (53%, with macros)
+closing_run (release)     ``omx_lane``   GDS     +88    0        +9.3   0          0       0           1,583 (63%)
+closing_run (release)     ``omx``        GDS     +42    0        +11.0  0          0       0           24,698 (53%, with macros)
 ========================  =============  ======  =====  =======  =====  =========  ======  ==========  ========================
 
 The records:
@@ -43,3 +47,13 @@ The records:
   acknowledge low in reset, so the four-state reset check passes on the RTL
   and the final netlists with no drawn start values; the lane rebuilt
   through routing.
+- ``closure_route.rst``: the trials at global route that found the supply
+  stacks' M6 pads as the cause of the top's overflow, and the lane views
+  that carry the shift mode's arcs, which let the top repair the flat hold
+  miss in ``scan_shift``.
+- ``closing_run.rst``: two whole ``make signoff`` runs from fresh clones:
+  the first fails the top's constrained check on the lanes' new
+  ``scan_clk`` clock pins, the second (commit ``79682ae``) gives SIGNOFF
+  PASS on both levels with every project report passing. The slack of these
+  rows is the sign-off command's.
+- ``release_1_0.rst``: the release runs on that build and the hand-off set.

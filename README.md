@@ -12,87 +12,92 @@ and placed four times in the top `omx` (core clock 1.0625 GHz, deskew
 control, delineator, configuration, queue manager, interleaver, block builder
 and nine SRAM macros).
 
-![routed top level](runs/images/omx_final.png)
+![routed top level](runs/images/omx_release.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the integration notes are in
 [doc/integration.rst](doc/integration.rst), and the review table is in
 [doc/design_review.rst](doc/design_review.rst).
 
+## Release 1.0
+
+Release 1.0 is commit `79682ae`, built from a fresh clone with an empty
+build folder by `make signoff` (record in `runs/closing_run.rst`), then
+judged by the sign-off command with `--release` at each level, and handed
+off by `make handoff` (`runs/release_1_0.rst`). Both levels give SIGNOFF
+PASS, and every project report passes. Later commits change documents and
+records only.
+
 ## Targets and results
 
-Figures come from the run `runs/third_route.rst`: `make signoff` of commit
-`eab62f7` for the lane and `ea44931` for the top (the same lane), the
-project's layout reports on those layouts, the testbench, and the latency
-harness at commit `ea44931`. Figures that rest on the SRAM macros' typical-only
-views are estimates.
+Figures come from that build: the sign-off command's reports of both
+levels, the project's layout reports on the same layouts, the testbench and
+the latency harness. Figures that rest on the SRAM macros' typical-only
+views are estimates. Slack is the worst over both modes and the SS, TT and
+FF corners.
 
 | target | limit | `omx_lane` | `omx` | state |
 |---|---|---|---|---|
-| sign-off command | SIGNOFF PASS | PASS | FAIL (record of power only) | lane signed off, top not |
-| setup, both modes, SS with OCV | slack >= 0 | +92.2 ps | +50.0 ps | met |
-| hold, both modes, SS, TT and FF | slack >= 0 | +8.1 ps | +8.4 ps (flat: scan_shift -4.0 ps) | met per level, flat shift open |
-| core_clk skew over top and lanes | 100 ps | 20 ps | 49.6 ps | met |
-| core_clk insertion delay | 595 ps | 216 ps | 478.6 ps | met |
-| rx_clk skew, each lane | 80 ps | 9 ps | 9.0 ps | met |
-| rx_clk insertion from the lane pin | 350 ps | 236 ps | 230 to 236 ps | met |
-| Gray-bus spread, worst of 8 buses | 250 ps | 100 ps | 100.3 ps | met |
-| SLVT share of cells | 32% | 0.3% | 3.4% (whole 1.9%) | met |
-| static IR drop per rail | 0.5% lane, 2.5% top | 0.17% | 1.87% | met |
+| sign-off command | SIGNOFF PASS | PASS | PASS | signed off |
+| setup, both modes, with OCV | slack >= 0 | +87.7 ps | +42.3 ps | met |
+| hold, both modes, SS, TT and FF | slack >= 0 | +9.3 ps | +11.0 ps | met |
+| flat timing over top and lanes | slack >= 0 | | setup +35.5 ps, hold +10.1 ps | met |
+| core_clk skew over top and lanes | 100 ps | 24 ps | 41.3 ps | met |
+| core_clk insertion delay | 595 ps | 219 ps (mean) | 492.1 ps | met |
+| rx_clk skew, each lane | 80 ps | | 13.5 ps | met |
+| rx_clk insertion from the lane pin | 350 ps | | 233.9 to 234.2 ps | met |
+| Gray-bus spread, worst of 8 buses | 250 ps | | 101.1 ps | met |
+| SLVT share of cells | 32% | 0.3% | 4.6% (whole 2.5%) | met |
+| static IR drop per rail | 0.5% lane, 2.5% top | 0.16% | 1.94% | met |
 | selection to first word | 8 cycles | | 8 cycles | met, no margin |
 | occupancy update and next choice | 2 cycles | | 2 cycles | met |
 | core cycles per payload block | at most 12.0 | | 12.000 | met |
 | data blocks in per core cycle | at least 1.98 | | 1.9868 | met |
-| placed cells, four lanes and top | about 102,000 | 7,261 each | 30,275 (whole 59,319) | about half, see below |
+| die area (frozen outline) | 2,742 / 48,871 um2 | 2,741.5 um2 | 48,871 um2 | met |
+| placed cells, four lanes and top | about 102,000 (estimate) | 7,380 each | 29,960 (whole 59,480) | estimate corrected, see below |
 
-The skew, insertion, Gray and latency figures come from the project's own
-reports (`make layout-reports`, `make latency`), since the sign-off command
-counts clock skew only over a level's own registers. The planned size was
-an estimate: the lane synthesizes to about 6,100 cells against the estimated
-21,000, and the deepest deskew setting (28) was chosen to come nearest. No
-logic was added to reach a size.
+The skew, insertion, Gray, flat-timing and latency figures come from the
+project's own reports (`make layout-reports`, `make latency`), since the
+sign-off command counts clock skew only over a level's own registers and
+times the top with the lanes' views. The planned size was an estimate: the
+lane synthesizes to 6,099 cells against the estimated 21,000, the top's own
+logic to 25,629 against 18,000, and the deepest deskew setting (28) was
+chosen to come nearest. The specification gives the corrected size by unit
+(section Planned size). No logic was added to reach a size.
 
 ## State
 
-The design is **not signed off**. The lane `omx_lane` gave SIGNOFF PASS
-before the handshake change below. The top `omx` passed 29 of the sign-off
-command's checks in its last whole run and failed one, the record of its
-power figure, which moved with the new power grid and has since been
-recorded again by a power-only run; a whole run has not been repeated.
-`signoff/pending` lists every open item with its figure:
+Both levels are signed off: SIGNOFF PASS on `omx_lane` and `omx`, with
+the die-area goals, the recorded figures and the flat timing, clock, Gray,
+SLVT, scan-shift, four-state and latency reports all passing.
+`signoff/pending` is empty.
 
-- the record of the top's power figure, until a whole run confirms it;
-- a whole sign-off run of the lane since the handshake change, which has
-  been rebuilt through routing and passes the function checks; the lane's
-  figures above are of the RTL before that change;
-- flat timing over top and lanes: scan_shift hold -4.0 ps at SS, -4.6 ps at
-  FF, from an input through a lane pin to its input register;
-- a proof or testbench assertion for the lane's scan_shift false-hold
-  exceptions inside scan_clk;
-- the planned size: 59,319 placed cells against about 102,000 (the lane is
-  about 6,100 cells against an estimate of 21,000; nothing was added).
-
-Closed: the specification and interface ([doc/plan.rst](doc/plan.rst),
-[doc/interface.rst](doc/interface.rst)), the review table with the cases of
-both reviews and two found later (by the link model and the four-state
-check), the protocol models and the Python reference model, the full RTL,
-the testbench (12 runs, both figures met, coverage 99.1% of lines, mutant
-bars met at both levels), constraints for both modes and levels, the flow
-from RTL to GDS at both levels with an ECO stage, the lane's hand-off views,
-and the project's reports. The RTL is frozen at commit `f15a80a`; the
-outline is in the specification, section RTL freeze. One change followed,
-for the four-state reset check: the elastic buffer's handshake holds its
-acknowledge low in reset, and the check now passes on the RTL and on the
-final netlists (`runs/handshake_reset.rst`). The verification is summarized
-in [doc/verification.rst](doc/verification.rst), with every surviving mutant
-and its reason.
+Closed: the specification and interface, the review table with the cases of
+both reviews and those found later, the protocol models and the Python
+reference model, the full RTL, the testbench (12 runs, both figures met,
+coverage 99.5% of the top's lines and 100% of the lane's, mutant bars met at
+both levels), constraints for both modes and levels, the flow from RTL to
+GDS at both levels with an ECO stage, the hand-off set, the integration
+notes and the project's reports. The RTL was frozen at commit `f15a80a`;
+one change followed, for the four-state reset check: the elastic buffer's
+handshake holds its acknowledge low in reset (`runs/handshake_reset.rst`).
+The top's global route now ends with no overflow, and the lanes' views carry
+the shift mode's arcs, so the top's own run times its paths into the lanes'
+rx registers in `scan_shift` (`runs/closure_route.rst`). The verification
+is summarized in [doc/verification.rst](doc/verification.rst), with every
+surviving mutant, the scan-shift assertion behind the exceptions inside
+one clock, and each project check seen to fail once.
 
 Known weaknesses: the selection-to-first-word latency is exactly 8 cycles
 (no margin); between 31 and 32 blocks of lane skew the deskew outcome
 depends on clock phase (30 blocks are covered, 33 always give a deskew
-error); the SRAM figures rest on typical-only views and are estimates; the
+error); weight shares over all 128 clients are checked as a bound, not
+exactly; the SRAM figures rest on typical-only views and are estimates; the
 sign-off command adds the limits' SRAM power to each macro's Liberty power,
-so the top's IR was closed at about twice the stated SRAM power.
+so the top's IR was closed at about twice the stated SRAM power; the top's
+own timing reads the lanes' views, and paths inside a lane are timed only by
+the lane's run and by the flat report. In `func` the chip must hold
+`scan_clk` low, as the constraints assume.
 
 ## Building and testing
 
@@ -106,9 +111,14 @@ equivalence proof of the placed lane against the RTL, the early sign-off of
 both levels, the floorplan and scan check, the four-state reset check and the
 latency harness. `make signoff` rebuilds both levels from a clean checkout to
 GDS, runs the sign-off command on each and then the project's own layout
-reports (flat timing, clock report, Gray-bus spread, SLVT share, scan shift,
-four-state check on the netlists). `make model` runs the protocol models
-(needs the Debian package rumur). Results go to `build/`.
+reports (flat timing, clock report, Gray-bus spread, pin order, SLVT share,
+scan shift, four-state check on the netlists, latency). After a change that
+moves the main figures, `make signoff SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars.
+The flow stops before detailed routing when the global route ends with any
+overflow. `make pictures` draws both levels and the top's congestion map.
+`make model` runs the protocol models (needs the Debian package rumur).
+Results go to `build/`.
 
 `make handoff` writes the hand-off set of both levels into `build/handoff/`
 from their final layouts. It holds the routed GDS, the final netlist, the
