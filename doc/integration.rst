@@ -9,12 +9,12 @@ fills the space between them. Every port is on the south edge. The block
 has one supply domain (VDD and VSS), five functional clocks and one scan
 clock.
 
-The design is not signed off. The lane gives SIGNOFF PASS, and the top
-fails one check of the sign-off command (see Open items). Figures in this
-document come from the run recorded as ``third_route`` unless another run
-is named, and they will be replaced by those of the release run. Figures
-that rest on the SRAM views, which are typical only, are estimates. The
-ports, their formats and the registers are specified in *Interface of omx*.
+Both levels are signed off. In the release run ``release_1_0`` (``make
+signoff`` at commit ``79682ae``) the lane and the top each give SIGNOFF
+PASS, and the project's own checks pass on the same layouts. Figures in
+this document come from that run unless another run is named. Figures that
+rest on the SRAM views, which are typical only, are estimates. The ports,
+their formats and the registers are specified in *Interface of omx*.
 
 Hand-off set
 ============
@@ -65,12 +65,13 @@ level           die (um)           core (um)          margin  signals       powe
 M1 holds only cell pins and rails, and M8 and M9 carry only power. The lane
 abstract obstructs M1 to M6 over its whole area, so top-level wires cross a
 lane only on M7. The SRAM macros obstruct M1 to M4, so M5 to M7 cross them.
-Every signal pin of both levels is on M5 at a 0.192 um pitch. The lane has
-its line and test pins on its south edge and its core interface on its
-north edge, and its supply pins are its M6 straps.
+Every signal pin of both levels is on M5. The lane has its line and test
+pins on its south edge and its core interface on its north edge, and its
+supply pins are its M6 straps. The lane's 82 core pins are spread at a
+0.48 um pitch, and all other signal pins of both levels are at 0.192 um.
 
 The macros are placed as follows in the routed layout of the run
-``third_route``. Origins are lower-left corners in die coordinates, and FN
+``release_1_0``. Origins are lower-left corners in die coordinates, and FN
 is mirrored about the vertical axis.
 
 ============================================  ======================  =================  ===========
@@ -80,25 +81,34 @@ instance                                      master                  origin (um
 ``u_lane1``                                   ``omx_lane``            68.976, 6.480      N
 ``u_lane2``                                   ``omx_lane``            129.792, 6.480     N
 ``u_lane3``                                   ``omx_lane``            190.608, 6.480     N
-``u_frame_buffer.u_bank0.u_macro``            ``fakeram_256x128``     62.316, 74.544     FN
-``u_frame_buffer.u_bank1.u_macro``            ``fakeram_256x128``     91.044, 74.544     N
-``u_frame_buffer.u_bank2.u_macro``            ``fakeram_256x128``     111.818, 74.544    FN
-``u_frame_buffer.u_bank3.u_macro``            ``fakeram_256x128``     140.616, 74.544    N
-``u_frame_buffer.u_bank4.u_macro``            ``fakeram_256x128``     161.390, 74.544    FN
-``u_frame_buffer.u_bank5.u_macro``            ``fakeram_256x128``     190.296, 74.544    N
-``u_queue.u_interleaver.u_credit.u_macro``    ``fakeregfile_128x64``  211.086, 125.040   FN
-``u_queue.u_queue_state.u_macro``             ``fakeregfile_128x64``  231.498, 125.040   FN
-``u_queue.u_interleaver.u_calendar.u_macro``  ``fakeram7_256x32``     252.018, 116.640   FN
+``u_frame_buffer.u_bank0.u_macro``            ``fakeram_256x128``     38.124, 74.544     FN
+``u_frame_buffer.u_bank1.u_macro``            ``fakeram_256x128``     70.848, 74.544     N
+``u_frame_buffer.u_bank2.u_macro``            ``fakeram_256x128``     91.838, 74.544     FN
+``u_frame_buffer.u_bank3.u_macro``            ``fakeram_256x128``     124.632, 74.544    N
+``u_frame_buffer.u_bank4.u_macro``            ``fakeram_256x128``     145.406, 74.544    FN
+``u_frame_buffer.u_bank5.u_macro``            ``fakeram_256x128``     178.200, 74.544    N
+``u_queue.u_interleaver.u_credit.u_macro``    ``fakeregfile_128x64``  198.990, 125.040   FN
+``u_queue.u_queue_state.u_macro``             ``fakeregfile_128x64``  223.506, 125.040   FN
+``u_queue.u_interleaver.u_calendar.u_macro``  ``fakeram7_256x32``     247.914, 116.640   FN
 ============================================  ======================  =================  ===========
 
 The lanes are not mirrored, so each lane's pins keep the same order under
 their group of top pins. They stand 12 um apart, 6 um from the west edge
 of the core, above a 4.32 um strip of port buffers. East of lane 3 a column
-of about 50 um holds the ODU, core and test pins. The reasons for this
-arrangement are given in *Zokor-OMX specification*, section Placement.
+of about 50 um holds the ODU, core and test pins. The two banks of a pair
+stand 16 um apart, as do the regfiles and the calendar, and the pairs about
+4 um. Each macro is moved east by whole sites until its pins meet the
+routing tracks, which widens some of these gaps by up to 0.16 um. The
+reasons for this arrangement are given in *Zokor-OMX specification*,
+section Placement.
 
-The layout has no placement or routing blockages. Each SRAM macro has a
-keep-out of 2.0 um on every side, which is kept free of cells.
+In global placement, cells may fill at most 30% of the 12 um strip between
+the lane row and the banks. That limit is removed before detailed
+placement. Above each lane's north pins a placement blockage 1.89 um high,
+reaching 1.89 um past the outer pins on either side, stays in the routed
+layout, so no cell stands there. The layout has no routing blockage. Each
+SRAM macro has a keep-out of 2.0 um on every side, which is kept free of
+cells.
 
 Clocks
 ======
@@ -123,6 +133,12 @@ pins, and in ``scan_shift`` they create ``scan_clk`` on both its
 ``scan_clk`` down the core tree. The trees are described in
 *Zokor-OMX specification*, section Clocks and clock trees.
 
+The lane's timing views carry the arcs of its ``scan_clk`` pin for
+``scan_shift``. In ``func`` the top's constraints hold ``scan_clk`` at 0 by
+case analysis, so that no clock reaches the lanes' ``scan_clk`` pins there.
+The chip must hold ``scan_clk`` low whenever ``test_mode`` is 0, because
+``func`` was signed off on that condition.
+
 Every port budget counts from the mean arrival of its clock at the
 registers behind the port. The framer must therefore launch ``odu_ready``
 and capture the ODU outputs on a clock balanced to the mean ``core_clk``
@@ -132,26 +148,25 @@ are counted from the top's clock pin, or from the lane's ``rx_clk`` pin for
 the rx clocks.
 
 ============================================  ===============  ======  ===============  ==================
-figure (run ``third_route``)                  SS               TT      FF               report
+figure (run ``release_1_0``)                  SS               TT      FF               report
 ============================================  ===============  ======  ===============  ==================
-``core_clk`` mean arrival at the top's        418.7 ps         313.5   254.2 ps         sign-off of ``omx``
+``core_clk`` mean arrival at the top's        437.3 ps         326.1   263.4 ps         sign-off of ``omx``
 registers
-``core_clk`` latest arrival at a register or  478.6 ps                 285.2 ps         clock report
+``core_clk`` latest arrival at a register or  492.1 ps                 294.8 ps         clock report
 SRAM pin, top and lanes
-``core_clk`` skew, top and lanes              49.6 ps                  30.3 ps          clock report
-``scan_clk`` mean arrival at the top's        466.2 ps         346.6   279.3 ps         sign-off of ``omx``
+``core_clk`` skew, top and lanes              41.3 ps                  32.9 ps          clock report
+``scan_clk`` mean arrival at the top's        483.9 ps         358.6   288.2 ps         sign-off of ``omx``
 registers
-``rx_clkN`` mean arrival at the lane's        215.6 ps         153.8   119.2 ps         sign-off of
+``rx_clkN`` mean arrival at the lane's        215.0 ps         153.8   119.5 ps         sign-off of
 registers, from the lane pin                                                            ``omx_lane``
-``rx_clkN`` latest arrival from the lane pin  230.1 to 236.4            126.6 to 129.0  clock report
+``rx_clkN`` latest arrival from the lane pin  233.9 to 234.2            128.7 to 128.9  clock report
                                               ps                        ps
 ============================================  ===============  ======  ===============  ==================
 
-Between its ``rx_clkN`` pin and the lane's pin the top adds a clock
-buffer and a port buffer, and for lanes 1 and 3 a second clock buffer. The
-run did not report the delay of this path, so the SerDes reference at the
-top pin is not yet known, and it differs between the lanes. The clock
-report gives no TT figures.
+Between its ``rx_clkN`` pin and the lane's pin the top places a clock
+buffer, a port buffer and a second clock buffer, the same for every lane.
+The run did not report the delay of this path, so the SerDes reference at
+the top pin is not yet known. The clock report gives no TT figures.
 
 Resets
 ======
@@ -255,16 +270,16 @@ least as well, or the drop below no longer holds.
 
 The limit of 3% static drop per rail is shared between the levels, because
 their drops add. The sign-off command solves the drop at the typical corner
-at the power of the workload run, and reports it as 0.17% in the lane and
-1.87% at the top of its 0.7 V supply.
+at the power of the workload run, and reports it as 0.16% in the lane and
+1.94% at the top of its 0.7 V supply.
 
 ==============================  =====================  =======================
 level                           share of 3% at 0.63 V  static drop, worst rail
-                                                       (``third_route``)
+                                                       (``release_1_0``)
 ==============================  =====================  =======================
-``omx_lane``                    0.5%, 3.2 mV           1.18 mV
-``omx``                         2.5%, 15.8 mV          13.08 mV
-both levels, worst cases added  3%, 18.9 mV            14.26 mV
+``omx_lane``                    0.5%, 3.2 mV           1.125 mV
+``omx``                         2.5%, 15.8 mV          13.592 mV
+both levels, worst cases added  3%, 18.9 mV            14.717 mV
 ==============================  =====================  =======================
 
 The SRAM read powers used for IR are the estimates of the requirements,
@@ -275,21 +290,21 @@ the stated power in the drop analysis (6.02 mW a bank, 7.35 mW a regfile,
 3.99 mW for the calendar).
 
 The top's power in the workload run (17.7 us of simulated traffic) is
-77.4 mW, made up as follows:
+77.53 mW, made up as follows:
 
-===========================================  ========
-part (sign-off of ``omx``, ``third_route``)  power
-===========================================  ========
-top cells                                    12.9 mW
-nine SRAM macros, Liberty power              32.8 mW
-SRAM estimates added                         22.0 mW
-four lanes, 2.43 mW each (sign-off of        9.7 mW
+===========================================  =========
+part (sign-off of ``omx``, ``release_1_0``)  power
+===========================================  =========
+top cells                                    13.05 mW
+nine SRAM macros, Liberty power              32.81 mW
+SRAM estimates added                         22.00 mW
+four lanes, 2.42 mW each (sign-off of        9.67 mW
 ``omx_lane``)
-total                                        77.4 mW
-===========================================  ========
+total                                        77.53 mW
+===========================================  =========
 
 The macro figures rest on typical-only views and are estimates. Without
-the added estimates the figure is 55.4 mW.
+the added estimates the figure is 55.53 mW.
 
 Scan
 ====
@@ -314,7 +329,7 @@ flops of each reset synchronizer. Each scan flop passes its scan input to
 an inverted output, so bits are inverted at every flop along a chain. The
 chain order is written by the scan stitch to ``reports/scan_chains.txt`` in
 each level's build folder. The chain lengths come from that report in the
-run ``third_route``, where the project's scan shift simulation passed on
+run ``release_1_0``, where the project's scan shift simulation passed on
 both levels' final netlists.
 
 =================  ===============  ============  ===========================================
@@ -343,8 +358,7 @@ its power and its routed views.
 ==============================  ==========================================  ==========================================
 check                           ``omx_lane``                                ``omx``
 ==============================  ==========================================  ==========================================
-verdict (``third_route``)       SIGNOFF PASS                                SIGNOFF FAIL, on the record of its power
-                                                                            figure only
+verdict (``release_1_0``)       SIGNOFF PASS                                SIGNOFF PASS
 testbench, coverage, mutants,   on RTL, synthesized and final netlists      on RTL, synthesized and final netlists
 gate simulation
 equivalence with the RTL        with ``scan_en`` at 0, scan outputs not     with ``scan_en`` at 0, scan outputs not
@@ -356,7 +370,7 @@ setup and hold                  both modes at SS, TT and FF, extracted,     the 
                                                                             the arcs of the lane's ``scan_clk``
                                                                             pin. Paths inside a lane are not timed
 SRAM timing and power           none in the lane                            typical-only views, derated 10%
-DRC                             13,416 markers in 12 rules that stock       83,881 markers in 18 rules that stock
+DRC                             13,504 markers in 13 rules that stock       72,183 markers in 18 rules that stock
                                 blocks break too are not judged             blocks break too are not judged. The deck
                                                                             ran on 106 of 527 windows, and the SRAMs
                                                                             are black boxes
@@ -375,43 +389,34 @@ top's run sees only through the lane views. They run on the final layouts
 of both levels together (``make layout-reports``).
 
 =============================================  ================================  =========  ======
-report (``third_route``)                       figure                            limit      result
+report (``release_1_0``)                       figure                            limit      result
 =============================================  ================================  =========  ======
-flat timing over top and lanes, ``func``       setup +34.5 ps at SS, hold        0          pass
-                                               +8.3 ps at FF
-flat timing over top and lanes,                setup +83.5 ps at SS, hold        0          fail
-``scan_shift``                                 -4.0 ps at SS and -4.6 ps at FF
-Gray-bus spread, worst of 8 buses, SS          100.3 ps                          250 ps     pass
+flat timing over top and lanes, ``func``       setup +35.5 ps at SS, hold        0          pass
+                                               +10.1 ps at FF
+flat timing over top and lanes,                setup +81.2 ps at SS, hold        0          pass
+``scan_shift``                                 +29.7 ps at SS, +10.1 ps at FF
+Gray-bus spread, worst of 8 buses, SS          101.1 ps                          250 ps     pass
 =============================================  ================================  =========  ======
 
-The clock figures of these reports are in the section Clocks. The SLVT
-share, the four-state check and the scan shift simulation are recorded
-with the run.
+The clock figures of these reports are in the section Clocks. In the same
+run the SLVT share was 2.5% of the cells of both levels (limit 32%), and
+the four-state check on the final netlists and the scan shift simulation
+passed.
 
 Open items
 ==========
 
-These items stand in ``signoff/pending`` or were found in writing these
-notes.
+The pending list (``signoff/pending``) is empty after the run
+``release_1_0``. These items remain open outside the sign-off checks.
 
 ====================================  ==================================================================
 item                                  state
 ====================================  ==================================================================
-record of the top's power figure      77.4 mW against the 67.9 mW recorded before the grid change. It
-                                      was recorded again by a power-only run, and a whole sign-off run
-                                      has not been repeated
-flat hold in ``scan_shift``           -4.0 ps at SS, from an input through a lane pin to its input
-                                      register, and -4.6 ps at FF, at ``scan_out[6]``
-four-state check on the netlists      fails on the flat netlists, because the elastic buffer's reset
-                                      handshake has no reset and stays unknown in four states. The RTL
-                                      form passes
-false-hold exceptions in the lane     the lane's ``scan_shift`` hold exceptions inside ``scan_clk`` rest
-                                      on a written argument, with no proof or assertion
-planned size                          59,319 routed cells against the 102,000 of the requirements. The
+planned size                          59,480 routed cells against the 102,000 of the requirements. The
                                       corrected size is given in *Zokor-OMX specification*, section
                                       Planned size
 rx clock reference at the top pin     the delay from ``rx_clkN`` to the lane pin is not reported
 clock figures at TT                   the clock report gives SS and FF only
 scan capture                          not constrained and not simulated
-hand-off set                          not yet built from a release run
+hand-off set                          not built in the run ``release_1_0``
 ====================================  ==================================================================
