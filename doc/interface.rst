@@ -43,9 +43,11 @@ The port budgets count from the mean arrival of ``core_clk`` (or of the
 lane's ``rx_clkN``) at the block's registers, not from the clock pin. The
 framer's clock must therefore be balanced to the core-clock insertion delay
 of the block, which the sign-off run reports for each corner. In the run
-recorded as ``third_route`` the latest arrival of ``core_clk`` at a register,
-counted from the port, is 478.6 ps at SS and 285.2 ps at FF, and the sign-off
-command gives a clock latency of 466 ps at SS over the top's own registers.
+``release_1_0`` the latest arrival of ``core_clk`` at a register or SRAM pin,
+counted from the port, is 492.1 ps at SS and 294.8 ps at FF, and the sign-off
+command gives a mean ``core_clk`` arrival of 437.3 ps at SS over the top's
+own registers in ``func``. Its clock latency figure (483.9 ps at SS) is the
+mean arrival of ``scan_clk`` in ``scan_shift``, not of ``core_clk``.
 
 =================================  ==================  ===================
 port                               budget              reference
