@@ -111,6 +111,18 @@ foreach lane {0 1 2 3} {
     judge $skew $rx_skew_limit "clock $corner rx_clk$lane skew over $count sinks"
     judge $insertion $rx_insertion_limit "clock $corner rx_clk$lane insertion from u_lane$lane/rx_clk"
     puts $report "  latest $latest, earliest $earliest"
+
+    # the top's share of the SerDes reference, from its pin to the lane's
+    set lane_pin [get_pins u_lane$lane/rx_clk]
+    set late [get_property $lane_pin arrival_max_rise]
+    set early [get_property $lane_pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
+        error "rx_clk$lane reaches no arrival at u_lane$lane/rx_clk"
+    }
+    set line [format "clock %s rx_clk%d from the port to u_lane%d/rx_clk: %.1f ps late, %.1f ps early" \
+        $corner $lane $lane $late $early]
+    puts $line
+    puts $report $line
 }
 
 close $report
