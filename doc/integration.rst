@@ -49,6 +49,49 @@ resolved, so each one reads alone. The kit has one set of RC rules, so the
 three SPEF files of a level carry the same parasitics, and the sign-off
 command reports the same wire capacitance at every corner.
 
+Pin order
+=========
+
+Every pin is on M5, 0.2 um long from the die edge, and each group stands in
+the order below from west to east. ``make pin-order`` writes the full table
+of each level from its final layout and fails on a pin out of order, on
+another edge or missing. The centres below are from the run
+``release_1_0``, in um along the edge.
+
+===========  =====================================  ==================
+group        pins, west to east                     centres (um)
+===========  =====================================  ==================
+``u_lane0``  ``rx_clk0``, ``rx_rst_n0``,            29.388 to 35.724
+             ``rx_data0[0]`` to ``rx_data0[31]``
+``u_lane1``  the same for lane 1                    90.204 to 96.540
+``u_lane2``  the same for lane 2                    151.020 to 157.356
+``u_lane3``  the same for lane 3                    211.788 to 218.124
+output       ``odu_data[0]`` to ``odu_data[127]``,  261.180 to 286.140
+             ``odu_valid``, ``odu_start``,
+             ``odu_ready``
+core         ``core_clk``, ``core_rst_n``           286.332, 286.524
+test         ``scan_clk``, ``test_mode``,           286.716 to 291.708
+             ``scan_en``, ``scan_in[0]`` to
+             ``scan_in[11]``, ``scan_out[0]`` to
+             ``scan_out[11]``
+===========  =====================================  ==================
+
+The lane's pins, in its own coordinates (its origin is given below):
+
+==========  ======  ====================================================  ================
+group       edge    pins, west to east                                    centres (um)
+==========  ======  ====================================================  ================
+line        south   ``rx_clk``, ``rx_rst_n``, ``rx_data[0]`` to            15.132 to 21.468
+                    ``rx_data[31]``
+test        south   ``scan_clk``, ``test_mode``, ``scan_en``,             42.156 to 43.308
+                    ``scan_in[0:1]``, ``scan_out[0:1]``
+core        north   ``dsk_data[0]`` to ``dsk_data[32]``, ``core_reset``,  4.956 to 43.836
+                    ``dsk_pop``, ``dsk_flush``, ``core_clk``,
+                    ``dsk_valid``, ``dsk_marker``, ``dsk_lane_id[0:1]``,
+                    ``dsk_status[0:7]``, ``dsk_data[33]`` to
+                    ``dsk_data[65]``, every 0.48 um
+==========  ======  ====================================================  ================
+
 Floorplan
 =========
 
@@ -165,8 +208,12 @@ registers, from the lane pin                                                    
 
 Between its ``rx_clkN`` pin and the lane's pin the top places a clock
 buffer, a port buffer and a second clock buffer, the same for every lane.
-The run did not report the delay of this path, so the SerDes reference at
-the top pin is not yet known. The clock report gives no TT figures.
+That path takes 87.4 to 89.5 ps late and 72.3 to 74.3 ps early at SS, and
+47.3 to 48.1 ps late and 40.0 to 40.8 ps early at FF (clock report on the
+layouts of ``release_1_0``, rerun at commit ``a72743f``, which added these
+lines). The SerDes reference counted from the top pin is therefore about
+303 ps at SS and 167 ps at FF, the path's late delay and the lane's mean
+arrival. The clock report gives no TT figures.
 
 Resets
 ======
@@ -415,8 +462,6 @@ item                                  state
 planned size                          59,480 routed cells against the 102,000 of the requirements. The
                                       corrected size is given in *Zokor-OMX specification*, section
                                       Planned size
-rx clock reference at the top pin     the delay from ``rx_clkN`` to the lane pin is not reported
 clock figures at TT                   the clock report gives SS and FF only
 scan capture                          not constrained and not simulated
-hand-off set                          not built in the run ``release_1_0``
 ====================================  ==================================================================

@@ -348,8 +348,8 @@ check (make target)         broken in the copy                          printed
                             the lane's ``rx_clk`` moved north and       odu_data[5]``; ``PIN ORDER FAIL: rx_clk
                             ``scan_en`` deleted                         is on the north edge, not the south
                                                                         edge``, ``scan_en is not placed``
-overflow stop of the        the third run's                             ``global route ends with 7 gcells over
-global-route stage          ``congestion_repaired.rpt``, read by the    capacity``
+overflow stop of the        the third run's                             global route ends with 7 gcells over
+global-route stage          ``congestion_repaired.rpt``, read by the    capacity
                             stage's test alone
 ==========================  ==========================================  ==========================================
 

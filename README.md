@@ -25,8 +25,9 @@ Release 1.0 is commit `79682ae`, built from a fresh clone with an empty
 build folder by `make signoff` (record in `runs/closing_run.rst`), then
 judged by the sign-off command with `--release` at each level, and handed
 off by `make handoff` (`runs/release_1_0.rst`). Both levels give SIGNOFF
-PASS, and every project report passes. Later commits change documents and
-records only.
+PASS under the release bars, and every project report passes. Later commits
+add the recorded figures, the run records and documents, and two lines a
+lane to the clock report (`a72743f`, run again on the release layouts).
 
 ## Targets and results
 
