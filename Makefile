@@ -18,10 +18,13 @@ LANE_SDC = constraints/omx_lane_func.sdc constraints/omx_lane_scan_shift.sdc \
     constraints/omx_lane_crossings.sdc constraints/omx_ports.sdc constraints/omx_derate.sdc
 TOP_SDC = constraints/omx_func.sdc constraints/omx_scan_shift.sdc constraints/omx_ports.sdc \
     constraints/omx_derate.sdc constraints/omx_macro_derate.sdc
+LANE_CAPTURE_SDC = constraints/omx_lane_scan_capture.sdc constraints/omx_capture_budget.tcl
+TOP_CAPTURE_SDC = constraints/omx_scan_capture.sdc constraints/omx_capture_budget.tcl
 FLOW_COMMON = flow/common.tcl tools/flow.mk
 
 LANE_VIEWS = $(LANE)/views/omx_lane_est.lef $(addprefix $(LANE)/views/omx_lane_est_,ss.lib tt.lib ff.lib)
-LANE_ROUTED_VIEWS = $(LANE)/views/omx_lane.lef $(addprefix $(LANE)/views/omx_lane_,ss.lib tt.lib ff.lib)
+LANE_ROUTED_VIEWS = $(LANE)/views/omx_lane.lef $(addprefix $(LANE)/views/omx_lane_,ss.lib tt.lib ff.lib) \
+    $(addprefix $(LANE)/views/omx_lane_capture_,ss.insertion tt.insertion ff.insertion)
 export LANE_VIEWS_DIR = $(LANE)/views
 export LANE_VIEW = omx_lane
 
@@ -90,18 +93,19 @@ $(eval $(call stage,omx,4_global_place,global_place,$(TOP)/3_scan_swap.odb,$(LAN
 $(eval $(call stage,omx,5_scan_stitch,scan_stitch,$(TOP)/4_global_place.odb,$(LANE_ROUTED_VIEWS)))
 $(eval $(call stage,omx,6_place,detail_place,$(TOP)/5_scan_stitch.odb,$(LANE_ROUTED_VIEWS)))
 
-# Clock trees, routing, the ECO round and fill. From the tree on, both
-# modes are timed at the slow and the fast corner.
-$(eval $(call stage,omx_lane,7_clock_tree,clock_tree,$(LANE)/6_place.odb,$(LANE_SDC)))
-$(eval $(call stage,omx_lane,8_global_route,global_route,$(LANE)/7_clock_tree.odb,$(LANE_SDC)))
-$(eval $(call stage,omx_lane,9_route,detail_route,$(LANE)/8_global_route.odb,$(LANE_SDC)))
-$(eval $(call stage,omx_lane,10_eco,eco,$(LANE)/9_route.odb,$(LANE_SDC)))
-$(eval $(call stage,omx_lane,11_final,finish,$(LANE)/10_eco.odb,$(LANE_SDC)))
-$(eval $(call stage,omx,7_clock_tree,clock_tree,$(TOP)/6_place.odb,$(TOP_SDC) $(LANE_ROUTED_VIEWS)))
-$(eval $(call stage,omx,8_global_route,global_route,$(TOP)/7_clock_tree.odb,$(TOP_SDC) $(LANE_ROUTED_VIEWS)))
-$(eval $(call stage,omx,9_route,detail_route,$(TOP)/8_global_route.odb,$(TOP_SDC) $(LANE_ROUTED_VIEWS)))
-$(eval $(call stage,omx,10_eco,eco,$(TOP)/9_route.odb,$(TOP_SDC) $(LANE_ROUTED_VIEWS)))
-$(eval $(call stage,omx,11_final,finish,$(TOP)/10_eco.odb,$(TOP_SDC) $(LANE_ROUTED_VIEWS)))
+# Clock trees, routing, the ECO round and fill. From the tree on, every
+# mode is timed at the slow and the fast corner.
+$(eval $(call stage,omx_lane,7_clock_tree,clock_tree,$(LANE)/6_place.odb,$(LANE_SDC) $(LANE_CAPTURE_SDC) flow/capture_pads.tcl))
+$(eval $(call stage,omx_lane,8_global_route,global_route,$(LANE)/7_clock_tree.odb,$(LANE_SDC) $(LANE_CAPTURE_SDC)))
+$(eval $(call stage,omx_lane,9_route,detail_route,$(LANE)/8_global_route.odb,$(LANE_SDC) $(LANE_CAPTURE_SDC)))
+$(eval $(call stage,omx_lane,10_eco,eco,$(LANE)/9_route.odb,$(LANE_SDC) $(LANE_CAPTURE_SDC)))
+$(eval $(call stage,omx_lane,11_final,finish,$(LANE)/10_eco.odb,$(LANE_SDC) $(LANE_CAPTURE_SDC)))
+$(eval $(call stage,omx,7_clock_tree,clock_tree,$(TOP)/6_place.odb,$(TOP_SDC) $(TOP_CAPTURE_SDC) $(LANE_ROUTED_VIEWS) \
+    flow/scan_clock_branch.tcl))
+$(eval $(call stage,omx,8_global_route,global_route,$(TOP)/7_clock_tree.odb,$(TOP_SDC) $(TOP_CAPTURE_SDC) $(LANE_ROUTED_VIEWS)))
+$(eval $(call stage,omx,9_route,detail_route,$(TOP)/8_global_route.odb,$(TOP_SDC) $(TOP_CAPTURE_SDC) $(LANE_ROUTED_VIEWS)))
+$(eval $(call stage,omx,10_eco,eco,$(TOP)/9_route.odb,$(TOP_SDC) $(TOP_CAPTURE_SDC) $(LANE_ROUTED_VIEWS)))
+$(eval $(call stage,omx,11_final,finish,$(TOP)/10_eco.odb,$(TOP_SDC) $(TOP_CAPTURE_SDC) $(LANE_ROUTED_VIEWS)))
 
 # the lane's abstract and timing view from its placement, estimates for the top
 $(LANE)/views.key: FORCE | $(LANE)/6_place.odb
@@ -114,22 +118,25 @@ $(LANE_VIEWS) &: $(LANE)/views.key
 # top is placed and routed with. No register of the top is on a line
 # clock, so the views given to the top count rx_clk from the mean arrival
 # at the lane's registers, where the port budgets count from; the views
-# named _pin_ count it from the pin. The scan_shift view's arcs of the
-# lane's scan_clk pin then join the functional view, so that the top's
-# shift mode times its paths into the lane's rx-domain registers.
+# named _pin_ count it from the pin. The test modes' arcs of the lane's
+# scan_clk pin then join the functional view, so that the top's shift and
+# capture modes time its paths into the lane's rx-domain registers.
 $(LANE)/views_routed.key: FORCE | $(LANE)/11_final.odb
 	@$(STAMP) $@ $(LANE)/11_final.odb $(LANE)/omx_lane.spef flow/views_routed.tcl $(FLOW_COMMON) $(LANE_SDC) \
-	    scripts/shift_clock_view.py scripts/merge_mode_view.py
+	    $(LANE_CAPTURE_SDC) scripts/shift_clock_view.py scripts/merge_mode_view.py
 $(LANE_ROUTED_VIEWS) &: $(LANE)/views_routed.key
 	mkdir -p $(LANE)/views
 	for corner in ss tt ff; do \
 	    CORNER=$$(echo $$corner | tr a-z A-Z) $(call lay_out,omx_lane,views_routed,_$$corner) || exit 1; \
 	    MODE=scan_shift CORNER=$$(echo $$corner | tr a-z A-Z) \
 	        $(call lay_out,omx_lane,views_routed,_shift_$$corner) || exit 1; \
+	    MODE=scan_capture CORNER=$$(echo $$corner | tr a-z A-Z) \
+	        $(call lay_out,omx_lane,views_routed,_capture_$$corner) || exit 1; \
 	    $(PYTHON) scripts/shift_clock_view.py $(LANE)/views/omx_lane_pin_$$corner.lib rx_clk \
 	        $(LANE)/views/omx_lane_pin_$$corner.rx_clk $(LANE)/views/omx_lane_func_$$corner.lib || exit 1; \
-	    $(PYTHON) scripts/merge_mode_view.py $(LANE)/views/omx_lane_func_$$corner.lib \
-	        $(LANE)/views/omx_lane_shift_pin_$$corner.lib scan_clk $(LANE)/views/omx_lane_$$corner.lib || exit 1; \
+	    $(PYTHON) scripts/merge_mode_view.py $(LANE)/views/omx_lane_func_$$corner.lib scan_clk \
+	        $(LANE)/views/omx_lane_$$corner.lib $(LANE)/views/omx_lane_shift_pin_$$corner.lib \
+	        $(LANE)/views/omx_lane_capture_pin_$$corner.lib || exit 1; \
 	done
 
 # GDS of each level: the cells' layouts, and the lane's in the top. The
@@ -219,7 +226,7 @@ FINAL_LAYOUTS = $(LANE)/11_final.odb $(TOP)/11_final.odb
 layout-reports: flat-timing clock-report gray-report pin-order slvt-share scan-shift
 
 flat-timing: $(FINAL_LAYOUTS)
-	@status=0; for mode in func scan_shift; do for corner in SS FF; do \
+	@status=0; for mode in func scan_shift scan_capture; do for corner in SS FF; do \
 	    log=$(TOP)/logs/report_flat_$${mode}_$$corner.log; \
 	    LEVEL_DIR=$(TOP) MODE=$$mode CORNER=$$corner $(LAYOUT) flow/report_flat.tcl > $$log 2>&1 \
 	        || status=1; \
@@ -227,11 +234,15 @@ flat-timing: $(FINAL_LAYOUTS)
 	done; done; exit $$status
 
 clock-report: $(FINAL_LAYOUTS)
-	@status=0; for corner in SS FF; do \
+	@status=0; for corner in SS TT FF; do \
 	    log=$(TOP)/logs/report_clocks_$$corner.log; \
 	    LEVEL_DIR=$(TOP) CORNER=$$corner $(LAYOUT) flow/report_clocks.tcl > $$log 2>&1 \
 	        || status=1; \
 	    grep -E "^clock |^Error" $$log; \
+	    log=$(TOP)/logs/report_capture_clocks_$$corner.log; \
+	    LEVEL_DIR=$(TOP) CORNER=$$corner $(LAYOUT) flow/report_capture_clocks.tcl > $$log 2>&1 \
+	        || status=1; \
+	    grep -E "^capture |^Error" $$log; \
 	done; exit $$status
 
 # Gray-bus spread at the first synchronizer stage, both corners in one report
@@ -266,8 +277,9 @@ scan-shift: $(FINAL_LAYOUTS)
 # at each sign-off corner, abstracts and timing views, constraints of each
 # mode, pin order and the Gray-bus spread, with a manifest.
 TOP_ROUTED_VIEWS = $(TOP)/views/omx.lef $(addprefix $(TOP)/views/omx_,ss.lib tt.lib ff.lib)
-LANE_HANDOFF_SDC = $(addprefix $(LANE)/handoff/omx_lane_,func.sdc scan_shift.sdc)
-TOP_HANDOFF_SDC = $(addprefix $(TOP)/handoff/omx_,func.sdc scan_shift.sdc)
+LANE_HANDOFF_SDC = $(addprefix $(LANE)/handoff/omx_lane_,func.sdc scan_shift.sdc \
+    scan_capture_ss.sdc scan_capture_tt.sdc scan_capture_ff.sdc)
+TOP_HANDOFF_SDC = $(addprefix $(TOP)/handoff/omx_,func.sdc scan_shift.sdc scan_capture.sdc)
 
 handoff: $(LANE)/omx_lane.gds $(TOP)/omx.gds $(LANE_ROUTED_VIEWS) $(TOP_ROUTED_VIEWS) \
     $(LANE_HANDOFF_SDC) $(TOP_HANDOFF_SDC) $(PIN_TABLES) $(GRAY_REPORT) scripts/handoff.py
@@ -275,20 +287,26 @@ handoff: $(LANE)/omx_lane.gds $(TOP)/omx.gds $(LANE_ROUTED_VIEWS) $(TOP_ROUTED_V
 
 # the top's abstract and timing views for the chip, one corner a session
 $(TOP)/handoff_views.key: FORCE | $(TOP)/11_final.odb
-	@$(STAMP) $@ $(TOP)/11_final.odb $(TOP)/omx.spef flow/handoff_views.tcl $(FLOW_COMMON) $(TOP_SDC) $(LANE_ROUTED_VIEWS)
+	@$(STAMP) $@ $(TOP)/11_final.odb $(TOP)/omx.spef flow/handoff_views.tcl $(FLOW_COMMON) $(TOP_SDC) \
+	    $(TOP_CAPTURE_SDC) $(LANE_ROUTED_VIEWS)
 $(TOP_ROUTED_VIEWS) &: $(TOP)/handoff_views.key
 	mkdir -p $(TOP)/views
 	for corner in SS TT FF; do CORNER=$$corner $(call lay_out,omx,handoff_views,_$$corner) || exit 1; done
 
 # constraints of each mode with their sourced files and reference pins resolved
 $(LANE)/handoff_sdc.key: FORCE | $(LANE)/11_final.odb
-	@$(STAMP) $@ $(LANE)/11_final.odb $(LANE)/omx_lane.spef flow/handoff_sdc.tcl $(FLOW_COMMON) $(LANE_SDC)
+	@$(STAMP) $@ $(LANE)/11_final.odb $(LANE)/omx_lane.spef flow/handoff_sdc.tcl $(FLOW_COMMON) $(LANE_SDC) \
+	    $(LANE_CAPTURE_SDC)
 $(LANE_HANDOFF_SDC) &: $(LANE)/handoff_sdc.key
 	for mode in func scan_shift; do MODE=$$mode $(call lay_out,omx_lane,handoff_sdc,_$$mode) || exit 1; done
+	for role in slow typical fast; do \
+	    MODE=scan_capture SIGNOFF_ROLE=$$role $(call lay_out,omx_lane,handoff_sdc,_capture_$$role) || exit 1; \
+	done
 $(TOP)/handoff_sdc.key: FORCE | $(TOP)/11_final.odb
-	@$(STAMP) $@ $(TOP)/11_final.odb $(TOP)/omx.spef flow/handoff_sdc.tcl $(FLOW_COMMON) $(TOP_SDC) $(LANE_ROUTED_VIEWS)
+	@$(STAMP) $@ $(TOP)/11_final.odb $(TOP)/omx.spef flow/handoff_sdc.tcl $(FLOW_COMMON) $(TOP_SDC) \
+	    $(TOP_CAPTURE_SDC) $(LANE_ROUTED_VIEWS)
 $(TOP_HANDOFF_SDC) &: $(TOP)/handoff_sdc.key
-	for mode in func scan_shift; do MODE=$$mode $(call lay_out,omx,handoff_sdc,_$$mode) || exit 1; done
+	for mode in func scan_shift scan_capture; do MODE=$$mode $(call lay_out,omx,handoff_sdc,_$$mode) || exit 1; done
 
 model:
 	$(MAKE) -C model

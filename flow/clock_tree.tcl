@@ -51,6 +51,12 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins held off the tree: [llength $sram_pins]"
 
+# the lanes' scan_clk pins get a branch of their own once the tree stands
+if {[info exists scan_branch_pins]} {
+    source flow/scan_clock_branch.tcl
+    lassign [take_off_branch_pins $scan_branch_pins] scan_branch_source scan_branch_iterms
+}
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
@@ -130,6 +136,12 @@ detailed_placement
 set clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+if {[info exists scan_branch_pins]} {
+    build_scan_branch $scan_branch_source $scan_branch_iterms
+}
+if {[info exists capture_pad_buses]} {
+    source flow/capture_pads.tcl
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

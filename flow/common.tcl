@@ -52,7 +52,7 @@ proc read_views {} {
     }
 }
 
-# Both modes are read when both corners are, and each mode gets a scene
+# Every mode is read when both corners are, and each mode gets a scene
 # for each corner. Behind the tree every clock is propagated, and the port
 # delays count from the mean arrival that the tree gives.
 proc read_constraints {} {
@@ -68,8 +68,22 @@ proc read_constraints {} {
             }
         }
         read_sdc -mode scan_shift constraints/${level}_scan_shift.sdc
-        set_mode func
+
+        # The capture constraints take the lane's clock budget of one corner,
+        # so each corner gets a capture mode of its own.
         set modes {func scan_shift}
+        foreach view_corner $view_corners {
+            set mode scan_capture_$view_corner
+            set_mode $mode
+            if {[sta::find_scene capture_$view_corner] eq "NULL"} {
+                define_scene capture_$view_corner -mode $mode -liberty [dict get $corner_libs $view_corner]
+            }
+            set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $view_corner]
+            read_sdc -mode $mode constraints/${level}_scan_capture.sdc
+            lappend modes $mode
+        }
+        unset ::env(SIGNOFF_ROLE)
+        set_mode func
     } else {
         read_sdc constraints/${level}_func.sdc
         set modes {}

@@ -12,16 +12,16 @@ write_spef $build/reports/route.spef
 read_spef $build/reports/route.spef
 report_stage route
 
-# scan_en is held constant in both modes, so the timer gives its nets no
+# scan_en is held constant in every mode, so the timer gives its nets no
 # slew and the earlier repairs left a slow branch of its tree. Its case
 # analysis is lifted while slew is judged and repaired.
 proc free_scan_enable {free} {
-    foreach {mode value} {func 0 scan_shift 1} {
+    foreach mode [lmap object [get_modes] {get_name $object}] {
         set_mode $mode
         if {$free} {
             unset_case_analysis [get_ports scan_en]
         } else {
-            set_case_analysis $value [get_ports scan_en]
+            set_case_analysis [expr {$mode eq "scan_shift"}] [get_ports scan_en]
         }
     }
     set_mode func

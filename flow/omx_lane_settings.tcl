@@ -41,6 +41,18 @@ set clock_max_skew 40
 set clock_cluster_size 16
 set clock_cluster_diameter 20
 
+# capture pads: the first synchronizer stages of each crossing bus
+set capture_pad_buses {
+    read_pointer u_elastic_buffer.u_read_pointer_sync.stage1*
+    rx_handshake u_elastic_buffer.u_rx_handshake.u_peer_sync.stage1*
+    write_pointer u_elastic_buffer.u_write_pointer_sync.stage1*
+    core_handshake u_elastic_buffer.u_core_handshake.u_peer_sync.stage1*
+    status u_status_sync.stage1*
+}
+set capture_pad_cell BUFx2_ASAP7_75t_R
+set capture_pad_margin 12
+set capture_pad_stages 8
+
 # repair
 set setup_margin 10
 set hold_margin 6
@@ -50,3 +62,4 @@ set eco_hold_margin 8
 
 # finish
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+

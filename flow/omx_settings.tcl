@@ -59,6 +59,13 @@ set clock_max_skew 60
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 
+# scan_clk branch to the lanes, grown stage by stage in scan_capture
+set scan_branch_pins u_lane*/scan_clk
+set scan_branch_head BUFx16f_ASAP7_75t_L
+set scan_branch_driver BUFx12f_ASAP7_75t_L
+set scan_branch_delay BUFx4_ASAP7_75t_L
+set scan_branch_stages 12
+
 # repair
 set setup_margin 10
 set hold_margin 4

@@ -1,6 +1,6 @@
 source flow/report_load.tcl
 
-set clocks [dict get {func {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3} scan_shift {scan_clk}} $mode]
+set clocks [dict get {func {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3} scan_shift scan_clk scan_capture scan_clk} $mode]
 set report [open $build/reports/flat_${mode}_$corner.txt w]
 set failed 0
 
@@ -52,6 +52,43 @@ foreach {check delay} {setup max hold min} {
         set line [format "flat %s %s other %s slack %.1f ps FAIL" $mode $corner $check $slack]
         puts $line
         puts $report "$line at $endpoint"
+        incr failed
+    }
+}
+
+# In capture every first synchronizer stage and every deskew FIFO entry
+# keeps its hold check, in each lane.
+if {$mode eq "scan_capture"} {
+    set ends [get_pins -hierarchical {u_status_sync.stage1*/D u_elastic_buffer.u_write_pointer_sync.stage1*/D
+        u_elastic_buffer.u_core_handshake.u_peer_sync.stage1*/D u_elastic_buffer.u_read_pointer_sync.stage1*/D
+        u_elastic_buffer.u_rx_handshake.u_peer_sync.stage1*/D u_deskew_fifo.*/D u_deskew_fifo.*/ENA}]
+    set lanes {}
+    foreach pin $ends {
+        regexp {^(u_lane\d)/} [get_full_name $pin] -> lane
+        dict incr lanes $lane
+    }
+    if {[lsort [dict keys $lanes]] ne {u_lane0 u_lane1 u_lane2 u_lane3}} {
+        error "crossing ends found only in [dict keys $lanes]"
+    }
+    set checked {}
+    foreach path_end [find_timing_paths -to $ends -path_delay min -endpoint_path_count 1 \
+        -group_path_count [expr {2 * [llength $ends]}]] {
+        dict set checked [get_full_name [get_property $path_end endpoint]] 1
+    }
+    set unchecked 0
+    foreach pin $ends {
+        if {![dict exists $checked [get_full_name $pin]]} {
+            if {$unchecked < 10} {
+                puts $report "no hold check at [get_full_name $pin]"
+            }
+            incr unchecked
+        }
+    }
+    set line [format "flat %s %s crossing ends with a hold check: %d of %d %s" $mode $corner \
+        [expr {[llength $ends] - $unchecked}] [llength $ends] [expr {$unchecked ? "FAIL" : "ok"}]]
+    puts $line
+    puts $report $line
+    if {$unchecked} {
         incr failed
     }
 }

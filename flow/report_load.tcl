@@ -60,8 +60,11 @@ if {$unannotated} {
 }
 
 # The lane's crossings are constrained inside the lane, so its own crossing
-# file is read again here and applies to all four copies.
+# file is read again here and applies to all four copies. In scan_capture
+# both sides of every crossing run on scan_clk and every path is timed.
 set clock_tree_built 1
 read_sdc constraints/omx_$mode.sdc
-source constraints/omx_lane_crossings.sdc
+if {$mode in {func scan_shift}} {
+    source constraints/omx_lane_crossings.sdc
+}
 set_propagated_clock [all_clocks]

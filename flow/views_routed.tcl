@@ -24,20 +24,34 @@ if {$mode eq "func"} {
     puts $handle [mean_clock_arrival rx_clk]
     close $handle
 } else {
-    # In scan_shift the top drives the lane's scan_clk and core_clk pins from
-    # two different points, the first by its own wire and the second through
-    # the root mux and the core tree. The view keeps them apart as two clocks,
-    # so that each port's arcs are related to the pin whose tree clocks its
-    # registers.
+    # In the test modes the top drives the lane's scan_clk and core_clk pins
+    # from two different points, the first by its own branch and the second
+    # through the root mux and the core tree. The view keeps them apart as
+    # two clocks with no source latency, so that each port's arcs are related
+    # to the pin whose tree clocks its registers.
     load_stage 11_final 0
-    read_sdc constraints/${level}_scan_shift.sdc
+    set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
+    read_sdc constraints/${level}_$mode.sdc
     create_clock -name scan_clk -period 10000 [get_ports scan_clk]
     create_clock -name scan_clk_core -period 10000 [get_ports core_clk]
+    foreach {clock port} {scan_clk scan_clk scan_clk_core core_clk} {
+        set_clock_latency -source 0 -clock $clock [get_ports $port]
+    }
     set_clock_uncertainty -setup 30 [get_clocks {scan_clk scan_clk_core}]
     set_clock_uncertainty -hold 8 [get_clocks {scan_clk scan_clk_core}]
     set_propagated_clock [all_clocks]
     source $platform/setRC.tcl
     read_spef $build/$level.spef
-    write_timing_model -library_name ${level}_shift_[string tolower $corner] \
-        $build/views/${level}_shift_pin_[string tolower $corner].lib
+    set name [dict get {scan_shift shift scan_capture capture} $mode]
+    write_timing_model -library_name ${level}_${name}_[string tolower $corner] \
+        $build/views/${level}_${name}_pin_[string tolower $corner].lib
+
+    # the mean capture arrival at each tree's registers from its pin, from
+    # which the top sets the arrival at the scan_clk pin
+    if {$mode eq "scan_capture"} {
+        set handle [open $build/views/${level}_capture_[string tolower $corner].insertion w]
+        puts $handle "core_clk [mean_clock_arrival scan_clk_core]"
+        puts $handle "scan_clk [mean_clock_arrival scan_clk]"
+        close $handle
+    }
 }

@@ -15,7 +15,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CORNERS = ("ss", "tt", "ff")
-MODES = ("func", "scan_shift")
+MODES = ("func", "scan_shift", "scan_capture")
 SHARED_PARASITICS = "one extraction: the kit's rules hold a single RC corner"
 
 
@@ -35,8 +35,14 @@ def contents(build, level):
         note = "the lanes by the views of their sign-off"
     files += [(folder / "views" / f"{level}_{corner}.lib", f"{level}_{corner}.lib", "Liberty", corner.upper(), note)
               for corner in CORNERS]
-    files += [(folder / "handoff" / f"{level}_{mode}.sdc", f"{level}_{mode}.sdc", "SDC", mode,
-               "resolved on the final layout") for mode in MODES]
+    for mode in MODES:
+        if level == "omx_lane" and mode == "scan_capture":
+            files += [(folder / "handoff" / f"{level}_{mode}_{corner}.sdc", f"{level}_{mode}_{corner}.sdc", "SDC",
+                       mode, f"resolved on the final layout, with the top's clock budget at {corner.upper()}")
+                      for corner in CORNERS]
+        else:
+            files.append((folder / "handoff" / f"{level}_{mode}.sdc", f"{level}_{mode}.sdc", "SDC", mode,
+                          "resolved on the final layout"))
     files.append((folder / "reports" / "pin_order.txt", f"{level}_pin_order.txt", "pin order", "", ""))
     if level == "omx":
         files.append((folder / "reports" / "gray_spread.txt", "omx_gray_spread.txt", "Gray-bus spread", "SS, FF",
@@ -53,9 +59,14 @@ def digest(path):
 
 
 def commit():
+    """The commit of a clean tree; a set built from uncommitted files has none."""
     head = subprocess.run(["git", "rev-parse", "HEAD"], cwd=ROOT, capture_output=True, text=True, check=True)
-    state = subprocess.run(["git", "status", "--porcelain"], cwd=ROOT, capture_output=True, text=True, check=True)
-    return head.stdout.strip() + ("-dirty" if state.stdout.strip() else "")
+    state = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], cwd=ROOT,
+                           capture_output=True, text=True, check=True)
+    if state.stdout.strip():
+        sys.exit("handoff: the tree holds uncommitted changes; commit them (the recorded figures too) first:\n"
+                 + state.stdout)
+    return head.stdout.strip()
 
 
 def signoff_state(build, level, hashes):

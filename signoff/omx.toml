@@ -28,6 +28,10 @@ sdc = ["constraints/omx_func.sdc"]
 name = "scan_shift"
 sdc = ["constraints/omx_scan_shift.sdc"]
 
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/omx_scan_capture.sdc"]
+
 # the routed lane; its views count rx_clk from the mean arrival at its registers
 [[macro]]
 name = "omx_lane"
@@ -55,7 +59,7 @@ output_ns = [0.0, 0.376]
 
 [[timing.port]]
 name = "*"
-modes = ["scan_shift"]
+modes = ["scan_shift", "scan_capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 

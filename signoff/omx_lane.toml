@@ -29,6 +29,11 @@ sdc = ["constraints/omx_lane_func.sdc"]
 name = "scan_shift"
 sdc = ["constraints/omx_lane_scan_shift.sdc"]
 
+# the capture pulse, under the top's clock budget of each corner
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/omx_lane_scan_capture.sdc"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -38,7 +43,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # port budgets of the lane, derived from the top's
 [[timing.port]]
 name = "*"
-modes = ["func", "scan_shift"]
+modes = ["func", "scan_shift", "scan_capture"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -89,7 +94,7 @@ output_ns = [0.0, 0.376]
 
 [[timing.port]]
 name = "*"
-modes = ["scan_shift"]
+modes = ["scan_shift", "scan_capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
