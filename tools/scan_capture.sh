@@ -1,0 +1,79 @@
+#!/bin/sh
+# run from the project root:
+#   tools/scan_capture.sh LEVEL BUILD OUT_DIR
+# LEVEL is omx_lane or omx, BUILD the folder that holds both levels;
+# SEEDS and PATTERNS set the runs
+set -eu
+
+level=$1
+build=$2
+out=$3
+seeds=${SEEDS:-1 2 3}
+patterns=${PATTERNS:-4}
+mkdir -p "$out"
+
+root=$(pwd)
+out=$(cd "$out" && pwd)
+cells=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}/verilog/stdcell
+simulate="poppy sim --threads ${THREADS:-4} --timescale 1ns/1ps -nospecify"
+
+case $level in
+omx_lane) netlists="$build/omx_lane/11_final.v"; defines="" ;;
+omx) netlists="$build/omx/11_final.v $build/omx_lane/11_final.v"; defines="-D SCAN_TOP" ;;
+*) echo "unknown level $level"; exit 1 ;;
+esac
+for netlist in $netlists; do
+    [ -f "$netlist" ] || { echo "scan capture $level: FAIL, netlist missing: $netlist"; exit 1; }
+done
+netlists=$(for netlist in $netlists; do case $netlist in /*) echo "$netlist" ;; *) echo "$root/$netlist" ;; esac; done)
+
+python3 scripts/capture_bench.py prepare "$level" "$build" "$out" --seeds $seeds --patterns "$patterns" \
+    || { echo "scan capture $level: FAIL (no bench)"; exit 1; }
+
+# The kit models only its RVT cells, so the LVT and SLVT names are copies
+# under their own names, made here and never in the project.
+mkdir -p "$out/cells"
+models=""
+for file in "$cells"/asap7sc7p5t_*_RVT_*.v "$cells/empty.v"; do
+    [ -f "$file" ] || { echo "scan capture $level: FAIL, cell models missing in $cells"; exit 1; }
+    name=$(basename "$file" .v)
+    for flavour in L SL; do
+        sed "s/_ASAP7_75t_R\\b/_ASAP7_75t_$flavour/g" "$file" > "$out/cells/${name}_$flavour.v"
+        models="$models -v $out/cells/${name}_$flavour.v"
+    done
+    models="$models -v $file"
+done
+macros=""
+for macro in "$root"/macros/*.v; do
+    macros="$macros -v $macro"
+done
+rtl_cells="-v $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $cells/asap7sc7p5t_AO_RVT_TT_201020.v \
+    -v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+bench=$root/tests/scan/omx_capture_bench.sv
+
+# Each seed has a netlist run, then an RTL run from its loads and macro
+# outputs. A random load is no reachable state, so the RTL run drops the
+# design's own assertions.
+for seed in $seeds; do
+    folder=$out/seed$seed
+    start=$(date +%s)
+    if ! (cd "$folder" && $simulate -I "$out" $defines "$bench" $netlists $models $macros \
+            --top omx_capture_bench --seed "$seed" --cache "$out/cache_netlist" +seed="$seed" \
+            > netlist.log 2>&1); then
+        grep -E "^CAPTURE|ERROR|rror" "$folder/netlist.log" | head -10
+        echo "scan capture $level: FAIL, netlist run of seed $seed ($folder/netlist.log)"
+        exit 1
+    fi
+    if ! (cd "$folder" && $simulate --no-assert -I "$out" $defines -D CAPTURE_RTL "$bench" -y "$root/rtl" +libext+.sv \
+            "$root/rtl/$level.sv" $rtl_cells $macros --top omx_capture_bench --seed "$seed" \
+            --cache "$out/cache_rtl" > rtl.log 2>&1) || ! grep -q "^CAPTURE RTL DONE" "$folder/rtl.log"; then
+        grep -E "^CAPTURE|ERROR|rror" "$folder/rtl.log" | head -10
+        echo "scan capture $level: FAIL, RTL run of seed $seed ($folder/rtl.log)"
+        exit 1
+    fi
+    grep "^CAPTURE pattern" "$folder/netlist.log" | head -5 || true
+    echo "scan capture $level: seed $seed simulated in $(($(date +%s) - start)) s"
+done
+
+python3 scripts/capture_bench.py judge "$level" "$build" "$out" --seeds $seeds --patterns "$patterns" \
+    --cells "$cells"
