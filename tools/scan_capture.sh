@@ -30,19 +30,8 @@ netlists=$(for netlist in $netlists; do case $netlist in /*) echo "$netlist" ;; 
 python3 scripts/capture_bench.py prepare "$level" "$build" "$out" --seeds $seeds --patterns "$patterns" \
     || { echo "scan capture $level: FAIL (no bench)"; exit 1; }
 
-# The kit models only its RVT cells, so the LVT and SLVT names are copies
-# under their own names, made here and never in the project.
-mkdir -p "$out/cells"
-models=""
-for file in "$cells"/asap7sc7p5t_*_RVT_*.v "$cells/empty.v"; do
-    [ -f "$file" ] || { echo "scan capture $level: FAIL, cell models missing in $cells"; exit 1; }
-    name=$(basename "$file" .v)
-    for flavour in L SL; do
-        sed "s/_ASAP7_75t_R\\b/_ASAP7_75t_$flavour/g" "$file" > "$out/cells/${name}_$flavour.v"
-        models="$models -v $out/cells/${name}_$flavour.v"
-    done
-    models="$models -v $file"
-done
+. scripts/netlist_models.sh
+models=$(netlist_models "$cells" "$out") || { echo "scan capture $level: FAIL, no cell models"; exit 1; }
 macros=""
 for macro in "$root"/macros/*.v; do
     macros="$macros -v $macro"
@@ -57,14 +46,14 @@ bench=$root/tests/scan/omx_capture_bench.sv
 for seed in $seeds; do
     folder=$out/seed$seed
     start=$(date +%s)
-    if ! (cd "$folder" && $simulate -I "$out" $defines "$bench" $netlists $models $macros \
+    if ! (cd "$folder" && $simulate -I "$out" -I "$root/tests/scan" $defines "$bench" $netlists $models $macros \
             --top omx_capture_bench --seed "$seed" --cache "$out/cache_netlist" +seed="$seed" \
             > netlist.log 2>&1); then
         grep -E "^CAPTURE|ERROR|rror" "$folder/netlist.log" | head -10
         echo "scan capture $level: FAIL, netlist run of seed $seed ($folder/netlist.log)"
         exit 1
     fi
-    if ! (cd "$folder" && $simulate --no-assert -I "$out" $defines -D CAPTURE_RTL "$bench" -y "$root/rtl" +libext+.sv \
+    if ! (cd "$folder" && $simulate --no-assert -I "$out" -I "$root/tests/scan" $defines -D CAPTURE_RTL "$bench" -y "$root/rtl" +libext+.sv \
             "$root/rtl/$level.sv" $rtl_cells $macros --top omx_capture_bench --seed "$seed" \
             --cache "$out/cache_rtl" > rtl.log 2>&1) || ! grep -q "^CAPTURE RTL DONE" "$folder/rtl.log"; then
         grep -E "^CAPTURE|ERROR|rror" "$folder/rtl.log" | head -10

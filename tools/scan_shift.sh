@@ -23,26 +23,15 @@ done
 
 python3 scripts/scan_bench.py "$level" "$build" "$out"
 
-# The kit models only its RVT cells, so the LVT and SLVT names are copies
-# under their own names, made here and never in the project.
-mkdir -p "$out/cells"
-models=""
-for file in "$cells"/asap7sc7p5t_*_RVT_*.v "$cells/empty.v"; do
-    [ -f "$file" ] || { echo "scan shift $level: FAIL, cell models missing in $cells"; exit 1; }
-    name=$(basename "$file" .v)
-    for flavour in L SL; do
-        sed "s/_ASAP7_75t_R\\b/_ASAP7_75t_$flavour/g" "$file" > "$out/cells/${name}_$flavour.v"
-        models="$models -v $out/cells/${name}_$flavour.v"
-    done
-    models="$models -v $file"
-done
+. scripts/netlist_models.sh
+models=$(netlist_models "$cells" "$out") || { echo "scan shift $level: FAIL, no cell models"; exit 1; }
 for macro in macros/*.v; do
     models="$models -v $macro"
 done
 
 log=$out/scan_shift.log
 status=0
-$simulate -I "$out" tests/scan/omx_scan_bench.sv $netlists $models --top omx_scan_bench --seed 1 \
+$simulate -I "$out" -I tests/scan tests/scan/omx_scan_bench.sv $netlists $models --top omx_scan_bench --seed 1 \
     --cache "$out/cache" +seed=1 > "$log" 2>&1 || status=$?
 grep "^SCAN" "$log" | grep -v "position\|edge [0-9]" || true
 if [ $status -ne 0 ] || ! grep -q "^SCAN PASS" "$log"; then

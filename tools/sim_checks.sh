@@ -65,19 +65,8 @@ xcheck)
 
 xcheck-netlist)
     [ $# -gt 0 ] || { echo "no netlist given"; exit 1; }
-    # The kit models only its RVT cells, and tap and filler cells of a
-    # placed netlist only as empty modules, so the LVT and SLVT names are
-    # copies under their own names, made here and never in the project.
-    mkdir -p "$out/cells"
-    netlist_cells=""
-    for file in "$cells"/asap7sc7p5t_*_RVT_*.v "$cells/empty.v"; do
-        name=$(basename "$file" .v)
-        for flavour in L SL; do
-            sed "s/_ASAP7_75t_R\\b/_ASAP7_75t_$flavour/g" "$file" > "$out/cells/${name}_$flavour.v"
-            netlist_cells="$netlist_cells -v $out/cells/${name}_$flavour.v"
-        done
-        netlist_cells="$netlist_cells -v $file"
-    done
+    . scripts/netlist_models.sh
+    netlist_cells=$(netlist_models "$cells" "$out") || exit 1
     for netlist in "$@"; do
         [ -f "$netlist" ] || { echo "netlist missing: $netlist"; exit 1; }
     done
