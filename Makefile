@@ -28,7 +28,7 @@ export LANE_VIEW = omx_lane
 .PHONY: all synth floorplan place views pictures ci ci-flow ci-bench check-floorplan check-floorplan-top \
     equivalence signoff model clean FORCE
 .PHONY: route gds route-lane route-top
-.PHONY: ci-bench-top ci-bench-lane checks xcheck xcheck-netlist latency layout-reports flat-timing clock-report slvt-share scan-shift synth-lane floorplan-lane place-lane synth-top floorplan-top place-top
+.PHONY: ci-bench-top ci-bench-lane checks xcheck xcheck-netlist latency layout-reports flat-timing clock-report slvt-share scan-shift scan-capture synth-lane floorplan-lane place-lane synth-top floorplan-top place-top
 .PHONY: handoff pin-order gray-report
 .DELETE_ON_ERROR:
 
@@ -216,7 +216,7 @@ signoff: $(LANE)/omx_lane.gds $(TOP)/omx.gds
 # the project's own checks on the final layouts of both levels
 FINAL_LAYOUTS = $(LANE)/11_final.odb $(TOP)/11_final.odb
 
-layout-reports: flat-timing clock-report gray-report pin-order slvt-share scan-shift
+layout-reports: flat-timing clock-report gray-report pin-order slvt-share scan-shift scan-capture
 
 flat-timing: $(FINAL_LAYOUTS)
 	@status=0; for mode in func scan_shift; do for corner in SS FF; do \
@@ -260,6 +260,12 @@ slvt-share: $(FINAL_LAYOUTS)
 scan-shift: $(FINAL_LAYOUTS)
 	@status=0; for level in omx_lane omx; do \
 	    tools/scan_shift.sh $$level $(BUILD) $(BUILD)/checks/scan_$$level || status=1; \
+	done; exit $$status
+
+# one capture edge between a random load and the unload, against the RTL
+scan-capture: $(FINAL_LAYOUTS)
+	@status=0; for level in omx_lane omx; do \
+	    tools/scan_capture.sh $$level $(BUILD) $(BUILD)/checks/capture_$$level || status=1; \
 	done; exit $$status
 
 # Hand-off set of both levels from their final layouts: GDS, netlist, SPEF

@@ -19,55 +19,20 @@ module omx_scan_bench;
   int flop_errors [CHAINS];
   int unknown [CHAINS];
 
+  // data inputs held at zero
 `ifdef SCAN_TOP
-  omx dut (
-    .core_clk   (1'b0),
-    .core_rst_n (1'b1),
-    .rx_clk0    (1'b0),
-    .rx_clk1    (1'b0),
-    .rx_clk2    (1'b0),
-    .rx_clk3    (1'b0),
-    .rx_rst_n0  (1'b1),
-    .rx_rst_n1  (1'b1),
-    .rx_rst_n2  (1'b1),
-    .rx_rst_n3  (1'b1),
-    .rx_data0   (32'd0),
-    .rx_data1   (32'd0),
-    .rx_data2   (32'd0),
-    .rx_data3   (32'd0),
-    .odu_ready  (1'b0),
-    .odu_data   (),
-    .odu_valid  (),
-    .odu_start  (),
-    .scan_clk   (scan_clk),
-    .test_mode  (test_mode),
-    .scan_en    (scan_en),
-    .scan_in    (scan_in),
-    .scan_out   (scan_out)
-  );
+  logic [31:0] rx_data0 = '0;
+  logic [31:0] rx_data1 = '0;
+  logic [31:0] rx_data2 = '0;
+  logic [31:0] rx_data3 = '0;
+  logic odu_ready = 1'b0;
 `else
-  // The top's root mux sends scan_clk down the core tree, so the lane
-  // alone gets it on core_clk too.
-  omx_lane dut (
-    .rx_clk      (1'b0),
-    .rx_rst_n    (1'b1),
-    .rx_data     (32'd0),
-    .core_clk    (scan_clk),
-    .core_reset  (1'b0),
-    .dsk_pop     (1'b0),
-    .dsk_flush   (1'b0),
-    .dsk_data    (),
-    .dsk_marker  (),
-    .dsk_valid   (),
-    .dsk_lane_id (),
-    .dsk_status  (),
-    .scan_clk    (scan_clk),
-    .test_mode   (test_mode),
-    .scan_en     (scan_en),
-    .scan_in     (scan_in),
-    .scan_out    (scan_out)
-  );
+  logic [31:0] rx_data = '0;
+  logic dsk_pop = 1'b0;
+  logic dsk_flush = 1'b0;
 `endif
+
+  `include "omx_scan_dut.svh"
 
   // Every SDFH inverts from SI to QN, so the flop at a position holds the
   // bit taken that many edges earlier, inverted once for itself and once
