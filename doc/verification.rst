@@ -195,6 +195,9 @@ harness                checks                                                  m
                        stalls of 1 to 12 cycles, and the two-cycle loop
 ``tests/scan``         a shift through every chain of the final netlists,      ``scan-shift``
                        with the assertion ``no_capture_in_shift``
+``tests/scan``         one capture edge between a random load and the          ``scan-capture``
+                       unload of every chain of the final netlists, against
+                       the next state of the RTL
 =====================  ======================================================  =================
 
 The four-state check starts every flop unknown, on the RTL and on the final
@@ -256,6 +259,97 @@ The assertion was seen to fire on the lane in a scratch copy:
 - the pattern ``u_status_sync.stage1*/D`` misspelled in the constraints:
   ``scan exceptions: FAIL, omx_lane_crossings.sdc:11: pattern
   u_status_synch.stage1*/D matches nothing in the omx_lane netlist``.
+
+Scan capture
+------------
+
+The capture bench loads every chain of a level's final netlist with random
+bits, gives one ``scan_clk`` pulse with ``scan_en`` low and unloads the chains
+while it loads the next pattern. ``test_mode`` is 1 throughout, ``core_clk``
+and the rx clocks are held low and the reset pins high. The other inputs
+(``rx_data0`` to ``rx_data3`` and ``odu_ready`` at the top, ``rx_data``,
+``dsk_pop`` and ``dsk_flush`` at the lane) hold random values for each
+pattern. The lane alone takes ``scan_clk`` on ``core_clk`` and holds
+``core_reset`` low, as the top drives them in test mode. The top is
+simulated with the lane's netlist in its four copies.
+
+The expected next state comes from a second run on the RTL. That run
+deposits each loaded bit into the register bit that synthesis named the
+flop after (``u_rx.rx_word[30]$_DFF_P_`` is ``u_rx.rx_word[30]``), applies
+the same inputs and one ``scan_clk`` edge, and reads the registers back.
+Each flop's place comes from the flow's chain report, and the inversion of
+every SDFH from SI to QN is undone on the load and on the unload. The
+check fails on a flop name that names no register, on a path that the RTL
+does not have, on a bit that does not read back as deposited, and on an
+RTL next state that is unknown for any reason other than an unknown macro
+output. It also fails when a run is cut short, when a file is missing or
+has a line that cannot be read, and when no bit of a chain changes at the
+capture. Random loads are not reachable states, so the RTL run drops the
+design's own assertions.
+
+The SRAM macros are clocked by ``scan_clk`` and read and write during the
+shift. The netlist run fills every macro word with random data after a
+first pass that makes every flop known, and it records the macro outputs
+at each capture edge. The RTL run forces the read registers of its macros
+to the same values, so the registers behind the macros are compared too.
+A register whose next state is unknown because a macro output was unknown
+is left out. On the tester the macro contents are not known, so the test
+program must treat every register in a macro's cone as unknown. The
+generator finds these on the top's netlist, through logic and clock-gate
+enables and into the lane copies, and lists them in
+``build/checks/capture_omx/macro_dependent.txt`` with any that were left
+out.
+
+=============================================  =================================
+macro                                          flops whose capture depends on it
+=============================================  =================================
+``u_frame_buffer.u_bank0.u_macro`` to          128 each (``fb_read_data``)
+``u_frame_buffer.u_bank5.u_macro``
+``u_queue.u_interleaver.u_calendar.u_macro``   27
+``u_queue.u_interleaver.u_credit.u_macro``     305
+``u_queue.u_queue_state.u_macro``              1,313
+all nine                                       1,772
+=============================================  =================================
+
+The figures below come from the final netlists of release 1.0. Each level
+runs seeds 1, 2 and 3 with four patterns each (``SEEDS`` and
+``PATTERNS`` change them). With an empty simulator cache at four threads
+the lane takes about 5 s and the top about 30 s.
+
+==========  ======  =============  =========  ===========  ==========
+level       flops   bits compared  left out   mismatches   result
+==========  ======  =============  =========  ===========  ==========
+omx_lane    3,022   36,264         0          0            PASS
+omx         17,526  210,312        0          0            PASS
+==========  ======  =============  =========  ===========  ==========
+
+The check was seen to fail in a scratch copy:
+
+- one expected bit of the lane inverted (seed 2, pattern 1):
+  ``scan capture omx_lane: mismatch seed 2 pattern 1 chain 1 position 415
+  u_deskew_fifo.g_entry[6].value[5]: captured 1, RTL 0`` and ``scan capture
+  omx_lane: FAIL (36264 bits compared, 0 left out, 1 mismatches, ...)``.
+- ``scan_en`` left at 1 through the capture edge: ``FAIL (36264 bits
+  compared, 0 left out, 17961 mismatches, ...)`` on the lane and ``FAIL
+  (210312 bits compared, 0 left out, 105235 mismatches, ...)`` on the top,
+  led by ``u_rx.rx_word[24]: captured 0, RTL 1``.
+- the macro outputs inverted in the RTL run: ``FAIL (70104 bits compared,
+  0 left out, 374 mismatches, ...)``, led by
+  ``u_frame_buffer.fb_read_data[97]: captured 1, RTL 0``.
+- the flop ``u_rx.rx_word[30]$_DFF_P_`` renamed in a copy of the lane's
+  netlist and chain report: ``no RTL register in the name
+  u_rx.rx_word_30_reg`` for ``rx_word_30_reg``, ``rx_wurd is not declared
+  in the scope that the path reaches`` from the RTL run for
+  ``rx_wurd[30]``, and ``register not written by its RTL path:
+  u_rx.rx_word[40] (load 0, read x)`` with one unknown next state for
+  ``rx_word[40]``.
+- the lane's chain report or netlist removed: ``scan capture omx_lane:
+  FAIL, [Errno 2] No such file or directory`` and ``FAIL, netlist missing``.
+
+Without the macro fill and the first pass, the first load writes unknown
+data into the macros. That run still passed, with 63 bits left out and
+listed (31 bits of ``fb_read_data`` and the 27 interleaver registers that
+take the calendar's output), and no unknown bit outside a macro's cone.
 
 Checks seen to fail
 ===================
@@ -373,7 +467,8 @@ Known weaknesses
   register can be read only with all four lanes up. The exact count assumes
   that the restart costs the lane its lock, which the bench ensures by the
   words lost while the clock is stopped.
-- Scan capture is not simulated, only shift.
+- Scan capture is simulated without delays, so it checks the logic of the
+  capture edge and not its timing.
 - DROP_CUT is not checked, and DROP_OFF only as a lower bound.
 - Frames in flight at a lane fault may leave with a damaged payload, which
   the bench tolerates only for frames marked as in flight at the event.
