@@ -138,14 +138,19 @@ The runs reach 99.5% of the top's lines and 99.2% of its branches, and every
 line and branch of the lane (sign-off runs on the testbench of commit
 f8ff998, whose later changes touch comments only). The two branches of the
 interleaver that replace a calendar entry already read ahead are now
-reached. The sign-off command's mutant check passes its bars at both levels
-on the same testbench, with the handshake's acknowledge reset in the RTL: at
-the top 28 of 30 mutants over all modules and 18 of 20 in control logic are
-caught, in the lane 26 of 30 and 18 of 20, the same figures and survivors as
-before the weight bound, the calendar writes and the stopped lane clocks were
-added. Every survivor was examined. None can be caught at the ports, for the
-reasons below. The three survivors in the handshake were examined before its
-acknowledge reset and have not been examined again since.
+reached.
+
+The sign-off command's mutant check was run again at both levels on commit
+49bccb6, with the handshake's acknowledge held low in local reset. At the
+top 28 of 30 mutants over all modules and 18 of 20 in control logic are
+caught, and in the lane 26 of 30 and 18 of 20. These are the figures and the
+survivors of the earlier runs on commit f8ff998, and both levels meet the
+bars. Every survivor was examined, and none can be caught at the ports, for
+the reasons below. The three survivors in ``omx_reset_handshake`` all sit in
+the rx side of an elastic buffer (``u_rx_handshake``). They were examined
+again on the current RTL in a unit harness of the elastic buffer (see
+Handshake survivors), and no test was added for them. A number in the table
+is the mutant's number in that level's ``mutants.csv``.
 
 =====================================  ==============================================================
 survivor                               reason
@@ -160,10 +165,39 @@ BIP parity term inverted               Every BIP check sums exactly 1024 blocks 
 gearbox ``position[5]`` inverted       The first block after reset is taken one word earlier, and the
 (``omx_gearbox``)                      gearbox then behaves as the original. At the ports this equals
                                        data arriving one word later.
-rx request and waiting terms           In a unit harness of the elastic buffer the only effect was a
-(``omx_reset_handshake``, three        write pointer left uncleared while the rx path is in reset, so
-mutants)                               the lane is out of marker lock and flushing, and the stale
-                                       entries are dropped before it relocks. No deadlock was seen.
+drop term of the rx request inverted   The request falls one cycle after it rises while the rx reset
+(``omx_reset_handshake``, lane,        lasts, and rises again while no acknowledge is seen. The core
+mutant 0)                              side clears its read pointer at each pulse that it sees, but
+                                       the rx side, which clears only while it sees its own request
+                                       with the acknowledge, mostly keeps its write pointer. Up to 15
+                                       entries written before the reset are then read, all within
+                                       21.1 ns of the release in the harness (29.2 ns with random read
+                                       stalls). The lane writes no entry before marker lock, which
+                                       comes at least one marker period (1024 blocks, 2.54 us) after
+                                       the release, and until then the deskew control is in FLUSH and
+                                       the deskew FIFO takes no entry. The core side's hold flickers
+                                       during the reset, while the lost marker lock already holds the
+                                       deskew control in FLUSH, so DESKEW_ERR rises once a reset, as
+                                       the bench expects.
+waiting flag never set                 The flag is set when an rx reset begins while the acknowledge
+(``omx_reset_handshake``, lane,        of the previous request is still seen, and it matters only if
+mutant 94)                             that reset ends before the acknowledge falls. The acknowledge
+                                       falls within 6.44 ns of the request (three cycles of each
+                                       clock), and a local reset lasts at least 19.3 ns, so the request
+                                       rises during the reset in the same cycle as in the original.
+                                       A shorter reset could only keep entries written between the two
+                                       resets, and the lane writes none before it has relocked. No
+                                       trial of the harness told the mutant from the original.
+rx request falls without its           The request falls as soon as the rx reset ends, without
+acknowledge (``omx_reset_handshake``,  waiting for the acknowledge. This differs from the original
+top, lane 3, mutant 16)                only if the reset ends before the acknowledge is seen. A
+                                       request is acknowledged within 6.44 ns unless the core side is
+                                       in reset, and then the core side's own request makes the rx
+                                       side clear its write pointer, so both pointers are still
+                                       cleared. The harness told the two apart only with local resets
+                                       of 2 to 5 rx cycles, whose stale entries were read within
+                                       18.7 ns of the release (28.4 ns with read stalls), long before
+                                       a relock.
 overflow toggle ignoring the block     A full buffer while the rx side is blocked but not in reset
 (``omx_elastic_buffer``)               occurs only in the first cycles of a core-reset handshake,
                                        whose hold clears the flag as the toggle arrives.
@@ -172,6 +206,55 @@ cut meeting a stored word 11           A slot is freed only after its word 11 is
 output FIFO push while bypassed        Client words never take the bypass, since a choice is made
 (``omx_builder``)                      with at least 7 words ahead.
 =====================================  ==============================================================
+
+Handshake survivors
+-------------------
+
+The unit harness holds ``omx_elastic_buffer`` alone, with the mutant in the
+rx side's handshake only, as the mutant check places it. It was built in the
+build folder and is not kept in the repository. Its clocks run at 1.204 ns
+and 0.941 ns with a random phase, and it drives the local resets directly,
+in whole cycles of their clocks: rx resets alone, core resets alone, both
+overlapping, and two rx resets 0 to 12 cycles apart. Blocks are written in
+16 of 33 rx cycles, either at once after an rx reset or only after 300 rx
+cycles, which stand for the relock. Each entry carries its sequence number,
+and the harness counts an entry read after a hold of the core side although
+it was written before the last reset (a stale entry), a gap in the sequence
+with no hold between, and a side that is still blocked 300 ns after the
+resets. It runs in two states from random start values, as the mutant check
+runs the bench. The original passed every trial below, and the mutants
+differed from it only as shown.
+
+======  ================  ==========  =======  ==========================================
+mutant  local reset       writes      trials   result
+        (cycles)          resume
+======  ================  ==========  =======  ==========================================
+0       15 to 20,         after 300   100,000  stale entries up to 21.1 ns after the
+        rx alone          cycles               release, no side held
+0       16 to 48          after 300   24,000   stale entries up to 20.2 ns after the
+                          cycles               release (29.2 ns with read stalls), no
+                                               side held
+0       16 to 48          at once     4,000    2,349 stale entries read after writing
+                                               resumed, no side held
+0       2 to 8            after 300   24,000   2 trials with both sides held for good,
+                          cycles               each after rx resets of 8 and then 2
+                                               cycles
+94      2 to 8, 16 to 48  both        60,000   no difference from the original
+16      6 to 8, 16 to 48  both        32,000   no difference from the original
+16      2 to 5, 2 to 8    at once,    28,000   stale entries up to 18.7 ns after the
+                          after 300            release (28.4 ns with read stalls)
+======  ================  ==========  =======  ==========================================
+
+Each run of 24,000 trials is one half without and one half with random read
+stalls. The sides that mutant 0 held are the request of the rx side and the
+acknowledge of the core side, both high, which the next rx or core reset
+clears. They needed a second rx reset of 2 cycles, far below the specified
+minimum, and were not seen with the specified lengths.
+
+The four-state reset check also passes with mutant 0 in every lane (runs
+``1:random``, ``5:link`` and ``7:alone`` on a changed copy of ``rtl/``). The
+request is unknown while the reset lasts, but both arms of its next value
+are 0 once the reset has ended and no acknowledge is seen, so it resolves.
 
 Protocol models
 ===============
@@ -373,6 +456,18 @@ Known weaknesses
   register can be read only with all four lanes up. The exact count assumes
   that the restart costs the lane its lock, which the bench ensures by the
   words lost while the clock is stopped.
+- A fault in how the rx side clears the elastic buffer after a lane reset
+  cannot show at the ports, since the lane writes nothing before marker
+  lock and the deskew FIFO takes no entry until then. Mutant 0 of the
+  lane keeps its write pointer in most lane resets and survives for this
+  reason. That clearing is checked only by the link model and by the unit
+  harness of the elastic buffer, which is not kept in the repository.
+- The unit harness samples timing at random and proves nothing. The mutant
+  check's prover left the three handshake survivors undecided, and the
+  reasons above for mutants 94 and 16 rest on the derived bound of 6.44 ns.
+- Resets shorter than the specified minimum are not tested at the ports. At
+  2 cycles of local reset the unit harness held both sides of a mutated
+  handshake for good, which the original did not.
 - Scan capture is not simulated, only shift.
 - DROP_CUT is not checked, and DROP_OFF only as a lower bound.
 - Frames in flight at a lane fault may leave with a damaged payload, which
