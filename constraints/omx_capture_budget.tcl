@@ -3,14 +3,14 @@
 # {earliest latest}. The top must keep every lane inside these ranges, and
 # the lane closes its crossings under them.
 set capture_core_pin {
-    slow {228 286}
-    typical {169 213}
-    fast {136 172}
+    slow {200 260}
+    typical {152 198}
+    fast {124 163}
 }
 set capture_scan_pin {
-    slow {246 297}
-    typical {181 219}
-    fast {146 178}
+    slow {196 286}
+    typical {146 216}
+    fast {117 176}
 }
 
 # most that the mean arrival at a lane's rx registers may differ from the

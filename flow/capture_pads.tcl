@@ -39,7 +39,7 @@ foreach {bus pattern} $capture_pad_buses {
             set scale [[ord::get_db_block] getDbUnitsPerMicron]
             set pad [insert_buffer -buffer_cell $capture_pad_cell -load_pins $pin \
                 -location [list [expr {double($x) / $scale}] [expr {double($y) / $scale}]] \
-                -buffer_name capture_pad_$bus -net_name capture_pad_$bus]
+                -buffer_name capture_pad_$bus -net_name capture_pad_wire_$bus]
             set_dont_touch $pad
         }
         estimate_parasitics -placement

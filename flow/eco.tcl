@@ -38,16 +38,25 @@ proc routed_slack {} {
 }
 lassign [routed_slack] setup_slack hold_slack slew_violations
 puts "routed: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps, $slew_violations pins over slew"
-if {$setup_slack >= 0 && $hold_slack >= $eco_hold_margin && $slew_violations == 0} {
+set branch_off 0
+if {[info exists scan_branch_pins]} {
+    source flow/scan_clock_branch.tcl
+    set branch_off [scan_branch_off]
+    puts "scan_clk branch [expr {$branch_off ? "off" : "within"}] half its balance window"
+}
+if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin && $slew_violations == 0 && !$branch_off} {
     exit
 }
 
 # repair on the extracted wires, new and moved cells routed again
 global_route -start_incremental
+if {$branch_off} {
+    tune_scan_branch "" eco 1
+}
 free_scan_enable 1
 repair_design
 free_scan_enable 0
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental

@@ -14,6 +14,10 @@ global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 # repair on the routes' wires, then route again where cells changed
 estimate_parasitics -global_routing
 global_route -start_incremental
+if {[info exists scan_branch_pins]} {
+    source flow/scan_clock_branch.tcl
+    tune_scan_branch global_routing global_route 4
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -58,7 +58,12 @@ set setup_margin 10
 set hold_margin 6
 
 # ECO
-set eco_hold_margin 8
+# The lane's worst setup path is an elastic-buffer entry into the deskew
+# FIFO under the 470 ps crossing bound, which the repairs before routing
+# leave well above their margin. The ECO round on the extracted wires
+# shortens it to this slack.
+set eco_setup_margin 90
+set eco_hold_margin 11
 
 # finish
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

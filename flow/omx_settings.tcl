@@ -65,12 +65,15 @@ set scan_branch_head BUFx16f_ASAP7_75t_L
 set scan_branch_driver BUFx12f_ASAP7_75t_L
 set scan_branch_delay BUFx4_ASAP7_75t_L
 set scan_branch_stages 12
+# first estimate of one stage's delay in ps, before a change measures it
+set scan_branch_stage_delay {SS 27.0 FF 15.0}
 
 # repair
 set setup_margin 10
 set hold_margin 4
 
 # ECO
+set eco_setup_margin 0
 set eco_hold_margin 3
 
 # finish

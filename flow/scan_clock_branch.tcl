@@ -3,7 +3,9 @@
 # its own: a head buffer, a driver beside each lane pin and a chain of delay
 # stages ahead of each driver. Each lane's chain is grown until the lane's rx
 # registers take scan_clk in capture with its core registers, at the slow
-# and the fast corner, within the balance window.
+# and the fast corner, within the balance window. Placed wires read slower
+# than routed ones, so the chains are tuned again on the global routes and,
+# where a lane is still off, in the ECO round on the extracted wires.
 source constraints/omx_capture_budget.tcl
 
 proc db_net_driver {net} {
@@ -34,13 +36,17 @@ proc is_repeater {inst} {
 proc take_off_branch_pins {pattern} {
     set block [ord::get_db_block]
     set iterms {}
-    set sources {}
+    set old_nets {}
     foreach pin [get_pins $pattern] {
         set iterm [$block findITerm [get_full_name $pin]]
-        set net [$iterm getNet]
+        lappend old_nets [[$iterm getNet] getName]
         $iterm disconnect
         lappend iterms $iterm
-        while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    }
+    set sources {}
+    foreach name [lsort -unique $old_nets] {
+        set net [$block findNet $name]
+        while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
             set driver [db_net_driver $net]
             if {$driver eq "" || ![is_repeater $driver]} {
                 break
@@ -50,12 +56,16 @@ proc take_off_branch_pins {pattern} {
             odb::dbNet_destroy $net
             set net $input
         }
-        lappend sources [$net getName]
+        if {$net ne "NULL"} {
+            lappend sources [$net getName]
+        }
     }
+    set sources [lsort -unique [lmap name $sources {
+        expr {[$block findNet $name] eq "NULL" ? [continue] : $name}
+    }]]
     if {![llength $iterms]} {
         error "scan_clk branch: $pattern matches no pin"
     }
-    set sources [lsort -unique $sources]
     if {[llength $sources] != 1} {
         error "scan_clk branch: the lane pins hang on several nets: $sources"
     }
@@ -128,17 +138,15 @@ proc lane_insertion {corner} {
 }
 
 proc build_scan_branch {source iterms} {
-    global scan_branch_head scan_branch_driver scan_branch_delay scan_branch_stages capture_balance
+    global scan_branch_head scan_branch_driver scan_branch_stages
     set block [ord::get_db_block]
     set scale [$block getDbUnitsPerMicron]
-    set corners {SS FF}
-    set windows [dict create SS [dict get $capture_balance slow] FF [dict get $capture_balance fast]]
-    set insertions [dict create]
-    foreach corner $corners {
-        dict set insertions $corner [lane_insertion $corner]
-    }
 
-    # head buffer at the middle of the lane pins, a driver above each pin
+    # The head buffer stands beside the source's driver, so that the source
+    # net, which also feeds the root mux, keeps a short wire. A driver
+    # stands above each lane pin. No net takes the name of an instance,
+    # since parasitics name a net's nodes as NET:N, which a reader takes for
+    # the pin N of an instance of that name.
     set xs {}
     set ys {}
     foreach iterm $iterms {
@@ -147,74 +155,178 @@ proc build_scan_branch {source iterms} {
         lappend ys $y
     }
     set lift [expr {round(1.5 * $scale)}]
-    set head_x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-    set head_y [expr {[tcl::mathfunc::max {*}$ys] + 2 * $lift}]
-    set head_net [new_clock_net scan_branch_head]
+    set source_driver [db_net_driver $source]
+    if {$source_driver eq ""} {
+        error "scan_clk branch: [$source getName] has no driving cell"
+    }
+    lassign [$source_driver getLocation] head_x head_y
+    set head_net [new_clock_net scan_branch_head_clock]
     set head [new_repeater $scan_branch_head scan_branch_head $source $head_net]
     place_near $head $head_x $head_y
-    set_dont_touch [list [$head getName]]
 
-    set lanes {}
     foreach iterm $iterms x $xs y $ys {
         set lane [[$iterm getInst] getName]
-        set net [new_clock_net scan_branch_$lane]
+        set net [new_clock_net scan_branch_lane_$lane]
         set driver [new_repeater $scan_branch_driver scan_branch_driver_$lane $head_net $net]
         $iterm connect $net
         place_near $driver $x [expr {$y + $lift}]
-        set_dont_touch [list [$driver getName]]
-        dict set lanes $lane [list $driver $x [expr {$y + $lift}] 0]
     }
     estimate_parasitics -placement
+    tune_scan_branch placement clock_tree $scan_branch_stages
+}
 
-    # grow each lane's chain while that brings it nearer its target
-    set stage_delay {SS 16.0 FF 10.0}
-    set last [dict create]
-    set report [open $::build/reports/scan_clock_branch.txt w]
-    for {set round 0} {$round <= $scan_branch_stages} {incr round} {
-        set grown 0
-        dict for {lane entry} $lanes {
-            lassign $entry driver x y stages
-            set error 0.0
-            set error_after 0.0
-            set line "round $round $lane stages $stages"
-            foreach corner $corners {
-                set scene capture_$corner
-                set core [mid_arrival [get_pins $lane/core_clk] $scene]
-                set scan [mid_arrival [get_pins $lane/scan_clk] $scene]
-                set target [expr {$core + [dict get $insertions $corner core_clk] - [dict get $insertions $corner scan_clk]}]
-                set short [expr {$target - $scan}]
-
-                # the last stage of this lane shows what one stage gives
-                if {[dict exists $last $lane $corner] && [dict get $last $lane $corner] - $short > 1.0} {
-                    dict set stage_delay $corner [expr {[dict get $last $lane $corner] - $short}]
-                }
-                dict set last $lane $corner $short
-                set window [dict get $windows $corner]
-                set error [expr {max($error, abs($short) / $window)}]
-                set error_after [expr {max($error_after, abs($short - [dict get $stage_delay $corner]) / $window)}]
-                append line [format " %s target %.1f arrival %.1f short %.1f" $corner $target $scan $short]
-            }
-            puts $line
-            puts $report $line
-            if {$error_after < $error && $stages < $scan_branch_stages} {
-                set stage [insert_buffer -buffer_cell $scan_branch_delay \
-                    -load_pins [get_pins [$driver getName]/A] \
-                    -location [list [expr {double($x - ($stages + 1) * $lift) / $scale}] [expr {double($y) / $scale}]] \
-                    -buffer_name scan_branch_stage_$lane -net_name scan_branch_stage_$lane]
-                set_dont_touch $stage
-                dict set lanes $lane [list $driver $x $y [expr {$stages + 1}]]
-                incr grown
-            }
+# {lane {driver stages}} of the built branch, the stages listed from the
+# driver back towards the head
+proc branch_lanes {} {
+    set lanes {}
+    foreach pin [get_pins $::scan_branch_pins] {
+        set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+        set driver [db_net_driver [$iterm getNet]]
+        if {$driver eq "" || ![string match scan_branch_driver_* [$driver getName]]} {
+            error "scan_clk branch: [get_full_name $pin] has no branch driver"
         }
-        if {!$grown} {
-            break
+        set stages {}
+        set stage [db_net_driver [db_input_net $driver]]
+        while {$stage ne "" && [string match scan_branch_stage_* [$stage getName]]} {
+            lappend stages $stage
+            set stage [db_net_driver [db_input_net $stage]]
         }
-        estimate_parasitics -placement
+        dict set lanes [[$iterm getInst] getName] [list $driver $stages]
     }
-    close $report
+    return $lanes
+}
+
+proc protect_branch {protect} {
+    set block [ord::get_db_block]
     foreach net [$block getNets] {
         if {[string match scan_branch_* [$net getName]]} {
             $net setSigType CLOCK
+            if {$protect} {
+                set_dont_touch [get_nets [$net getName]]
+            } else {
+                unset_dont_touch [get_nets [$net getName]]
+            }
         }
     }
+    foreach inst [$block getInsts] {
+        if {[string match scan_branch_* [$inst getName]]} {
+            if {$protect} {
+                set_dont_touch [get_cells [$inst getName]]
+            } else {
+                unset_dont_touch [get_cells [$inst getName]]
+            }
+        }
+    }
+}
+
+# {SS short FF short}: how much later each corner wants the lane's pin
+proc branch_shortfall {lane} {
+    global capture_insertions
+    set found {}
+    foreach corner {SS FF} {
+        set core [mid_arrival [get_pins $lane/core_clk] capture_$corner]
+        set scan [mid_arrival [get_pins $lane/scan_clk] capture_$corner]
+        set target [expr {$core + [dict get $capture_insertions $corner core_clk] \
+            - [dict get $capture_insertions $corner scan_clk]}]
+        dict set found $corner [expr {$target - $scan}]
+    }
+    return $found
+}
+
+# the larger of the corners' shortfalls, each against its balance window
+proc branch_error {shortfall {change {SS 0 FF 0}}} {
+    global capture_balance
+    set error 0.0
+    foreach {corner role} {SS slow FF fast} {
+        set left [expr {[dict get $shortfall $corner] - [dict get $change $corner]}]
+        set error [expr {max($error, abs($left) / [dict get $capture_balance $role])}]
+    }
+    return $error
+}
+
+proc scan_branch_off {} {
+    lane_capture_insertions
+    dict for {lane entry} [branch_lanes] {
+        if {[branch_error [branch_shortfall $lane]] > 0.5} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc lane_capture_insertions {} {
+    global capture_insertions
+    set capture_insertions [dict create SS [lane_insertion SS] FF [lane_insertion FF]]
+}
+
+# Each round adds a stage to a lane, or takes its last one out, where that
+# brings the lane nearer its target, and estimates the wires again unless
+# estimate is empty. The delay of one stage is taken from the last change.
+proc tune_scan_branch {estimate name rounds} {
+    global scan_branch_delay scan_branch_stage_delay scan_branch_stages
+    set block [ord::get_db_block]
+    set scale [$block getDbUnitsPerMicron]
+    set step [expr {round(1.5 * $scale)}]
+    lane_capture_insertions
+    protect_branch 0
+    set stage_delay $scan_branch_stage_delay
+    set last {}
+    set report [open $::build/reports/scan_clock_branch_$name.txt w]
+    for {set round 0} {$round <= $rounds} {incr round} {
+        set changed 0
+        dict for {lane entry} [branch_lanes] {
+            lassign $entry driver stages
+            set shortfall [branch_shortfall $lane]
+            if {[dict exists $last $lane]} {
+                lassign [dict get $last $lane] before sign
+                foreach corner {SS FF} {
+                    set gain [expr {$sign * ([dict get $before $corner] - [dict get $shortfall $corner])}]
+                    if {$gain > 1.0} {
+                        dict set stage_delay $corner $gain
+                    }
+                }
+                dict unset last $lane
+            }
+            set line [format "%s round %d %s stages %d short SS %.1f FF %.1f" $name $round $lane \
+                [llength $stages] [dict get $shortfall SS] [dict get $shortfall FF]]
+            puts $line
+            puts $report $line
+            if {$round == $rounds} {
+                continue
+            }
+            set now [branch_error $shortfall]
+            set added [branch_error $shortfall $stage_delay]
+            set removed [branch_error $shortfall [dict map {corner delay} $stage_delay {expr {-$delay}}]]
+            if {$added < $now && $added <= $removed && [llength $stages] < $scan_branch_stages} {
+                lassign [$driver getLocation] x y
+                insert_buffer -buffer_cell $scan_branch_delay -load_pins [get_pins [$driver getName]/A] \
+                    -location [list [expr {double($x - ([llength $stages] + 1) * $step) / $scale}] \
+                    [expr {double($y) / $scale}]] \
+                    -buffer_name scan_branch_stage_$lane -net_name scan_branch_wire_$lane
+                dict set last $lane [list $shortfall 1]
+                incr changed
+            } elseif {$removed < $now && [llength $stages]} {
+                set stage [lindex $stages 0]
+                set input [db_input_net $stage]
+                set output [db_input_net $driver]
+                set pin [$driver findITerm A]
+                $pin disconnect
+                odb::dbInst_destroy $stage
+                odb::dbNet_destroy $output
+                $pin connect $input
+                dict set last $lane [list $shortfall -1]
+                incr changed
+            }
+        }
+        if {!$changed} {
+            break
+        }
+        if {$estimate ne ""} {
+            estimate_parasitics -$estimate
+        } else {
+            break
+        }
+    }
+    close $report
+    protect_branch 1
 }

@@ -28,15 +28,14 @@ if {$mode eq "func"} {
     # from two different points, the first by its own branch and the second
     # through the root mux and the core tree. The view keeps them apart as
     # two clocks with no source latency, so that each port's arcs are related
-    # to the pin whose tree clocks its registers.
+    # to the pin whose tree clocks its registers. The capture constraints
+    # name the same two clocks, and their budget is dropped here.
     load_stage 11_final 0
     set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
     read_sdc constraints/${level}_$mode.sdc
     create_clock -name scan_clk -period 10000 [get_ports scan_clk]
     create_clock -name scan_clk_core -period 10000 [get_ports core_clk]
-    foreach {clock port} {scan_clk scan_clk scan_clk_core core_clk} {
-        set_clock_latency -source 0 -clock $clock [get_ports $port]
-    }
+    set_clock_latency -source 0 [get_clocks {scan_clk scan_clk_core}]
     set_clock_uncertainty -setup 30 [get_clocks {scan_clk scan_clk_core}]
     set_clock_uncertainty -hold 8 [get_clocks {scan_clk scan_clk_core}]
     set_propagated_clock [all_clocks]

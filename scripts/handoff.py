@@ -47,6 +47,9 @@ def contents(build, level):
     if level == "omx":
         files.append((folder / "reports" / "gray_spread.txt", "omx_gray_spread.txt", "Gray-bus spread", "SS, FF",
                       "timed flat over the top and the lanes"))
+        files.append((build / "checks" / "capture_omx" / "macro_dependent.txt", "omx_capture_macro_dependent.txt",
+                      "capture registers fed by SRAM outputs", "scan_capture",
+                      "from the capture simulation of the final netlists"))
     return files
 
 

@@ -40,6 +40,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# In scan_capture the top's scan_clk reaches the core_clk pin by the core
+# tree and is a clock of its own there, held to the scan_clk entry's limits.
+[[timing.clock]]
+name = "scan_clk_core"
+modes = ["scan_capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
 # port budgets of the lane, derived from the top's
 [[timing.port]]
 name = "*"
