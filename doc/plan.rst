@@ -575,8 +575,11 @@ Domains
 through two flop stages, the second with one flop for each unit and each
 lane, so every destination is two stages after the synchronizer. Each lane
 registers its ``core_reset`` pin once more. ``rx_rst_nN`` is synchronized in
-its lane and registered once. In ``scan_shift`` the synchronizers are
-bypassed by ``test_mode``.
+its lane and registered once. In both test modes the synchronizers are
+bypassed by ``test_mode``, so each pin feeds one scan flop of its domain
+(``core_reset_trunk`` at the top, ``rx_reset`` in each lane). In
+``scan_capture`` the tester holds every reset pin inactive, so those flops
+capture the inactive level.
 
 A lane reset alone resets that lane's receive path, and through the
 handshake its elastic buffer and deskew FIFO on both sides. The deskew
@@ -643,7 +646,8 @@ clock          period in SDC    source                            tree
 ``core_clk``   941 ps           chip PLL                          one tree over the top and
                                                                   the four lanes
 ``rx_clkN``    1204 ps          recovered clock of lane N         one tree in lane N
-``scan_clk``   10000 ps         test controller                   core tree and every rx tree
+``scan_clk``   10000 ps         test controller                   core tree, the top's branch to
+                                                                  the lanes and every rx tree
 =============  ===============  ================================  ==========================
 
 Both periods are rounded down from 1/1.0625 GHz and 1/830.08 MHz. Setup
@@ -652,7 +656,9 @@ uncertainty 8 ps. The rx clocks are asynchronous to ``core_clk`` and to each
 other and are not grouped with it. Every crossing is bounded by
 ``set_max_delay -ignore_clock_latency`` of 470 ps with ``set_false_path
 -hold``, in ``scan_shift`` as well, where the same paths join two trees of
-``scan_clk``.
+``scan_clk`` and capture nothing. In ``scan_capture`` the same paths are
+timed for setup and hold like any other path of ``scan_clk`` (section Test
+modes).
 
 Clock muxes are built from AND-OR cells inside ``omx_clock_mux``, because
 ASAP7 has no mux cell, and are kept by dont_touch. The core tree has one mux
@@ -692,6 +698,95 @@ rx skew                     80 ps       every register of one lane's rx tree
 rx insertion                350 ps      from the lane's ``rx_clk`` pin
 Gray-bus spread             250 ps      first synchronizer stage, for each bus
 ==========================  ==========  ============================================
+
+Test modes
+==========
+
+=================  ===============  ============  ===========================================
+mode               ``test_mode``    ``scan_en``   behaviour
+=================  ===============  ============  ===========================================
+``func``           0                0             line clocks and ``core_clk``
+``scan_shift``     1                1             every flop on ``scan_clk``, through the
+                                                  core root mux and each lane's rx mux, takes
+                                                  its scan input, and every clock gate is
+                                                  open
+``scan_capture``   1                0             one ``scan_clk`` pulse between shifts.
+                                                  Every flop takes its functional input, and
+                                                  the clock gates follow their functional
+                                                  enables
+=================  ===============  ============  ===========================================
+
+In both test modes ``rx_clk0`` to ``rx_clk3`` and ``core_clk`` are held low
+and the reset synchronizers are bypassed. In ``scan_capture`` the tester
+holds ``core_rst_n`` and ``rx_rst_n0`` to ``rx_rst_n3`` inactive, which the
+constraints state by case analysis. The clock gates keep SE on ``scan_en``,
+so their gating checks are timed under ``scan_clk`` in capture. The SRAMs are
+clocked by the core tree, so they read and write under ``scan_clk`` in
+capture, and their pin paths are timed at 10 ns. The port budgets of both
+test modes are 4000 ps each way against ``scan_clk``.
+
+In ``scan_capture`` every path between registers is a single-clock path of
+``scan_clk``, so no crossing constraint applies. The Gray pointers into their
+first synchronizer stages, the handshake and status synchronizers and the
+elastic-buffer entries into the deskew FIFO are timed for setup and hold.
+
+Capture clock balance
+---------------------
+
+A lane's core registers take ``scan_clk`` through the top's root mux, the
+core trunk, the lane's ``core_clk`` pin and its core tree. Its rx registers
+take it through the lane's ``scan_clk`` pin, the rx mux and the rx tree. The
+two paths share only the top's port buffer, so the hold margin of every
+crossing in capture rests on how closely the top clocks the two pins.
+
+The clock tree stage builds in ``func``, where ``scan_clk`` is held, so the
+top builds the branch to the four ``scan_clk`` pins as a tree of its own
+(``flow/scan_clock_branch.tcl``). A head buffer stands beside the port
+buffer, a driver stands above each lane pin, and a chain of delay stages
+(``BUFx4_ASAP7_75t_L``) is grown ahead of each driver. The target at each
+lane pin is the arrival at that lane's ``core_clk`` pin plus the lane's core
+insertion, minus its rx insertion from ``scan_clk``, so that the lane's two
+trees reach their registers together. The lane gives both insertions for
+each corner from its capture timing view
+(``omx_lane_capture_CORNER.insertion``). The chains are grown on the placed
+wires in the clock tree stage, tuned again on the global routes, and tuned
+once more in the ECO round if a lane is off by more than half its window on
+the extracted wires. The branch is held in ``func`` by the case analysis on
+``scan_clk``, so functional timing does not see it.
+
+The budget between the levels is stated as the derated earliest and latest
+arrival at each lane pin and corner, counted from the top's ``scan_clk``
+port (``constraints/omx_capture_budget.tcl``). The lane's capture
+constraints put these ranges on its ``scan_clk`` and ``core_clk`` clocks as
+source latency, so the lane closes every crossing with the launch at the
+earliest arrival of one pin and the capture at the latest of the other.
+The top's clock report measures the real arrivals at every lane and fails
+outside the ranges, and fails a lane whose mean rx-register arrival differs
+from its mean core-register arrival by more than the balance window.
+
+==========  ==================  ==================  ================
+corner      ``core_clk`` pin    ``scan_clk`` pin    balance window
+==========  ==================  ==================  ================
+SS          203 to 257 ps       199 to 283 ps       15 ps
+TT          155 to 195 ps       149 to 213 ps       12 ps
+FF          126 to 161 ps       119 to 174 ps       10 ps
+==========  ==================  ==================  ================
+
+The ``core_clk`` ranges are the arrivals that the top's first routed
+capture layout gave over the four lanes (209.1 to 250.4 ps at SS, 158.9 to
+190.7 ps at TT and 129.4 to 157.1 ps at FF), widened by 6, 4 and 3 ps. The
+``scan_clk`` ranges are the same ranges moved by the lane's core insertion
+less its rx insertion (11, 6 and 3 ps) and widened by the balance window on
+each side.
+
+Under these ranges the shortest crossings miss hold by up to 50 ps, since
+5% derates on two unshared trees of about 290 ps at FF already cost about
+29 ps. The lane therefore pads every bit of each crossing bus alike
+(``flow/capture_pads.tcl``): stages of ``BUFx2_ASAP7_75t_R`` are added
+ahead of each first-stage D pin of the bus until its worst bit keeps 12 ps
+of capture hold. Equal pads leave the bus's spread in ``func`` as it was,
+which the Gray-bus report checks. The pads stay within the 470 ps crossing
+bound.
 
 Floorplan
 =========
@@ -937,14 +1032,14 @@ Timing targets
 ==============
 
 Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF,
-in both modes, with extracted parasitics. The SRAMs have typical timing only,
+in all three modes, with extracted parasitics. The SRAMs have typical timing only,
 so their own delays carry a 10% derate and any figure that rests on them is
 an estimate.
 
 ==============================================  ===============================
 target                                          limit
 ==============================================  ===============================
-setup and hold, ``func`` and ``scan_shift``     closed at every corner
+setup and hold, every mode                      closed at every corner
 SLVT cells                                      at most 32% of cells
 core and rx clock trees                         see Clocks and clock trees
 latency, choice to first word out               at most 8 core cycles
