@@ -767,17 +767,17 @@ from its mean core-register arrival by more than the balance window.
 ==========  ==================  ==================  ================
 corner      ``core_clk`` pin    ``scan_clk`` pin    balance window
 ==========  ==================  ==================  ================
-SS          203 to 257 ps       199 to 283 ps       15 ps
-TT          155 to 195 ps       149 to 213 ps       12 ps
-FF          126 to 161 ps       119 to 174 ps       10 ps
+SS          200 to 260 ps       196 to 286 ps       15 ps
+TT          152 to 198 ps       146 to 216 ps       12 ps
+FF          124 to 163 ps       117 to 176 ps       10 ps
 ==========  ==================  ==================  ================
 
 The ``core_clk`` ranges are the arrivals that the top's first routed
-capture layout gave over the four lanes (209.1 to 250.4 ps at SS, 158.9 to
-190.7 ps at TT and 129.4 to 157.1 ps at FF), widened by 6, 4 and 3 ps. The
-``scan_clk`` ranges are the same ranges moved by the lane's core insertion
-less its rx insertion (11, 6 and 3 ps) and widened by the balance window on
-each side.
+capture layout gave over the four lanes (run ``capture_trial``: 209.1 to
+250.4 ps at SS, 158.9 to 190.7 ps at TT and 129.4 to 157.1 ps at FF),
+widened by about 9, 7 and 5 ps on each side. The ``scan_clk`` ranges are the
+same ranges moved by the lane's core insertion less its rx insertion (11, 6
+and 3 ps) and widened by the balance window on each side.
 
 Under these ranges the shortest crossings miss hold by up to 50 ps, since
 5% derates on two unshared trees of about 290 ps at FF already cost about
