@@ -49,6 +49,7 @@ set capture_pad_buses {
     core_handshake u_elastic_buffer.u_core_handshake.u_peer_sync.stage1*
     status u_status_sync.stage1*
 }
+set capture_pad_ports {scan_out[0] scan_out[1]}
 set capture_pad_cell BUFx2_ASAP7_75t_R
 set capture_pad_margin 12
 set capture_pad_stages 8
