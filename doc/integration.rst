@@ -389,10 +389,15 @@ shift              1                1             every flop on ``scan_clk``, th
                                                   open. The reset synchronizers are bypassed.
 =================  ===============  ============  ===========================================
 
-Only shift is constrained and signed off (mode ``scan_shift``). Capture has
-no constraints of its own and is not simulated. The testbench ran the block
-with ``test_mode`` at 1 and ``scan_en`` at 0 on ``scan_clk``, with the
-reset synchronizers bypassed, and all its checks passed there.
+Release 1.0 constrains and signs off shift only (mode ``scan_shift``).
+The capture mode of release 1.1 (``scan_capture``: one ``scan_clk`` pulse
+with ``scan_en`` at 0, ``core_clk`` and the line clocks held low, the
+resets held inactive) is specified in *Zokor-OMX specification*, section
+Test modes, and is constrained, built into the clock tree, timed and
+simulated at the latest commit, but not yet signed off. Its figures so far
+are in the run record ``capture_build``. A capture section of these notes,
+with the pin states, the balance window per lane and corner and the
+registers that the test program must mask, follows with the release run.
 
 Sign-off coverage
 =================
@@ -462,6 +467,8 @@ item                                  state
 planned size                          59,480 routed cells against the 102,000 of the requirements. The
                                       corrected size is given in *Zokor-OMX specification*, section
                                       Planned size
-clock figures at TT                   the clock report gives SS and FF only
-scan capture                          not constrained and not simulated
+clock figures at TT                   the clock report gives TT figures since release 1.1's
+                                      work, not yet for a release build
+scan capture                          constrained, timed and simulated at the latest commit
+                                      (run ``capture_build``), not yet signed off
 ====================================  ==================================================================

@@ -530,6 +530,30 @@ global-route stage          ``congestion_repaired.rpt``, read by the    capacity
                             stage's test alone
 ==========================  ==========================================  ==========================================
 
+The capture checks were run on the final layouts of release 1.0, which
+have no capture balance, and on a copy of the report's loader:
+
+==========================  ==========================================  ==========================================
+check (make target)         input                                       printed
+==========================  ==========================================  ==========================================
+``flat-timing``             the release 1.0 layouts                     ``flat scan_capture FF scan_clk hold slack
+                                                                        -31.5 ps FAIL``, ``flat timing
+                                                                        scan_capture FF: FAIL (1 checks)``
+``flat-timing``             the release 1.0 layouts, with the lane's    ``flat scan_capture FF crossing ends with
+                            crossing file read in ``scan_capture`` in   a hold check: 7696 of 7768 FAIL``, while
+                            a copy of ``flow/report_load.tcl``          the hold slack read +10.1 ps
+``clock-report``            the release 1.0 layouts, capture part       the ``scan_clk`` pin of each lane below
+                                                                        its budget (lane 0: 219.8 to 256.4 ps
+                                                                        against 246 to 297 ps) and each lane's
+                                                                        rx minus core outside the window (lane
+                                                                        0: -35.4 ps against 15 ps), ``capture
+                                                                        clock report SS: FAIL (8 figures)``
+==========================  ==========================================  ==========================================
+
+The capture clock report ran then with the first budget, whose
+``scan_clk`` range at SS began at 246 ps. Neither capture check was yet
+run with an input removed.
+
 Known weaknesses
 ================
 

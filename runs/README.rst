@@ -25,6 +25,8 @@ closing_run, first        ``omx_lane``   GDS     +88    0        +9.3   0       
 closing_run, first        ``omx``        GDS     +53    0        +9.5   0          0       0           24,797 (53%, with macros)
 closing_run (release)     ``omx_lane``   GDS     +88    0        +9.3   0          0       0           1,583 (63%)
 closing_run (release)     ``omx``        GDS     +42    0        +11.0  0          0       0           24,698 (53%, with macros)
+capture_build             ``omx_lane``   GDS     +70    0        +10.4  0          0       0           1,643 (65%)
+capture_build             ``omx``        GDS     +39    0        +13.1  0          0       0           24,890 (53%, with macros)
 ========================  =============  ======  =====  =======  =====  =========  ======  ==========  ========================
 
 The records:
@@ -57,3 +59,6 @@ The records:
   PASS on both levels with every project report passing. The slack of these
   rows is the sign-off command's.
 - ``release_1_0.rst``: the release runs on that build and the hand-off set.
+- ``capture_build.rst``: the mode ``scan_capture`` at both levels in the
+  working build folder, the capture balance of the top's ``scan_clk``
+  branch, the lane's capture pads, and what is left before release 1.1.

@@ -29,9 +29,50 @@ PASS under the release bars, and every project report passes. Later commits
 add the recorded figures, the run records and documents, and two lines a
 lane to the clock report (`a72743f`, run again on the release layouts).
 
+## Release 1.1, in progress
+
+Release 1.1 adds the test mode `scan_capture` (one `scan_clk` pulse with
+`scan_en` low between shifts) at both levels. Landed so far:
+
+- the mode in the specification (section Test modes) and the review rows
+  C1 to C4, with the clock budget between the levels per corner
+  (`constraints/omx_capture_budget.tcl`);
+- capture constraints at both levels as a third sign-off mode, the lane's
+  with the top's derated arrival range on its `scan_clk` and `core_clk`
+  clocks as source latency, and the capture arcs of the lane's `scan_clk`
+  pin in its timing views;
+- the top's `scan_clk` branch to the four lane pins as a tree of its own,
+  grown per lane to the lane's balance (`flow/scan_clock_branch.tcl`), and
+  equal capture pads on every bit of each crossing bus of the lane, and on
+  its scan outputs (`flow/capture_pads.tcl`);
+- the flat report in `scan_capture` with its check that every crossing end
+  keeps a hold check, the capture clock report per lane and corner against
+  the budget, TT figures in the clock report;
+- the capture simulation through every chain of both levels' final
+  netlists against the RTL (`make scan-capture`);
+- the three handshake mutants examined again on the current RTL;
+- capture constraints and the list of capture registers fed by SRAM
+  outputs in the hand-off set, which is now built only from a committed
+  tree; `scripts/worst_paths.py` for the run records.
+
+The figures of this work come from the run `capture_build`
+(`runs/capture_build.rst`), made in the working build folder: every project
+report passed, including both capture simulations, and each level's
+sign-off failed only its `record` check (and the top its `levels` check,
+which follows from the lane's), because the new mode adds timed endpoints
+and exceptions. Two changes of the lane came after that run and have been
+judged by a sign-off slack run only (setup +87.5 ps, hold +10.2 ps in
+`func` and +8.3 ps in `scan_capture`). Open: the clean build of the
+latest commit with `make signoff SIGNOFF_FLAGS=--record`, the release runs,
+the hand-off of release 1.1, and the capture section of the integration
+notes with the release figures. The `record` rows in `signoff/pending`
+stand until that build. The Gray-bus spread grew from 101.1 to 118.0 ps at
+SS (limit 250 ps), because the derates act on the padded paths.
+
 ## Targets and results
 
-Figures come from that build: the sign-off command's reports of both
+Figures in this section are release 1.0's and come from that build: the
+sign-off command's reports of both
 levels, the project's layout reports on the same layouts, the testbench and
 the latency harness. Figures that rest on the SRAM macros' typical-only
 views are estimates. Slack is the worst over both modes and the SS, TT and
@@ -68,10 +109,12 @@ chosen to come nearest. The specification gives the corrected size by unit
 
 ## State
 
-Both levels are signed off: SIGNOFF PASS on `omx_lane` and `omx`, with
+Release 1.0 is signed off: SIGNOFF PASS on `omx_lane` and `omx`, with
 the die-area goals, the recorded figures and the flat timing, clock, Gray,
-SLVT, scan-shift, four-state and latency reports all passing.
-`signoff/pending` is empty.
+SLVT, scan-shift, four-state and latency reports all passing. At the
+latest commit the capture mode of release 1.1 is built but not yet signed
+off (section Release 1.1): `signoff/pending` holds the `record` rows of
+both levels and the top's `levels` row until its closing run.
 
 Closed: the specification and interface, the review table with the cases of
 both reviews and those found later, the protocol models and the Python
