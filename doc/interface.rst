@@ -58,7 +58,7 @@ port                               budget              reference
 ``odu_start``
 ``scan_in``, ``scan_out``          480 ps each way     ``rx_clkN`` (chain 2N)
 ``scan_in``, ``scan_out``          376 ps each way     ``core_clk`` (others)
-signal ports in ``scan_shift``     4000 ps each way    ``scan_clk``
+signal ports in the test modes     4000 ps each way    ``scan_clk``
 =================================  ==================  ===================
 
 Every output comes from a register. Every input is registered at the port
