@@ -26,8 +26,8 @@ port              dir   width  clock       function
 ``odu_start``     out   1      core_clk    first word of a payload block
 ``odu_ready``     in    1      core_clk    the framer takes the word in this cycle
 ``scan_clk``      in    1      own         scan shift clock, 100 MHz
-``test_mode``     in    1      static      1 in scan shift: every flop on ``scan_clk``, reset synchronizers bypassed
-``scan_en``       in    1      scan_clk    shift enable
+``test_mode``     in    1      static      1 in both test modes: every flop on ``scan_clk``, reset synchronizers bypassed
+``scan_en``       in    1      scan_clk    1 to shift the chains, 0 for the capture pulse
 ``scan_in``       in    12     scan_clk    chain inputs: 2N and 2N+1 in lane N (rx and core domain), 8 to 11 in the top
 ``scan_out``      out   12     scan_clk    chain outputs, numbered as ``scan_in``
 ================  ====  =====  ==========  ===============================================================
@@ -60,6 +60,10 @@ port                               budget              reference
 ``scan_in``, ``scan_out``          376 ps each way     ``core_clk`` (others)
 signal ports in the test modes     4000 ps each way    ``scan_clk``
 =================================  ==================  ===================
+
+The test-mode budget holds for ``scan_en`` as well. The constraints of each
+mode hold it constant, so the sign-off does not time it, and the project's
+flat report times it to every SE pin in ``scan_capture``.
 
 Every output comes from a register. Every input is registered at the port
 except ``odu_ready``, which drives the enable of the output register through

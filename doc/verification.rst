@@ -551,8 +551,37 @@ check (make target)         input                                       printed
 ==========================  ==========================================  ==========================================
 
 The capture clock report ran then with the first budget, whose
-``scan_clk`` range at SS began at 246 ps. Neither capture check was yet
-run with an input removed.
+``scan_clk`` range at SS began at 246 ps.
+
+Both capture checks were then run with an input removed, on a copy of the
+layouts and results of the run ``capture_build``:
+
+==========================  ==========================================  ==========================================
+check (make target)         removed from the copy                       printed
+==========================  ==========================================  ==========================================
+``clock-report``            the lane's ``omx_lane.spef``, given to the  ``[ERROR STA-1640] cannot read
+                            capture part                                .../omx_lane/omx_lane.spef: No such file
+                                                                        or directory``, exit status 1
+``scan-capture``            the unload file ``captured.mem`` of seed    ``scan capture omx_lane: FAIL, [Errno 2]
+                            2 of the lane, given to the judging step    No such file or directory:
+                                                                        '.../seed2/captured.mem'``
+``scan-capture``            line 5 of that file replaced by ``?``       ``scan capture omx_lane: FAIL,
+                                                                        .../seed2/captured.mem:5: unreadable line
+                                                                        '?'``
+==========================  ==========================================  ==========================================
+
+The same judging step on the untouched copy passed with 36,264 bits
+compared.
+
+The flat report in ``scan_capture`` also times ``scan_en`` to every SE pin
+of both levels, scan flops and clock gates, under the test-mode budget of
+the signal ports (4000 ps after the edge at most, 0 at least), since every
+mode holds ``scan_en`` constant for the sign-off. On the layouts of the run
+``capture_build`` it passed with all 17,670 SE pins timed (setup +3723.9
+ps at SS, hold +25.1 ps at FF). With the budget set to 8000 ps in a copy of
+the report it failed: ``flat scan_capture SS scan_en setup slack -276.1
+ps, 17670 of 17670 SE pins timed FAIL`` and ``flat timing scan_capture SS:
+FAIL (1 checks)``.
 
 Known weaknesses
 ================

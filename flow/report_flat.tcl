@@ -20,6 +20,22 @@ proc worst_path {delay args} {
     return $worst
 }
 
+# The pins of a list that no path reached, counted; the first ten are
+# written to the report.
+proc unreached {pins reached what} {
+    global report
+    set missed 0
+    foreach pin $pins {
+        if {![dict exists $reached [get_full_name $pin]]} {
+            if {$missed < 10} {
+                puts $report "no $what at [get_full_name $pin]"
+            }
+            incr missed
+        }
+    }
+    return $missed
+}
+
 # worst setup and hold by capturing clock
 set worst_of_clocks {}
 foreach clock $clocks {
@@ -75,21 +91,58 @@ if {$mode eq "scan_capture"} {
         -group_path_count [expr {2 * [llength $ends]}]] {
         dict set checked [get_full_name [get_property $path_end endpoint]] 1
     }
-    set unchecked 0
-    foreach pin $ends {
-        if {![dict exists $checked [get_full_name $pin]]} {
-            if {$unchecked < 10} {
-                puts $report "no hold check at [get_full_name $pin]"
-            }
-            incr unchecked
-        }
-    }
+    set unchecked [unreached $ends $checked "hold check"]
     set line [format "flat %s %s crossing ends with a hold check: %d of %d %s" $mode $corner \
         [expr {[llength $ends] - $unchecked}] [llength $ends] [expr {$unchecked ? "FAIL" : "ok"}]]
     puts $line
     puts $report $line
     if {$unchecked} {
         incr failed
+    }
+}
+
+# scan_en is held constant by case analysis in every mode, so the sign-off
+# does not time its change between the last shift edge and the capture
+# edge. Here it is lifted and scan_en is timed to every SE pin, clock gates
+# included, under the test-mode budget of the signal ports: 4000 ps after
+# the edge at most and 0 at least, from the mean scan_clk arrival.
+if {$mode eq "scan_capture"} {
+    set enable [get_ports scan_en]
+    unset_case_analysis $enable
+    set_input_delay {*}[at_mean_arrival scan_clk] -max 4000 $enable
+    set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $enable
+    set se_pins [get_pins -hierarchical */SE]
+    if {![llength $se_pins]} {
+        error "no SE pin in the design"
+    }
+    foreach {check delay} {setup max hold min} {
+        set reached {}
+        set worst {}
+        foreach path_end [find_timing_paths -from $enable -path_delay $delay -endpoint_path_count 1 \
+            -group_path_count [expr {2 * [llength $se_pins]}]] {
+            set slack [get_property $path_end slack]
+            if {![string is double -strict $slack]} {
+                error "unreadable slack '$slack'"
+            }
+            set endpoint [get_full_name [get_property $path_end endpoint]]
+            dict set reached $endpoint 1
+            if {![llength $worst] || $slack < [lindex $worst 0]} {
+                set worst [list $slack $endpoint]
+            }
+        }
+        set missed [unreached $se_pins $reached "scan_en $check check"]
+        if {![llength $worst]} {
+            error "scan_en reaches no endpoint for $check"
+        }
+        lassign $worst slack endpoint
+        set verdict [expr {$slack < 0 || $missed ? "FAIL" : "ok"}]
+        if {$verdict eq "FAIL"} {
+            incr failed
+        }
+        set line [format "flat %s %s scan_en %s slack %.1f ps, %d of %d SE pins timed %s" $mode $corner \
+            $check $slack [expr {[llength $se_pins] - $missed}] [llength $se_pins] $verdict]
+        puts $line
+        puts $report "$line, worst at $endpoint"
     }
 }
 
