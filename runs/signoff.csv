@@ -1,31 +1,31 @@
 name,figure,value
 omx,bench_in_blocks_per_cycle,1.9868
 omx,bench_out_cycles_per_block,12
-omx,cell_area_um2,4392.05
+omx,cell_area_um2,4419.81
 omx,core_area_um2,46882.3
 omx,die_area_um2,48870.8
 omx,excepted_endpoints,30
-omx,exceptions,12
-omx,hold_slack_ns,0.011013
+omx,exceptions,16
+omx,hold_slack_ns,0.009617
 omx,max_delays_ns,12.145
 omx,period_ns,0.941
-omx,power_mw,77.535
-omx,setup_slack_ns,0.042289
+omx,power_mw,78.0937
+omx,setup_slack_ns,0.046319
 omx,synth_cells,25629
-omx,timed_endpoints,24213
-omx,wire_length_um,337672
+omx,timed_endpoints,36312
+omx,wire_length_um,336949
 omx_lane,bench_in_blocks_per_cycle,1.9868
 omx_lane,bench_out_cycles_per_block,12
-omx_lane,cell_area_um2,1583.49
+omx_lane,cell_area_um2,1627.24
 omx_lane,core_area_um2,2519.42
 omx_lane,die_area_um2,2741.51
 omx_lane,excepted_endpoints,7760
-omx_lane,exceptions,14
-omx_lane,hold_slack_ns,0.009265
+omx_lane,exceptions,18
+omx_lane,hold_slack_ns,0.008268
 omx_lane,max_delays_ns,11.674
 omx_lane,period_ns,0.941
-omx_lane,power_mw,2.41682
-omx_lane,setup_slack_ns,0.087666
+omx_lane,power_mw,2.49458
+omx_lane,setup_slack_ns,0.087511
 omx_lane,synth_cells,6099
-omx_lane,timed_endpoints,12327
-omx_lane,wire_length_um,41998.8
+omx_lane,timed_endpoints,18487
+omx_lane,wire_length_um,42641.5
