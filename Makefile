@@ -98,7 +98,8 @@ $(eval $(call stage,omx,6_place,detail_place,$(TOP)/5_scan_stitch.odb,$(LANE_ROU
 $(eval $(call stage,omx_lane,7_clock_tree,clock_tree,$(LANE)/6_place.odb,$(LANE_SDC) $(LANE_CAPTURE_SDC) flow/capture_pads.tcl))
 $(eval $(call stage,omx_lane,8_global_route,global_route,$(LANE)/7_clock_tree.odb,$(LANE_SDC) $(LANE_CAPTURE_SDC)))
 $(eval $(call stage,omx_lane,9_route,detail_route,$(LANE)/8_global_route.odb,$(LANE_SDC) $(LANE_CAPTURE_SDC)))
-$(eval $(call stage,omx_lane,10_eco,eco,$(LANE)/9_route.odb,$(LANE_SDC) $(LANE_CAPTURE_SDC)))
+$(eval $(call stage,omx_lane,10_eco,eco,$(LANE)/9_route.odb,$(LANE_SDC) $(LANE_CAPTURE_SDC) \
+    constraints/omx_scan_enable_budget.tcl))
 $(eval $(call stage,omx_lane,11_final,finish,$(LANE)/10_eco.odb,$(LANE_SDC) $(LANE_CAPTURE_SDC)))
 $(eval $(call stage,omx,7_clock_tree,clock_tree,$(TOP)/6_place.odb,$(TOP_SDC) $(TOP_CAPTURE_SDC) $(LANE_ROUTED_VIEWS) \
     flow/scan_clock_branch.tcl))
@@ -106,7 +107,7 @@ $(eval $(call stage,omx,8_global_route,global_route,$(TOP)/7_clock_tree.odb,$(TO
     flow/scan_clock_branch.tcl))
 $(eval $(call stage,omx,9_route,detail_route,$(TOP)/8_global_route.odb,$(TOP_SDC) $(TOP_CAPTURE_SDC) $(LANE_ROUTED_VIEWS)))
 $(eval $(call stage,omx,10_eco,eco,$(TOP)/9_route.odb,$(TOP_SDC) $(TOP_CAPTURE_SDC) $(LANE_ROUTED_VIEWS) \
-    flow/scan_clock_branch.tcl))
+    flow/scan_clock_branch.tcl constraints/omx_scan_enable_budget.tcl))
 $(eval $(call stage,omx,11_final,finish,$(TOP)/10_eco.odb,$(TOP_SDC) $(TOP_CAPTURE_SDC) $(LANE_ROUTED_VIEWS)))
 
 # the lane's abstract and timing view from its placement, estimates for the top

@@ -14,14 +14,25 @@ report_stage route
 
 # scan_en is held constant in every mode, so the timer gives its nets no
 # slew and the earlier repairs left a slow branch of its tree. Its case
-# analysis is lifted while slew is judged and repaired.
+# analysis is lifted while slew is judged and repaired. Where the level's
+# settings ask for it (eco_time_scan_enable), the capture modes also time
+# scan_en under its budget while it is free, and hold is judged and
+# repaired in that state as well.
+# The lane leaves it unset, since scan_en reaches the lane through the
+# top's tree and the top's flat report times it there.
+source constraints/omx_scan_enable_budget.tcl
+if {![info exists eco_time_scan_enable]} {
+    set eco_time_scan_enable 0
+}
 proc free_scan_enable {free} {
     foreach mode [lmap object [get_modes] {get_name $object}] {
         set_mode $mode
-        if {$free} {
-            unset_case_analysis [get_ports scan_en]
-        } else {
+        if {!$free} {
             set_case_analysis [expr {$mode eq "scan_shift"}] [get_ports scan_en]
+        } elseif {$::eco_time_scan_enable && [string match scan_capture_* $mode]} {
+            time_scan_enable
+        } else {
+            unset_case_analysis [get_ports scan_en]
         }
     }
     set_mode func
@@ -33,8 +44,13 @@ proc free_scan_enable {free} {
 proc routed_slack {} {
     free_scan_enable 1
     set slew_violations [sta::max_slew_violation_count]
+    set free_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     free_scan_enable 0
-    list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $slew_violations
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$::eco_time_scan_enable} {
+        set hold [expr {min($hold, $free_hold)}]
+    }
+    list [sta::time_sta_ui [sta::worst_slack_cmd max]] $hold $slew_violations
 }
 lassign [routed_slack] setup_slack hold_slack slew_violations
 puts "routed: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps, $slew_violations pins over slew"
@@ -58,6 +74,11 @@ repair_design
 free_scan_enable 0
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+if {$eco_time_scan_enable} {
+    free_scan_enable 1
+    repair_timing -hold -hold_margin $eco_hold_margin
+    free_scan_enable 0
+}
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $route_end_iterations -verbose 1

@@ -73,8 +73,14 @@ set setup_margin 10
 set hold_margin 4
 
 # ECO
+# Hold keeps 12 ps on the extracted wires: with 3 ps the top's worst hold
+# path (a scan input in u_config) ended at 9.6 ps in the sign-off, and only
+# four of the top's endpoints lie under 12 ps at FF. The ECO also times
+# scan_en in capture under its budget, since the flop of the core reset
+# trunk takes scan_en straight from its port buffer.
 set eco_setup_margin 0
-set eco_hold_margin 3
+set eco_hold_margin 12
+set eco_time_scan_enable 1
 
 # finish
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

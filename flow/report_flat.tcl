@@ -101,16 +101,12 @@ if {$mode eq "scan_capture"} {
     }
 }
 
-# scan_en is held constant by case analysis in every mode, so the sign-off
-# does not time its change between the last shift edge and the capture
-# edge. Here it is lifted and scan_en is timed to every SE pin, clock gates
-# included, under the test-mode budget of the signal ports: 4000 ps after
-# the edge at most and 0 at least, from the mean scan_clk arrival.
+# scan_en is timed to every SE pin, clock gates included, under its budget
+# in capture (constraints/omx_scan_enable_budget.tcl).
 if {$mode eq "scan_capture"} {
+    source constraints/omx_scan_enable_budget.tcl
+    time_scan_enable
     set enable [get_ports scan_en]
-    unset_case_analysis $enable
-    set_input_delay {*}[at_mean_arrival scan_clk] -max 4000 $enable
-    set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $enable
     set se_pins [get_pins -hierarchical */SE]
     if {![llength $se_pins]} {
         error "no SE pin in the design"
