@@ -1,19 +1,19 @@
 name,figure,value
 omx,bench_in_blocks_per_cycle,1.9868
 omx,bench_out_cycles_per_block,12
-omx,cell_area_um2,4419.81
+omx,cell_area_um2,4441.4
 omx,core_area_um2,46882.3
 omx,die_area_um2,48870.8
 omx,excepted_endpoints,30
 omx,exceptions,16
-omx,hold_slack_ns,0.009617
+omx,hold_slack_ns,0.014019
 omx,max_delays_ns,12.145
 omx,period_ns,0.941
-omx,power_mw,78.0937
-omx,setup_slack_ns,0.046319
+omx,power_mw,78.1111
+omx,setup_slack_ns,0.046292
 omx,synth_cells,25629
 omx,timed_endpoints,36312
-omx,wire_length_um,336949
+omx,wire_length_um,337111
 omx_lane,bench_in_blocks_per_cycle,1.9868
 omx_lane,bench_out_cycles_per_block,12
 omx_lane,cell_area_um2,1627.24
