@@ -93,24 +93,24 @@ before it was built, and four faults were found.
 id     severity  failing case                                                      fix                                                               covered by
 =====  ========  ================================================================  ================================================================  ================================================================
 C1     high      The loader of the flat, clock and Gray reports read the lane's    The loader reads the crossing constraints only in ``func`` and    Flat report in ``scan_capture`` at SS and FF (passes, run
-                 crossing constraints in every mode, so in ``scan_capture`` the    ``scan_shift``. In ``scan_capture`` the flat report fails if      ``capture_build``, 7,768 ends checked). On the release 1.0 layout
+                 crossing constraints in every mode, so in ``scan_capture`` the    ``scan_shift``. In ``scan_capture`` the flat report fails if      ``release_1_1``, 7,768 ends checked). On the release 1.0 layout
                  first synchronizer stages and the deskew FIFO's D and ENA pins    any first-stage D pin or deskew-FIFO D or ENA pin of any lane     with the crossing file read, the report fails (7,696 of 7,768
                  kept ``set_false_path -hold``, and the flat report passed         has no hold check.                                                ends with a check, hold +10.1 ps shown for -31.5 ps).
                  whatever the skew between a lane's trees.
 C2     high      Clocking a lane's two trees together is not enough at FF. The     The budget between the levels is the derated earliest and         Lane sign-off in ``scan_capture`` under the budget, the clock
                  5% derates on two unshared branches of about 290 ps cost about    latest arrival at each lane pin and corner. The lane closes its   report of the real arrivals against it, the Gray-bus report and
-                 29 ps, plus 8 ps of uncertainty and the hold time, against about  crossings under it with equal pads on every bit of each           the flat ``func`` report (run ``capture_build``).
+                 29 ps, plus 8 ps of uncertainty and the hold time, against about  crossings under it with equal pads on every bit of each           the flat ``func`` report (run ``release_1_1``).
                  47 ps of data delay on a Gray pointer into its first stage. A     crossing bus, and the ``func`` Gray spread and flat ``func``
                  budget from late arrivals alone would leave the lane's own        timing are run again.
                  timing too kind, and padding only the failing bits of a bus
                  would change its ``func`` spread.
 C3     high      The tree stage builds in ``func``, where ``scan_clk`` is held,    The top builds the branch to the four ``scan_clk`` pins as a      The capture clock report per lane at SS, TT and FF, the top's
                  so the top's net to the lanes' ``scan_clk`` pins was a buffered   tree of its own, with a delay chain for each lane grown to a      sign-off and the flat report in ``scan_capture`` (run
-                 signal net. On the release 1.0 layout the lanes' rx registers     target from the lane's ``core_clk`` arrival and its two           ``capture_build``).
+                 signal net. On the release 1.0 layout the lanes' rx registers     target from the lane's ``core_clk`` arrival and its two           ``release_1_1``).
                  took ``scan_clk`` 32 to 38 ps before their core registers at      insertions.
                  SS, and a uniform delay on that net would not suit every lane.
 C4     high      No limit bound the new mode. The locked ``scan_clk`` entries and  The locked limits of both levels name ``scan_capture`` in those   ``signoff run`` checks ``lock`` and ``sdc`` at both levels with
-                 the top's port entry named only ``scan_shift`` (or ``func``),     entries, and the project's own port entries name it too. The      the mode present (run ``capture_build``).
+                 the top's port entry named only ``scan_shift`` (or ``func``),     entries, and the project's own port entries name it too. The      the mode present (run ``release_1_1``).
                  so their uncertainty, drivers, loads and port budgets would       lane's second capture clock, ``scan_clk_core`` at its
                  have bound nothing in capture.                                    ``core_clk`` pin, has an entry of its own with the ``scan_clk``
                                                                                    limits.

@@ -9,10 +9,14 @@ fills the space between them. Every port is on the south edge. The block
 has one supply domain (VDD and VSS), five functional clocks and one scan
 clock.
 
-Both levels are signed off. In the release run ``release_1_0`` (``make
-signoff`` at commit ``79682ae``) the lane and the top each give SIGNOFF
-PASS, and the project's own checks pass on the same layouts. Figures in
-this document come from that run unless another run is named. Figures that
+Both levels are signed off in the modes ``func``, ``scan_shift`` and
+``scan_capture``. Release 1.1 is commit ``d53b7c5``: in its closing run
+(``make signoff`` from a fresh clone of ``7d47ee0``) and in the release
+runs on the same build (run record ``release_1_1``) the lane and the top
+each give SIGNOFF PASS, and the project's own checks pass on the same
+layouts. Figures in this document come from that build unless another run
+is named. Release 1.0 (commit ``79682ae``, run ``release_1_0``) signed off
+``func`` and ``scan_shift`` only. Figures that
 rest on the SRAM views, which are typical only, are estimates. The ports,
 their formats and the registers are specified in *Interface of omx*.
 
@@ -35,12 +39,17 @@ SPEF           extracted parasitics of the routed level, one file for each of
                SS, TT and FF
 LEF abstract   outline, pins, supply pins and obstructions
 Liberty        timing views at SS, TT and FF
-SDC            one file for each mode (``func`` and ``scan_shift``)
+SDC            one file for each mode (``func``, ``scan_shift`` and
+               ``scan_capture``). The lane has one ``scan_capture`` file for
+               each of SS, TT and FF, since its capture clocks carry the top's
+               arrival range of that corner as source latency
 pin order      the pin order table of the level, west to east on each edge
 =============  ===================================================================
 
-The set also holds the Gray-bus spread report of the four lanes and a
-manifest of its files.
+The set also holds the Gray-bus spread report of the four lanes, the list
+of the top's scan flops whose capture depends on an SRAM output
+(``omx_capture_macro_dependent.txt``, see Scan) and a manifest of its
+files.
 
 The constraints in ``constraints/`` read other files of the folder and a
 script of the sign-off command that finds the mean clock arrival at a
@@ -56,7 +65,7 @@ Every pin is on M5, 0.2 um long from the die edge, and each group stands in
 the order below from west to east. ``make pin-order`` writes the full table
 of each level from its final layout and fails on a pin out of order, on
 another edge or missing. The centres below are from the run
-``release_1_0``, in um along the edge.
+``release_1_1``, in um along the edge, the same as in release 1.0.
 
 ===========  =====================================  ==================
 group        pins, west to east                     centres (um)
@@ -114,8 +123,8 @@ supply pins are its M6 straps. The lane's 82 core pins are spread at a
 0.48 um pitch, and all other signal pins of both levels are at 0.192 um.
 
 The macros are placed as follows in the routed layout of the run
-``release_1_0``. Origins are lower-left corners in die coordinates, and FN
-is mirrored about the vertical axis.
+``release_1_1``, the same as in release 1.0. Origins are lower-left corners
+in die coordinates, and FN is mirrored about the vertical axis.
 
 ============================================  ======================  =================  ===========
 instance                                      master                  origin (um)        orientation
@@ -163,21 +172,26 @@ clock         port          source                             period     uncert
 ``core_clk``  ``core_clk``  chip PLL, 1.0625 GHz               941 ps     30 / 8 ps     ``func``
 ``rx_clkN``   ``rx_clkN``   SerDes recovered clock of lane N,  1204 ps    35 / 8 ps     ``func``
                             830.08 MHz
-``scan_clk``  ``scan_clk``  test controller, 100 MHz           10,000 ps  30 / 8 ps     ``scan_shift``
+``scan_clk``  ``scan_clk``  test controller, 100 MHz           10,000 ps  30 / 8 ps     ``scan_shift``,
+                                                                                        ``scan_capture``
 ============  ============  =================================  =========  ============  ==============
 
 Each clock is created at its port in the SDC of its mode
-(``constraints/omx_func.sdc`` and ``constraints/omx_scan_shift.sdc``), and
+(``constraints/omx_func.sdc``, ``omx_scan_shift.sdc`` and
+``omx_scan_capture.sdc``), and
 the locked limits give the same periods and uncertainties to the sign-off
 command. The four rx clocks are asynchronous to ``core_clk`` and to each
 other. The lane's constraints create ``rx_clk`` and ``core_clk`` at its
 pins, and in ``scan_shift`` they create ``scan_clk`` on both its
 ``scan_clk`` and ``core_clk`` pins, because the top's root mux sends
-``scan_clk`` down the core tree. The trees are described in
+``scan_clk`` down the core tree. In ``scan_capture`` they create
+``scan_clk`` at its ``scan_clk`` pin and ``scan_clk_core`` at its
+``core_clk`` pin, each with the top's derated arrival range of the corner
+as early and late source latency (see Scan). The trees are described in
 *Zokor-OMX specification*, section Clocks and clock trees.
 
 The lane's timing views carry the arcs of its ``scan_clk`` pin for
-``scan_shift``. In ``func`` the top's constraints hold ``scan_clk`` at 0 by
+``scan_shift`` and ``scan_capture``. In ``func`` the top's constraints hold ``scan_clk`` at 0 by
 case analysis, so that no clock reaches the lanes' ``scan_clk`` pins there.
 The chip must hold ``scan_clk`` low whenever ``test_mode`` is 0, because
 ``func`` was signed off on that condition.
@@ -191,29 +205,38 @@ are counted from the top's clock pin, or from the lane's ``rx_clk`` pin for
 the rx clocks.
 
 ============================================  ===============  ======  ===============  ==================
-figure (run ``release_1_0``)                  SS               TT      FF               report
+figure (run ``release_1_1``)                  SS               TT      FF               report
 ============================================  ===============  ======  ===============  ==================
-``core_clk`` mean arrival at the top's        437.3 ps         326.1   263.4 ps         sign-off of ``omx``
+``core_clk`` mean arrival at the top's        432.0 ps         324.5   263.6 ps         sign-off of ``omx``
 registers
-``core_clk`` latest arrival at a register or  492.1 ps                 294.8 ps         clock report
+``core_clk`` latest arrival at a register or  493.5 ps         369.1   299.9 ps         clock report
 SRAM pin, top and lanes
-``core_clk`` skew, top and lanes              41.3 ps                  32.9 ps          clock report
-``scan_clk`` mean arrival at the top's        483.9 ps         358.6   288.2 ps         sign-off of ``omx``
+``core_clk`` skew, top and lanes              51.8 ps          38.0    33.8 ps          clock report
+``scan_clk`` mean arrival at the top's        442.2 ps         331.5   269.1 ps         sign-off of ``omx``
 registers
-``rx_clkN`` mean arrival at the lane's        215.0 ps         153.8   119.5 ps         sign-off of
+``rx_clkN`` mean arrival at the lane's        217.3 ps         155.1   120.3 ps         sign-off of
 registers, from the lane pin                                                            ``omx_lane``
-``rx_clkN`` latest arrival from the lane pin  233.9 to 234.2            128.7 to 128.9  clock report
-                                              ps                        ps
+``rx_clkN`` latest arrival from the lane pin  234.3 to 234.7   166.4   128.6 to 128.8   clock report
+                                              ps               to      ps
+                                                               166.7
 ============================================  ===============  ======  ===============  ==================
+
+In release 1.0 the same figures were 437.3, 492.1, 41.3 and 483.9 ps at SS
+for the first four rows and 215.0 ps for the lanes' mean rx arrival. The
+``scan_clk`` arrival at the top's registers fell by 41.7 ps at SS, because
+the lanes' ``scan_clk`` pins now hang on a branch of their own instead of
+the port buffer's net. The skew grew by 10.5 ps: the latest sink is still
+a bank's clock pin, and the earliest is now ``u_queue.free_map[0]`` at
+441.7 ps (``func`` SS), in the top's own tree, which was built again on the
+rebuilt lane views.
 
 Between its ``rx_clkN`` pin and the lane's pin the top places a clock
 buffer, a port buffer and a second clock buffer, the same for every lane.
-That path takes 87.4 to 89.5 ps late and 72.3 to 74.3 ps early at SS, and
-47.3 to 48.1 ps late and 40.0 to 40.8 ps early at FF (clock report on the
-layouts of ``release_1_0``, rerun at commit ``a72743f``, which added these
-lines). The SerDes reference counted from the top pin is therefore about
-303 ps at SS and 167 ps at FF, the path's late delay and the lane's mean
-arrival. The clock report gives no TT figures.
+That path takes 87.5 to 90.2 ps late and 72.4 to 74.9 ps early at SS,
+61.7 to 63.4 ps late and 51.5 to 53.1 ps early at TT, and 47.3 to 48.4 ps
+late and 40.0 to 41.1 ps early at FF (clock report). The SerDes reference
+counted from the top pin is therefore about 307 ps at SS, 218 ps at TT and
+169 ps at FF, the path's late delay and the lane's mean arrival.
 
 Resets
 ======
@@ -258,7 +281,7 @@ measurement.
 Port timing
 ===========
 
-The budgets of the top's ports in both modes, and their reference, are
+The budgets of the top's ports in each mode, and their reference, are
 given in *Interface of omx*, section Timing at the ports. The other port
 constraints, and where each one is set, are listed below. The SDC files
 named are in ``constraints/``.
@@ -271,14 +294,21 @@ load of every output               4 fF                                   locked
 budgets of ``rx_dataN`` and the    as in the interface                    locked limits, ``omx_func.sdc``
 ODU ports
 budgets of the scan ports in       as in the interface                    top's sign-off configuration,
-``func`` and of all ports in                                              ``omx_func.sdc``,
-``scan_shift``                                                            ``omx_scan_shift.sdc``
+``func`` and of all ports in the                                          ``omx_func.sdc``,
+test modes                                                                ``omx_scan_shift.sdc``,
+                                                                          ``omx_scan_capture.sdc``
 ``core_rst_n`` to its              941 ps in ``func``, 10,000 ps in       ``omx_func.sdc``,
-synchronizer                       ``scan_shift``, no hold check          ``omx_scan_shift.sdc``
+synchronizer                       ``scan_shift``, no hold check;         ``omx_scan_shift.sdc``,
+                                   constant 1 in ``scan_capture``         ``omx_scan_capture.sdc``
 ``rx_rst_nN`` to the lane's        1204 ps in ``func``, 10,000 ps in      ``omx_func.sdc``,
-synchronizer                       ``scan_shift``, no hold check          ``omx_scan_shift.sdc``
-``test_mode`` and ``scan_en``      constant, 0 in ``func`` and 1 in       ``omx_func.sdc``,
-                                   ``scan_shift``                         ``omx_scan_shift.sdc``
+synchronizer                       ``scan_shift``, no hold check;         ``omx_scan_shift.sdc``,
+                                   constant 1 in ``scan_capture``         ``omx_scan_capture.sdc``
+``test_mode`` and ``scan_en``      constant, 0 in ``func``, 1 in          ``omx_func.sdc``,
+                                   ``scan_shift``, ``test_mode`` 1 and    ``omx_scan_shift.sdc``,
+                                   ``scan_en`` 0 in ``scan_capture``      ``omx_scan_capture.sdc``
+change of ``scan_en`` between      4000 ps after the ``scan_clk`` edge    ``omx_scan_enable_budget.tcl``,
+shift and capture                  at the latest, not before it; timed    read by the flat report and the
+                                   by the project's flat report           top's ECO round
 on-chip variation                  5% early and late on cells and nets    ``omx_derate.sdc``
 derate of the SRAM macros          10%, since their views are typical     ``omx_macro_derate.sdc``
                                    only
@@ -317,16 +347,16 @@ least as well, or the drop below no longer holds.
 
 The limit of 3% static drop per rail is shared between the levels, because
 their drops add. The sign-off command solves the drop at the typical corner
-at the power of the workload run, and reports it as 0.16% in the lane and
-1.94% at the top of its 0.7 V supply.
+at the power of the workload run, and reports it as 0.19% in the lane and
+1.95% at the top of its 0.7 V supply.
 
 ==============================  =====================  =======================
 level                           share of 3% at 0.63 V  static drop, worst rail
-                                                       (``release_1_0``)
+                                                       (``release_1_1``)
 ==============================  =====================  =======================
-``omx_lane``                    0.5%, 3.2 mV           1.125 mV
-``omx``                         2.5%, 15.8 mV          13.592 mV
-both levels, worst cases added  3%, 18.9 mV            14.717 mV
+``omx_lane``                    0.5%, 3.2 mV           1.319 mV
+``omx``                         2.5%, 15.8 mV          13.628 mV
+both levels, worst cases added  3%, 18.9 mV            14.947 mV
 ==============================  =====================  =======================
 
 The SRAM read powers used for IR are the estimates of the requirements,
@@ -337,21 +367,22 @@ the stated power in the drop analysis (6.02 mW a bank, 7.35 mW a regfile,
 3.99 mW for the calendar).
 
 The top's power in the workload run (17.7 us of simulated traffic) is
-77.53 mW, made up as follows:
+78.11 mW (77.53 mW in release 1.0), made up as follows:
 
 ===========================================  =========
-part (sign-off of ``omx``, ``release_1_0``)  power
+part (sign-off of ``omx``, ``release_1_1``)  power
 ===========================================  =========
-top cells                                    13.05 mW
+top cells                                    13.32 mW
 nine SRAM macros, Liberty power              32.81 mW
 SRAM estimates added                         22.00 mW
-four lanes, 2.42 mW each (sign-off of        9.67 mW
+four lanes, 2.49 mW each (sign-off of        9.98 mW
 ``omx_lane``)
-total                                        77.53 mW
+total                                        78.11 mW
 ===========================================  =========
 
 The macro figures rest on typical-only views and are estimates. Without
-the added estimates the figure is 55.53 mW.
+the added estimates the figure is 56.11 mW. The lane's capture pads and
+the top's ``scan_clk`` branch and hold buffers of release 1.1 add 0.58 mW.
 
 Scan
 ====
@@ -376,8 +407,8 @@ flops of each reset synchronizer. Each scan flop passes its scan input to
 an inverted output, so bits are inverted at every flop along a chain. The
 chain order is written by the scan stitch to ``reports/scan_chains.txt`` in
 each level's build folder. The chain lengths come from that report in the
-run ``release_1_0``, where the project's scan shift simulation passed on
-both levels' final netlists.
+run ``release_1_1`` (the same as in release 1.0), where the project's scan
+shift and capture simulations passed on both levels' final netlists.
 
 =================  ===============  ============  ===========================================
 state              ``test_mode``    ``scan_en``   behaviour
@@ -387,17 +418,136 @@ shift              1                1             every flop on ``scan_clk``, th
                                                   core root mux and each lane's rx mux, takes
                                                   its scan input, and every clock gate is
                                                   open. The reset synchronizers are bypassed.
+capture            1                0             one ``scan_clk`` pulse. Every flop takes its
+                                                  functional input, the clock gates follow
+                                                  their functional enables, and the SRAMs read
+                                                  and write on ``scan_clk``
 =================  ===============  ============  ===========================================
 
-Release 1.0 constrains and signs off shift only (mode ``scan_shift``).
-The capture mode of release 1.1 (``scan_capture``: one ``scan_clk`` pulse
-with ``scan_en`` at 0, ``core_clk`` and the line clocks held low, the
-resets held inactive) is specified in *Zokor-OMX specification*, section
-Test modes, and is constrained, built into the clock tree, timed and
-simulated at the latest commit, but not yet signed off. Its figures so far
-are in the run record ``capture_build``. A capture section of these notes,
-with the pin states, the balance window per lane and corner and the
-registers that the test program must mask, follows with the release run.
+Release 1.0 signed off shift only (mode ``scan_shift``). Release 1.1 adds
+capture (mode ``scan_capture``), specified in *Zokor-OMX specification*,
+section Test modes.
+
+Capture
+-------
+
+A pattern is a load, one capture pulse and an unload, which overlaps the
+next load. The pins stand as follows through the whole pattern:
+
+==================================  ==========================================================
+pin                                 state
+==================================  ==========================================================
+``test_mode``                       1 from before the first load to after the last unload
+``core_clk``, ``rx_clk0`` to        held low
+``rx_clk3``
+``core_rst_n``, ``rx_rst_n0`` to    held high (inactive)
+``rx_rst_n3``
+``scan_en``                         1 for the shift pulses of the load and the unload, 0 for
+                                    the capture pulse
+``scan_clk``                        1,937 shift pulses, one capture pulse, 1,937 shift pulses;
+                                    at least 10 ns between rising edges, and the data taken at
+                                    the rising edge
+``scan_in``, ``odu_ready``,         driven by the tester within the test-mode port budget,
+``rx_data0`` to ``rx_data3``        4000 ps after a ``scan_clk`` edge at the latest
+``scan_out``, ODU outputs           compared by the tester; valid 4000 ps after the edge
+==================================  ==========================================================
+
+``scan_en`` falls after the last shift edge of the load and rises after the
+capture edge, within the same 4000 ps budget as the other signal ports. The
+constraints of every mode hold ``scan_en`` constant, so the sign-off does
+not time its change; the flat report times it from the port to all 17,670
+SE pins of both levels, scan flops and clock gates. In the release run it
+met this budget with 4164.6 ps of setup margin at SS and 21.1 ps of hold
+margin at FF.
+
+The reset synchronizers are bypassed by ``test_mode``, so each reset pin
+feeds one scan flop of its domain: ``core_reset_trunk`` at the top and
+``rx_reset`` in each lane. With the pins held inactive these flops capture
+the inactive level, whatever was loaded into them. The two flops of each
+synchronizer are not on a chain. The SRAMs are written during shift and
+capture whenever the loaded state enables a write, so their contents after
+a scan test are unknown. A core reset after the test runs the
+initialization sweep, which writes ``u_queue_state``, ``u_credit`` and
+``u_calendar`` again (*Zokor-OMX specification*, section Domains); the
+frame buffer needs no initial contents. The block has no memory self-test.
+
+Clock balance in capture
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In capture each lane takes ``scan_clk`` on two pins: its core registers
+through the top's root mux and core trunk at the lane's ``core_clk`` pin,
+its rx registers through the top's ``scan_clk`` branch at the lane's
+``scan_clk`` pin. The top builds that branch as a tree of its own, grown per
+lane so that the lane's two trees reach their registers together
+(*Zokor-OMX specification*, section Capture clock balance). The lane was
+signed off against the arrival range below at each pin, and the top's
+clock report checks the real arrivals against it and the difference of the
+two mean register arrivals against the balance window. Figures from the
+capture clock report of the release run, derated early to late, counted
+from the ``scan_clk`` port:
+
+========  ========  ====================  ====================  ================
+corner    lane      ``core_clk`` pin      ``scan_clk`` pin      rx minus core
+========  ========  ====================  ====================  ================
+SS        budget    200 to 260 ps         196 to 286 ps         within 15 ps
+          0         214.4 to 250.7 ps     228.7 to 264.0 ps     -0.2 ps
+          1         211.6 to 247.3 ps     226.5 to 261.4 ps     +0.6 ps
+          2         215.6 to 251.9 ps     218.3 to 252.2 ps     -13.2 ps
+          3         210.6 to 246.3 ps     226.3 to 261.2 ps     +1.6 ps
+TT        budget    152 to 198 ps         146 to 216 ps         within 12 ps
+          0         164.0 to 190.9 ps     175.9 to 201.9 ps     +4.0 ps
+          1         160.9 to 187.3 ps     173.8 to 199.4 ps     +5.0 ps
+          2         162.9 to 189.3 ps     166.3 to 191.0 ps     -5.4 ps
+          3         160.0 to 186.3 ps     169.2 to 194.2 ps     +1.3 ps
+FF        budget    124 to 163 ps         117 to 176 ps         within 10 ps
+          0         135.6 to 157.0 ps     144.8 to 165.2 ps     +4.6 ps
+          1         132.5 to 153.3 ps     142.8 to 162.8 ps     +5.8 ps
+          2         133.2 to 153.8 ps     135.8 to 154.9 ps     -2.5 ps
+          3         131.7 to 152.4 ps     136.0 to 155.1 ps     -0.5 ps
+========  ========  ====================  ====================  ================
+
+Lane 2 takes its ``scan_clk`` pin earliest, since its chain is one stage
+short of its target at SS: one more stage of about 27 ps would leave it
+further off. Its rx registers lead its core registers by 13.2 ps at SS,
+inside the window of 15 ps. The lane closes its crossings in capture with
+the launch at the earliest arrival of one pin and the capture at the latest
+of the other, so a chip that clocks these pins anywhere within the budget
+keeps the lane's capture timing. Its capture hold slack is +32.6 ps at SS,
++19.4 ps at TT and +8.3 ps at FF (sign-off of ``omx_lane``); the top's is
++34.5, +22.8 and +14.0 ps.
+
+Registers fed by an SRAM
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register whose captured value depends on an SRAM output, through logic
+or through a clock gate's enable, captures a value that the tester cannot
+predict, since the memory contents are unknown (see above). The test
+program must mask these bits at unload. The hand-off set lists each of them
+with its macro (``omx_capture_macro_dependent.txt``), and the chain report
+of each level gives the bit's chain and position. The lanes have no such
+register.
+
+==============================================  =============================================
+macro                                           flops whose capture depends on its output
+==============================================  =============================================
+``u_frame_buffer.u_bank0.u_macro`` to           128 each, the read data register
+``u_frame_buffer.u_bank5.u_macro``              ``u_frame_buffer.fb_read_data``
+``u_queue.u_interleaver.u_calendar.u_macro``    27
+``u_queue.u_interleaver.u_credit.u_macro``      305
+``u_queue.u_queue_state.u_macro``               1,313
+all nine, each flop counted once                1,772
+==============================================  =============================================
+
+A flop can depend on several macros, so the rows add up to more than the
+last. The largest groups are ``u_queue.next_slot`` (896 bits),
+``u_frame_buffer.fb_read_data`` (768) and the queue manager's and the
+interleaver's per-client bitmaps (128 bits each).
+
+Every other scan flop of both levels captures a value that follows from the
+loaded state and the input pins alone. The project's capture simulation
+compares all of them, and these as well where the macro outputs were known
+to the simulation, with the RTL's next state (*Verification*,
+section Scan capture).
 
 Sign-off coverage
 =================
@@ -410,19 +560,21 @@ its power and its routed views.
 ==============================  ==========================================  ==========================================
 check                           ``omx_lane``                                ``omx``
 ==============================  ==========================================  ==========================================
-verdict (``release_1_0``)       SIGNOFF PASS                                SIGNOFF PASS
+verdict (``release_1_1``)       SIGNOFF PASS                                SIGNOFF PASS
 testbench, coverage, mutants,   on RTL, synthesized and final netlists      on RTL, synthesized and final netlists
 gate simulation
 equivalence with the RTL        with ``scan_en`` at 0, scan outputs not     with ``scan_en`` at 0, scan outputs not
                                 compared                                    compared
-clock-domain crossings          structure only, ``scan_shift`` not          crossings inside the lanes not seen,
+clock-domain crossings          structure only, in ``func`` and             crossings inside the lanes not seen, in
+                                ``scan_capture``; ``scan_shift`` not        ``func`` and ``scan_capture``;
                                 searched                                    ``scan_shift`` not searched
-setup and hold                  both modes at SS, TT and FF, extracted,     the lanes timed by their views: the
-                                5% OCV                                      functional arcs, and in ``scan_shift``
-                                                                            the arcs of the lane's ``scan_clk``
-                                                                            pin. Paths inside a lane are not timed
+setup and hold                  the three modes at SS, TT and FF,           the lanes timed by their views: the
+                                extracted, 5% OCV; in ``scan_capture``      functional arcs, and in the test modes
+                                under the top's arrival range on both       the arcs of the lane's ``scan_clk``
+                                capture clocks                              pin. Paths inside a lane are not timed.
+                                                                            ``scan_en`` is constant in every mode
 SRAM timing and power           none in the lane                            typical-only views, derated 10%
-DRC                             13,504 markers in 13 rules that stock       72,183 markers in 18 rules that stock
+DRC                             13,560 markers in 13 rules that stock       72,784 markers in 18 rules that stock
                                 blocks break too are not judged             blocks break too are not judged. The deck
                                                                             ran on 106 of 527 windows, and the SRAMs
                                                                             are black boxes
@@ -441,34 +593,50 @@ top's run sees only through the lane views. They run on the final layouts
 of both levels together (``make layout-reports``).
 
 =============================================  ================================  =========  ======
-report (``release_1_0``)                       figure                            limit      result
+report (``release_1_1``)                       figure                            limit      result
 =============================================  ================================  =========  ======
-flat timing over top and lanes, ``func``       setup +35.5 ps at SS, hold        0          pass
-                                               +10.1 ps at FF
-flat timing over top and lanes,                setup +81.2 ps at SS, hold        0          pass
-``scan_shift``                                 +29.7 ps at SS, +10.1 ps at FF
-Gray-bus spread, worst of 8 buses, SS          101.1 ps                          250 ps     pass
+flat timing over top and lanes, ``func``       setup +39.7 ps at SS, hold        0          pass
+                                               +11.0 ps at FF
+flat timing over top and lanes,                setup +81.8 ps at SS, hold        0          pass
+``scan_shift``                                 +34.1 ps at SS, +11.0 ps at FF
+flat timing over top and lanes,                setup +5371.0 ps at SS, hold      0          pass
+``scan_capture``                               +34.1 ps at SS, +11.0 ps at FF;
+                                               7,768 of 7,768 crossing ends
+                                               with a hold check
+``scan_en`` to 17,670 SE pins under its        setup +4164.6 ps at SS, hold      0          pass
+budget, ``scan_capture``                       +62.7 ps at SS, +21.1 ps at FF
+capture clock balance, rx minus core           -13.2 to +1.6 ps at SS, -5.4 to   15, 12,    pass
+registers, worst lane                          +5.0 ps at TT, -2.5 to +5.8 ps    10 ps
+                                               at FF
+capture clock pins against the budget          all 8 pins at 3 corners within    budget     pass
+Gray-bus spread, worst of 8 buses, SS          118.6 ps (release 1.0: 101.1)     250 ps     pass
+scan capture simulation, bits compared         36,264 lane, 210,312 top, no      all        pass
+                                               mismatch, none left out
 =============================================  ================================  =========  ======
 
 The clock figures of these reports are in the section Clocks. In the same
 run the SLVT share was 2.5% of the cells of both levels (limit 32%), and
-the four-state check on the final netlists and the scan shift simulation
-passed.
+the four-state check on the final netlists, the latency harness and the
+scan shift simulation passed.
 
 Open items
 ==========
 
-The pending list (``signoff/pending``) is empty after the run
-``release_1_0``. These items remain open outside the sign-off checks.
+No sign-off item is pending after the run ``release_1_1`` (the pending
+list ``signoff/pending`` is absent). These items remain open outside the
+sign-off checks.
 
 ====================================  ==================================================================
 item                                  state
 ====================================  ==================================================================
-planned size                          59,480 routed cells against the 102,000 of the requirements. The
+planned size                          62,546 routed cells against the 102,000 of the requirements. The
                                       corrected size is given in *Zokor-OMX specification*, section
                                       Planned size
-clock figures at TT                   the clock report gives TT figures since release 1.1's
-                                      work, not yet for a release build
-scan capture                          constrained, timed and simulated at the latest commit
-                                      (run ``capture_build``), not yet signed off
+Gray-bus spread                       118.6 ps at SS against 101.1 ps in release 1.0 (limit 250 ps). The
+                                      capture pads add about 130 ps to every bit of a bus, and the 5%
+                                      early and late derates count a tenth of that again as spread
+``core_clk`` skew                     51.8 ps at SS against 41.3 ps in release 1.0 (limit 100 ps), from
+                                      the top's own tree on the rebuilt lane views
+memory test                           the block has no memory self-test; the SRAM contents are unknown
+                                      after a scan test, and a core reset rewrites the state memories
 ====================================  ==================================================================

@@ -723,7 +723,11 @@ constraints state by case analysis. The clock gates keep SE on ``scan_en``,
 so their gating checks are timed under ``scan_clk`` in capture. The SRAMs are
 clocked by the core tree, so they read and write under ``scan_clk`` in
 capture, and their pin paths are timed at 10 ns. The port budgets of both
-test modes are 4000 ps each way against ``scan_clk``.
+test modes are 4000 ps each way against ``scan_clk``. ``scan_en`` changes
+after the last shift edge and after the capture edge under the same budget.
+The constraints of each mode hold it constant, so the top's ECO round and
+the flat report time its change to every SE pin under that budget
+(``constraints/omx_scan_enable_budget.tcl``).
 
 In ``scan_capture`` every path between registers is a single-clock path of
 ``scan_clk``, so no crossing constraint applies. The Gray pointers into their
@@ -778,6 +782,10 @@ capture layout gave over the four lanes (run ``capture_trial``: 209.1 to
 widened by about 9, 7 and 5 ps on each side. The ``scan_clk`` ranges are the
 same ranges moved by the lane's core insertion less its rx insertion (11, 6
 and 3 ps) and widened by the balance window on each side.
+In release 1.1 (run ``release_1_1``) every lane pin lies within these
+ranges at SS, TT and FF, and the worst lane's rx minus core is -13.2 ps at
+SS, -5.4 ps at TT and +5.8 ps at FF. The figures per lane are in
+*Integration of omx*, section Clock balance in capture.
 
 Under these ranges the shortest crossings miss hold by up to 50 ps, since
 5% derates on two unshared trees of about 290 ps at FF already cost about

@@ -394,7 +394,7 @@ macro                                          flops whose capture depends on it
 all nine                                       1,772
 =============================================  =================================
 
-The figures below come from the final netlists of release 1.0. Each level
+The figures below come from the final netlists of release 1.1. Each level
 runs seeds 1, 2 and 3 with four patterns each (``SEEDS`` and
 ``PATTERNS`` change them). With an empty simulator cache at four threads
 the lane takes about 5 s and the top about 30 s.
@@ -582,6 +582,13 @@ ps at SS, hold +25.1 ps at FF). With the budget set to 8000 ps in a copy of
 the report it failed: ``flat scan_capture SS scan_en setup slack -276.1
 ps, 17670 of 17670 SE pins timed FAIL`` and ``flat timing scan_capture SS:
 FAIL (1 checks)``.
+
+On the layouts of the first release 1.1 build (run record
+``release_1_1``), made before the check existed, it failed without any
+change: ``flat scan_capture FF scan_en hold slack -21.4 ps, 17670 of 17670
+SE pins timed FAIL`` (-17.2 ps at SS), at ``core_reset_trunk``, whose SE
+pin took ``scan_en`` straight from its port buffer. The top's ECO round now
+times ``scan_en`` under the same budget (``eco_time_scan_enable``).
 
 Known weaknesses
 ================

@@ -27,6 +27,10 @@ closing_run (release)     ``omx_lane``   GDS     +88    0        +9.3   0       
 closing_run (release)     ``omx``        GDS     +42    0        +11.0  0          0       0           24,698 (53%, with macros)
 capture_build             ``omx_lane``   GDS     +70    0        +10.4  0          0       0           1,643 (65%)
 capture_build             ``omx``        GDS     +39    0        +13.1  0          0       0           24,890 (53%, with macros)
+release_1_1, first        ``omx_lane``   GDS     +82    0        +11.0  0          0       0           1,642 (65%)
+release_1_1, first        ``omx``        GDS     +40    0        +9.8   0          0       0           24,933 (53%, with macros)
+release_1_1 (release)     ``omx_lane``   GDS     +82    0        +11.0  0          0       0           1,642 (65%)
+release_1_1 (release)     ``omx``        GDS     +40    0        +14.6  0          0       0           24,955 (53%, with macros)
 ========================  =============  ======  =====  =======  =====  =========  ======  ==========  ========================
 
 The records:
@@ -62,3 +66,9 @@ The records:
 - ``capture_build.rst``: the mode ``scan_capture`` at both levels in the
   working build folder, the capture balance of the top's ``scan_clk``
   branch, the lane's capture pads, and what is left before release 1.1.
+- ``release_1_1.rst``: two whole ``make signoff`` runs of release 1.1 from
+  fresh clones. The first (``67c3570``) gives SIGNOFF PASS, and the later
+  timing of ``scan_en`` fails on its layouts; the second (``7d47ee0``, with
+  the ECO round's fix) gives SIGNOFF PASS in the three modes with every
+  project report passing, and is released as ``d53b7c5`` with its release
+  runs and hand-off set.

@@ -12,27 +12,26 @@ and placed four times in the top `omx` (core clock 1.0625 GHz, deskew
 control, delineator, configuration, queue manager, interleaver, block builder
 and nine SRAM macros).
 
-![routed top level](runs/images/omx_release.png)
+![routed top level](runs/images/omx_release_1_1.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the integration notes are in
 [doc/integration.rst](doc/integration.rst), and the review table is in
 [doc/design_review.rst](doc/design_review.rst).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `79682ae`, built from a fresh clone with an empty
-build folder by `make signoff` (record in `runs/closing_run.rst`), then
-judged by the sign-off command with `--release` at each level, and handed
-off by `make handoff` (`runs/release_1_0.rst`). Both levels give SIGNOFF
-PASS under the release bars, and every project report passes. Later commits
-add the recorded figures, the run records and documents, and two lines a
-lane to the clock report (`a72743f`, run again on the release layouts).
+Release 1.1 is commit `d53b7c5`. It adds the test mode `scan_capture`
+(one `scan_clk` pulse with `scan_en` low between shifts) at both levels. A
+fresh clone of `7d47ee0` with an empty build folder ran `make signoff
+SIGNOFF_FLAGS=--record`; its figures were committed as `d53b7c5`, the
+sign-off command judged that build with `--release` at each level, and
+`make handoff` built the hand-off set from that commit (record in
+`runs/release_1_1.rst`). Both levels give SIGNOFF PASS in `func`,
+`scan_shift` and `scan_capture` under the release bars, and every project
+report passes. Later commits add the run records and documents only.
 
-## Release 1.1, in progress
-
-Release 1.1 adds the test mode `scan_capture` (one `scan_clk` pulse with
-`scan_en` low between shifts) at both levels. Landed so far:
+What release 1.1 adds:
 
 - the mode in the specification (section Test modes) and the review rows
   C1 to C4, with the clock budget between the levels per corner
@@ -45,58 +44,68 @@ Release 1.1 adds the test mode `scan_capture` (one `scan_clk` pulse with
   grown per lane to the lane's balance (`flow/scan_clock_branch.tcl`), and
   equal capture pads on every bit of each crossing bus of the lane, and on
   its scan outputs (`flow/capture_pads.tcl`);
-- the flat report in `scan_capture` with its check that every crossing end
-  keeps a hold check, the capture clock report per lane and corner against
-  the budget, TT figures in the clock report;
+- the flat report in `scan_capture`, with its check that every crossing
+  end keeps a hold check and the timing of `scan_en` to every SE pin under
+  its budget (also timed in the top's ECO round); the capture clock report
+  per lane and corner against the budget; TT figures in the clock report;
 - the capture simulation through every chain of both levels' final
-  netlists against the RTL (`make scan-capture`);
-- the three handshake mutants examined again on the current RTL;
-- capture constraints and the list of capture registers fed by SRAM
-  outputs in the hand-off set, which is now built only from a committed
-  tree; `scripts/worst_paths.py` for the run records.
+  netlists against the RTL (`make scan-capture`), and the list of the 1,772
+  top flops fed by SRAM outputs that a test program must mask;
+- the capture SDC of both levels and that list in the hand-off set, which
+  is built only from a committed tree; `scripts/worst_paths.py` for the
+  run records; the integration notes' capture section.
 
-The figures of this work come from the run `capture_build`
-(`runs/capture_build.rst`), made in the working build folder: every project
-report passed, including both capture simulations, and each level's
-sign-off failed only its `record` check (and the top its `levels` check,
-which follows from the lane's), because the new mode adds timed endpoints
-and exceptions. Two changes of the lane came after that run and have been
-judged by a sign-off slack run only (setup +87.5 ps, hold +10.2 ps in
-`func` and +8.3 ps in `scan_capture`). Open: the clean build of the
-latest commit with `make signoff SIGNOFF_FLAGS=--record`, the release runs,
-the hand-off of release 1.1, and the capture section of the integration
-notes with the release figures. The `record` rows in `signoff/pending`
-stand until that build. The Gray-bus spread grew from 101.1 to 118.0 ps at
-SS (limit 250 ps), because the derates act on the padded paths.
+Against release 1.0, `func` setup and hold are as good or better at the
+top and flat (top +46.3/+14.0 ps, flat +39.7/+11.0 ps), and the lane's
+hold is better (+10.2 ps in `func`), but three figures are worse: the lane's
+setup (+87.5 ps against +87.7 ps, the same crossing-bound path), the
+`core_clk` skew (51.8 ps against 41.3 ps, limit 100 ps) and the Gray-bus
+spread (118.6 ps against 101.1 ps, limit 250 ps), which grows because the
+5% derates act on the capture pads. These are open (section State).
+
+## Release 1.0
+
+Release 1.0 is commit `79682ae`, built from a fresh clone with an empty
+build folder by `make signoff` (record in `runs/closing_run.rst`), then
+judged by the sign-off command with `--release` at each level, and handed
+off by `make handoff` (`runs/release_1_0.rst`). Both levels give SIGNOFF
+PASS in `func` and `scan_shift` under the release bars, and every project
+report passes. Its hand-off manifest names `79682ae-dirty`, since the
+recorded figures had been rewritten in the tree that built it; release 1.1
+commits them first.
 
 ## Targets and results
 
-Figures in this section are release 1.0's and come from that build: the
-sign-off command's reports of both
+Figures in this section are release 1.1's and come from its build (run
+record `runs/release_1_1.rst`): the sign-off command's reports of both
 levels, the project's layout reports on the same layouts, the testbench and
-the latency harness. Figures that rest on the SRAM macros' typical-only
-views are estimates. Slack is the worst over both modes and the SS, TT and
-FF corners.
+the latency harness. Release 1.0's figures stand beside them. Figures that
+rest on the SRAM macros' typical-only views are estimates. Slack is the
+worst over the three modes and the SS, TT and FF corners.
 
-| target | limit | `omx_lane` | `omx` | state |
-|---|---|---|---|---|
-| sign-off command | SIGNOFF PASS | PASS | PASS | signed off |
-| setup, both modes, with OCV | slack >= 0 | +87.7 ps | +42.3 ps | met |
-| hold, both modes, SS, TT and FF | slack >= 0 | +9.3 ps | +11.0 ps | met |
-| flat timing over top and lanes | slack >= 0 | | setup +35.5 ps, hold +10.1 ps | met |
-| core_clk skew over top and lanes | 100 ps | 24 ps | 41.3 ps | met |
-| core_clk insertion delay | 595 ps | 219 ps (mean) | 492.1 ps | met |
-| rx_clk skew, each lane | 80 ps | | 13.5 ps | met |
-| rx_clk insertion from the lane pin | 350 ps | | 233.9 to 234.2 ps | met |
-| Gray-bus spread, worst of 8 buses | 250 ps | | 101.1 ps | met |
-| SLVT share of cells | 32% | 0.3% | 4.6% (whole 2.5%) | met |
-| static IR drop per rail | 0.5% lane, 2.5% top | 0.16% | 1.94% | met |
-| selection to first word | 8 cycles | | 8 cycles | met, no margin |
-| occupancy update and next choice | 2 cycles | | 2 cycles | met |
-| core cycles per payload block | at most 12.0 | | 12.000 | met |
-| data blocks in per core cycle | at least 1.98 | | 1.9868 | met |
-| die area (frozen outline) | 2,742 / 48,871 um2 | 2,741.5 um2 | 48,871 um2 | met |
-| placed cells, four lanes and top | about 102,000 (estimate) | 7,380 each | 29,960 (whole 59,480) | estimate corrected, see below |
+| target | limit | `omx_lane` | `omx` | release 1.0 (lane / top) | state |
+|---|---|---|---|---|---|
+| sign-off command | SIGNOFF PASS | PASS | PASS | PASS / PASS | signed off |
+| setup, every mode, with OCV | slack >= 0 | +87.5 ps | +46.3 ps | +87.7 / +42.3 ps | met |
+| hold, every mode, SS, TT and FF | slack >= 0 | +8.3 ps (`func` +10.2) | +14.0 ps | +9.3 / +11.0 ps | met |
+| flat timing over top and lanes, `func` | slack >= 0 | | setup +39.7 ps, hold +11.0 ps | +35.5 / +10.1 ps | met |
+| flat timing, `scan_capture` | slack >= 0 | | hold +34.1 ps SS, +11.0 ps FF | not timed | met |
+| `scan_en` to every SE pin, `scan_capture` | slack >= 0 | | setup +4164.6 ps, hold +21.1 ps | not timed | met |
+| capture balance, rx minus core registers | 15 / 12 / 10 ps (SS / TT / FF) | | -13.2 / -5.4 / +5.8 ps (worst lane) | not built | met |
+| scan capture simulation | every bit | 36,264 bits | 210,312 bits | not run | met |
+| core_clk skew over top and lanes | 100 ps | 24 ps | 51.8 ps | 24 / 41.3 ps | met, worse than 1.0 |
+| core_clk insertion delay | 595 ps | 217 ps (mean) | 493.5 ps | 219 / 492.1 ps | met |
+| rx_clk skew, each lane | 80 ps | | 13.5 ps | 13.5 ps | met |
+| rx_clk insertion from the lane pin | 350 ps | | 234.3 to 234.7 ps | 233.9 to 234.2 ps | met |
+| Gray-bus spread, worst of 8 buses | 250 ps | | 118.6 ps | 101.1 ps | met, worse than 1.0 |
+| SLVT share of cells | 32% | 0.5% | 4.5% (whole 2.5%) | 0.3 / 4.6% | met |
+| static IR drop per rail | 0.5% lane, 2.5% top | 0.19% | 1.95% | 0.16 / 1.94% | met |
+| selection to first word | 8 cycles | | 8 cycles | 8 cycles | met, no margin |
+| occupancy update and next choice | 2 cycles | | 2 cycles | 2 cycles | met |
+| core cycles per payload block | at most 12.0 | | 12.000 | 12.000 | met |
+| data blocks in per core cycle | at least 1.98 | | 1.9868 | 1.9868 | met |
+| die area (frozen outline) | 2,742 / 48,871 um2 | 2,741.5 um2 | 48,871 um2 | the same | met |
+| placed cells, four lanes and top | about 102,000 (estimate) | 7,987 each | 30,598 (whole 62,546) | 7,380 / 29,960 | estimate corrected, see below |
 
 The skew, insertion, Gray, flat-timing and latency figures come from the
 project's own reports (`make layout-reports`, `make latency`), since the
@@ -109,18 +118,27 @@ chosen to come nearest. The specification gives the corrected size by unit
 
 ## State
 
-Release 1.0 is signed off: SIGNOFF PASS on `omx_lane` and `omx`, with
-the die-area goals, the recorded figures and the flat timing, clock, Gray,
-SLVT, scan-shift, four-state and latency reports all passing. At the
-latest commit the capture mode of release 1.1 is built but not yet signed
-off (section Release 1.1): `signoff/pending` holds the `record` rows of
-both levels and the top's `levels` row until its closing run.
+Release 1.1 is signed off: SIGNOFF PASS on `omx_lane` and `omx` in
+`func`, `scan_shift` and `scan_capture`, with the die-area goals, the
+recorded figures and the flat timing, clock, capture clock, Gray, SLVT,
+scan-shift, scan-capture, four-state and latency reports all passing.
+No sign-off item is pending (`signoff/pending` is absent).
+
+Open: three figures of release 1.0 are not kept. The Gray-bus spread is
+118.6 ps at SS against 101.1 ps: each bit of a crossing bus carries the
+same capture pad of about 130 ps, and the 5% early and late derates count
+about a tenth of it as spread. Recovering it needs a shorter spread before
+the pads (the bits' own routes) or a narrower capture budget, and a rebuild
+of both levels. The `core_clk` skew is 51.8 ps against 41.3 ps, in the
+top's own tree built again on the rebuilt lane views (earliest sink
+`u_queue.free_map[0]`). The lane's setup is +87.5 ps against +87.7 ps on
+the same crossing-bound path. All three meet their limits.
 
 Closed: the specification and interface, the review table with the cases of
 both reviews and those found later, the protocol models and the Python
 reference model, the full RTL, the testbench (12 runs, both figures met,
 coverage 99.5% of the top's lines and 100% of the lane's, mutant bars met at
-both levels), constraints for both modes and levels, the flow from RTL to
+both levels), constraints for the three modes at both levels, the flow from RTL to
 GDS at both levels with an ECO stage, the hand-off set, the integration
 notes and the project's reports. The RTL was frozen at commit `f15a80a`;
 one change followed, for the four-state reset check: the elastic buffer's
@@ -141,7 +159,11 @@ sign-off command adds the limits' SRAM power to each macro's Liberty power,
 so the top's IR was closed at about twice the stated SRAM power; the top's
 own timing reads the lanes' views, and paths inside a lane are timed only by
 the lane's run and by the flat report. In `func` the chip must hold
-`scan_clk` low, as the constraints assume.
+`scan_clk` low, as the constraints assume. The capture simulation has no
+delays, so it checks the logic of the capture edge, not its timing; the
+sign-off holds `scan_en` constant in every mode, and only the project's
+flat report and the top's ECO round time its change; a test program must
+mask the 1,772 top flops whose capture depends on an SRAM output.
 
 ## Building and testing
 
@@ -155,8 +177,9 @@ equivalence proof of the placed lane against the RTL, the early sign-off of
 both levels, the floorplan and scan check, the four-state reset check and the
 latency harness. `make signoff` rebuilds both levels from a clean checkout to
 GDS, runs the sign-off command on each and then the project's own layout
-reports (flat timing, clock report, Gray-bus spread, pin order, SLVT share,
-scan shift, four-state check on the netlists, latency). After a change that
+reports (flat timing in the three modes, clock and capture clock reports,
+Gray-bus spread, pin order, SLVT share, scan shift, scan capture, four-state
+check on the netlists, latency). After a change that
 moves the main figures, `make signoff SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars.
 The flow stops before detailed routing when the global route ends with any
@@ -167,8 +190,9 @@ Results go to `build/`.
 `make handoff` writes the hand-off set of both levels into `build/handoff/`
 from their final layouts. It holds the routed GDS, the final netlist, the
 SPEF at SS, TT and FF, the LEF abstract and the Liberty views at SS, TT and
-FF, the constraints of each mode as plain SDC, the placed pin order and,
-for the top, the Gray-bus spread report. The lane's views are the ones that
+FF, the constraints of each mode as plain SDC (the lane's capture SDC once
+per corner), the placed pin order and, for the top, the Gray-bus spread
+report and the list of flops whose capture depends on an SRAM output. The lane's views are the ones that
 the top is routed and signed off with. The top's views are written the same
 way, one corner a session and without a driving cell on the ports. The SDC
 files are the sign-off constraints with their sourced files and the mean
