@@ -8,9 +8,9 @@ set capture_core_pin {
     fast {124 163}
 }
 set capture_scan_pin {
-    slow {196 286}
-    typical {146 216}
-    fast {117 176}
+    slow {208 274}
+    typical {158 210}
+    fast {129 172}
 }
 
 # most that the mean arrival at a lane's rx registers may differ from the

@@ -678,6 +678,23 @@ corner is about 490 um from the pin. With RVT clock buffers the insertion
 there comes to about 605 ps (estimate from the design review), so the trunk
 uses LVT clock buffers and clock wires on M5 and above.
 
+Each SRAM clock pin is driven by a buffer of its own beside the macro, fed
+where the nearest register leaf is fed. A macro's clock pin loads its
+buffer many times more than a register, so a copy of the leaf's buffer
+clocked the macros 25 to 35 ps after the registers around them, and the
+banks set the tree's latest arrival (release 1.1: bank 1 at 493.5 ps
+against a register mean of about 458 ps at SS). The tree stage now gives
+each such buffer the clock buffer of the tree's list that brings the
+macro's arrival nearest the mean arrival of the registers on the same
+leaf.
+
+The top's tree is built with a skew bound of 40 ps, the tree's own skew and
+its reserve for routing together. With 60 ps the tree had room for skew on
+purpose, and the flat skew over the top, the SRAMs and the lanes moved from
+41.3 ps (release 1.0) to 51.8 ps (release 1.1) between two builds of the
+same design. Without that skew the top's setup rests on the repairs, which
+keep 30 ps of setup slack before routing and 45 ps in the ECO round.
+
 Rx trees
 --------
 
@@ -771,30 +788,54 @@ from its mean core-register arrival by more than the balance window.
 ==========  ==================  ==================  ================
 corner      ``core_clk`` pin    ``scan_clk`` pin    balance window
 ==========  ==================  ==================  ================
-SS          200 to 260 ps       196 to 286 ps       15 ps
-TT          152 to 198 ps       146 to 216 ps       12 ps
-FF          124 to 163 ps       117 to 176 ps       10 ps
+SS          200 to 260 ps       208 to 274 ps       15 ps
+TT          152 to 198 ps       158 to 210 ps       12 ps
+FF          124 to 163 ps       129 to 172 ps       10 ps
 ==========  ==================  ==================  ================
 
 The ``core_clk`` ranges are the arrivals that the top's first routed
 capture layout gave over the four lanes (run ``capture_trial``: 209.1 to
 250.4 ps at SS, 158.9 to 190.7 ps at TT and 129.4 to 157.1 ps at FF),
-widened by about 9, 7 and 5 ps on each side. The ``scan_clk`` ranges are the
-same ranges moved by the lane's core insertion less its rx insertion (11, 6
-and 3 ps) and widened by the balance window on each side.
+widened by about 9, 7 and 5 ps on each side. In release 1.1 the
+``scan_clk`` ranges were the same ranges moved by the lane's core insertion
+less its rx insertion (11, 6 and 3 ps) and widened by the balance window on
+each side, 90, 70 and 59 ps wide. That counted the balance twice, since the
+clock report bounds it on its own, and under those ranges the lane's ECO
+round padded about 460 elastic-buffer-to-deskew-FIFO paths for capture hold
+alone, which raised the lane's power by about 0.08 mW over release 1.0.
+Since release 1.1.1 the ``scan_clk`` ranges are the arrivals that the
+release 1.1 layout gave over the four lanes (218.3 to 264.0 ps at SS, 166.3
+to 201.9 ps at TT and 135.8 to 165.2 ps at FF), widened by 10, 8 and 7 ps
+on each side.
 In release 1.1 (run ``release_1_1``) every lane pin lies within these
 ranges at SS, TT and FF, and the worst lane's rx minus core is -13.2 ps at
 SS, -5.4 ps at TT and +5.8 ps at FF. The figures per lane are in
 *Integration of omx*, section Clock balance in capture.
 
-Under these ranges the shortest crossings miss hold by up to 50 ps, since
+Under these ranges the shortest crossings miss hold by up to 55 ps, since
 5% derates on two unshared trees of about 290 ps at FF already cost about
 29 ps. The lane therefore pads every bit of each crossing bus alike
 (``flow/capture_pads.tcl``): stages of ``BUFx2_ASAP7_75t_R`` are added
 ahead of each first-stage D pin of the bus until its worst bit keeps 12 ps
-of capture hold. Equal pads leave the bus's spread in ``func`` as it was,
-which the Gray-bus report checks. The pads stay within the 470 ps crossing
-bound.
+of capture hold. The pads stay within the 470 ps crossing bound.
+
+On the two Gray pointers of each lane the pads would cost the ``func``
+spread: the 5% early and late derates act on every pad, and in release 1.1,
+with about 130 ps of pads at SS on each bit, the worst bus grew from
+101.1 ps to 118.6 ps. Their pads therefore sit on a path that only the
+test modes select. Each bit's first stage takes D from an
+``AOI22x1_ASAP7_75t_R`` fed by the Gray register's QN: one AND takes QN
+with the inverted ``test_mode``, the other takes QN through the pads with
+``test_mode``. ``test_mode`` is constant in every mode, so the cell passes
+one input and cannot glitch, and the crossing keeps a single cell between
+the Gray register and its first stage in ``func``. The pads are added until
+the worst bit keeps 20 ps of capture hold, so that the hold repairs after
+routing find nothing to add to one bit alone. Every register of a Gray bus
+takes ``SDFHx4_ASAP7_75t_R``, so that the bits differ little by their
+registers' other loads, and the cells and nets of the functional path are
+held from later repairs. The equivalence check and the sign-off's
+crossing check take the cell as it is: its output equals the register's Q
+whatever ``test_mode`` is.
 
 Floorplan
 =========

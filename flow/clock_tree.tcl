@@ -77,6 +77,7 @@ foreach inst [$block getInsts] {
 # the nearest register leaf's buffer on the same feed, so that the macro is
 # clocked with the registers around it and loads no leaf of theirs.
 set index 0
+set sram_buffers {}
 foreach entry $sram_pins {
     lassign $entry iterm root
     lassign [$iterm getAvgXY] found x y
@@ -128,6 +129,7 @@ foreach entry $sram_pins {
     $buffer setLocation $buffer_x $y
     $buffer setPlacementStatus PLACED
     puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $name, fed as [$best getName]"
+    lappend sram_buffers [list $name [$best getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     incr index
 }
 detailed_placement
@@ -136,6 +138,50 @@ detailed_placement
 set clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# A twin of a register leaf's buffer drives the macro's clock pin, whose
+# load is many times a register's, so the macro would be clocked well after
+# the registers on its twin's leaf, and would set the tree's latest arrival.
+# Each twin takes the buffer of the tree's list that brings the macro's
+# arrival nearest the mean arrival of those registers.
+proc mean_late_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+foreach entry $sram_buffers {
+    lassign $entry name leaf macro_pin
+    set leaf_net [get_nets -of_objects [get_pins -of_objects [get_cells $leaf] -filter "direction == output"]]
+    set registers {}
+    foreach pin [get_pins -of_objects $leaf_net -filter "direction == input"] {
+        if {[get_property $pin is_clock]} {
+            lappend registers $pin
+        }
+    }
+    if {![llength $registers]} {
+        error "leaf $leaf of $name clocks no register"
+    }
+    set target [mean_late_arrival $registers]
+    set best ""
+    foreach master $clock_buffers {
+        replace_cell [get_cells $name] $master
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins $macro_pin] arrival_max_rise]
+        set distance [expr {abs($arrival - $target)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $master
+            set best_distance $distance
+            set best_arrival $arrival
+        }
+    }
+    replace_cell [get_cells $name] $best
+    puts [format "%s: %s, macro clock at %.1f ps against its registers' mean %.1f ps" \
+        $name $best $best_arrival $target]
+}
+estimate_parasitics -placement
+
 if {[info exists scan_branch_pins]} {
     build_scan_branch $scan_branch_source $scan_branch_iterms
 }

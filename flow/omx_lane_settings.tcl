@@ -43,12 +43,21 @@ set clock_cluster_diameter 20
 
 # capture pads: the first synchronizer stages of each crossing bus
 set capture_pad_buses {
-    read_pointer u_elastic_buffer.u_read_pointer_sync.stage1*
     rx_handshake u_elastic_buffer.u_rx_handshake.u_peer_sync.stage1*
-    write_pointer u_elastic_buffer.u_write_pointer_sync.stage1*
     core_handshake u_elastic_buffer.u_core_handshake.u_peer_sync.stage1*
     status u_status_sync.stage1*
 }
+# the Gray pointers, padded on a test-mode path with a wider margin, since
+# those pads cost the functional path nothing and the functional path is
+# held from the hold repairs after routing
+set capture_bypass_buses {
+    read_pointer u_elastic_buffer.u_read_pointer_sync.stage1*
+    write_pointer u_elastic_buffer.u_write_pointer_sync.stage1*
+}
+set capture_bypass_cell AOI22x1_ASAP7_75t_R
+set capture_bypass_register SDFHx4_ASAP7_75t_R
+set capture_select_cell INVx2_ASAP7_75t_R
+set capture_bypass_margin 20
 set capture_pad_ports {scan_out[0] scan_out[1]}
 set capture_pad_cell BUFx2_ASAP7_75t_R
 set capture_pad_margin 12

@@ -55,7 +55,10 @@ set chain_band 2.16
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_max_skew 60
+# The bound holds the tree's own skew and its reserve for routing. At 60 ps
+# the tree had room for skew on purpose, and the flat core skew moved from
+# 41.3 to 51.8 ps between two builds; at 40 ps it has none.
+set clock_max_skew 40
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 
@@ -69,7 +72,9 @@ set scan_branch_stages 12
 set scan_branch_stage_delay {SS 27.0 FF 15.0}
 
 # repair
-set setup_margin 10
+# Without skew on purpose the top's setup rests on the repairs, which keep
+# this margin before routing and eco_setup_margin in the ECO round.
+set setup_margin 30
 set hold_margin 4
 
 # ECO
@@ -78,7 +83,7 @@ set hold_margin 4
 # four of the top's endpoints lie under 12 ps at FF. The ECO also times
 # scan_en in capture under its budget, since the flop of the core reset
 # trunk takes scan_en straight from its port buffer.
-set eco_setup_margin 0
+set eco_setup_margin 45
 set eco_hold_margin 12
 set eco_time_scan_enable 1
 
