@@ -115,3 +115,37 @@ C4     high      No limit bound the new mode. The locked ``scan_clk`` entries an
                  have bound nothing in capture.                                    ``core_clk`` pin, has an entry of its own with the ``scan_clk``
                                                                                    limits.
 =====  ========  ================================================================  ================================================================  ================================================================
+
+Release 1.1 record
+==================
+
+The release 1.1 record was read against the targets of release 1.0, and
+four causes of figures that release 1.1 did not keep were found. Their
+fixes are in release 1.1.1.
+
+=====  ========  ================================================================  ================================================================  ================================================================
+id     severity  failing case                                                      fix                                                               covered by
+=====  ========  ================================================================  ================================================================  ================================================================
+C5     medium    Equal capture pads on a Gray bus keep its nominal spread in       The pointers' pads sit on a test-mode path: each bit's first      The Gray-bus report in func at SS and FF, the lane's sign-off in
+                 func, but the 5% early and late derates act on every pad: with    stage takes D from an AOI22 fed by the register's QN, straight    all three modes with its equivalence and crossing checks, and
+                 about 130 ps of pads at SS on each pointer bit, the worst bus     while test_mode is 0 and through the pads while it is 1. The      the capture simulation (run ``release_1_1_1``).
+                 grew from 101.1 ps (release 1.0) to 118.6 ps (release 1.1), and   bus's registers take one strong cell, the functional cells and
+                 a later hold repair padded two bits of one bus alone.             nets are held from later repairs, and the pads keep 20 ps of
+                                                                                   capture hold.
+C6     medium    Each SRAM clock pin hung on a copy of its nearest register        The tree stage gives each SRAM clock buffer the clock buffer      The clock report's core skew and insertion over the top, the
+                 leaf's buffer, which its large pin load slowed: the macros took   that brings the macro's arrival nearest the mean arrival of the   SRAMs and the lanes (run ``release_1_1_1``).
+                 the clock 25 to 35 ps after the registers around them and set     registers on the same leaf.
+                 the tree's latest arrival (bank 1 at 493.5 ps at SS in release
+                 1.1).
+C7     medium    With a 60 ps bound the top's tree had room for skew on purpose,   The top's tree is built under a 40 ps bound, with no skew on      The clock report and the top's sign-off setup slack (run
+                 so the flat core skew moved with each rebuild (41.3 ps in         purpose. Setup is kept by the repairs: 30 ps of margin before     ``release_1_1_1``).
+                 release 1.0, 51.8 ps in release 1.1 on lane views changed by the  routing and 45 ps in the ECO round.
+                 capture pads).
+C8     low       The lane's scan_clk pin ranges were the core_clk ranges moved by  The scan_clk pin ranges are the release 1.1 arrivals over the     The capture clock report against the budget at SS, TT and FF,
+                 the insertion difference and widened by the balance window on     four lanes widened by 10, 8 and 7 ps at SS, TT and FF (208 to     and the lane's sign-off in scan_capture and its power: 3 hold
+                 each side, which the clock report bounds on its own. Under them   274, 158 to 210 and 129 to 172 ps).                               buffers on those paths, 799 in all (run ``release_1_1_1``).
+                 the lane's repairs put hold buffers on 388 elastic-buffer paths
+                 into the deskew FIFO for capture hold alone: release 1.1's lane
+                 holds 947 hold buffers drawing 0.109 mW, against 434 and 0.028
+                 mW in release 1.0 (sign-off power of ``omx_lane``).
+=====  ========  ================================================================  ================================================================  ================================================================

@@ -801,15 +801,18 @@ widened by about 9, 7 and 5 ps on each side. In release 1.1 the
 less its rx insertion (11, 6 and 3 ps) and widened by the balance window on
 each side, 90, 70 and 59 ps wide. That counted the balance twice, since the
 clock report bounds it on its own, and under those ranges the lane's ECO
-round padded about 460 elastic-buffer-to-deskew-FIFO paths for capture hold
-alone, which raised the lane's power by about 0.08 mW over release 1.0.
+round put hold buffers on 388 elastic-buffer-to-deskew-FIFO paths for
+capture hold alone: release 1.1's lane holds 947 hold buffers drawing
+0.109 mW, against 434 and 0.028 mW in release 1.0 (sign-off power of
+``omx_lane``). Under the narrower ranges release 1.1.1 has 3 on those
+paths, and 799 in all.
 Since release 1.1.1 the ``scan_clk`` ranges are the arrivals that the
 release 1.1 layout gave over the four lanes (218.3 to 264.0 ps at SS, 166.3
 to 201.9 ps at TT and 135.8 to 165.2 ps at FF), widened by 10, 8 and 7 ps
 on each side.
-In release 1.1 (run ``release_1_1``) every lane pin lies within these
-ranges at SS, TT and FF, and the worst lane's rx minus core is -13.2 ps at
-SS, -5.4 ps at TT and +5.8 ps at FF. The figures per lane are in
+In release 1.1.1 (run ``release_1_1_1``) every lane pin lies within these
+ranges at SS, TT and FF, and the worst lane's rx minus core is -11.2 ps at
+SS, +6.9 ps at TT and +7.2 ps at FF. The figures per lane are in
 *Integration of omx*, section Clock balance in capture.
 
 Under these ranges the shortest crossings miss hold by up to 55 ps, since

@@ -31,6 +31,8 @@ release_1_1, first        ``omx_lane``   GDS     +82    0        +11.0  0       
 release_1_1, first        ``omx``        GDS     +40    0        +9.8   0          0       0           24,933 (53%, with macros)
 release_1_1 (release)     ``omx_lane``   GDS     +82    0        +11.0  0          0       0           1,642 (65%)
 release_1_1 (release)     ``omx``        GDS     +40    0        +14.6  0          0       0           24,955 (53%, with macros)
+release_1_1_1 (release)   ``omx_lane``   GDS     +91    0        +11.0  0          0       0           1,635 (65%)
+release_1_1_1 (release)   ``omx``        GDS     +74    0        +15.5  0          0       0           24,925 (53%, with macros)
 ========================  =============  ======  =====  =======  =====  =========  ======  ==========  ========================
 
 The records:
@@ -72,3 +74,9 @@ The records:
   the ECO round's fix) gives SIGNOFF PASS in the three modes with every
   project report passing, and is released as ``d53b7c5`` with its release
   runs and hand-off set.
+- ``release_1_1_1.rst``: the Gray pointers' capture pads moved to a
+  test-mode path, the SRAM clock buffers sized to their leaves, the top's
+  tree without skew on purpose and a narrower capture budget; one whole
+  ``make signoff`` from a fresh clone of ``4f82ea2`` gives SIGNOFF PASS in
+  the three modes with every project report passing, and is released as
+  ``7c02763`` with its release runs and hand-off set.

@@ -12,26 +12,56 @@ and placed four times in the top `omx` (core clock 1.0625 GHz, deskew
 control, delineator, configuration, queue manager, interleaver, block builder
 and nine SRAM macros).
 
-![routed top level](runs/images/omx_release_1_1.png)
+![routed top level](runs/images/omx_release_1_1_1.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the integration notes are in
 [doc/integration.rst](doc/integration.rst), and the review table is in
 [doc/design_review.rst](doc/design_review.rst).
 
-## Release 1.1
+## Release 1.1.1
 
-Release 1.1 is commit `d53b7c5`. It adds the test mode `scan_capture`
-(one `scan_clk` pulse with `scan_en` low between shifts) at both levels. A
-fresh clone of `7d47ee0` with an empty build folder ran `make signoff
-SIGNOFF_FLAGS=--record`; its figures were committed as `d53b7c5`, the
+Release 1.1.1 is commit `7c02763`. It is release 1.1 with four fixes found
+in release 1.1's record (review rows C5 to C8), so that its `func` timing,
+Gray-bus spread and `core_clk` tree stand against release 1.0's. A fresh
+clone of `4f82ea2` with an empty build folder ran `make signoff
+SIGNOFF_FLAGS=--record`; its figures were committed as `7c02763`, the
 sign-off command judged that build with `--release` at each level, and
 `make handoff` built the hand-off set from that commit (record in
-`runs/release_1_1.rst`). Both levels give SIGNOFF PASS in `func`,
+`runs/release_1_1_1.rst`). Both levels give SIGNOFF PASS in `func`,
 `scan_shift` and `scan_capture` under the release bars, and every project
 report passes. Later commits add the run records and documents only.
 
-What release 1.1 adds:
+The fixes:
+
+- the lane's two Gray pointers take their capture pads on a path that only
+  `test_mode` selects, through an AOI22 at each first-stage D pin, with one
+  strong register cell on every bit of a bus (`flow/capture_pads.tcl`);
+- each SRAM clock buffer is sized to clock its macro with the registers on
+  the same leaf (`flow/clock_tree.tcl`);
+- the top's tree is built under a 40 ps skew bound, with no skew on
+  purpose, and its repairs keep 30 ps of setup slack before routing and
+  45 ps in the ECO round (`flow/omx_settings.tcl`);
+- the lanes' `scan_clk` pin ranges in the capture budget are narrowed to
+  release 1.1's arrivals with 10, 8 and 7 ps on each side
+  (`constraints/omx_capture_budget.tcl`).
+
+Against release 1.0, every `func` setup and hold figure is kept or better
+(lane +97.6/+10.3 ps, top +83.5/+15.3 ps, flat +58.6/+11.0 ps), and so are
+the Gray-bus spread (97.6 ps against 101.1 ps), the `core_clk` skew and
+insertion (38.7 and 470.4 ps against 41.3 and 492.1 ps) and the outline.
+Three figures are still worse than release 1.0's, all within their limits:
+the rx trees (insertion up to 235.2 ps against 234.2 ps, skew 13.6 ps
+against 13.5 ps), the power (77.72 mW against 77.53 mW, in the lanes' hold
+buffers) with the lane's IR drop (0.19% against 0.16%), and the lane's
+SLVT share (0.4% against 0.3%). These are open (section State).
+
+## Release 1.1
+
+Release 1.1 is commit `d53b7c5` (record in `runs/release_1_1.rst`). It
+added the test mode `scan_capture` (one `scan_clk` pulse with `scan_en` low
+between shifts) at both levels, signed off in `func`, `scan_shift` and
+`scan_capture`:
 
 - the mode in the specification (section Test modes) and the review rows
   C1 to C4, with the clock budget between the levels per corner
@@ -55,13 +85,9 @@ What release 1.1 adds:
   is built only from a committed tree; `scripts/worst_paths.py` for the
   run records; the integration notes' capture section.
 
-Against release 1.0, `func` setup and hold are as good or better at the
-top and flat (top +46.3/+14.0 ps, flat +39.7/+11.0 ps), and the lane's
-hold is better (+10.2 ps in `func`), but three figures are worse: the lane's
-setup (+87.5 ps against +87.7 ps, the same crossing-bound path), the
-`core_clk` skew (51.8 ps against 41.3 ps, limit 100 ps) and the Gray-bus
-spread (118.6 ps against 101.1 ps, limit 250 ps), which grows because the
-5% derates act on the capture pads. These are open (section State).
+Release 1.1 did not keep the lane's setup (+87.5 ps against +87.7 ps), the
+`core_clk` skew (51.8 ps against 41.3 ps) and the Gray-bus spread (118.6 ps
+against 101.1 ps) of release 1.0; release 1.1.1 replaces it.
 
 ## Release 1.0
 
@@ -76,8 +102,8 @@ commits them first.
 
 ## Targets and results
 
-Figures in this section are release 1.1's and come from its build (run
-record `runs/release_1_1.rst`): the sign-off command's reports of both
+Figures in this section are release 1.1.1's and come from its build (run
+record `runs/release_1_1_1.rst`): the sign-off command's reports of both
 levels, the project's layout reports on the same layouts, the testbench and
 the latency harness. Release 1.0's figures stand beside them. Figures that
 rest on the SRAM macros' typical-only views are estimates. Slack is the
@@ -86,26 +112,27 @@ worst over the three modes and the SS, TT and FF corners.
 | target | limit | `omx_lane` | `omx` | release 1.0 (lane / top) | state |
 |---|---|---|---|---|---|
 | sign-off command | SIGNOFF PASS | PASS | PASS | PASS / PASS | signed off |
-| setup, every mode, with OCV | slack >= 0 | +87.5 ps | +46.3 ps | +87.7 / +42.3 ps | met |
-| hold, every mode, SS, TT and FF | slack >= 0 | +8.3 ps (`func` +10.2) | +14.0 ps | +9.3 / +11.0 ps | met |
-| flat timing over top and lanes, `func` | slack >= 0 | | setup +39.7 ps, hold +11.0 ps | +35.5 / +10.1 ps | met |
-| flat timing, `scan_capture` | slack >= 0 | | hold +34.1 ps SS, +11.0 ps FF | not timed | met |
-| `scan_en` to every SE pin, `scan_capture` | slack >= 0 | | setup +4164.6 ps, hold +21.1 ps | not timed | met |
-| capture balance, rx minus core registers | 15 / 12 / 10 ps (SS / TT / FF) | | -13.2 / -5.4 / +5.8 ps (worst lane) | not built | met |
+| setup, every mode, with OCV | slack >= 0 | +97.6 ps | +83.5 ps | +87.7 / +42.3 ps | met |
+| hold, every mode, SS, TT and FF | slack >= 0 | +8.5 ps (`func` +10.3) | +15.3 ps | +9.3 / +11.0 ps | met |
+| flat timing over top and lanes, `func` | slack >= 0 | | setup +58.6 ps, hold +11.0 ps | +35.5 / +10.1 ps | met |
+| flat timing, `scan_capture` | slack >= 0 | | hold +36.5 ps SS, +11.0 ps FF | not timed | met |
+| `scan_en` to every SE pin, `scan_capture` | slack >= 0 | | setup +3328.7 ps, hold +41.4 ps | not timed | met |
+| capture balance, rx minus core registers | 15 / 12 / 10 ps (SS / TT / FF) | | -11.2 / +6.9 / +7.2 ps (worst lane) | not built | met |
 | scan capture simulation | every bit | 36,264 bits | 210,312 bits | not run | met |
-| core_clk skew over top and lanes | 100 ps | 24 ps | 51.8 ps | 24 / 41.3 ps | met, worse than 1.0 |
-| core_clk insertion delay | 595 ps | 217 ps (mean) | 493.5 ps | 219 / 492.1 ps | met |
-| rx_clk skew, each lane | 80 ps | | 13.5 ps | 13.5 ps | met |
-| rx_clk insertion from the lane pin | 350 ps | | 234.3 to 234.7 ps | 233.9 to 234.2 ps | met |
-| Gray-bus spread, worst of 8 buses | 250 ps | | 118.6 ps | 101.1 ps | met, worse than 1.0 |
-| SLVT share of cells | 32% | 0.5% | 4.5% (whole 2.5%) | 0.3 / 4.6% | met |
-| static IR drop per rail | 0.5% lane, 2.5% top | 0.19% | 1.95% | 0.16 / 1.94% | met |
+| core_clk skew over top and lanes | 100 ps | 23 ps | 38.7 ps | 24 / 41.3 ps | met |
+| core_clk insertion delay | 595 ps | 217 ps (mean) | 470.4 ps | 219 / 492.1 ps | met |
+| rx_clk skew, each lane | 80 ps | | 13.6 ps | 13.5 ps | met, 0.1 ps worse than 1.0 |
+| rx_clk insertion from the lane pin | 350 ps | | 234.8 to 235.2 ps | 233.9 to 234.2 ps | met, 1.0 ps worse than 1.0 |
+| Gray-bus spread, worst of 8 buses | 250 ps | | 97.6 ps | 101.1 ps | met |
+| SLVT share of cells | 32% | 0.4% | 3.3% (whole 1.8%) | 0.3 / 4.6% | met |
+| static IR drop per rail | 0.5% lane, 2.5% top | 0.19% | 1.94% | 0.16 / 1.94% | met, lane worse than 1.0 |
+| power, workload at TT | | 2.47 mW | 77.72 mW | 2.42 / 77.53 mW | worse than 1.0 |
 | selection to first word | 8 cycles | | 8 cycles | 8 cycles | met, no margin |
 | occupancy update and next choice | 2 cycles | | 2 cycles | 2 cycles | met |
 | core cycles per payload block | at most 12.0 | | 12.000 | 12.000 | met |
 | data blocks in per core cycle | at least 1.98 | | 1.9868 | 1.9868 | met |
 | die area (frozen outline) | 2,742 / 48,871 um2 | 2,741.5 um2 | 48,871 um2 | the same | met |
-| placed cells, four lanes and top | about 102,000 (estimate) | 7,987 each | 30,598 (whole 62,546) | 7,380 / 29,960 | estimate corrected, see below |
+| placed cells, four lanes and top | about 102,000 (estimate) | 7,846 each | 30,026 (whole 61,410) | 7,380 / 29,960 | estimate corrected, see below |
 
 The skew, insertion, Gray, flat-timing and latency figures come from the
 project's own reports (`make layout-reports`, `make latency`), since the
@@ -118,21 +145,23 @@ chosen to come nearest. The specification gives the corrected size by unit
 
 ## State
 
-Release 1.1 is signed off: SIGNOFF PASS on `omx_lane` and `omx` in
+Release 1.1.1 is signed off: SIGNOFF PASS on `omx_lane` and `omx` in
 `func`, `scan_shift` and `scan_capture`, with the die-area goals, the
 recorded figures and the flat timing, clock, capture clock, Gray, SLVT,
 scan-shift, scan-capture, four-state and latency reports all passing.
 No sign-off item is pending (`signoff/pending` is absent).
 
-Open: three figures of release 1.0 are not kept. The Gray-bus spread is
-118.6 ps at SS against 101.1 ps: each bit of a crossing bus carries the
-same capture pad of about 130 ps, and the 5% early and late derates count
-about a tenth of it as spread. Recovering it needs a shorter spread before
-the pads (the bits' own routes) or a narrower capture budget, and a rebuild
-of both levels. The `core_clk` skew is 51.8 ps against 41.3 ps, in the
-top's own tree built again on the rebuilt lane views (earliest sink
-`u_queue.free_map[0]`). The lane's setup is +87.5 ps against +87.7 ps on
-the same crossing-bound path. All three meet their limits.
+Open: three figures of release 1.0 are still not kept, all within their
+limits. The lanes' rx trees are up to 1.0 ps longer (insertion 234.8 to
+235.2 ps against 233.9 to 234.2 ps) and 0.1 ps wider (skew 13.6 ps); they
+were built again on the changed lane, whose Gray write-pointer registers
+are now `SDFHx4` cells. The power is 77.72 mW against 77.53 mW: the top's
+own part is 0.02 mW lower, and each lane draws 0.05 mW more, 0.037 mW of it
+in hold buffers, most of them on scan inputs whose shift paths the lane's
+ECO round has kept at 11 ps of hold since release 1.1 (8 ps before); the
+lane's IR drop follows, 0.19% against 0.16%. The lane's SLVT share is 0.4%
+against 0.3%. Recovering these needs a lane rebuild and a new release of
+both levels.
 
 Closed: the specification and interface, the review table with the cases of
 both reviews and those found later, the protocol models and the Python
@@ -163,7 +192,11 @@ the lane's run and by the flat report. In `func` the chip must hold
 delays, so it checks the logic of the capture edge, not its timing; the
 sign-off holds `scan_en` constant in every mode, and only the project's
 flat report and the top's ECO round time its change; a test program must
-mask the 1,772 top flops whose capture depends on an SRAM output.
+mask the 1,772 top flops whose capture depends on an SRAM output. Each bit
+of a Gray pointer passes one AOI22 cell between its register and its first
+synchronizer stage, selected by `test_mode`, which is constant in every
+mode; the sign-off's crossing check, which judges structure only, and the
+equivalence check accept it.
 
 ## Building and testing
 
