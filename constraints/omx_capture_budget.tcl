@@ -20,9 +20,3 @@ set capture_balance {
     typical 12
     fast 10
 }
-
-# In the capture cycle the tester holds every signal input of the top from
-# before the pulse until this long after the mean arrival of scan_clk at the
-# registers, in ps. The lane's inputs from the top's ports (rx_data, scan_in)
-# take it too; its inputs from the top's registers keep a hold budget of 0.
-set capture_input_hold 1000

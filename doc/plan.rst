@@ -705,16 +705,6 @@ arrive within 250 ps of one another. The rx tree and the lane's share of the
 core tree sit side by side in the lane, and the Gray buses cross between
 them.
 
-The lane's ``rx_clk`` pin drives its port buffer, a ``BUFx4_ASAP7_75t_L``
-clock buffer, which drives the rx mux. The tree builder puts a root buffer
-at each clock pin; at ``rx_clk`` that ``BUFx12f_ASAP7_75t_L`` had the port
-buffer as its only load, so the clock tree stage takes it out. Up to
-release 1.1.1 it added about 10 ps to every rx arrival, and the lane's
-largest supply drop sat on it (1.3 mV on VSS in release 1.1.1). The lane's
-trees are built from ``BUFx4_ASAP7_75t_L`` and ``BUFx8_ASAP7_75t_L``: their
-leaves drive 10 to 16 registers, and the ``BUFx12f`` that the builder took
-for most of them drew power for no gain in skew.
-
 ==========================  ==========  ============================================
 target                      limit       measured at
 ==========================  ==========  ============================================
@@ -849,23 +839,6 @@ registers' other loads, and the cells and nets of the functional path are
 held from later repairs. The equivalence check and the sign-off's
 crossing check take the cell as it is: its output equals the register's Q
 whatever ``test_mode`` is.
-
-In the capture cycle the tester holds every signal input of the top
-(``rx_dataN``, ``odu_ready``, ``scan_in``) from before the pulse until at
-least 1,000 ps after the mean arrival of ``scan_clk`` at the registers
-(``capture_input_hold`` in ``constraints/omx_capture_budget.tcl``), as a
-tester does that forces its inputs once per cycle, well away from the
-capture edge. The outputs keep the 0 to 4,000 ps window of the test modes.
-Up to release 1.1.1 the capture inputs had a hold budget of 0, as in shift.
-The lane counted that budget against the whole arrival range of its
-``scan_clk`` pin, with the launch at the earliest arrival and the capture
-at the latest, so each ``rx_data`` bit took about 95 ps of hold buffers at
-SS on a net that toggles at the line rate in ``func``: release 1.1.1's lane
-holds 210 hold buffers behind its ``rx_data`` pins, drawing 0.062 mW, against
-77 and 0.027 mW in release 1.0 (sign-off power of ``omx_lane``). The lane's
-inputs from the top's registers, ``core_reset``, ``dsk_pop`` and
-``dsk_flush``, keep the hold budget of 0; the lane's ``scan_in`` pins come
-from the top's ports and take the tester's hold.
 
 Floorplan
 =========

@@ -107,15 +107,6 @@ proc read_constraints {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* DHL* DLL* ICG*}
 }
 
-# Options of the setup repairs on routes, where a level's settings may keep
-# them from changing any cell's threshold voltage (routed_setup_keep_vt).
-proc routed_setup_options {} {
-    if {[info exists ::routed_setup_keep_vt] && $::routed_setup_keep_vt} {
-        return -skip_vt_swap
-    }
-    return {}
-}
-
 proc load_stage {name {timed 1}} {
     global build
     read_views

@@ -35,18 +35,8 @@ set chains {
 set chain_band 1.08
 
 # clock tree
-# The leaves drive 10 to 16 registers, for which BUFx12f is oversized: up to
-# release 1.1.1 the builder took it for most leaves, and the lane's trees
-# drew 0.417 mW. Without it they draw about 0.39 mW.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-# The rx_clk pin drives its port buffer, an LVT clock buffer rather than the
-# signal ports' RVT BUFx2, and that buffer drives the rx mux. The builder's
-# root buffer at the pin, a BUFx12f with the port buffer as its only load,
-# is taken out: it added about 10 ps to every rx arrival, and the lane's
-# largest supply drop sat on it (release 1.1.1: 1.3 mV on VSS).
-set clock_port_buffers {rx_clk BUFx4_ASAP7_75t_L}
-set unbuffered_clock_pins {rx_clk}
 set clock_max_skew 40
 set clock_cluster_size 16
 set clock_cluster_diameter 20
@@ -74,11 +64,6 @@ set capture_pad_margin 12
 set capture_pad_stages 8
 
 # repair
-# The setup repairs on the routes change no threshold voltage: the lane
-# keeps about 80 ps of setup over its margins before the ECO round, and in
-# release 1.1.1 those repairs took its SLVT cells from 24 after the clock
-# tree to 32.
-set routed_setup_keep_vt 1
 set setup_margin 10
 set hold_margin 6
 

@@ -59,16 +59,8 @@ output_ns = [0.0, 0.376]
 
 [[timing.port]]
 name = "*"
-modes = ["scan_shift"]
+modes = ["scan_shift", "scan_capture"]
 input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-# In the capture cycle the tester holds every signal input until 1 ns
-# after the edge.
-[[timing.port]]
-name = "*"
-modes = ["scan_capture"]
-input_ns = [1.0, 4.0]
 output_ns = [0.0, 4.0]
 
 # reset inputs

@@ -102,33 +102,9 @@ output_ns = [0.0, 0.376]
 
 [[timing.port]]
 name = "*"
-modes = ["scan_shift"]
+modes = ["scan_shift", "scan_capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
-
-# In the capture cycle the tester holds the top's signal inputs, which
-# reach the lane's rx_data and scan_in pins, until 1 ns after the edge;
-# the inputs from the top's registers keep a hold budget of 0.
-[[timing.port]]
-name = "*"
-modes = ["scan_capture"]
-input_ns = [1.0, 4.0]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "core_reset"
-modes = ["scan_capture"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "dsk_pop"
-modes = ["scan_capture"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "dsk_flush"
-modes = ["scan_capture"]
-input_ns = [0.0, 4.0]
 
 # clock domain crossings
 [[crossing]]
