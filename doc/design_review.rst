@@ -149,3 +149,36 @@ C8     low       The lane's scan_clk pin ranges were the core_clk ranges moved b
                  holds 947 hold buffers drawing 0.109 mW, against 434 and 0.028
                  mW in release 1.0 (sign-off power of ``omx_lane``).
 =====  ========  ================================================================  ================================================================  ================================================================
+
+Release 1.1.1 record
+====================
+
+The release 1.1.1 record was read against the targets of release 1.0 for
+the four figures that it did not keep. The causes below were found. Their
+fixes were built into a candidate that was not released, since its top came
+out worse (run record ``candidate_1_1_2``), so each row stays open.
+
+=====  ========  ================================================================  ================================================================  ================================================================
+id     severity  failing case                                                      fix                                                               covered by
+=====  ========  ================================================================  ================================================================  ================================================================
+C9     medium    The capture constraints gave the inputs from the top's ports a    Tried in commit 989c6b7, taken back by 0f24d8c: the tester holds  Lane trial A: 2.4376 mW against 2.4675 mW (run record
+                 hold budget of 0 at the mean arrival of scan_clk, and the lane    those inputs until 1,000 ps after the mean arrival, and the       ``candidate_1_1_2``). Open.
+                 counted it against its scan_clk pin's whole arrival range. Each   lane's inputs from the top's registers keep a budget of 0.
+                 rx_data bit took about 95 ps of hold buffers on a net that
+                 toggles at the line rate in func: 210 buffers drawing 0.062 mW
+                 per lane in release 1.1.1, against 77 and 0.027 mW in release
+                 1.0.
+C10    low       The builder puts a BUFx12f root buffer at each lane clock pin     Tried in 989c6b7, taken back: the tree stage takes the root       Lane trials D and E, and trial H for core_clk and scan_clk (run
+                 whose only load is the pin's RVT BUFx2 port buffer. At rx_clk it  buffer out where the settings name the pin, and rx_clk's port     record ``candidate_1_1_2``). Open.
+                 carries the lane's largest supply drop (1.125 mV in release 1.0,  buffer is an LVT BUFx4.
+                 1.300 mV in release 1.1.1) and about 27 ps of every rx arrival
+                 at SS.
+C11    low       The setup repairs on the global routes swap cells of the lane's   Tried in 989c6b7, taken back: no threshold swaps in the lane's    Lane trial E: 21 SLVT cells, setup +94.6 ps (run record
+                 crossing-bound path to SLVT with some 80 ps of setup in hand: 24  setup repairs on routes.                                          ``candidate_1_1_2``). Open.
+                 SLVT cells after the tree, 32 at the end of release 1.1.1.
+C12    medium    The top's core_clk tree eases its leaves to 45 ps of slew where   None yet. A 45 ps aim gave 341 to 381 buffers but larger leaves   Top trials in run record ``candidate_1_1_2``. Open.
+                 the rows lack room and aims at 37.5 ps where they have it.        (3.41 mW of clock power in top trial F).
+                 Builds fall into two groups, 358 to 377 tree buffers and 467 to
+                 523, and the top's power moves by some 0.4 mW with no change to
+                 its design.
+=====  ========  ================================================================  ================================================================  ================================================================

@@ -33,6 +33,8 @@ release_1_1 (release)     ``omx_lane``   GDS     +82    0        +11.0  0       
 release_1_1 (release)     ``omx``        GDS     +40    0        +14.6  0          0       0           24,955 (53%, with macros)
 release_1_1_1 (release)   ``omx_lane``   GDS     +91    0        +11.0  0          0       0           1,635 (65%)
 release_1_1_1 (release)   ``omx``        GDS     +74    0        +15.5  0          0       0           24,925 (53%, with macros)
+candidate_1_1_2           ``omx_lane``   GDS     +89    0        +11.0  0          0       0           1,653 (66%)
+candidate_1_1_2           ``omx``        GDS     +54    0        +14.0  0          0       0           24,993 (53%, with macros)
 ========================  =============  ======  =====  =======  =====  =========  ======  ==========  ========================
 
 The records:
@@ -80,3 +82,8 @@ The records:
   ``make signoff`` from a fresh clone of ``4f82ea2`` gives SIGNOFF PASS in
   the three modes with every project report passing, and is released as
   ``7c02763`` with its release runs and hand-off set.
+- ``candidate_1_1_2.rst``: the causes of the four release 1.0 figures that
+  release 1.1.1 did not keep, six lane trials, and the closing run of
+  commit ``989c6b7`` (both levels SIGNOFF PASS, every project report
+  passing), not released since its top came out worse than release 1.1.1;
+  four top trials on the size of the top's tree.

@@ -216,7 +216,9 @@ Worse, all within their limits:
   inputs of the deskew FIFO and the elastic buffer (578 against 355),
   whose shift paths the lane's ECO round has kept at 11 ps of hold since
   release 1.1 (8 ps before). The lane's IR drop follows, 0.19% against
-  0.16% (limit 0.5%).
+  0.16% (limit 0.5%). By power the scan-input buffers cost
+  little (0.003 mW); the added power is in the hold buffers behind the
+  ``rx_data`` pins (run record ``candidate_1_1_2``, which corrects this).
 - the lane's SLVT share, 0.4% against 0.3% (32 cells of 7,846).
 - placed cells 7,846 and 30,026 against 7,380 and 29,960, with the capture
   hardware of release 1.1.

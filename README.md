@@ -151,17 +151,27 @@ recorded figures and the flat timing, clock, capture clock, Gray, SLVT,
 scan-shift, scan-capture, four-state and latency reports all passing.
 No sign-off item is pending (`signoff/pending` is absent).
 
-Open: three figures of release 1.0 are still not kept, all within their
+Open: four figures of release 1.0 are still not kept, all within their
 limits. The lanes' rx trees are up to 1.0 ps longer (insertion 234.8 to
-235.2 ps against 233.9 to 234.2 ps) and 0.1 ps wider (skew 13.6 ps); they
-were built again on the changed lane, whose Gray write-pointer registers
-are now `SDFHx4` cells. The power is 77.72 mW against 77.53 mW: the top's
-own part is 0.02 mW lower, and each lane draws 0.05 mW more, 0.037 mW of it
-in hold buffers, most of them on scan inputs whose shift paths the lane's
-ECO round has kept at 11 ps of hold since release 1.1 (8 ps before); the
-lane's IR drop follows, 0.19% against 0.16%. The lane's SLVT share is 0.4%
-against 0.3%. Recovering these needs a lane rebuild and a new release of
-both levels.
+235.2 ps against 233.9 to 234.2 ps) and 0.1 ps wider (skew 13.6 ps). The
+power is 77.72 mW against 77.53 mW: the top's own part is 0.02 mW lower,
+and each lane draws 0.05 mW more; the lane's IR drop follows, 0.19%
+against 0.16%. The lane's SLVT share is 0.4% against 0.3%. Their causes
+were found after the release (*Design review*, section Release 1.1.1
+record, rows C9 to C12; `runs/candidate_1_1_2.rst`): the lane's added power
+is in hold buffers behind its `rx_data` pins (210 drawing 0.062 mW against
+77 and 0.027 mW), which the capture mode's input hold budget put there,
+not in the scan-input hold buffers that the release record named; the
+SLVT cells come from the setup repairs on the global routes; the rx
+insertion and the lane's largest supply drop sit on a root buffer that the
+tree builder puts at the `rx_clk` pin. A candidate with those fixes (commit
+`989c6b7`) passed sign-off at both levels, and its lane kept release 1.0's
+figures, but its top came out worse than release 1.1.1 (78.23 mW, IR drop
+2.07%, `core_clk` skew 44.1 ps, SLVT 8.0%), so it was not released and
+commit `0f24d8c` takes it back. The top's power moves by some 0.4 mW
+between builds with the room that its placement leaves beside the
+registers, which decides the size of its tree (358 to 377 buffers or 467
+to 523); that has no fix yet.
 
 Closed: the specification and interface, the review table with the cases of
 both reviews and those found later, the protocol models and the Python
