@@ -86,4 +86,4 @@ The records:
   release 1.1.1 did not keep, six lane trials, and the closing run of
   commit ``989c6b7`` (both levels SIGNOFF PASS, every project report
   passing), not released since its top came out worse than release 1.1.1;
-  four top trials on the size of the top's tree.
+  five top trials on the size of the top's tree and the capture branch.

@@ -202,6 +202,14 @@ out too                                217.2 ps; the lane draws 2.3986 mW with s
                                        and 3 had rx minus core of -18.7, -22.1 and -16.7 ps
                                        against a window of 15 ps, and pins fell 1 to 3 ps below
                                        their ranges
+H2: H with the capture budget taken    386 tree buffers; ``core_clk`` skew 35.1 ps, insertion
+again from H's arrivals (``core_clk``  455.5 ps; ``rx_clkN`` skew 9.8 ps, insertion 216.5 ps;
+pin 190 to 253, 143 to 191 and 117     every lane's rx minus core inside its window (worst
+to 155 ps, ``scan_clk`` pin 200 to     -12.8, -7.4 and -5.5 ps at SS, TT and FF); the lane
+266, 148 to 198 and 116 to 157 ps at   draws 2.4057 mW with hold +10.2 ps and an IR drop of
+SS, TT and FF) and ``BUFx2`` delay     1.058 mV (0.151%), but setup +79.9 ps; the capture
+stages in the branch                   report failed at TT and FF, lane 0's pins up to 3.4 ps
+                                       after the new ranges, since the top's tree moved again
 =====================================  =========================================================
 
 In H the top's ``scan_clk`` branch could not close: one more delay stage
@@ -212,14 +220,16 @@ whole sign-off, the top's IR drop, the flat timing and the Gray report.
 What follows
 ============
 
-Trial H is the nearest to every release 1.0 figure: the lane's power and
-trees, the ``core_clk`` skew and insertion and the rx trees all better. It
-needs the capture budget's pin ranges taken again from its layout, a
-``scan_clk`` branch with a finer last stage, so that it meets the SS and
-FF windows together, and a lane IR drop under 1.125 mV. The top's own
-power needs a tree whose leaves do not follow the room in the rows (a
-45 ps aim alone gave larger leaf buffers), and the cause of its added hold
-buffers.
+Trial H2 is the nearest to every release 1.0 figure: the lane's power,
+IR drop and trees, the ``core_clk`` skew and insertion, the rx trees and
+the capture balance all better. The finer ``BUFx2`` stages closed the
+branch at SS, TT and FF together. It still misses the lane's setup
+(+79.9 ps against +87.7 ps), which the ECO round reached only to +76.1 ps
+without threshold swaps, and the capture budget, since each top build
+moves the lanes' pin arrivals by several ps with the size of its tree.
+The top's own power needs a tree whose leaves do not follow the room in
+the rows (a 45 ps aim alone gave larger leaf buffers), and the cause of
+its added hold buffers; it was not measured on H or H2.
 
 .. image:: images/omx_candidate_1_1_2.png
 
