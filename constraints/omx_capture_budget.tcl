@@ -3,14 +3,14 @@
 # {earliest latest}. The top must keep every lane inside these ranges, and
 # the lane closes its crossings under them.
 set capture_core_pin {
-    slow {200 260}
-    typical {152 198}
-    fast {124 163}
+    slow {197 260}
+    typical {150 198}
+    fast {125 163}
 }
 set capture_scan_pin {
-    slow {208 274}
-    typical {158 210}
-    fast {129 172}
+    slow {207 273}
+    typical {155 205}
+    fast {124 165}
 }
 
 # most that the mean arrival at a lane's rx registers may differ from the
@@ -20,3 +20,12 @@ set capture_balance {
     typical 12
     fast 10
 }
+
+# In both test modes the tester holds every signal input of the top from
+# before each scan_clk pulse until this long after the mean arrival of
+# scan_clk at the registers, in ps: in the capture cycle, and in shift, where
+# these inputs reach only D pins that scan_en deselects. In shift the scan
+# inputs keep a hold budget of 0. The lane's inputs from the top's ports
+# (rx_data, and scan_in in capture) take it too; its inputs from the top's
+# registers keep a hold budget of 0.
+set test_input_hold 1000

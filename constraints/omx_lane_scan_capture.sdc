@@ -40,12 +40,13 @@ source /opt/signoff/sdc.tcl
 set rx_outside [at_mean_arrival scan_clk]
 set core_outside [at_mean_arrival scan_clk_core]
 set_input_delay {*}$rx_outside -max 4000 [get_ports {rx_data* scan_in[0]}]
-set_input_delay {*}$rx_outside -min 0 [get_ports {rx_data* scan_in[0]}]
+set_input_delay {*}$rx_outside -min $test_input_hold [get_ports {rx_data* scan_in[0]}]
 set_output_delay {*}$rx_outside -max 4000 [get_ports {scan_out[0]}]
 set_output_delay {*}$rx_outside -min 0 [get_ports {scan_out[0]}]
 set core_inputs [get_ports {core_reset dsk_pop dsk_flush scan_in[1]}]
 set core_outputs [get_ports {dsk_data* dsk_marker dsk_valid dsk_lane_id* dsk_status* scan_out[1]}]
 set_input_delay {*}$core_outside -max 4000 $core_inputs
-set_input_delay {*}$core_outside -min 0 $core_inputs
+set_input_delay {*}$core_outside -min 0 [get_ports {core_reset dsk_pop dsk_flush}]
+set_input_delay {*}$core_outside -min $test_input_hold [get_ports {scan_in[1]}]
 set_output_delay {*}$core_outside -max 4000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs

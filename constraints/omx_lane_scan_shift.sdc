@@ -20,7 +20,12 @@ set scan_outside [at_mean_arrival scan_clk]
 set timed_inputs [get_ports {rx_data* core_reset dsk_pop dsk_flush scan_in*}]
 set timed_outputs [get_ports {dsk_data* dsk_marker dsk_valid dsk_lane_id* dsk_status* scan_out*}]
 set_input_delay {*}$scan_outside -max 4000 $timed_inputs
-set_input_delay {*}$scan_outside -min 0 $timed_inputs
+# The tester holds the top's signal inputs, which reach the rx_data pins,
+# through each edge, as in capture (constraints/omx_capture_budget.tcl); the
+# scan inputs and the inputs from the top's registers keep a hold budget of 0.
+source [file join $here omx_capture_budget.tcl]
+set_input_delay {*}$scan_outside -min $test_input_hold [get_ports rx_data*]
+set_input_delay {*}$scan_outside -min 0 [get_ports {core_reset dsk_pop dsk_flush scan_in*}]
 set_output_delay {*}$scan_outside -max 4000 $timed_outputs
 set_output_delay {*}$scan_outside -min 0 $timed_outputs
 

@@ -24,11 +24,13 @@ source [file join $here omx_derate.sdc]
 source [file join $here omx_macro_derate.sdc]
 source /opt/signoff/sdc.tcl
 
-# ports at 40% of the scan period, as in shift
+# ports at 40% of the scan period, as in shift; the tester holds the
+# inputs through the capture edge (constraints/omx_capture_budget.tcl)
+source [file join $here omx_capture_budget.tcl]
 set scan_outside [at_mean_arrival scan_clk]
 set timed_inputs [get_ports {rx_data* odu_ready scan_in*}]
 set timed_outputs [get_ports {odu_data* odu_valid odu_start scan_out*}]
 set_input_delay {*}$scan_outside -max 4000 $timed_inputs
-set_input_delay {*}$scan_outside -min 0 $timed_inputs
+set_input_delay {*}$scan_outside -min $test_input_hold $timed_inputs
 set_output_delay {*}$scan_outside -max 4000 $timed_outputs
 set_output_delay {*}$scan_outside -min 0 $timed_outputs

@@ -25,7 +25,11 @@ set scan_outside [at_mean_arrival scan_clk]
 set timed_inputs [get_ports {rx_data* odu_ready scan_in*}]
 set timed_outputs [get_ports {odu_data* odu_valid odu_start scan_out*}]
 set_input_delay {*}$scan_outside -max 4000 $timed_inputs
-set_input_delay {*}$scan_outside -min 0 $timed_inputs
+# the tester holds the signal inputs through each edge, as in capture
+# (constraints/omx_capture_budget.tcl); scan_in keeps a hold budget of 0
+source [file join $here omx_capture_budget.tcl]
+set_input_delay {*}$scan_outside -min $test_input_hold [get_ports {rx_data* odu_ready}]
+set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$scan_outside -max 4000 $timed_outputs
 set_output_delay {*}$scan_outside -min 0 $timed_outputs
 

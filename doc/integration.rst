@@ -454,7 +454,10 @@ pin                                 state
                                     at least 10 ns between rising edges, and the data taken at
                                     the rising edge
 ``scan_in``, ``odu_ready``,         driven by the tester within the test-mode port budget,
-``rx_data0`` to ``rx_data3``        4000 ps after a ``scan_clk`` edge at the latest
+``rx_data0`` to ``rx_data3``        4000 ps after a ``scan_clk`` edge at the latest; held
+                                    through each pulse until at least 1000 ps after the mean
+                                    arrival of ``scan_clk`` at the registers (``scan_in``
+                                    through the capture pulse only)
 ``scan_out``, ODU outputs           compared by the tester; valid 4000 ps after the edge
 ==================================  ==========================================================
 

@@ -61,6 +61,12 @@ port                               budget              reference
 signal ports in the test modes     4000 ps each way    ``scan_clk``
 =================================  ==================  ===================
 
+In both test modes the signal inputs also have a hold budget: the tester
+holds ``rx_dataN`` and ``odu_ready`` from before each ``scan_clk`` pulse
+until at least 1,000 ps after the mean arrival of ``scan_clk`` at the
+registers, and ``scan_in`` too in ``scan_capture``. For ``scan_in`` in
+``scan_shift`` and for the outputs the window is 0 to 4,000 ps.
+
 The test-mode budget holds for ``scan_en`` as well. The constraints of each
 mode hold it constant, so the sign-off does not time it, and the project's
 flat report times it to every SE pin in ``scan_capture``.

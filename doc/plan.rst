@@ -688,6 +688,26 @@ each such buffer the clock buffer of the tree's list that brings the
 macro's arrival nearest the mean arrival of the registers on the same
 leaf.
 
+Each lane's ``core_clk`` pin also has a leaf buffer of its own. The builder
+balances the pin against the lane's insertion from the view, but in one
+trial build it left the lanes' registers about 30 ps after the top's at SS,
+and the flat skew came to 58.8 ps. The tree stage therefore gives each such
+leaf the feed, its own or the one a buffer further up, and the cell
+(``BUFx8``, ``BUFx12f`` or ``BUFx16f``) that bring the lane's mean register
+arrival nearest the mean arrival of the top's registers. The lane's
+insertion, from its capture timing view, is a mean midway between early
+and late arrival, so it takes the 5% late derate there. ``BUFx4`` is left
+out: its slow edge at the pin lengthens the lane's insertion beyond the
+view's figure, and in a trial it put lane 0's rx registers 18.3 ps ahead of
+its core registers in capture at SS.
+
+The leaves aim at a slew of 45 ps at the registers, under a clock-path
+slew limit of 58.5 ps. Without that limit the builder aims at 37.5 ps where
+the rows have room and eases to 45 ps where they lack it, so the tree's size
+followed the placement: 370 buffers drawing 3.12 mW in release 1.1.1, 533
+drawing 3.54 mW in a build of the release 1.1.2 candidate (sign-off power of
+``omx``).
+
 The top's tree is built with a skew bound of 40 ps, the tree's own skew and
 its reserve for routing together. With 60 ps the tree had room for skew on
 purpose, and the flat skew over the top, the SRAMs and the lanes moved from
@@ -704,6 +724,19 @@ stages that they feed are placed together, so that the bits of each Gray bus
 arrive within 250 ps of one another. The rx tree and the lane's share of the
 core tree sit side by side in the lane, and the Gray buses cross between
 them.
+
+The tree builder puts a root buffer at each clock pin of the lane, a
+``BUFx12f_ASAP7_75t_L`` whose only load is the pin's port buffer, so the
+clock tree stage takes it out at ``rx_clk``, ``core_clk`` and ``scan_clk``
+and each pin drives its port buffer. Up to release 1.1.1 the one at
+``rx_clk`` added about 10 ps to every rx arrival and carried the lane's
+largest supply drop (1.3 mV on VSS in release 1.1.1), and the one at
+``core_clk`` drew power at the core clock rate. The ``rx_clk`` port
+buffer, which drives the rx mux, is a ``BUFx4_ASAP7_75t_L`` clock buffer.
+The lane's trees are built from ``BUFx4_ASAP7_75t_L`` and
+``BUFx8_ASAP7_75t_L``: their leaves drive 10 to 16 registers, and the
+``BUFx12f`` that the builder took for most of them drew power for no gain
+in skew.
 
 ==========================  ==========  ============================================
 target                      limit       measured at
@@ -764,7 +797,8 @@ The clock tree stage builds in ``func``, where ``scan_clk`` is held, so the
 top builds the branch to the four ``scan_clk`` pins as a tree of its own
 (``flow/scan_clock_branch.tcl``). A head buffer stands beside the port
 buffer, a driver stands above each lane pin, and a chain of delay stages
-(``BUFx4_ASAP7_75t_L``) is grown ahead of each driver. The target at each
+(``BUFx2_ASAP7_75t_L``, about 15 ps at SS and 7 ps at FF each) is grown
+ahead of each driver. The target at each
 lane pin is the arrival at that lane's ``core_clk`` pin plus the lane's core
 insertion, minus its rx insertion from ``scan_clk``, so that the lane's two
 trees reach their registers together. The lane gives both insertions for
@@ -788,9 +822,9 @@ from its mean core-register arrival by more than the balance window.
 ==========  ==================  ==================  ================
 corner      ``core_clk`` pin    ``scan_clk`` pin    balance window
 ==========  ==================  ==================  ================
-SS          200 to 260 ps       208 to 274 ps       15 ps
-TT          152 to 198 ps       158 to 210 ps       12 ps
-FF          124 to 163 ps       129 to 172 ps       10 ps
+SS          197 to 260 ps       207 to 273 ps       15 ps
+TT          150 to 198 ps       155 to 205 ps       12 ps
+FF          125 to 163 ps       124 to 165 ps       10 ps
 ==========  ==================  ==================  ================
 
 The ``core_clk`` ranges are the arrivals that the top's first routed
@@ -810,10 +844,21 @@ Since release 1.1.1 the ``scan_clk`` ranges are the arrivals that the
 release 1.1 layout gave over the four lanes (218.3 to 264.0 ps at SS, 166.3
 to 201.9 ps at TT and 135.8 to 165.2 ps at FF), widened by 10, 8 and 7 ps
 on each side.
-In release 1.1.1 (run ``release_1_1_1``) every lane pin lies within these
-ranges at SS, TT and FF, and the worst lane's rx minus core is -11.2 ps at
-SS, +6.9 ps at TT and +7.2 ps at FF. The figures per lane are in
-*Integration of omx*, section Clock balance in capture.
+Since release 1.1.2 the lane has no root buffers at its clock pins, and
+the ranges were set again in two steps. Their widths and the offset between
+the two pins come from a trial top on such a lane (trial H2 in run record
+``candidate_1_1_2``). Each corner's pair was then moved by one amount, 7 ps
+at SS and TT and 8 ps at FF, to centre the arrivals of the last trial
+before the release (trial T7 in run record ``release_1_1_2``) with 8.4,
+7.1 and 4.4 ps to spare. A move that keeps the widths and the offset
+changes nothing in the lane's timing, and the lane built under the moved
+ranges was the same layout to the byte. The widths are kept, since the
+width of the ``core_clk`` range is what the lane's capture hold on its
+outputs pays: a trial with each range about 10 ps wider took the lane's
+capture hold at FF to +1.9 ps and its hold buffers from 1,064 to 1,235,
+0.058 mW more (trial T6 in the same record).
+The figures per lane are in *Integration of omx*, section Clock balance in
+capture.
 
 Under these ranges the shortest crossings miss hold by up to 55 ps, since
 5% derates on two unshared trees of about 290 ps at FF already cost about
@@ -839,6 +884,29 @@ registers' other loads, and the cells and nets of the functional path are
 held from later repairs. The equivalence check and the sign-off's
 crossing check take the cell as it is: its output equals the register's Q
 whatever ``test_mode`` is.
+
+In the capture cycle the tester holds every signal input of the top
+(``rx_dataN``, ``odu_ready``, ``scan_in``) from before the pulse until at
+least 1,000 ps after the mean arrival of ``scan_clk`` at the registers
+(``test_input_hold`` in ``constraints/omx_capture_budget.tcl``), as a
+tester does that forces its inputs once per cycle, well away from the
+capture edge. In shift it holds ``rx_dataN`` and ``odu_ready`` the same way
+through each edge, while ``scan_in`` keeps a hold budget of 0. The outputs
+keep the 0 to 4,000 ps window of the test modes.
+Up to release 1.1.1 the capture inputs had a hold budget of 0, as in shift.
+The lane counted that budget against the whole arrival range of its
+``scan_clk`` pin, with the launch at the earliest arrival and the capture
+at the latest, so each ``rx_data`` bit took about 95 ps of hold buffers at
+SS on a net that toggles at the line rate in ``func``: release 1.1.1's lane
+holds 210 hold buffers behind its ``rx_data`` pins, drawing 0.062 mW, against
+77 and 0.027 mW in release 1.0 (sign-off power of ``omx_lane``). The lane's
+inputs from the top's registers, ``core_reset``, ``dsk_pop`` and
+``dsk_flush``, keep the hold budget of 0, and the lane's ``scan_in`` pins
+take the tester's hold in capture only. In shift the signal inputs reach
+only D pins that ``scan_en`` deselects. With a hold budget of 0 there, the
+top took over the hold buffers that the lane no longer had behind its
+``rx_data`` pins: 105 to 208 of them in trial builds, on the same nets that
+toggle at the line rate.
 
 Floorplan
 =========
@@ -1100,6 +1168,17 @@ static IR drop                                  3% per rail, shared as above
 core cycles per payload block                   at most 12.0 (workload run)
 data blocks in per core cycle                   at least 1.98 (line-rate run)
 ==============================================  ===============================
+
+The lane's setup repairs from the clock tree on use no SLVT cell, though
+they may still swap a cell to LVT. In release 1.1.1 the repairs on the
+global routes took the lane's SLVT cells from 24 to 32. The lane's repairs
+before routing aim at the ECO round's 90 ps, since its crossing-bound paths
+are the only ones under it (release 1.1.1: the worst ``core_clk`` path at
++103 ps). After the setup repair on the global routes, each level swaps
+every SLVT cell of its data paths back to its LVT twin where the worst path
+through the cell keeps the ECO round's setup slack, 90 ps in the lane and
+45 ps at the top. The clock muxes keep their cells, since a slower mux
+would move a whole tree after it was built.
 
 Protocol models
 ===============

@@ -57,8 +57,45 @@ if {[info exists scan_branch_pins]} {
     lassign [take_off_branch_pins $scan_branch_pins] scan_branch_source scan_branch_iterms
 }
 
+if {[info exists clock_path_slew_limit]} {
+    set_max_transition -clock_path $clock_path_slew_limit [all_clocks]
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+
+# The builder puts its root buffer between a clock pin and the pin's port
+# buffer, its only load. Where the level's settings name the pin
+# (unbuffered_clock_pins), that root buffer is taken out and the pin drives
+# its port buffer again.
+if {[info exists unbuffered_clock_pins]} {
+    foreach name $unbuffered_clock_pins {
+        set pin_net [[$block findBTerm $name] getNet]
+        set roots {}
+        foreach iterm [$pin_net getITerms] {
+            lappend roots [$iterm getInst]
+        }
+        if {[llength $roots] != 1} {
+            error "$name drives [llength $roots] cells, not one root buffer"
+        }
+        set root [lindex $roots 0]
+        set root_net [[$root findITerm Y] getNet]
+        set loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1 || ![string match port_buffer_* [[[lindex $loads 0] getInst] getName]]} {
+            error "the root buffer [$root getName] at $name drives more than its port buffer"
+        }
+        set load [lindex $loads 0]
+        set port_buffer [$load getInst]
+        set root_name [$root getName]
+        $port_buffer setDoNotTouch 0
+        $load disconnect
+        [$root findITerm A] disconnect
+        odb::dbInst_destroy $root
+        odb::dbNet_destroy $root_net
+        $load connect $pin_net
+        $port_buffer setDoNotTouch 1
+        puts "$name drives [$port_buffer getName] without the root buffer $root_name"
+    }
+}
 
 # leaves: nets of tree buffers that drive register clock pins directly
 set leaves {}
@@ -182,6 +219,65 @@ foreach entry $sram_buffers {
 }
 estimate_parasitics -placement
 
+# The builder gives each lane's core_clk pin a leaf of its own, but counts
+# the lane's registers behind it from the view, and in one build left them
+# 30 ps after the top's at SS. Each such leaf takes the feed, its own or
+# the one a buffer further up, and the cell that bring the lane's mean
+# register arrival nearest the mean arrival of the top's registers. The
+# lane's insertion is a mean midway between early and late, so it takes the
+# late derate here. The cells are the larger ones of the tree, since a weak
+# leaf's slow edge at the pin lengthens the lane's insertion.
+if {[info exists lane_clock_pins]} {
+    set top_registers {}
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend top_registers [sta::find_pin [$inst getName]/CLK]
+        }
+    }
+    set lane_core_insertion [expr {[dict get [lane_insertion SS] core_clk] * $clock_late_derate}]
+    foreach pin_name [lsort [lmap pin [get_pins $lane_clock_pins] {get_full_name $pin}]] {
+        set pin [get_pins $pin_name]
+        set leaf [net_driver [[$block findITerm $pin_name] getNet]]
+        set leaf_input ""
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isInputSignal]} {
+                set leaf_input $iterm
+            }
+        }
+        set feeds [list [$leaf_input getNet]]
+        set parent [net_driver [$leaf_input getNet]]
+        if {$parent ne "" && [string match BUF* [[$parent getMaster] getName]]} {
+            foreach iterm [$parent getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend feeds [$iterm getNet]
+                }
+            }
+        }
+        set best ""
+        foreach feed $feeds {
+            $leaf_input disconnect
+            $leaf_input connect $feed
+            foreach master $lane_clock_leaf_buffers {
+                $leaf swapMaster [[ord::get_db] findMaster $master]
+                estimate_parasitics -placement
+                set lane [expr {[get_property $pin arrival_max_rise] + $lane_core_insertion}]
+                set offset [expr {$lane - [mean_late_arrival $top_registers]}]
+                if {$best eq "" || abs($offset) < abs($best_offset)} {
+                    set best [list $feed $master]
+                    set best_offset $offset
+                }
+            }
+        }
+        lassign $best feed master
+        $leaf_input disconnect
+        $leaf_input connect $feed
+        $leaf swapMaster [[ord::get_db] findMaster $master]
+        puts [format "%s: %s on %s, lane registers %+.1f ps from the top's mean" \
+            $pin_name $master [$feed getName] $best_offset]
+    }
+    estimate_parasitics -placement
+}
+
 if {[info exists scan_branch_pins]} {
     build_scan_branch $scan_branch_source $scan_branch_iterms
 }
@@ -189,7 +285,7 @@ if {[info exists capture_pad_buses]} {
     source flow/capture_pads.tcl
 }
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -104,7 +104,73 @@ proc read_constraints {} {
     # the kit leaves M8 and M9 without resistance, which stops grid analysis
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
-    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* DHL* DLL* ICG*}
+    set_dont_use $::barred_cells
+}
+
+# cells that no step of the flow may add or size to
+set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* DHL* DLL* ICG*}
+
+# Setup repair from the clock tree on. A level's settings may bar cells
+# from it (setup_barred_cells), such as the SLVT cells, whose leakage the
+# lane's budget counts; the bar is lifted after the repair.
+proc repair_setup {margin} {
+    set barred [expr {[info exists ::setup_barred_cells] ? $::setup_barred_cells : {}}]
+    if {[llength $barred]} {
+        set_dont_use $barred
+    }
+    repair_timing -setup -setup_margin $margin
+    if {[llength $barred]} {
+        unset_dont_use $barred
+        set_dont_use $::barred_cells
+    }
+}
+
+# Each SLVT cell of the data paths goes back to its LVT twin where the
+# worst path through it keeps this setup slack in ps, in the first scene of
+# func; the other modes run at the scan period. Cells of the clock network
+# and cells held from the repairs keep theirs.
+proc recover_slvt {margin} {
+    set db [ord::get_db]
+    set recovered 0
+    set kept 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_SL$} $master -> base] || [regexp {^(FILLER|TAP|DECAP)} $base]} {
+            continue
+        }
+        set twin [$db findMaster ${base}_ASAP7_75t_L]
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        set clocked 0
+        foreach pin $pins {
+            if {[llength [get_property $pin clocks]]} {
+                set clocked 1
+            }
+        }
+        if {$twin eq "NULL" || $clocked || [$inst isDoNotTouch] || ![llength $pins]} {
+            incr kept
+            continue
+        }
+        $inst swapMaster $twin
+        set short 0
+        foreach pin $pins {
+            set slack [get_property $pin slack_max]
+            if {[string is double -strict $slack] && $slack < $margin} {
+                set short 1
+            }
+        }
+        if {$short} {
+            $inst swapMaster [$db findMaster $master]
+            incr kept
+        } else {
+            incr recovered
+        }
+    }
+    puts "SLVT cells back to LVT: $recovered, kept: $kept"
 }
 
 proc load_stage {name {timed 1}} {

@@ -23,7 +23,11 @@ foreach port [$block getBTerms] {
     # from the net's, since a netlist cannot give both one name.
     set name [$port getName]
     set inner [odb::dbNet_create $block port_$name]
-    set cell [odb::dbInst_create $block $buffer port_buffer_[string map {[ _ ] {}} $name]]
+    set master $buffer
+    if {[info exists clock_port_buffers] && [dict exists $clock_port_buffers $name]} {
+        set master [[ord::get_db] findMaster [dict get $clock_port_buffers $name]]
+    }
+    set cell [odb::dbInst_create $block $master port_buffer_[string map {[ _ ] {}} $name]]
     foreach iterm [$outer getITerms] {
         $iterm connect $inner
     }
@@ -36,8 +40,8 @@ foreach port [$block getBTerms] {
     }
     $cell setDoNotTouch 1
     lassign [$port getFirstPinLocation] found x y
-    set x [expr {min(max($x, round($core_x0 * $dbu)), round($core_x1 * $dbu) - [$buffer getWidth])}]
-    set y [expr {min(max($y, round($core_y0 * $dbu)), round($core_y1 * $dbu) - [$buffer getHeight])}]
+    set x [expr {min(max($x, round($core_x0 * $dbu)), round($core_x1 * $dbu) - [$master getWidth])}]
+    set y [expr {min(max($y, round($core_y0 * $dbu)), round($core_y1 * $dbu) - [$master getHeight])}]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     incr buffered

@@ -72,7 +72,7 @@ if {$branch_off} {
 free_scan_enable 1
 repair_design
 free_scan_enable 0
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_setup $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 if {$eco_time_scan_enable} {
     free_scan_enable 1

@@ -19,7 +19,8 @@ if {[info exists scan_branch_pins]} {
     tune_scan_branch global_routing global_route 4
 }
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
+recover_slvt $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt

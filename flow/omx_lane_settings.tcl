@@ -35,8 +35,19 @@ set chains {
 set chain_band 1.08
 
 # clock tree
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The leaves drive 10 to 16 registers, for which BUFx12f is oversized: up to
+# release 1.1.1 the builder took it for most leaves, and the lane's trees
+# drew 0.417 mW. Without it they draw about 0.39 mW.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+# The rx_clk pin drives its port buffer, an LVT clock buffer rather than the
+# signal ports' RVT BUFx2, and that buffer drives the rx mux. The builder's
+# root buffer at each clock pin, a BUFx12f with the port buffer as its only
+# load, is taken out: at rx_clk it added about 10 ps to every rx arrival,
+# and the lane's largest supply drop sat on it (release 1.1.1: 1.3 mV on
+# VSS), and at core_clk it drew power at the core clock rate.
+set clock_port_buffers {rx_clk BUFx4_ASAP7_75t_L}
+set unbuffered_clock_pins {rx_clk core_clk scan_clk}
 set clock_max_skew 40
 set clock_cluster_size 16
 set clock_cluster_diameter 20
@@ -64,7 +75,15 @@ set capture_pad_margin 12
 set capture_pad_stages 8
 
 # repair
-set setup_margin 10
+# The setup repairs from the clock tree on use no SLVT cell, though they may
+# still swap a cell to LVT. In release 1.1.1 those on the routes took the
+# lane's SLVT cells from 24 after the clock tree to 32, and in a trial with
+# the margin below the one at the clock tree took them from 23 to 131.
+set setup_barred_cells {*_ASAP7_75t_SL}
+# The crossing-bound paths are the only ones under the ECO round's slack
+# (release 1.1.1: core_clk's worst +103 ps), so the repairs before routing
+# aim at it too, while they may still use every threshold voltage.
+set setup_margin 90
 set hold_margin 6
 
 # ECO

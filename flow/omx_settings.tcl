@@ -59,6 +59,14 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 # the tree had room for skew on purpose, and the flat core skew moved from
 # 41.3 to 51.8 ps between two builds; at 40 ps it has none.
 set clock_max_skew 40
+# The builder aims the leaves at 37.5 ps where the rows have room and eases
+# them to 45 ps where they lack it, so the tree's size moved between builds
+# (358 to 523 buffers, 3.12 to 3.54 mW). Under this clock-path slew limit
+# it aims at 45 ps everywhere.
+set clock_path_slew_limit 58.5
+set lane_clock_pins u_lane*/core_clk
+set lane_clock_leaf_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_late_derate 1.05
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 
@@ -66,10 +74,10 @@ set clock_cluster_diameter 30
 set scan_branch_pins u_lane*/scan_clk
 set scan_branch_head BUFx16f_ASAP7_75t_L
 set scan_branch_driver BUFx12f_ASAP7_75t_L
-set scan_branch_delay BUFx4_ASAP7_75t_L
-set scan_branch_stages 12
+set scan_branch_delay BUFx2_ASAP7_75t_L
+set scan_branch_stages 20
 # first estimate of one stage's delay in ps, before a change measures it
-set scan_branch_stage_delay {SS 27.0 FF 15.0}
+set scan_branch_stage_delay {SS 15.0 FF 7.0}
 
 # repair
 # Without skew on purpose the top's setup rests on the repairs, which keep

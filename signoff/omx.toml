@@ -57,10 +57,23 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.376]
 
+# In shift the tester holds the signal inputs until 1 ns after each edge,
+# and in the capture cycle every input.
 [[timing.port]]
 name = "*"
-modes = ["scan_shift", "scan_capture"]
+modes = ["scan_shift"]
+input_ns = [1.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["scan_shift"]
 input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+modes = ["scan_capture"]
+input_ns = [1.0, 4.0]
 output_ns = [0.0, 4.0]
 
 # reset inputs

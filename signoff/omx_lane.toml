@@ -100,11 +100,58 @@ name = "scan_out[1]"
 modes = ["func"]
 output_ns = [0.0, 0.376]
 
+# In shift the tester holds the top's signal inputs, which reach the
+# lane's rx_data pins, until 1 ns after each edge; the scan inputs and the
+# inputs from the top's registers keep a hold budget of 0.
 [[timing.port]]
 name = "*"
-modes = ["scan_shift", "scan_capture"]
-input_ns = [0.0, 4.0]
+modes = ["scan_shift"]
+input_ns = [1.0, 4.0]
 output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "core_reset"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "dsk_pop"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "dsk_flush"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
+
+# In the capture cycle the tester holds the top's signal inputs, which
+# reach the lane's rx_data and scan_in pins, until 1 ns after the edge;
+# the inputs from the top's registers keep a hold budget of 0.
+[[timing.port]]
+name = "*"
+modes = ["scan_capture"]
+input_ns = [1.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "core_reset"
+modes = ["scan_capture"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "dsk_pop"
+modes = ["scan_capture"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "dsk_flush"
+modes = ["scan_capture"]
+input_ns = [0.0, 4.0]
 
 # clock domain crossings
 [[crossing]]
