@@ -69,31 +69,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 # its port buffer again.
 if {[info exists unbuffered_clock_pins]} {
     foreach name $unbuffered_clock_pins {
-        set pin_net [[$block findBTerm $name] getNet]
-        set roots {}
-        foreach iterm [$pin_net getITerms] {
-            lappend roots [$iterm getInst]
-        }
-        if {[llength $roots] != 1} {
-            error "$name drives [llength $roots] cells, not one root buffer"
-        }
-        set root [lindex $roots 0]
-        set root_net [[$root findITerm Y] getNet]
-        set loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-        if {[llength $loads] != 1 || ![string match port_buffer_* [[[lindex $loads 0] getInst] getName]]} {
-            error "the root buffer [$root getName] at $name drives more than its port buffer"
-        }
-        set load [lindex $loads 0]
-        set port_buffer [$load getInst]
-        set root_name [$root getName]
-        $port_buffer setDoNotTouch 0
-        $load disconnect
-        [$root findITerm A] disconnect
-        odb::dbInst_destroy $root
-        odb::dbNet_destroy $root_net
-        $load connect $pin_net
-        $port_buffer setDoNotTouch 1
-        puts "$name drives [$port_buffer getName] without the root buffer $root_name"
+        remove_root_buffer $name
     }
 }
 

@@ -173,6 +173,41 @@ proc recover_slvt {margin} {
     puts "SLVT cells back to LVT: $recovered, kept: $kept"
 }
 
+# Takes out the root buffer between a clock port and the port's buffer, its
+# only load, so that the port drives its buffer. A routed port net loses its
+# wire, for the router to draw again.
+proc remove_root_buffer {name} {
+    set block [ord::get_db_block]
+    set pin_net [[$block findBTerm $name] getNet]
+    set roots {}
+    foreach iterm [$pin_net getITerms] {
+        lappend roots [$iterm getInst]
+    }
+    if {[llength $roots] != 1} {
+        error "$name drives [llength $roots] cells, not one root buffer"
+    }
+    set root [lindex $roots 0]
+    set root_net [[$root findITerm Y] getNet]
+    set loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || ![string match port_buffer_* [[[lindex $loads 0] getInst] getName]]} {
+        error "the root buffer [$root getName] at $name drives more than its port buffer"
+    }
+    set load [lindex $loads 0]
+    set port_buffer [$load getInst]
+    set root_name [$root getName]
+    $port_buffer setDoNotTouch 0
+    $load disconnect
+    [$root findITerm A] disconnect
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $root_net
+    $load connect $pin_net
+    $port_buffer setDoNotTouch 1
+    if {[$pin_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$pin_net getWire]
+    }
+    puts "$name drives [$port_buffer getName] without the root buffer $root_name"
+}
+
 proc load_stage {name {timed 1}} {
     global build
     read_views

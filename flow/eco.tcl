@@ -3,6 +3,18 @@ set view_corners {SS FF}
 set clock_tree_built 1
 load_stage 9_route
 
+# Root buffers that the tree stage keeps, so as not to move the layout
+# behind it, come out here (routed_unbuffered_clock_pins), and their ports'
+# nets are routed again.
+if {[info exists routed_unbuffered_clock_pins]} {
+    global_route -start_incremental
+    foreach name $routed_unbuffered_clock_pins {
+        remove_root_buffer $name
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build/reports/eco_unbuffered_drc.rpt -droute_end_iter $route_end_iterations -verbose 1
+}
+
 # Extraction drops the router's patches, so the routed layout is saved
 # first. The timer sees the extracted wires only once they are read back
 # from the SPEF.

@@ -55,6 +55,11 @@ set chain_band 2.16
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+# The builder's root buffer at each rx_clk port drives only the port's own
+# buffer (release 1.1.1: 6.5 uW each). They come out in the ECO round, since
+# taken out at the tree they moved the layout after it, and a trial then
+# missed its capture balance.
+set routed_unbuffered_clock_pins {rx_clk0 rx_clk1 rx_clk2 rx_clk3}
 # The bound holds the tree's own skew and its reserve for routing. At 60 ps
 # the tree had room for skew on purpose, and the flat core skew moved from
 # 41.3 to 51.8 ps between two builds; at 40 ps it has none.
