@@ -1,31 +1,31 @@
 name,figure,value
 omx,bench_in_blocks_per_cycle,1.9868
 omx,bench_out_cycles_per_block,12
-omx,cell_area_um2,4411.43
+omx,cell_area_um2,4410.57
 omx,core_area_um2,46882.3
 omx,die_area_um2,48870.8
 omx,excepted_endpoints,30
 omx,exceptions,16
-omx,hold_slack_ns,0.015339
+omx,hold_slack_ns,0.014069
 omx,max_delays_ns,12.145
 omx,period_ns,0.941
-omx,power_mw,77.7216
-omx,setup_slack_ns,0.083546
-omx,synth_cells,25629
+omx,power_mw,77.5199
+omx,setup_slack_ns,0.043508
+omx,synth_cells,25667
 omx,timed_endpoints,36312
-omx,wire_length_um,336367
+omx,wire_length_um,331375
 omx_lane,bench_in_blocks_per_cycle,1.9868
 omx_lane,bench_out_cycles_per_block,12
-omx_lane,cell_area_um2,1620.76
+omx_lane,cell_area_um2,1638.22
 omx_lane,core_area_um2,2519.42
 omx_lane,die_area_um2,2741.51
 omx_lane,excepted_endpoints,7760
 omx_lane,exceptions,18
-omx_lane,hold_slack_ns,0.008511
+omx_lane,hold_slack_ns,0.010082
 omx_lane,max_delays_ns,11.674
 omx_lane,period_ns,0.941
-omx_lane,power_mw,2.46748
-omx_lane,setup_slack_ns,0.097605
+omx_lane,power_mw,2.40612
+omx_lane,setup_slack_ns,0.093769
 omx_lane,synth_cells,6099
 omx_lane,timed_endpoints,18487
-omx_lane,wire_length_um,42328.8
+omx_lane,wire_length_um,42213.4
