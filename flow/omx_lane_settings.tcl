@@ -81,7 +81,7 @@ set capture_pad_stages 8
 # the margin below the one at the clock tree took them from 23 to 131.
 set setup_barred_cells {*_ASAP7_75t_SL}
 # The crossing-bound paths are the only ones under the ECO round's slack
-# (release 1.1.1: core_clk's worst +103 ps), so the repairs before routing
+# (release 1.1.1: core_clk's worst +149 ps), so the repairs before routing
 # aim at it too, while they may still use every threshold voltage.
 set setup_margin 90
 set hold_margin 6
