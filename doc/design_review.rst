@@ -154,31 +154,53 @@ Release 1.1.1 record
 ====================
 
 The release 1.1.1 record was read against the targets of release 1.0 for
-the four figures that it did not keep. The causes below were found. Their
-fixes were built into a candidate that was not released, since its top came
-out worse (run record ``candidate_1_1_2``), so each row stays open.
+the four figures that it did not keep. The causes below were found, and
+rows C13 to C16 came up while their fixes were tried (run records
+``candidate_1_1_2`` and ``release_1_1_2``). Release 1.1.2 carries every fix;
+row C16 is open.
 
 =====  ========  ================================================================  ================================================================  ================================================================
 id     severity  failing case                                                      fix                                                               covered by
 =====  ========  ================================================================  ================================================================  ================================================================
-C9     medium    The capture constraints gave the inputs from the top's ports a    Tried in commit 989c6b7, taken back by 0f24d8c: the tester holds  Lane trial A: 2.4376 mW against 2.4675 mW (run record
-                 hold budget of 0 at the mean arrival of scan_clk, and the lane    those inputs until 1,000 ps after the mean arrival, and the       ``candidate_1_1_2``). Open.
-                 counted it against its scan_clk pin's whole arrival range. Each   lane's inputs from the top's registers keep a budget of 0.
-                 rx_data bit took about 95 ps of hold buffers on a net that
+C9     medium    The capture constraints gave the inputs from the top's ports a    The tester holds the signal inputs until 1,000 ps after the mean  Release 1.1.2 run. Lane trial A (run record candidate_1_1_2).
+                 hold budget of 0 at the mean arrival of scan_clk, and the lane    arrival of scan_clk, in capture and, for rx_dataN and odu_ready,
+                 counted it against its scan_clk pin's whole arrival range. Each   in shift as well (row C13). The lane's inputs from the top's
+                 rx_data bit took about 95 ps of hold buffers on a net that        registers keep a budget of 0.
                  toggles at the line rate in func: 210 buffers drawing 0.062 mW
                  per lane in release 1.1.1, against 77 and 0.027 mW in release
                  1.0.
-C10    low       The builder puts a BUFx12f root buffer at each lane clock pin     Tried in 989c6b7, taken back: the tree stage takes the root       Lane trials D and E, and trial H for core_clk and scan_clk (run
-                 whose only load is the pin's RVT BUFx2 port buffer. At rx_clk it  buffer out where the settings name the pin, and rx_clk's port     record ``candidate_1_1_2``). Open.
-                 carries the lane's largest supply drop (1.125 mV in release 1.0,  buffer is an LVT BUFx4.
-                 1.300 mV in release 1.1.1) and about 27 ps of every rx arrival
+C10    low       The builder puts a BUFx12f root buffer at each lane clock pin     The tree stage takes the root buffer out at the lane's rx_clk,    Release 1.1.2 run. Lane trials D, E and H (run record
+                 whose only load is the pin's RVT BUFx2 port buffer. At rx_clk it  core_clk and scan_clk pins, and rx_clk's port buffer in the lane  candidate_1_1_2).
+                 carries the lane's largest supply drop (1.125 mV in release 1.0,  is an LVT BUFx4. The lane's trees are built without BUFx12f. The
+                 1.300 mV in release 1.1.1) and about 27 ps of every rx arrival    top's rx_clk ports follow in row C15.
                  at SS.
-C11    low       The setup repairs on the global routes swap cells of the lane's   Tried in 989c6b7, taken back: no threshold swaps in the lane's    Lane trial E: 21 SLVT cells, setup +94.6 ps (run record
-                 crossing-bound path to SLVT with some 80 ps of setup in hand: 24  setup repairs on routes.                                          ``candidate_1_1_2``). Open.
-                 SLVT cells after the tree, 32 at the end of release 1.1.1.
-C12    medium    The top's core_clk tree eases its leaves to 45 ps of slew where   None yet. A 45 ps aim gave 341 to 381 buffers but larger leaves   Top trials in run record ``candidate_1_1_2``. Open.
-                 the rows lack room and aims at 37.5 ps where they have it.        (3.41 mW of clock power in top trial F).
+C11    low       The setup repairs on the global routes swap cells of the lane's   The lane's setup repairs from the clock tree on use no SLVT       Release 1.1.2 run. Lane trials L1 to L5 (run record
+                 crossing-bound path to SLVT with some 80 ps of setup in hand: 24  cell, and aim at 90 ps before routing. On the global routes each  release_1_1_2).
+                 SLVT cells after the tree, 32 at the end of release 1.1.1.        level swaps every SLVT cell of its data paths back to LVT where
+                                                                                   its paths keep the ECO round's slack.
+C12    medium    The top's core_clk tree eases its leaves to 45 ps of slew where   A clock-path slew limit of 58.5 ps aims every leaf at 45 ps.      Release 1.1.2 run. Top trials T5 to T7 (run record
+                 the rows lack room and aims at 37.5 ps where they have it.                                                                          release_1_1_2).
                  Builds fall into two groups, 358 to 377 tree buffers and 467 to
                  523, and the top's power moves by some 0.4 mW with no change to
                  its design.
+C13    medium    With the capture hold of C9 the lane no longer pads its rx_data   The tester holds rx_dataN and odu_ready through each shift edge   Release 1.1.2 run. Top trial T4 (run record release_1_1_2): 738
+                 pins, and in shift, where the signal inputs keep a hold budget    as in capture. scan_in keeps its hold budget of 0 in shift.       hold buffers, none behind the rx_data ports.
+                 of 0 and reach only D pins that scan_en deselects, the top took
+                 over 105 to 208 hold buffers behind its rx_data ports, on the
+                 same nets.
+C14    medium    The builder balances each lane's core_clk pin against the lane's  The tree stage gives each lane pin's leaf the feed and the cell,  Release 1.1.2 run. Top trials T4, T5 and T7 (run record
+                 insertion from the view, and in one build left the lanes'         from BUFx8 up, that bring the lane's mean register arrival, with  release_1_1_2).
+                 registers about 30 ps after the top's at SS (flat skew 58.8 ps).  its insertion under the late derate, nearest the mean of the
+                                                                                   top's registers.
+C15    low       The builder's root buffer at each of the top's four rx_clk ports  The four come out in the ECO round, and the ports' nets are       Release 1.1.2 run. Trials T7, T9 and E (run record
+                 drives only the port's buffer, 6.5 uW apiece. With the C10 to     routed again. Taken out at the tree, they moved the layout after  release_1_1_2): 77.520 mW in E.
+                 C14 fixes the design drew 77.546 mW in all (trial T7) against     it, and lane 0 then missed its capture window by 0.3 ps (trial
+                 77.535 mW in release 1.0.                                         T9).
+C16    low       The top's static IR drop is 1.945% (13.616 mV) on VSS at the      None yet.                                                         Release 1.1.2 run. Open.
+                 credit regfile against 1.942% (13.592 mV) in release 1.0, within
+                 its 2.5%. The cells within 25 um of that point draw 12.41 mW
+                 against 12.32 mW, most of the difference in clock cells: a
+                 BUFx16f tree buffer there and the two regfile clock buffers,
+                 sized since release 1.1.1 to clock the macros with their
+                 registers.
 =====  ========  ================================================================  ================================================================  ================================================================

@@ -10,12 +10,13 @@ has one supply domain (VDD and VSS), five functional clocks and one scan
 clock.
 
 Both levels are signed off in the modes ``func``, ``scan_shift`` and
-``scan_capture``. Release 1.1.1 is commit ``7c02763``: in its closing run
-(``make signoff`` from a fresh clone of ``4f82ea2``) and in the release
-runs on the same build (run record ``release_1_1_1``) the lane and the top
+``scan_capture``. Release 1.1.2 is commit ``c826315``: in its closing run
+(``make signoff`` from a fresh clone of ``cfb6491``) and in the release
+runs on the same build (run record ``release_1_1_2``) the lane and the top
 each give SIGNOFF PASS, and the project's own checks pass on the same
 layouts. Figures in this document come from that build unless another run
-is named. Release 1.1 (commit ``d53b7c5``, run ``release_1_1``) added the
+is named. Release 1.1.1 (commit ``7c02763``, run ``release_1_1_1``) is
+replaced by it. Release 1.1 (commit ``d53b7c5``, run ``release_1_1``) added the
 capture mode, and release 1.0 (commit ``79682ae``, run ``release_1_0``)
 signed off ``func`` and ``scan_shift`` only. Figures that
 rest on the SRAM views, which are typical only, are estimates. The ports,
@@ -66,7 +67,7 @@ Every pin is on M5, 0.2 um long from the die edge, and each group stands in
 the order below from west to east. ``make pin-order`` writes the full table
 of each level from its final layout and fails on a pin out of order, on
 another edge or missing. The centres below are from the run
-``release_1_1_1``, in um along the edge, the same as in release 1.0.
+``release_1_1_2``, in um along the edge, the same as in release 1.0.
 
 ===========  =====================================  ==================
 group        pins, west to east                     centres (um)
@@ -124,7 +125,7 @@ supply pins are its M6 straps. The lane's 82 core pins are spread at a
 0.48 um pitch, and all other signal pins of both levels are at 0.192 um.
 
 The macros are placed as follows in the routed layout of the run
-``release_1_1_1``, the same as in release 1.0. Origins are lower-left corners
+``release_1_1_2``, the same as in release 1.0. Origins are lower-left corners
 in die coordinates, and FN is mirrored about the vertical axis.
 
 ============================================  ======================  =================  ===========
@@ -206,41 +207,43 @@ are counted from the top's clock pin, or from the lane's ``rx_clk`` pin for
 the rx clocks.
 
 ============================================  ===============  ======  ===============  ==================
-figure (run ``release_1_1_1``)                SS               TT      FF               report
+figure (run ``release_1_1_2``)                SS               TT      FF               report
 ============================================  ===============  ======  ===============  ==================
-``core_clk`` mean arrival at the top's        416.4 ps         313.5   255.3 ps         sign-off of ``omx``
+``core_clk`` mean arrival at the top's        414.7 ps         312.8   254.7 ps         sign-off of ``omx``
 registers
-``core_clk`` latest arrival at a register or  470.4 ps         345.1   280.3 ps         clock report
+``core_clk`` latest arrival at a register or  460.4 ps         335.3   272.0 ps         clock report
 SRAM pin, top and lanes
-``core_clk`` skew, top and lanes              38.7 ps          21.1    18.9 ps          clock report
-``scan_clk`` mean arrival at the top's        428.3 ps         321.7   261.5 ps         sign-off of ``omx``
+``core_clk`` skew, top and lanes              38.5 ps          19.6    17.5 ps          clock report
+``scan_clk`` mean arrival at the top's        425.6 ps         320.3   260.6 ps         sign-off of ``omx``
 registers
-``rx_clkN`` mean arrival at the lane's        215.9 ps         154.3   119.8 ps         sign-off of
+``rx_clkN`` mean arrival at the lane's        191.7 ps         138.2   108.1 ps         sign-off of
 registers, from the lane pin                                                            ``omx_lane``
-``rx_clkN`` latest arrival from the lane pin  234.8 to 235.2   166.8   129.1 to 129.4   clock report
+``rx_clkN`` latest arrival from the lane pin  215.8 to 217.0   154.8   120.6 to 121.2   clock report
                                               ps               to      ps
-                                                               167.1
+                                                               155.5
 ============================================  ===============  ======  ===============  ==================
 
 In release 1.0 the same figures were 437.3, 492.1, 41.3 and 483.9 ps at SS
 for the first four rows and 215.0 ps for the lanes' mean rx arrival, and in
-release 1.1 432.0, 493.5, 51.8 and 442.2 ps and 217.3 ps. Each SRAM clock
-buffer is now sized so that its macro takes the clock with the registers on
-the same leaf, and the top's tree is built with no skew on purpose
-(*Zokor-OMX specification*, section Core tree). The latest sink is now a
-lane register (``u_lane2/u_deskew_fifo.g_entry[15].value[62]``) and the
-earliest a top register (``u_config.counter[0][13]``). The ``scan_clk``
-arrival at the top's registers lies below release 1.0's, because the lanes'
-``scan_clk`` pins hang on a branch of their own instead of the port
-buffer's net.
+release 1.1.1 416.4, 470.4, 38.7 and 428.3 ps and 215.9 ps. Each SRAM clock
+buffer is sized so that its macro takes the clock with the registers on the
+same leaf, each lane's ``core_clk`` leaf so that the lane's registers take
+it with the top's, and the top's tree is built with no skew on purpose
+(*Zokor-OMX specification*, section Core tree). The lanes' clock pins drive
+their port buffers with no root buffer between, so the lane's trees are
+about 24 ps shorter than in release 1.1.1. The latest sink is a lane
+register (``u_lane2/u_deskew_fifo.g_entry[2].value[6]``) and the earliest a
+top register (``u_builder.odu_data[90]``). The ``scan_clk`` arrival at the
+top's registers lies below release 1.0's, because the lanes' ``scan_clk``
+pins hang on a branch of their own instead of the port buffer's net.
 
-Between its ``rx_clkN`` pin and the lane's pin the top places a clock
-buffer, a port buffer and a second clock buffer, the same for every lane.
-That path takes 87.5 to 89.4 ps late and 72.4 to 74.2 ps early at SS,
-61.7 to 63.0 ps late and 51.5 to 52.6 ps early at TT, and 47.3 to 48.1 ps
-late and 40.0 to 40.8 ps early at FF (clock report). The SerDes reference
-counted from the top pin is therefore about 307 ps at SS, 218 ps at TT and
-169 ps at FF, the path's late delay and the lane's mean arrival.
+Between its ``rx_clkN`` pin and the lane's pin the top places a port
+buffer and a clock buffer, the same for every lane. That path takes 31.6 to
+33.8 ps late and 27.3 to 29.3 ps early at SS, 21.3 to 22.6 ps late and 18.5
+to 19.7 ps early at TT, and 15.4 to 16.3 ps late and 13.4 to 14.2 ps early
+at FF (clock report). The SerDes reference counted from the top pin is
+therefore about 226 ps at SS, 161 ps at TT and 124 ps at FF, the path's
+late delay and the lane's mean arrival.
 
 Resets
 ======
@@ -351,16 +354,16 @@ least as well, or the drop below no longer holds.
 
 The limit of 3% static drop per rail is shared between the levels, because
 their drops add. The sign-off command solves the drop at the typical corner
-at the power of the workload run, and reports it as 0.19% in the lane and
-1.94% at the top of its 0.7 V supply.
+at the power of the workload run, and reports it as 0.15% in the lane and
+1.95% at the top of its 0.7 V supply.
 
 ==============================  =====================  =======================
 level                           share of 3% at 0.63 V  static drop, worst rail
-                                                       (``release_1_1_1``)
+                                                       (``release_1_1_2``)
 ==============================  =====================  =======================
-``omx_lane``                    0.5%, 3.2 mV           1.300 mV
-``omx``                         2.5%, 15.8 mV          13.597 mV
-both levels, worst cases added  3%, 18.9 mV            14.897 mV
+``omx_lane``                    0.5%, 3.2 mV           1.047 mV
+``omx``                         2.5%, 15.8 mV          13.616 mV
+both levels, worst cases added  3%, 18.9 mV            14.663 mV
 ==============================  =====================  =======================
 
 The SRAM read powers used for IR are the estimates of the requirements,
@@ -371,24 +374,23 @@ the stated power in the drop analysis (6.02 mW a bank, 7.35 mW a regfile,
 3.99 mW for the calendar).
 
 The top's power in the workload run (17.7 us of simulated traffic) is
-77.72 mW (77.53 mW in release 1.0, 78.11 mW in release 1.1), made up as
+77.52 mW (77.53 mW in release 1.0, 77.72 mW in release 1.1.1), made up as
 follows:
 
 =============================================  =========
-part (sign-off of ``omx``, ``release_1_1_1``)  power
+part (sign-off of ``omx``, ``release_1_1_2``)  power
 =============================================  =========
-top cells                                      13.06 mW
-nine SRAM macros, Liberty power                32.80 mW
+top cells                                      13.08 mW
+nine SRAM macros, Liberty power                32.82 mW
 SRAM estimates added                           22.00 mW
-four lanes, 2.47 mW each (sign-off of          9.87 mW
+four lanes, 2.41 mW each (sign-off of          9.62 mW
 ``omx_lane``)
-total                                          77.72 mW
+total                                          77.52 mW
 =============================================  =========
 
 The macro figures rest on typical-only views and are estimates. Without
-the added estimates the figure is 55.72 mW. Against release 1.0 the lanes
-draw 0.20 mW more, most of it in their hold buffers, and the rest of the
-block 0.02 mW less.
+the added estimates the figure is 55.52 mW. Against release 1.0 the lanes
+draw 0.04 mW less, and the rest of the block 0.03 mW more.
 
 Scan
 ====
@@ -413,7 +415,7 @@ flops of each reset synchronizer. Each scan flop passes its scan input to
 an inverted output, so bits are inverted at every flop along a chain. The
 chain order is written by the scan stitch to ``reports/scan_chains.txt`` in
 each level's build folder. The chain lengths come from that report in the
-run ``release_1_1_1`` (the same as in release 1.0), where the project's scan
+run ``release_1_1_2`` (the same as in release 1.0), where the project's scan
 shift and capture simulations passed on both levels' final netlists.
 
 =================  ===============  ============  ===========================================
@@ -498,33 +500,32 @@ from the ``scan_clk`` port:
 ========  ========  ====================  ====================  ================
 corner    lane      ``core_clk`` pin      ``scan_clk`` pin      rx minus core
 ========  ========  ====================  ====================  ================
-SS        budget    200 to 260 ps         208 to 274 ps         within 15 ps
-          0         213.8 to 250.5 ps     227.9 to 263.0 ps     +0.1 ps
-          1         209.7 to 245.4 ps     225.8 to 260.7 ps     +2.5 ps
-          2         214.2 to 250.4 ps     218.5 to 252.3 ps     -11.2 ps
-          3         209.7 to 245.7 ps     225.6 to 260.3 ps     +2.1 ps
-TT        budget    152 to 198 ps         158 to 210 ps         within 12 ps
-          0         163.1 to 190.0 ps     175.0 to 200.8 ps     +4.6 ps
-          1         158.9 to 185.0 ps     173.0 to 198.5 ps     +6.9 ps
-          2         161.0 to 187.3 ps     166.1 to 190.7 ps     -3.3 ps
-          3         159.0 to 185.3 ps     168.4 to 193.3 ps     +1.8 ps
-FF        budget    124 to 163 ps         129 to 172 ps         within 10 ps
-          0         134.9 to 156.1 ps     143.8 to 164.0 ps     +4.8 ps
-          1         130.8 to 151.2 ps     141.9 to 161.8 ps     +7.2 ps
-          2         131.3 to 151.8 ps     135.3 to 154.4 ps     -0.8 ps
-          3         131.0 to 151.6 ps     135.0 to 154.0 ps     -0.4 ps
+SS        budget    197 to 260 ps         207 to 273 ps         within 15 ps
+          0         211.3 to 247.4 ps     225.2 to 261.8 ps     +0.8 ps
+          1         212.0 to 247.9 ps     223.6 to 259.9 ps     0.0 ps
+          2         213.6 to 249.4 ps     216.1 to 251.4 ps     -13.7 ps
+          3         215.6 to 251.6 ps     220.2 to 256.2 ps     -7.9 ps
+TT        budget    150 to 198 ps         155 to 205 ps         within 12 ps
+          0         160.9 to 187.7 ps     171.0 to 197.4 ps     +3.4 ps
+          1         161.0 to 187.7 ps     169.2 to 195.4 ps     +3.0 ps
+          2         160.5 to 186.5 ps     162.3 to 187.5 ps     -6.9 ps
+          3         163.3 to 189.8 ps     162.1 to 187.5 ps     -7.3 ps
+FF        budget    125 to 163 ps         124 to 165 ps         within 10 ps
+          0         132.9 to 154.1 ps     139.4 to 159.6 ps     +3.6 ps
+          1         132.7 to 153.7 ps     137.6 to 157.6 ps     +3.3 ps
+          2         130.9 to 151.1 ps     131.0 to 150.1 ps     -4.3 ps
+          3         134.0 to 154.7 ps     128.4 to 147.3 ps     -7.8 ps
 ========  ========  ====================  ====================  ================
 
-Lane 2 takes its ``scan_clk`` pin earliest, since its chain is one stage
-short of its target at SS: one more stage of about 27 ps would leave it
-further off. Its rx registers lead its core registers by 11.2 ps at SS,
-inside the window of 15 ps. The lane closes its crossings in capture with
-the launch at the earliest arrival of one pin and the capture at the latest
-of the other, so a chip that clocks these pins anywhere within the budget
-keeps the lane's capture timing. Its capture hold slack is +35.4 ps at SS,
-+19.5 ps at TT and +8.5 ps at FF (sign-off of ``omx_lane``); the top's is
-+38.8, +24.5 and +15.3 ps. Since release 1.1.1 the ``scan_clk`` pin ranges
-are narrower than release 1.1's (196 to 286, 146 to 216 and 117 to 176 ps).
+Lane 2's rx registers lead its core registers by 13.7 ps at SS, inside the
+window of 15 ps, and lane 3's by 7.9 ps. The lane closes its crossings in
+capture with the launch at the earliest arrival of one pin and the capture
+at the latest of the other, so a chip that clocks these pins anywhere
+within the budget keeps the lane's capture timing. Its capture hold slack
+is +33.7 ps at SS, +20.7 ps at TT and +10.1 ps at FF (sign-off of
+``omx_lane``); the top's is +38.5, +23.7 and +14.1 ps. Since release 1.1.2
+the ranges lie where the lanes without root buffers at their clock pins
+take the clock, with the widths of release 1.1.1's ranges within a few ps.
 The lane's Gray pointers take their capture pads on a path that only
 ``test_mode`` selects (*Zokor-OMX specification*, section Capture clock
 balance), so the pads do not lie on their functional path.
@@ -573,7 +574,7 @@ its power and its routed views.
 ==============================  ==========================================  ==========================================
 check                           ``omx_lane``                                ``omx``
 ==============================  ==========================================  ==========================================
-verdict (``release_1_1_1``)     SIGNOFF PASS                                SIGNOFF PASS
+verdict (``release_1_1_2``)     SIGNOFF PASS                                SIGNOFF PASS
 testbench, coverage, mutants,   on RTL, synthesized and final netlists      on RTL, synthesized and final netlists
 gate simulation
 equivalence with the RTL        with ``scan_en`` at 0, scan outputs not     with ``scan_en`` at 0, scan outputs not
@@ -606,50 +607,49 @@ top's run sees only through the lane views. They run on the final layouts
 of both levels together (``make layout-reports``).
 
 =============================================  ================================  =========  ======
-report (``release_1_1_1``)                     figure                            limit      result
+report (``release_1_1_2``)                     figure                            limit      result
 =============================================  ================================  =========  ======
-flat timing over top and lanes, ``func``       setup +58.6 ps at SS, hold        0          pass
-                                               +11.0 ps at FF
-flat timing over top and lanes,                setup +91.2 ps at SS, hold        0          pass
-``scan_shift``                                 +36.5 ps at SS, +11.0 ps at FF
-flat timing over top and lanes,                setup +5385.9 ps at SS, hold      0          pass
-``scan_capture``                               +36.5 ps at SS, +11.0 ps at FF;
+flat timing over top and lanes, ``func``       setup +36.7 ps at SS, hold        0          pass
+                                               +11.1 ps at FF
+flat timing over top and lanes,                setup +89.5 ps at SS, hold        0          pass
+``scan_shift``                                 +35.0 ps at SS, +11.1 ps at FF
+flat timing over top and lanes,                setup +5461.0 ps at SS, hold      0          pass
+``scan_capture``                               +35.0 ps at SS, +11.1 ps at FF;
                                                7,768 of 7,768 crossing ends
                                                with a hold check
-``scan_en`` to 17,670 SE pins under its        setup +3328.7 ps at SS, hold      0          pass
-budget, ``scan_capture``                       +118.4 ps at SS, +41.4 ps at FF
-capture clock balance, rx minus core           -11.2 to +2.5 ps at SS, -3.3 to   15, 12,    pass
-registers, worst lane                          +6.9 ps at TT, -0.8 to +7.2 ps    10 ps
+``scan_en`` to 17,670 SE pins under its        setup +2793.3 ps at SS, hold      0          pass
+budget, ``scan_capture``                       +158.2 ps at SS, +54.9 ps at FF
+capture clock balance, rx minus core           -13.7 to +0.8 ps at SS, -7.3 to   15, 12,    pass
+registers, worst lane                          +3.4 ps at TT, -7.8 to +3.6 ps    10 ps
                                                at FF
 capture clock pins against the budget          all 8 pins at 3 corners within    budget     pass
-Gray-bus spread, worst of 8 buses, SS          97.6 ps (release 1.0: 101.1,      250 ps     pass
-                                               release 1.1: 118.6)
+Gray-bus spread, worst of 8 buses, SS          98.2 ps (release 1.0: 101.1,      250 ps     pass
+                                               release 1.1.1: 97.6)
 scan capture simulation, bits compared         36,264 lane, 210,312 top, no      all        pass
                                                mismatch, none left out
 =============================================  ================================  =========  ======
 
 The clock figures of these reports are in the section Clocks. In the same
-run the SLVT share was 1.8% of the cells of both levels (limit 32%), and
+run the SLVT share was 0.4% of the cells of both levels (limit 32%), and
 the four-state check on the final netlists, the latency harness and the
 scan shift simulation passed.
 
 Open items
 ==========
 
-No sign-off item is pending after the run ``release_1_1_1`` (the pending
+No sign-off item is pending after the run ``release_1_1_2`` (the pending
 list ``signoff/pending`` is absent). These items remain open outside the
 sign-off checks.
 
 ====================================  ==================================================================
 item                                  state
 ====================================  ==================================================================
-planned size                          61,410 routed cells against the 102,000 of the requirements. The
+planned size                          62,831 routed cells against the 102,000 of the requirements. The
                                       corrected size is given in *Zokor-OMX specification*, section
                                       Planned size
-rx trees and power against            ``rx_clkN`` insertion 234.8 to 235.2 ps against 233.9 to 234.2 ps
-release 1.0                           and skew 13.6 ps against 13.5 ps (limits 350 and 80 ps); power
-                                      77.72 mW against 77.53 mW, the lanes' hold buffers for the scan
-                                      shift paths; the lane's IR drop 0.19% against 0.16%
+top IR drop against release 1.0       1.945% (13.616 mV) against 1.942% (13.592 mV) at the credit
+                                      regfile, within 2.5%; the clock cells near that macro draw a
+                                      little more (*Design review*, row C16)
 memory test                           the block has no memory self-test; the SRAM contents are unknown
                                       after a scan test, and a core reset rewrites the state memories
 ====================================  ==================================================================

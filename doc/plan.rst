@@ -736,7 +736,11 @@ buffer, which drives the rx mux, is a ``BUFx4_ASAP7_75t_L`` clock buffer.
 The lane's trees are built from ``BUFx4_ASAP7_75t_L`` and
 ``BUFx8_ASAP7_75t_L``: their leaves drive 10 to 16 registers, and the
 ``BUFx12f`` that the builder took for most of them drew power for no gain
-in skew.
+in skew. At the top, the builder's root buffer at each ``rx_clkN`` port
+likewise drives only the port's buffer, and the ECO round takes it out and
+routes the port's net again. Taken out at the tree stage, it moved the
+layout after it, and in that trial lane 0 missed its capture window by
+0.3 ps.
 
 ==========================  ==========  ============================================
 target                      limit       measured at
@@ -1174,7 +1178,7 @@ they may still swap a cell to LVT. In release 1.1.1 the repairs on the
 global routes took the lane's SLVT cells from 24 to 32. The lane's repairs
 before routing aim at the ECO round's 90 ps, since its crossing-bound paths
 are the only ones under it (release 1.1.1: the worst ``core_clk`` path at
-+103 ps). After the setup repair on the global routes, each level swaps
++149 ps). After the setup repair on the global routes, each level swaps
 every SLVT cell of its data paths back to its LVT twin where the worst path
 through the cell keeps the ECO round's setup slack, 90 ps in the lane and
 45 ps at the top. The clock muxes keep their cells, since a slower mux

@@ -35,6 +35,8 @@ release_1_1_1 (release)   ``omx_lane``   GDS     +91    0        +11.0  0       
 release_1_1_1 (release)   ``omx``        GDS     +74    0        +15.5  0          0       0           24,925 (53%, with macros)
 candidate_1_1_2           ``omx_lane``   GDS     +89    0        +11.0  0          0       0           1,653 (66%)
 candidate_1_1_2           ``omx``        GDS     +54    0        +14.0  0          0       0           24,993 (53%, with macros)
+release_1_1_2 (release)   ``omx_lane``   GDS     +90    0        +11.0  0          0       0           1,653 (66%)
+release_1_1_2 (release)   ``omx``        GDS     +47    0        +14.4  0          0       0           24,924 (53%, with macros)
 ========================  =============  ======  =====  =======  =====  =========  ======  ==========  ========================
 
 The records:
@@ -87,3 +89,8 @@ The records:
   commit ``989c6b7`` (both levels SIGNOFF PASS, every project report
   passing), not released since its top came out worse than release 1.1.1;
   five top trials on the size of the top's tree and the capture branch.
+- ``release_1_1_2.rst``: release 1.1.2, commit ``c826315``, which keeps
+  every release 1.0 figure but the top's IR drop: the closing run of ``cfb6491`` and the release
+  runs on the same build, both levels SIGNOFF PASS in the three modes, the
+  worst paths, the project reports and the hand-off manifest, with the five
+  lane trials and seven top trials that led to it.

@@ -231,6 +231,12 @@ The top's own power needs a tree whose leaves do not follow the room in
 the rows (a 45 ps aim alone gave larger leaf buffers), and the cause of
 its added hold buffers; it was not measured on H or H2.
 
+Release 1.1.2 (run record ``release_1_1_2``) carries these fixes, with the
+lane's setup repairs kept off SLVT cells, the SLVT cells swapped back to
+LVT on the global routes, the tester's hold on the signal inputs in shift,
+the top's leaves aimed at 45 ps under a clock-path slew limit and each
+lane's ``core_clk`` leaf tuned to the top's mean arrival.
+
 .. image:: images/omx_candidate_1_1_2.png
 
 .. image:: images/omx_lane_candidate_1_1_2.png

@@ -12,49 +12,67 @@ and placed four times in the top `omx` (core clock 1.0625 GHz, deskew
 control, delineator, configuration, queue manager, interleaver, block builder
 and nine SRAM macros).
 
-![routed top level](runs/images/omx_release_1_1_1.png)
+![routed top level](runs/images/omx_release_1_1_2.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the integration notes are in
 [doc/integration.rst](doc/integration.rst), and the review table is in
 [doc/design_review.rst](doc/design_review.rst).
 
-## Release 1.1.1
+## Release 1.1.2
 
-Release 1.1.1 is commit `7c02763`. It is release 1.1 with four fixes found
-in release 1.1's record (review rows C5 to C8), so that its `func` timing,
-Gray-bus spread and `core_clk` tree stand against release 1.0's. A fresh
-clone of `4f82ea2` with an empty build folder ran `make signoff
-SIGNOFF_FLAGS=--record`; its figures were committed as `7c02763`, the
-sign-off command judged that build with `--release` at each level, and
-`make handoff` built the hand-off set from that commit (record in
-`runs/release_1_1_1.rst`). Both levels give SIGNOFF PASS in `func`,
-`scan_shift` and `scan_capture` under the release bars, and every project
-report passes. Later commits add the run records and documents only.
+Release 1.1.2 is commit `c826315`. It is release 1.1.1 with the fixes of
+the causes found in release 1.1.1's record (review rows C9 to C15), and it
+keeps every figure of release 1.0 but the top's IR drop, 0.003 points of
+the supply worse (row C16). A fresh clone of `cfb6491` with an
+empty build folder ran `make signoff SIGNOFF_FLAGS=--record`; its figures
+were committed as `c826315`, the sign-off command judged that build with
+`--release` at each level, and `make handoff` built the hand-off set from
+that commit (record in `runs/release_1_1_2.rst`). Both levels give SIGNOFF
+PASS in `func`, `scan_shift` and `scan_capture` under the release bars, and
+every project report passes. Later commits add the run records and
+documents, and correct one figure in a comment of the lane's settings.
 
 The fixes:
 
-- the lane's two Gray pointers take their capture pads on a path that only
-  `test_mode` selects, through an AOI22 at each first-stage D pin, with one
-  strong register cell on every bit of a bus (`flow/capture_pads.tcl`);
-- each SRAM clock buffer is sized to clock its macro with the registers on
-  the same leaf (`flow/clock_tree.tcl`);
-- the top's tree is built under a 40 ps skew bound, with no skew on
-  purpose, and its repairs keep 30 ps of setup slack before routing and
-  45 ps in the ECO round (`flow/omx_settings.tcl`);
-- the lanes' `scan_clk` pin ranges in the capture budget are narrowed to
-  release 1.1's arrivals with 10, 8 and 7 ps on each side
-  (`constraints/omx_capture_budget.tcl`).
+- the tester holds `rx_dataN` and `odu_ready` until 1,000 ps after the
+  mean arrival of `scan_clk` in both test modes, and `scan_in` in capture,
+  so that no hold buffers sit behind the `rx_data` pins for the test modes
+  (`constraints/omx_capture_budget.tcl`);
+- no root buffer at the lane's three clock pins, an LVT port buffer at
+  `rx_clk`, lane trees without `BUFx12f`, and no root buffer at the top's
+  `rx_clk` ports from the ECO round on (`flow/omx_lane_settings.tcl`,
+  `flow/eco.tcl`);
+- the lane's setup repairs keep off SLVT cells, and both levels swap SLVT
+  cells back to LVT on the global routes where the paths keep the ECO
+  round's slack (`flow/common.tcl`);
+- the top's leaves aim at 45 ps everywhere, under a clock-path slew limit,
+  and each lane's `core_clk` leaf is tuned to bring the lane's registers to
+  the top's mean arrival (`flow/clock_tree.tcl`, `flow/omx_settings.tcl`);
+- the capture ranges are moved to the new arrivals with their widths kept.
 
-Against release 1.0, every `func` setup and hold figure is kept or better
-(lane +97.6/+10.3 ps, top +83.5/+15.3 ps, flat +58.6/+11.0 ps), and so are
-the Gray-bus spread (97.6 ps against 101.1 ps), the `core_clk` skew and
-insertion (38.7 and 470.4 ps against 41.3 and 492.1 ps) and the outline.
-Three figures are still worse than release 1.0's, all within their limits:
-the rx trees (insertion up to 235.2 ps against 234.2 ps, skew 13.6 ps
-against 13.5 ps), the power (77.72 mW against 77.53 mW, in the lanes' hold
-buffers) with the lane's IR drop (0.19% against 0.16%), and the lane's
-SLVT share (0.4% against 0.3%). These are open (section State).
+Against release 1.0, every setup and hold figure at both levels and flat
+is kept or better (lane +93.8/+10.1 ps, top +43.5/+14.1 ps, flat
++36.7/+11.1 ps), and so are the Gray-bus spread (98.2 ps against 101.1 ps),
+the `core_clk` skew and insertion (38.5 and 460.4 ps against 41.3 and
+492.1 ps), the rx trees (skew 10.3 ps against 13.5 ps, insertion 215.8 to
+217.0 ps against 233.9 to 234.2 ps), the power (77.520 mW against
+77.535 mW), the lane's IR drop (0.150% against 0.161%), the SLVT share
+(0.2% and 0.6% against 0.3% and 4.6%) and the outline. The top's IR drop is
+1.945% against 1.942% (section State).
+
+## Release 1.1.1
+
+Release 1.1.1 is commit `7c02763` (record in `runs/release_1_1_1.rst`). It
+moved the Gray pointers' capture pads off their functional path, sized each
+SRAM clock buffer to its registers, built the top's tree under a 40 ps skew
+bound and narrowed the lanes' `scan_clk` pin ranges (review rows C5 to C8),
+so that its `func` timing, Gray-bus spread and `core_clk` tree stood against
+release 1.0's. It did not keep four release 1.0 figures: the rx trees
+(insertion up to 235.2 ps against 234.2 ps, skew 13.6 ps against 13.5 ps),
+the power (77.72 mW against 77.53 mW) with the lane's IR drop (0.19%
+against 0.16%), and the lane's SLVT share (0.4% against 0.3%). Release
+1.1.2 replaces it.
 
 ## Release 1.1
 
@@ -102,8 +120,8 @@ commits them first.
 
 ## Targets and results
 
-Figures in this section are release 1.1.1's and come from its build (run
-record `runs/release_1_1_1.rst`): the sign-off command's reports of both
+Figures in this section are release 1.1.2's and come from its build (run
+record `runs/release_1_1_2.rst`): the sign-off command's reports of both
 levels, the project's layout reports on the same layouts, the testbench and
 the latency harness. Release 1.0's figures stand beside them. Figures that
 rest on the SRAM macros' typical-only views are estimates. Slack is the
@@ -112,27 +130,27 @@ worst over the three modes and the SS, TT and FF corners.
 | target | limit | `omx_lane` | `omx` | release 1.0 (lane / top) | state |
 |---|---|---|---|---|---|
 | sign-off command | SIGNOFF PASS | PASS | PASS | PASS / PASS | signed off |
-| setup, every mode, with OCV | slack >= 0 | +97.6 ps | +83.5 ps | +87.7 / +42.3 ps | met |
-| hold, every mode, SS, TT and FF | slack >= 0 | +8.5 ps (`func` +10.3) | +15.3 ps | +9.3 / +11.0 ps | met |
-| flat timing over top and lanes, `func` | slack >= 0 | | setup +58.6 ps, hold +11.0 ps | +35.5 / +10.1 ps | met |
-| flat timing, `scan_capture` | slack >= 0 | | hold +36.5 ps SS, +11.0 ps FF | not timed | met |
-| `scan_en` to every SE pin, `scan_capture` | slack >= 0 | | setup +3328.7 ps, hold +41.4 ps | not timed | met |
-| capture balance, rx minus core registers | 15 / 12 / 10 ps (SS / TT / FF) | | -11.2 / +6.9 / +7.2 ps (worst lane) | not built | met |
+| setup, every mode, with OCV | slack >= 0 | +93.8 ps | +43.5 ps | +87.7 / +42.3 ps | met |
+| hold, every mode, SS, TT and FF | slack >= 0 | +10.1 ps | +14.1 ps | +9.3 / +11.0 ps | met |
+| flat timing over top and lanes, `func` | slack >= 0 | | setup +36.7 ps, hold +11.1 ps | +35.5 / +10.1 ps | met |
+| flat timing, `scan_capture` | slack >= 0 | | hold +35.0 ps SS, +11.1 ps FF | not timed | met |
+| `scan_en` to every SE pin, `scan_capture` | slack >= 0 | | setup +2793.3 ps, hold +54.9 ps | not timed | met |
+| capture balance, rx minus core registers | 15 / 12 / 10 ps (SS / TT / FF) | | -13.7 / -7.3 / -7.8 ps (worst lane) | not built | met |
 | scan capture simulation | every bit | 36,264 bits | 210,312 bits | not run | met |
-| core_clk skew over top and lanes | 100 ps | 23 ps | 38.7 ps | 24 / 41.3 ps | met |
-| core_clk insertion delay | 595 ps | 217 ps (mean) | 470.4 ps | 219 / 492.1 ps | met |
-| rx_clk skew, each lane | 80 ps | | 13.6 ps | 13.5 ps | met, 0.1 ps worse than 1.0 |
-| rx_clk insertion from the lane pin | 350 ps | | 234.8 to 235.2 ps | 233.9 to 234.2 ps | met, 1.0 ps worse than 1.0 |
-| Gray-bus spread, worst of 8 buses | 250 ps | | 97.6 ps | 101.1 ps | met |
-| SLVT share of cells | 32% | 0.4% | 3.3% (whole 1.8%) | 0.3 / 4.6% | met |
-| static IR drop per rail | 0.5% lane, 2.5% top | 0.19% | 1.94% | 0.16 / 1.94% | met, lane worse than 1.0 |
-| power, workload at TT | | 2.47 mW | 77.72 mW | 2.42 / 77.53 mW | worse than 1.0 |
+| core_clk skew over top and lanes | 100 ps | 20 ps | 38.5 ps | 24 / 41.3 ps | met |
+| core_clk insertion delay | 595 ps | 195 ps (mean) | 460.4 ps | 219 / 492.1 ps | met |
+| rx_clk skew, each lane | 80 ps | | 10.3 ps | 13.5 ps | met |
+| rx_clk insertion from the lane pin | 350 ps | | 215.8 to 217.0 ps | 233.9 to 234.2 ps | met |
+| Gray-bus spread, worst of 8 buses | 250 ps | | 98.2 ps | 101.1 ps | met |
+| SLVT share of cells | 32% | 0.2% | 0.6% (whole 0.4%) | 0.3 / 4.6% | met |
+| static IR drop per rail | 0.5% lane, 2.5% top | 0.150% | 1.945% | 0.161 / 1.942% | met, top 0.003 points worse than 1.0 |
+| power, workload at TT | | 2.406 mW | 77.520 mW | 2.417 / 77.535 mW | met |
 | selection to first word | 8 cycles | | 8 cycles | 8 cycles | met, no margin |
 | occupancy update and next choice | 2 cycles | | 2 cycles | 2 cycles | met |
 | core cycles per payload block | at most 12.0 | | 12.000 | 12.000 | met |
 | data blocks in per core cycle | at least 1.98 | | 1.9868 | 1.9868 | met |
 | die area (frozen outline) | 2,742 / 48,871 um2 | 2,741.5 um2 | 48,871 um2 | the same | met |
-| placed cells, four lanes and top | about 102,000 (estimate) | 7,846 each | 30,026 (whole 61,410) | 7,380 / 29,960 | estimate corrected, see below |
+| placed cells, four lanes and top | about 102,000 (estimate) | 8,180 each | 30,111 (whole 62,831) | 7,380 / 29,960 | estimate corrected, see below |
 
 The skew, insertion, Gray, flat-timing and latency figures come from the
 project's own reports (`make layout-reports`, `make latency`), since the
@@ -145,33 +163,24 @@ chosen to come nearest. The specification gives the corrected size by unit
 
 ## State
 
-Release 1.1.1 is signed off: SIGNOFF PASS on `omx_lane` and `omx` in
+Release 1.1.2 is signed off: SIGNOFF PASS on `omx_lane` and `omx` in
 `func`, `scan_shift` and `scan_capture`, with the die-area goals, the
 recorded figures and the flat timing, clock, capture clock, Gray, SLVT,
 scan-shift, scan-capture, four-state and latency reports all passing.
 No sign-off item is pending (`signoff/pending` is absent).
 
-Open: four figures of release 1.0 are still not kept, all within their
-limits. The lanes' rx trees are up to 1.0 ps longer (insertion 234.8 to
-235.2 ps against 233.9 to 234.2 ps) and 0.1 ps wider (skew 13.6 ps). The
-power is 77.72 mW against 77.53 mW: the top's own part is 0.02 mW lower,
-and each lane draws 0.05 mW more; the lane's IR drop follows, 0.19%
-against 0.16%. The lane's SLVT share is 0.4% against 0.3%. Their causes
-were found after the release (*Design review*, section Release 1.1.1
-record, rows C9 to C12; `runs/candidate_1_1_2.rst`): the lane's added power
-is in hold buffers behind its `rx_data` pins (210 drawing 0.062 mW against
-77 and 0.027 mW), which the capture mode's input hold budget put there,
-not in the scan-input hold buffers that the release record named; the
-SLVT cells come from the setup repairs on the global routes; the rx
-insertion and the lane's largest supply drop sit on a root buffer that the
-tree builder puts at the `rx_clk` pin. A candidate with those fixes (commit
-`989c6b7`) passed sign-off at both levels, and its lane kept release 1.0's
-figures, but its top came out worse than release 1.1.1 (78.23 mW, IR drop
-2.07%, `core_clk` skew 44.1 ps, SLVT 8.0%), so it was not released and
-commit `0f24d8c` takes it back. The top's power moves by some 0.4 mW
-between builds with the room that its placement leaves beside the
-registers, which decides the size of its tree (358 to 377 buffers or 467
-to 523); that has no fix yet.
+Every figure of release 1.0 is kept or better, except one within its limit:
+the top's static IR drop is 1.945% (13.616 mV) against 1.942% (13.592 mV),
+at the credit regfile's VSS pin in both, where the clock cells around the
+macro now draw a little more (*Design review*, row C16). That row is open.
+The four figures that release 1.1.1 did not keep are kept: the rx trees
+(insertion 215.8 to 217.0 ps, skew 10.3 ps), the power (77.520 mW against
+77.535 mW), the lane's IR drop (0.150% against 0.161%) and the lane's SLVT
+share (18 cells, 0.2%, against 19). Their causes and fixes are rows C9 to
+C15 (`runs/candidate_1_1_2.rst`, `runs/release_1_1_2.rst`): the test-mode
+hold budget of the signal inputs, the tree builder's root buffers at the
+clock pins, the setup repairs' SLVT swaps, the tree's slew aim, and the
+balance of the lanes' `core_clk` pins.
 
 Closed: the specification and interface, the review table with the cases of
 both reviews and those found later, the protocol models and the Python
