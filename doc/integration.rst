@@ -339,8 +339,9 @@ level         grid                                  supply
 ``omx``       rails on M1 and M2, M5 straps at      flip-chip bumps on M9 (the assumed
               5.4 um and M7 straps at 10.8 um over  package)
               the logic, M5 straps of 0.312 um at
-              2.16 um over the SRAMs, M8 and M9
-              straps of 1.6 um at 7.2 um
+              2.16 um over the SRAMs, M8 straps of
+              1.6 um and M9 straps of 2.0 um at
+              7.2 um
 ============  ====================================  =========================================
 
 The bump array alternates VDD and VSS on a 50 um grid, with 16 x 16 um

@@ -1133,9 +1133,15 @@ of its net under its pad, and the top's sign-off configuration lists these
 points for VDD and VSS. The grid is never fed at every strap. The drop is
 judged at the power of the workload run.
 
-M9 is thin (0.4 ohm per square), so the M8 and M9 straps are 1.6 um wide at a
-7.2 um pitch, which gives each net about 1.8 ohm per square on each layer. At
-a 10.8 um pitch the drop was still over the top's share. The M5 straps
+M9 is thin (0.4 ohm per square), so the main grid is dense: the M8 straps
+are 1.6 um wide and the M9 straps 2.0 um, the widest that M9 allows, both at
+a 7.2 um pitch, which gives each net about 1.8 ohm per square on M8 and 1.4
+on M9. At a 10.8 um pitch the drop was still over the top's share. The M9
+straps of a pair stand 1.6 um apart, above the 1.0 um that wide M9 needs.
+They were 1.6 um wide until release 1.1.3, where the drop at the credit
+regfile's VSS pin, the worst point of every release, stood 0.024 mV above
+release 1.0's, mostly from more clock buffers in the channel beside it.
+Only M9 and its V8 cuts changed, so no routing layer did. The M5 straps
 over the SRAMs are 0.312 um wide at a 2.16 um pitch, so a regfile is joined by
 four straps of each net. Every stack from M5 to M8 carries two rows of V5,
 V6 and V7 cuts, 78 nm apart. Six rows gave an M6 pad of 0.44 um under each

@@ -5,7 +5,8 @@ add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $m5_strap_pitch -offset 0.3
 add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -spacing 0.16 -pitch $m7_strap_pitch -offset 1.0
 add_pdn_stripe -grid top -layer M8 -width $main_strap_width -spacing 1.0 -pitch $main_strap_pitch -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width $main_strap_width -spacing 1.0 -pitch $main_strap_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing -pitch $main_strap_pitch \
+    -offset $m9_strap_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # Each stack from an M5 strap to M8 leaves an M6 pad that cuts the

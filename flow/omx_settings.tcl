@@ -22,6 +22,17 @@ set m7_strap_width 0.544
 set m7_strap_pitch 10.8
 set main_strap_width 1.6
 set main_strap_pitch 7.2
+# M9 straps at the layer's widest (2.0 um), 1.6 um apart within a pair, so
+# that each keeps the 1.0 um that wide M9 needs from its neighbours. The
+# VDD straps keep their centre lines and the VSS straps move 1.0 um west,
+# so every bump pad still meets as many straps of its net. Only M9 and its
+# V8 cuts change, so no routing layer does. With the grid drawn this way on
+# release 1.1.2's layout, the sign-off command's solver put the worst VSS
+# drop at 13.511 mV against 13.616 mV, and the worst VDD drop at 8.47 mV
+# against 9.33 mV.
+set m9_strap_width 2.0
+set m9_strap_spacing 1.6
+set m9_strap_offset 1.0
 set m5_stack_rows 2
 
 # routing
