@@ -156,8 +156,9 @@ Release 1.1.1 record
 The release 1.1.1 record was read against the targets of release 1.0 for
 the four figures that it did not keep. The causes below were found, and
 rows C13 to C16 came up while their fixes were tried (run records
-``candidate_1_1_2`` and ``release_1_1_2``). Release 1.1.2 carries every fix;
-row C16 is open.
+``candidate_1_1_2`` and ``release_1_1_2``). Release 1.1.2 carries the fixes
+of rows C9 to C15, and release 1.1.3 that of row C16 (run record
+``release_1_1_3``).
 
 =====  ========  ================================================================  ================================================================  ================================================================
 id     severity  failing case                                                      fix                                                               covered by
@@ -196,11 +197,11 @@ C15    low       The builder's root buffer at each of the top's four rx_clk port
                  drives only the port's buffer, 6.5 uW apiece. With the C10 to     routed again. Taken out at the tree, they moved the layout after  release_1_1_2): 77.520 mW in E.
                  C14 fixes the design drew 77.546 mW in all (trial T7) against     it, and lane 0 then missed its capture window by 0.3 ps (trial
                  77.535 mW in release 1.0.                                         T9).
-C16    low       The top's static IR drop is 1.945% (13.616 mV) on VSS at the      None yet.                                                         Release 1.1.2 run. Open.
-                 credit regfile against 1.942% (13.592 mV) in release 1.0, within
-                 its 2.5%. The cells within 25 um of that point draw 12.41 mW
-                 against 12.32 mW, most of the difference in clock cells: a
-                 BUFx16f tree buffer there and the two regfile clock buffers,
-                 sized since release 1.1.1 to clock the macros with their
-                 registers.
+C16    low       The top's static IR drop is 1.945% (13.616 mV) on VSS at the      The M9 straps are 2.0 um wide, the layer's widest, 1.6 um apart   Release 1.1.3 run: 1.889% (13.220 mV) on VSS at
+                 credit regfile against 1.942% (13.592 mV) in release 1.0, within  within a pair, with the VDD centre lines kept and the VSS straps  sram_clock_buffer_8 beside the credit regfile, VDD 1.19% (8.34
+                 its 2.5%. The regfile's own current gives 8.28 mV of it.          1.0 um west; only M9 and V8 change, so no routing layer does.     mV). Analysis and grid trials in run record release_1_1_3.
+                 Weighted by their transfer resistance to that pin, the clock      The VSS feed points follow the straps.
+                 cells give 0.018 mV more than in release 1.0 and the other cells
+                 0.009 mV more; the cells with the most weight stand in the 12 um
+                 channel between the two regfiles.
 =====  ========  ================================================================  ================================================================  ================================================================

@@ -10,17 +10,20 @@ has one supply domain (VDD and VSS), five functional clocks and one scan
 clock.
 
 Both levels are signed off in the modes ``func``, ``scan_shift`` and
-``scan_capture``. Release 1.1.2 is commit ``c826315``: in its closing run
-(``make signoff`` from a fresh clone of ``cfb6491``) and in the release
-runs on the same build (run record ``release_1_1_2``) the lane and the top
-each give SIGNOFF PASS, and the project's own checks pass on the same
-layouts. Figures in this document come from that build unless another run
-is named. Release 1.1.1 (commit ``7c02763``, run ``release_1_1_1``) is
-replaced by it. Release 1.1 (commit ``d53b7c5``, run ``release_1_1``) added the
-capture mode, and release 1.0 (commit ``79682ae``, run ``release_1_0``)
-signed off ``func`` and ``scan_shift`` only. Figures that
-rest on the SRAM views, which are typical only, are estimates. The ports,
-their formats and the registers are specified in *Interface of omx*.
+``scan_capture``. Release 1.1.3 is commit ``dcf7d16``: in its closing run
+(``make signoff`` from a fresh clone of ``ec92ecb``) and in the release runs
+on the same build (run record ``release_1_1_3``) the lane and the top each
+give SIGNOFF PASS, and the project's own checks pass on the same layouts.
+Figures in this document come from that build unless another run is named.
+Release 1.1.2 (commit ``c826315``, run ``release_1_1_2``) is replaced by it;
+it differs in the top's M9 straps and in a few hold buffers of the top's ECO
+round. Release 1.1.1 (commit ``7c02763``, run ``release_1_1_1``) was
+replaced by release 1.1.2. Release 1.1 (commit ``d53b7c5``, run
+``release_1_1``) added the capture mode, and release 1.0 (commit
+``79682ae``, run ``release_1_0``) signed off ``func`` and ``scan_shift``
+only. Figures that rest on the SRAM views, which are typical only, are
+estimates. The ports, their formats and the registers are specified in
+*Interface of omx*.
 
 Hand-off set
 ============
@@ -67,7 +70,7 @@ Every pin is on M5, 0.2 um long from the die edge, and each group stands in
 the order below from west to east. ``make pin-order`` writes the full table
 of each level from its final layout and fails on a pin out of order, on
 another edge or missing. The centres below are from the run
-``release_1_1_2``, in um along the edge, the same as in release 1.0.
+``release_1_1_3``, in um along the edge, the same as in release 1.0.
 
 ===========  =====================================  ==================
 group        pins, west to east                     centres (um)
@@ -125,7 +128,7 @@ supply pins are its M6 straps. The lane's 82 core pins are spread at a
 0.48 um pitch, and all other signal pins of both levels are at 0.192 um.
 
 The macros are placed as follows in the routed layout of the run
-``release_1_1_2``, the same as in release 1.0. Origins are lower-left corners
+``release_1_1_3``, the same as in release 1.0. Origins are lower-left corners
 in die coordinates, and FN is mirrored about the vertical axis.
 
 ============================================  ======================  =================  ===========
@@ -207,14 +210,14 @@ are counted from the top's clock pin, or from the lane's ``rx_clk`` pin for
 the rx clocks.
 
 ============================================  ===============  ======  ===============  ==================
-figure (run ``release_1_1_2``)                SS               TT      FF               report
+figure (run ``release_1_1_3``)                SS               TT      FF               report
 ============================================  ===============  ======  ===============  ==================
-``core_clk`` mean arrival at the top's        414.7 ps         312.8   254.7 ps         sign-off of ``omx``
+``core_clk`` mean arrival at the top's        414.6 ps         312.7   254.7 ps         sign-off of ``omx``
 registers
-``core_clk`` latest arrival at a register or  460.4 ps         335.3   272.0 ps         clock report
+``core_clk`` latest arrival at a register or  460.4 ps         335.2   271.9 ps         clock report
 SRAM pin, top and lanes
-``core_clk`` skew, top and lanes              38.5 ps          19.6    17.5 ps          clock report
-``scan_clk`` mean arrival at the top's        425.6 ps         320.3   260.6 ps         sign-off of ``omx``
+``core_clk`` skew, top and lanes              38.6 ps          19.6    17.4 ps          clock report
+``scan_clk`` mean arrival at the top's        425.5 ps         320.3   260.6 ps         sign-off of ``omx``
 registers
 ``rx_clkN`` mean arrival at the lane's        191.7 ps         138.2   108.1 ps         sign-off of
 registers, from the lane pin                                                            ``omx_lane``
@@ -356,15 +359,15 @@ least as well, or the drop below no longer holds.
 The limit of 3% static drop per rail is shared between the levels, because
 their drops add. The sign-off command solves the drop at the typical corner
 at the power of the workload run, and reports it as 0.15% in the lane and
-1.95% at the top of its 0.7 V supply.
+1.89% at the top of its 0.7 V supply.
 
 ==============================  =====================  =======================
 level                           share of 3% at 0.63 V  static drop, worst rail
-                                                       (``release_1_1_2``)
+                                                       (``release_1_1_3``)
 ==============================  =====================  =======================
 ``omx_lane``                    0.5%, 3.2 mV           1.047 mV
-``omx``                         2.5%, 15.8 mV          13.616 mV
-both levels, worst cases added  3%, 18.9 mV            14.663 mV
+``omx``                         2.5%, 15.8 mV          13.220 mV
+both levels, worst cases added  3%, 18.9 mV            14.267 mV
 ==============================  =====================  =======================
 
 The SRAM read powers used for IR are the estimates of the requirements,
@@ -379,7 +382,7 @@ The top's power in the workload run (17.7 us of simulated traffic) is
 follows:
 
 =============================================  =========
-part (sign-off of ``omx``, ``release_1_1_2``)  power
+part (sign-off of ``omx``, ``release_1_1_3``)  power
 =============================================  =========
 top cells                                      13.08 mW
 nine SRAM macros, Liberty power                32.82 mW
@@ -416,7 +419,7 @@ flops of each reset synchronizer. Each scan flop passes its scan input to
 an inverted output, so bits are inverted at every flop along a chain. The
 chain order is written by the scan stitch to ``reports/scan_chains.txt`` in
 each level's build folder. The chain lengths come from that report in the
-run ``release_1_1_2`` (the same as in release 1.0), where the project's scan
+run ``release_1_1_3`` (the same as in release 1.0), where the project's scan
 shift and capture simulations passed on both levels' final netlists.
 
 =================  ===============  ============  ===========================================
@@ -468,9 +471,9 @@ pin                                 state
 capture edge, within the same 4000 ps budget as the other signal ports. The
 constraints of every mode hold ``scan_en`` constant, so the sign-off does
 not time its change; the flat report times it from the port to all 17,670
-SE pins of both levels, scan flops and clock gates. In the release run it
-met this budget with 3328.7 ps of setup margin at SS and 41.4 ps of hold
-margin at FF.
+SE pins of both levels, scan flops and clock gates. In the run
+``release_1_1_3`` it met this budget with 2792.8 ps of setup margin at SS
+and 56.6 ps of hold margin at FF.
 
 The reset synchronizers are bypassed by ``test_mode``, so each reset pin
 feeds one scan flop of its domain: ``core_reset_trunk`` at the top and
@@ -495,31 +498,31 @@ lane so that the lane's two trees reach their registers together
 signed off against the arrival range below at each pin, and the top's
 clock report checks the real arrivals against it and the difference of the
 two mean register arrivals against the balance window. Figures from the
-capture clock report of the release run, derated early to late, counted
+capture clock report of the run ``release_1_1_3``, derated early to late, counted
 from the ``scan_clk`` port:
 
 ========  ========  ====================  ====================  ================
 corner    lane      ``core_clk`` pin      ``scan_clk`` pin      rx minus core
 ========  ========  ====================  ====================  ================
 SS        budget    197 to 260 ps         207 to 273 ps         within 15 ps
-          0         211.3 to 247.4 ps     225.2 to 261.8 ps     +0.8 ps
-          1         212.0 to 247.9 ps     223.6 to 259.9 ps     0.0 ps
+          0         211.3 to 247.4 ps     225.2 to 261.8 ps     +0.7 ps
+          1         212.0 to 248.0 ps     223.6 to 259.9 ps     0.0 ps
           2         213.6 to 249.4 ps     216.1 to 251.4 ps     -13.7 ps
-          3         215.6 to 251.6 ps     220.2 to 256.2 ps     -7.9 ps
+          3         215.7 to 251.6 ps     220.2 to 256.2 ps     -8.0 ps
 TT        budget    150 to 198 ps         155 to 205 ps         within 12 ps
-          0         160.9 to 187.7 ps     171.0 to 197.4 ps     +3.4 ps
-          1         161.0 to 187.7 ps     169.2 to 195.4 ps     +3.0 ps
+          0         161.0 to 187.7 ps     171.0 to 197.4 ps     +3.4 ps
+          1         161.0 to 187.7 ps     169.2 to 195.4 ps     +2.9 ps
           2         160.5 to 186.5 ps     162.3 to 187.5 ps     -6.9 ps
           3         163.3 to 189.8 ps     162.1 to 187.5 ps     -7.3 ps
 FF        budget    125 to 163 ps         124 to 165 ps         within 10 ps
           0         132.9 to 154.1 ps     139.4 to 159.6 ps     +3.6 ps
-          1         132.7 to 153.7 ps     137.6 to 157.6 ps     +3.3 ps
+          1         132.7 to 153.8 ps     137.6 to 157.6 ps     +3.3 ps
           2         130.9 to 151.1 ps     131.0 to 150.1 ps     -4.3 ps
           3         134.0 to 154.7 ps     128.4 to 147.3 ps     -7.8 ps
 ========  ========  ====================  ====================  ================
 
 Lane 2's rx registers lead its core registers by 13.7 ps at SS, inside the
-window of 15 ps, and lane 3's by 7.9 ps. The lane closes its crossings in
+window of 15 ps, and lane 3's by 8.0 ps. The lane closes its crossings in
 capture with the launch at the earliest arrival of one pin and the capture
 at the latest of the other, so a chip that clocks these pins anywhere
 within the budget keeps the lane's capture timing. Its capture hold slack
@@ -575,7 +578,7 @@ its power and its routed views.
 ==============================  ==========================================  ==========================================
 check                           ``omx_lane``                                ``omx``
 ==============================  ==========================================  ==========================================
-verdict (``release_1_1_2``)     SIGNOFF PASS                                SIGNOFF PASS
+verdict (``release_1_1_3``)     SIGNOFF PASS                                SIGNOFF PASS
 testbench, coverage, mutants,   on RTL, synthesized and final netlists      on RTL, synthesized and final netlists
 gate simulation
 equivalence with the RTL        with ``scan_en`` at 0, scan outputs not     with ``scan_en`` at 0, scan outputs not
@@ -608,19 +611,19 @@ top's run sees only through the lane views. They run on the final layouts
 of both levels together (``make layout-reports``).
 
 =============================================  ================================  =========  ======
-report (``release_1_1_2``)                     figure                            limit      result
+report (``release_1_1_3``)                     figure                            limit      result
 =============================================  ================================  =========  ======
-flat timing over top and lanes, ``func``       setup +36.7 ps at SS, hold        0          pass
+flat timing over top and lanes, ``func``       setup +37.0 ps at SS, hold        0          pass
                                                +11.1 ps at FF
 flat timing over top and lanes,                setup +89.5 ps at SS, hold        0          pass
 ``scan_shift``                                 +35.0 ps at SS, +11.1 ps at FF
-flat timing over top and lanes,                setup +5461.0 ps at SS, hold      0          pass
+flat timing over top and lanes,                setup +5461.3 ps at SS, hold      0          pass
 ``scan_capture``                               +35.0 ps at SS, +11.1 ps at FF;
                                                7,768 of 7,768 crossing ends
                                                with a hold check
-``scan_en`` to 17,670 SE pins under its        setup +2793.3 ps at SS, hold      0          pass
-budget, ``scan_capture``                       +158.2 ps at SS, +54.9 ps at FF
-capture clock balance, rx minus core           -13.7 to +0.8 ps at SS, -7.3 to   15, 12,    pass
+``scan_en`` to 17,670 SE pins under its        setup +2792.8 ps at SS, hold      0          pass
+budget, ``scan_capture``                       +158.7 ps at SS, +56.6 ps at FF
+capture clock balance, rx minus core           -13.7 to +0.7 ps at SS, -7.3 to   15, 12,    pass
 registers, worst lane                          +3.4 ps at TT, -7.8 to +3.6 ps    10 ps
                                                at FF
 capture clock pins against the budget          all 8 pins at 3 corners within    budget     pass
@@ -638,7 +641,7 @@ scan shift simulation passed.
 Open items
 ==========
 
-No sign-off item is pending after the run ``release_1_1_2`` (the pending
+No sign-off item is pending after the run ``release_1_1_3`` (the pending
 list ``signoff/pending`` is absent). These items remain open outside the
 sign-off checks.
 
@@ -648,9 +651,6 @@ item                                  state
 planned size                          62,831 routed cells against the 102,000 of the requirements. The
                                       corrected size is given in *Zokor-OMX specification*, section
                                       Planned size
-top IR drop against release 1.0       1.945% (13.616 mV) against 1.942% (13.592 mV) at the credit
-                                      regfile, within 2.5%; the clock cells near that macro draw a
-                                      little more (*Design review*, row C16)
 memory test                           the block has no memory self-test; the SRAM contents are unknown
                                       after a scan test, and a core reset rewrites the state memories
 ====================================  ==================================================================

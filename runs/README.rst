@@ -37,6 +37,8 @@ candidate_1_1_2           ``omx_lane``   GDS     +89    0        +11.0  0       
 candidate_1_1_2           ``omx``        GDS     +54    0        +14.0  0          0       0           24,993 (53%, with macros)
 release_1_1_2 (release)   ``omx_lane``   GDS     +90    0        +11.0  0          0       0           1,653 (66%)
 release_1_1_2 (release)   ``omx``        GDS     +47    0        +14.4  0          0       0           24,924 (53%, with macros)
+release_1_1_3 (release)   ``omx_lane``   GDS     +90    0        +11.0  0          0       0           1,653 (66%)
+release_1_1_3 (release)   ``omx``        GDS     +47    0        +14.4  0          0       0           24,924 (53%, with macros)
 ========================  =============  ======  =====  =======  =====  =========  ======  ==========  ========================
 
 The records:
@@ -94,3 +96,9 @@ The records:
   runs on the same build, both levels SIGNOFF PASS in the three modes, the
   worst paths, the project reports and the hand-off manifest, with the five
   lane trials and seven top trials that led to it.
+- ``release_1_1_3.rst``: release 1.1.3, commit ``dcf7d16``, which keeps
+  every release 1.0 figure: the top's M9 straps at 2.0 um, the closing run
+  of ``ec92ecb`` and the release runs on the same build, both levels
+  SIGNOFF PASS in the three modes, the worst paths, the project reports and
+  the hand-off manifest, with the analysis of the top's IR drop and the
+  grid trials that led to it.

@@ -12,54 +12,52 @@ and placed four times in the top `omx` (core clock 1.0625 GHz, deskew
 control, delineator, configuration, queue manager, interleaver, block builder
 and nine SRAM macros).
 
-![routed top level](runs/images/omx_release_1_1_2.png)
+![routed top level](runs/images/omx_release_1_1_3.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the integration notes are in
 [doc/integration.rst](doc/integration.rst), and the review table is in
 [doc/design_review.rst](doc/design_review.rst).
 
+## Release 1.1.3
+
+Release 1.1.3 is commit `dcf7d16`. It is release 1.1.2 with the top's M9
+straps widened from 1.6 um to 2.0 um, the layer's widest, with the VDD
+straps on their old centre lines and the VSS straps 1.0 um west, so that
+the top's IR drop stands below release 1.0's again (review row C16). Only
+M9 and its V8 cuts changed, so the placement, the clock trees and the
+routes before the ECO round are those of release 1.1.2, the ECO round made
+as many repairs, and the lane is the same layout. A
+fresh clone of `ec92ecb` with an empty build folder ran
+`make signoff SIGNOFF_FLAGS=--record`; its figures were committed as
+`dcf7d16`, the sign-off command judged that build with `--release` at
+each level, and `make handoff` built the hand-off set from that commit
+(record in `runs/release_1_1_3.rst`). Both levels give SIGNOFF PASS in
+`func`, `scan_shift` and `scan_capture` under the release bars, and every
+project report passes. Later commits add the run records and documents.
+
+Every figure of release 1.0 is kept or better: the setup and hold at both
+levels and flat (lane +93.8/+10.1 ps, top +44.7/+14.1 ps, flat
++37.0/+11.1 ps), the Gray-bus spread (98.2 ps against 101.1 ps), the
+`core_clk` skew and insertion (38.6 and 460.4 ps against 41.3 and
+492.1 ps), the rx trees (skew 10.3 ps against 13.5 ps, insertion 215.8 to
+217.0 ps against 233.9 to 234.2 ps), the power (77.518 mW against
+77.535 mW), the IR drop (lane 0.150% against 0.161%, top 1.889% against
+1.942%), the SLVT share (0.2% and 0.6% against 0.3% and 4.6%) and the
+outline.
+
 ## Release 1.1.2
 
-Release 1.1.2 is commit `c826315`. It is release 1.1.1 with the fixes of
-the causes found in release 1.1.1's record (review rows C9 to C15), and it
-keeps every figure of release 1.0 but the top's IR drop, 0.003 points of
-the supply worse (row C16). A fresh clone of `cfb6491` with an
-empty build folder ran `make signoff SIGNOFF_FLAGS=--record`; its figures
-were committed as `c826315`, the sign-off command judged that build with
-`--release` at each level, and `make handoff` built the hand-off set from
-that commit (record in `runs/release_1_1_2.rst`). Both levels give SIGNOFF
-PASS in `func`, `scan_shift` and `scan_capture` under the release bars, and
-every project report passes. Later commits add the run records and
-documents, and correct one figure in a comment of the lane's settings.
-
-The fixes:
-
-- the tester holds `rx_dataN` and `odu_ready` until 1,000 ps after the
-  mean arrival of `scan_clk` in both test modes, and `scan_in` in capture,
-  so that no hold buffers sit behind the `rx_data` pins for the test modes
-  (`constraints/omx_capture_budget.tcl`);
-- no root buffer at the lane's three clock pins, an LVT port buffer at
-  `rx_clk`, lane trees without `BUFx12f`, and no root buffer at the top's
-  `rx_clk` ports from the ECO round on (`flow/omx_lane_settings.tcl`,
-  `flow/eco.tcl`);
-- the lane's setup repairs keep off SLVT cells, and both levels swap SLVT
-  cells back to LVT on the global routes where the paths keep the ECO
-  round's slack (`flow/common.tcl`);
-- the top's leaves aim at 45 ps everywhere, under a clock-path slew limit,
-  and each lane's `core_clk` leaf is tuned to bring the lane's registers to
-  the top's mean arrival (`flow/clock_tree.tcl`, `flow/omx_settings.tcl`);
-- the capture ranges are moved to the new arrivals with their widths kept.
-
-Against release 1.0, every setup and hold figure at both levels and flat
-is kept or better (lane +93.8/+10.1 ps, top +43.5/+14.1 ps, flat
-+36.7/+11.1 ps), and so are the Gray-bus spread (98.2 ps against 101.1 ps),
-the `core_clk` skew and insertion (38.5 and 460.4 ps against 41.3 and
-492.1 ps), the rx trees (skew 10.3 ps against 13.5 ps, insertion 215.8 to
-217.0 ps against 233.9 to 234.2 ps), the power (77.520 mW against
-77.535 mW), the lane's IR drop (0.150% against 0.161%), the SLVT share
-(0.2% and 0.6% against 0.3% and 4.6%) and the outline. The top's IR drop is
-1.945% against 1.942% (section State).
+Release 1.1.2 is commit `c826315` (record in `runs/release_1_1_2.rst`). It
+fixed the causes found in release 1.1.1's record (review rows C9 to C15):
+the tester's hold on the signal inputs in both test modes, no root buffer
+at the lanes' clock pins or, from the ECO round on, at the top's `rx_clk`
+ports, no SLVT cells in the lane's setup repairs and SLVT cells swapped
+back to LVT on the global routes, the top's leaves aimed at 45 ps with
+each lane's `core_clk` leaf tuned to the top's mean arrival, and the
+capture ranges moved to the new arrivals. It kept every figure of release
+1.0 but the top's IR drop, 1.945% against 1.942% (row C16). Release 1.1.3
+replaces it.
 
 ## Release 1.1.1
 
@@ -120,8 +118,8 @@ commits them first.
 
 ## Targets and results
 
-Figures in this section are release 1.1.2's and come from its build (run
-record `runs/release_1_1_2.rst`): the sign-off command's reports of both
+Figures in this section are release 1.1.3's and come from its build (run
+record `runs/release_1_1_3.rst`): the sign-off command's reports of both
 levels, the project's layout reports on the same layouts, the testbench and
 the latency harness. Release 1.0's figures stand beside them. Figures that
 rest on the SRAM macros' typical-only views are estimates. Slack is the
@@ -130,21 +128,21 @@ worst over the three modes and the SS, TT and FF corners.
 | target | limit | `omx_lane` | `omx` | release 1.0 (lane / top) | state |
 |---|---|---|---|---|---|
 | sign-off command | SIGNOFF PASS | PASS | PASS | PASS / PASS | signed off |
-| setup, every mode, with OCV | slack >= 0 | +93.8 ps | +43.5 ps | +87.7 / +42.3 ps | met |
+| setup, every mode, with OCV | slack >= 0 | +93.8 ps | +44.7 ps | +87.7 / +42.3 ps | met |
 | hold, every mode, SS, TT and FF | slack >= 0 | +10.1 ps | +14.1 ps | +9.3 / +11.0 ps | met |
-| flat timing over top and lanes, `func` | slack >= 0 | | setup +36.7 ps, hold +11.1 ps | +35.5 / +10.1 ps | met |
+| flat timing over top and lanes, `func` | slack >= 0 | | setup +37.0 ps, hold +11.1 ps | +35.5 / +10.1 ps | met |
 | flat timing, `scan_capture` | slack >= 0 | | hold +35.0 ps SS, +11.1 ps FF | not timed | met |
-| `scan_en` to every SE pin, `scan_capture` | slack >= 0 | | setup +2793.3 ps, hold +54.9 ps | not timed | met |
+| `scan_en` to every SE pin, `scan_capture` | slack >= 0 | | setup +2792.8 ps, hold +56.6 ps | not timed | met |
 | capture balance, rx minus core registers | 15 / 12 / 10 ps (SS / TT / FF) | | -13.7 / -7.3 / -7.8 ps (worst lane) | not built | met |
 | scan capture simulation | every bit | 36,264 bits | 210,312 bits | not run | met |
-| core_clk skew over top and lanes | 100 ps | 20 ps | 38.5 ps | 24 / 41.3 ps | met |
+| core_clk skew over top and lanes | 100 ps | 20 ps | 38.6 ps | 24 / 41.3 ps | met |
 | core_clk insertion delay | 595 ps | 195 ps (mean) | 460.4 ps | 219 / 492.1 ps | met |
 | rx_clk skew, each lane | 80 ps | | 10.3 ps | 13.5 ps | met |
 | rx_clk insertion from the lane pin | 350 ps | | 215.8 to 217.0 ps | 233.9 to 234.2 ps | met |
 | Gray-bus spread, worst of 8 buses | 250 ps | | 98.2 ps | 101.1 ps | met |
 | SLVT share of cells | 32% | 0.2% | 0.6% (whole 0.4%) | 0.3 / 4.6% | met |
-| static IR drop per rail | 0.5% lane, 2.5% top | 0.150% | 1.945% | 0.161 / 1.942% | met, top 0.003 points worse than 1.0 |
-| power, workload at TT | | 2.406 mW | 77.520 mW | 2.417 / 77.535 mW | met |
+| static IR drop per rail | 0.5% lane, 2.5% top | 0.150% | 1.889% | 0.161 / 1.942% | met |
+| power, workload at TT | | 2.406 mW | 77.518 mW | 2.417 / 77.535 mW | met |
 | selection to first word | 8 cycles | | 8 cycles | 8 cycles | met, no margin |
 | occupancy update and next choice | 2 cycles | | 2 cycles | 2 cycles | met |
 | core cycles per payload block | at most 12.0 | | 12.000 | 12.000 | met |
@@ -163,24 +161,23 @@ chosen to come nearest. The specification gives the corrected size by unit
 
 ## State
 
-Release 1.1.2 is signed off: SIGNOFF PASS on `omx_lane` and `omx` in
+Release 1.1.3 is signed off: SIGNOFF PASS on `omx_lane` and `omx` in
 `func`, `scan_shift` and `scan_capture`, with the die-area goals, the
 recorded figures and the flat timing, clock, capture clock, Gray, SLVT,
 scan-shift, scan-capture, four-state and latency reports all passing.
 No sign-off item is pending (`signoff/pending` is absent).
 
-Every figure of release 1.0 is kept or better, except one within its limit:
-the top's static IR drop is 1.945% (13.616 mV) against 1.942% (13.592 mV),
-at the credit regfile's VSS pin in both, where the clock cells around the
-macro now draw a little more (*Design review*, row C16). That row is open.
-The four figures that release 1.1.1 did not keep are kept: the rx trees
-(insertion 215.8 to 217.0 ps, skew 10.3 ps), the power (77.520 mW against
-77.535 mW), the lane's IR drop (0.150% against 0.161%) and the lane's SLVT
-share (18 cells, 0.2%, against 19). Their causes and fixes are rows C9 to
-C15 (`runs/candidate_1_1_2.rst`, `runs/release_1_1_2.rst`): the test-mode
-hold budget of the signal inputs, the tree builder's root buffers at the
-clock pins, the setup repairs' SLVT swaps, the tree's slew aim, and the
-balance of the lanes' `core_clk` pins.
+Every figure of release 1.0 is kept or better. The last one that release
+1.1.2 had not kept, the top's static IR drop (1.945% against 1.942%), is
+1.889% (13.220 mV on VSS) with the wider M9 straps (*Design review*, row
+C16, closed); the VDD rail drops 1.19% against 1.34%. The worst VSS point
+is now the clock buffer beside the credit regfile's clock pin, in the
+channel between the two regfiles. The four figures that release 1.1.1 did
+not keep stay kept: the rx trees (insertion 215.8 to 217.0 ps, skew
+10.3 ps), the power (77.518 mW against 77.535 mW), the lane's IR drop
+(0.150% against 0.161%) and the lane's SLVT share (18 cells, 0.2%, against
+19). Their causes and fixes are rows C9 to C15 (`runs/candidate_1_1_2.rst`,
+`runs/release_1_1_2.rst`).
 
 Closed: the specification and interface, the review table with the cases of
 both reviews and those found later, the protocol models and the Python
