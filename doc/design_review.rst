@@ -205,3 +205,30 @@ C16    low       The top's static IR drop is 1.945% (13.616 mV) on VSS at the   
                  0.009 mV more; the cells with the most weight stand in the 12 um
                  channel between the two regfiles.
 =====  ========  ================================================================  ================================================================  ================================================================
+
+Release 1.2 plan
+================
+
+The plan of release 1.2, power recovery by clock gating at the top, was
+reviewed in the same way before its RTL was changed. Its fault is below. The
+reading also found the plan sound in these points: each macro's gate and
+its own enable pin share one enable (or a superset of it), so the macro
+models behave as before; every use of read data falls in the cycle after
+its enabled read; the regfile forwarding covers a read and a write on the
+same edge under split ``rclk`` and ``wclk``; resets taken into enables still
+clear their registers; and the gated macro clocks can only lower the
+static drop.
+
+=====  ========  ================================================================  ================================================================  ================================================================
+id     severity  failing case                                                      fix                                                               covered by
+=====  ========  ================================================================  ================================================================  ================================================================
+P1     high      A macro's clock gate that drives the macro pin itself: an ICGx1,  The gate stands one stage above the macro's own clock buffer,     Release 1.2 run: the clock report (macro pins' arrival and slew
+                 kept by synthesis and not sized by the flow, into the pin's 25    which stays the pin's only driver. The tree stage joins the       at SS, TT and FF, core skew with the gated leaves), sign-off
+                 fF gives 179 ps and a 357 ps edge at SS, far over the clock slew  gate's clock pin higher on the tree, as it joined the macro pin   slack and clock-pin slew at both levels, and the gates' enable
+                 limits. Fed where the SRAM clock buffer was fed, it clocks the    before. A gate's enable may be an earlier superset of the access  slack per mode and corner in the flat report (run record
+                 macro about 140 ps late, past the 100 ps skew target, the tree    enable while the macro's enable pin stays exact, and the credit   release_1_2).
+                 stage finds no register leaf behind it, and every macro enable    write enable is on the list of near-critical enables.
+                 loses about 188 ps of setup at the gate. The credit regfile's
+                 write enable (read data, age subtraction, compare) would keep
+                 about 60 ps of its 250 ps.
+=====  ========  ================================================================  ================================================================  ================================================================

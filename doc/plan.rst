@@ -678,15 +678,19 @@ corner is about 490 um from the pin. With RVT clock buffers the insertion
 there comes to about 605 ps (estimate from the design review), so the trunk
 uses LVT clock buffers and clock wires on M5 and above.
 
-Each SRAM clock pin is driven by a buffer of its own beside the macro, fed
-where the nearest register leaf is fed. A macro's clock pin loads its
-buffer many times more than a register, so a copy of the leaf's buffer
-clocked the macros 25 to 35 ps after the registers around them, and the
-banks set the tree's latest arrival (release 1.1: bank 1 at 493.5 ps
-against a register mean of about 458 ps at SS). The tree stage now gives
-each such buffer the clock buffer of the tree's list that brings the
-macro's arrival nearest the mean arrival of the registers on the same
-leaf.
+Each SRAM clock pin is driven by a buffer of its own beside the macro, and
+that buffer by the macro's clock gate (section Clock gates). A macro's clock
+pin loads its buffer many times more than a register, so a copy of the
+nearest leaf's buffer clocked the macros 25 to 35 ps after the registers
+around them, and the banks set the tree's latest arrival (release 1.1: bank
+1 at 493.5 ps against a register mean of about 458 ps at SS). The gate adds
+a stage in front of the buffer. The clock tree stage therefore takes the
+gates and the macro pins off before the tree is built, and afterwards
+joins each gate's clock pin to one of the nets on the way from the nearest
+register leaf up to the root, and gives the buffer one of the tree's clock
+buffers. It takes the net and the buffer that bring the macro's arrival
+nearest the mean arrival of the registers on that leaf. The buffer stays
+the pin's only driver, so the pin keeps a clock tree edge.
 
 Each lane's ``core_clk`` pin also has a leaf buffer of its own. The builder
 balances the pin against the lane's insertion from the view, but in one
@@ -714,6 +718,383 @@ purpose, and the flat skew over the top, the SRAMs and the lanes moved from
 41.3 ps (release 1.0) to 51.8 ps (release 1.1) between two builds of the
 same design. Without that skew the top's setup rests on the repairs, which
 keep 30 ps of setup slack before routing and 45 ps in the ECO round.
+
+Clock gates
+-----------
+
+The top gates the clocks of the SRAM macros and of the register groups that
+the workload leaves idle in most cycles. Every gate is an ``omx_clock_gate``
+wrapper around ``ICGx1_ASAP7_75t_R``, a latch-based gate that passes the
+clock in a cycle whose enable is high at the rising edge. Every gate's SE
+input is ``scan_en``, so every gate is open in ``scan_shift``, and in
+``scan_capture`` each gate follows its functional enable. Synthesis infers
+no gates, so the RTL, the netlist and the equivalence check show the same
+ones. The function, the latency and the throughput are those of release
+1.1.3.
+
+The SRAM wrappers gate each macro clock pin with the access enable of that
+pin. The macro's own enable pins (``ce_in``, ``ren_in``, ``wen_in``) are
+driven as before, so a macro whose clock is stopped in a cycle holds
+``rd_out`` exactly as it did with its enable low. A gate's enable may be an
+earlier superset of the access enable, while the macro's enable pin stays
+exact. The credit regfile's write port is such a case: whether an ageing
+step writes is known only late in the cycle, from the word just read,
+through the age subtraction and compare, so its write clock opens on every
+ageing step.
+
+=====================================  ===============================================  ===========
+macro clock pin                        gate enable                                      access rate
+=====================================  ===============================================  ===========
+``u_frame_buffer.u_bankN`` ``clk``     ``bank_enable[N]``: a write, or a read of the    10.9%
+(six banks)                            bank
+``u_calendar`` ``clk``                 ``cal_enable``: sweep, fetch or table access     6.1%
+``u_credit`` ``rclk``                  ``credit_read``                                  7.6%
+``u_credit`` ``wclk``                  ``credit_write_issue``: sweep, dequeue, table    7.3%
+                                       write or ageing step                             (write)
+``u_queue_state`` ``rclk``             ``state_read``                                   5.5%
+``u_queue_state`` ``wclk``             ``state_write``                                  6.8%
+=====================================  ===============================================  ===========
+
+The access rate is the share of core cycles with the macro's enable pin
+high on the workload run of release 1.1.3 (run record
+``runs/power_breakdown_1_1_3.rst``). The credit write gate opens in
+somewhat more cycles than the regfile writes, since it also opens on
+ageing steps that find the credit not aged.
+
+The gate does not drive the macro pin. An ``ICGx1`` into the pin's 25 fF
+would give an edge of about 357 ps at SS, far over the clock slew limits,
+and the flow does not size clock gates. The gate stands one stage above the
+macro's own clock buffer (section Core tree), so its enable is checked at
+its clock pin, earlier than the macro pin by the gate's and the buffer's
+delays, and against the gate's setup time instead of the macro's. The
+repairs before routing and the ECO round time the gates' enables in all
+three modes like any other endpoint.
+
+The macros' views charge the same clock energy at every edge whatever the
+enables, 2.86 mW per clock pin at 1.0625 GHz, so the power figure counts
+each gated pin only in the cycles that it is clocked. A compiled SRAM draws
+less when it is deselected than when it is accessed, so the saving that the
+views show for the macro gates is an estimate and an upper bound.
+
+Register groups of the top are gated the same way, in the RTL: every group
+of at least eight bits that shares a load enable active in at most half of
+the workload's cycles, except where that enable rests on a near-critical
+path (``odu_ready`` into the builder's FIFO count and ``block_open``, the
+deskew release loop, the two-cycle eligibility loop and the credit write
+enable). Each gated group has its own ``omx_clock_gate`` instance
+``u_NAME_gate`` and its gated clock ``NAME_clk``.
+
+A gate's enable is either exactly the load condition of its group, in which
+case the register loads on every gated edge and has no feedback
+multiplexer, or an earlier superset of it. In the second case the exact
+condition stays in the register's own logic. A superset is used wherever the
+load condition settles late in the cycle, because the gate checks its
+enable ahead of its leaves by the delay of the gated subtree.
+
+The shares below are fractions of the 18857 core cycles of the workload
+run (locked testbench, ``+test=workload``, seed 1, ``core_clk`` at
+0.941 ns). The group column comes from the register-group table of the power
+breakdown of release 1.1.3. The gate column is the share of the gate's own
+enable, counted in the same run on the gated RTL. Where the group column
+reads "per bit", the bits of a bitmap have separate load conditions and the
+table lists the group as loaded every cycle.
+
+Gated register groups
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 30 10 8 20
+
+   * - unit
+     - registers
+     - bits
+     - gate enable
+     - group
+     - gate
+     - instance
+   * - ``u_deskew``
+     - ``desk_data``
+     - 128
+     - ``first_word || second_word``
+     - 0.4917
+     - 0.4917
+     - ``u_desk_data_gate``
+   * - ``u_deskew``
+     - ``physical``
+     - 8
+     - ``state == HUNT`` (superset)
+     - 0.0001
+     - 0.1367
+     - ``u_physical_gate``
+   * - ``u_delineator``
+     - ``last_word``
+     - 128
+     - ``accept``
+     - 0.4916
+     - 0.4916
+     - ``u_last_word_gate``
+   * - ``u_delineator``
+     - ``frame_client``, ``frame_config``
+     - 8
+     - ``core_reset || header_due`` (superset)
+     - 0.0308
+     - 0.0423
+     - ``u_header_gate``
+   * - ``u_config``
+     - ``held_command``
+     - 64
+     - ``frame_first && frame_config``
+     - 0.0023
+     - 0.0023
+     - ``u_command_gate``
+   * - ``u_config``
+     - ``table_address``, ``table_write_data``, ``read_tag``, ``read_address``
+     - 66
+     - ``execute`` (superset)
+     - 0.0022
+     - 0.0023
+     - ``u_table_access_gate``
+   * - ``u_config``
+     - ``counter[0]`` (frames accepted)
+     - 32
+     - ``core_reset || events[0]``
+     - 0.0285
+     - 0.0285
+     - ``g_counter[0].u_counter_gate``
+   * - ``u_config``
+     - ``counter[1]`` to ``counter[10]``, one gate each
+     - 10 x 32
+     - ``core_reset || events[index]``
+     - 0.0012 each
+     - 0.0012 each
+     - ``g_counter[index].u_counter_gate``
+   * - ``u_config``
+     - ``entry[0]`` to ``entry[3]``
+     - 4 x 57
+     - ``execute || push_table || pop`` (superset)
+     - 0 to 0.0025
+     - 0.0054
+     - ``u_response_gate``
+   * - ``u_queue``
+     - ``sweep_index``, ``sweep_done``
+     - 9
+     - ``core_reset | ~sweep_done``
+     - 0.0149
+     - 0.0149
+     - ``u_sweep_gate``
+   * - ``u_queue``
+     - ``writing_slot``, ``writing_client``
+     - 14
+     - ``core_reset | frame_start`` (superset)
+     - 0.0285
+     - 0.0285
+     - ``u_writing_gate``
+   * - ``u_queue``
+     - ``waiting_slot``, ``waiting_client``
+     - 14
+     - ``core_reset | frame_end``
+     - 0.0285
+     - 0.0285
+     - ``u_waiting_gate``
+   * - ``u_queue``
+     - ``link_slot``, ``link_client``
+     - 14
+     - ``core_reset | fb_stored_valid``
+     - 0.0285
+     - 0.0285
+     - ``u_link_gate``
+   * - ``u_queue``
+     - ``fb_write_data``
+     - 128
+     - ``frame_valid``
+     - 0.3551
+     - 0.3551
+     - ``u_write_data_gate``
+   * - ``u_queue``
+     - ``free_map``
+     - 128
+     - ``free_map_enable`` (superset, below)
+     - per bit
+     - 0.0815
+     - ``u_free_map_gate``
+   * - ``u_queue``
+     - ``nonempty``, ``one_left``
+     - 256
+     - ``core_reset | dequeue_read | op_dequeue | op_link | op_purge``
+     - per bit, 0.0557
+     - 0.0821
+     - ``u_occupancy_gate``
+   * - ``u_queue``
+     - ``next_slot[0]`` to ``next_slot[127]``
+     - 128 x 7
+     - ``op_link`` (superset)
+     - 0.0002 each
+     - 0.0273
+     - ``u_next_slot_gate``
+   * - ``u_interleaver``
+     - ``chosen_idle``, ``chosen_client``, ``chosen_position``, ``block_position``, ``position``, ``next_position``, ``last_open``
+     - 63
+     - ``core_reset | choose``
+     - 0.0487
+     - 0.0487
+     - ``u_chosen_gate``
+   * - ``u_interleaver``
+     - ``now_entry``, ``next_entry``, ``next_valid``
+     - 19
+     - ``core_reset | choose | fetch_valid | table_request`` (superset)
+     - 0.0487
+     - 0.1022
+     - ``u_calendar_gate``
+   * - ``u_interleaver``
+     - ``table_read_data``, ``slot_cap``, ``cal_length``
+     - 49
+     - ``core_reset | table_request | table_busy`` (superset)
+     - 0.0012 to 0.0034
+     - 0.0073
+     - ``u_table_gate``
+   * - ``u_interleaver``
+     - ``weight_nonzero``, ``weight_one``
+     - 256
+     - ``core_reset | (op_table & table_write)``
+     - per bit
+     - 0.0019
+     - ``u_weight_gate``
+   * - ``u_interleaver``
+     - ``credit_positive``, ``credit_one``, ``credit_stale``
+     - 384
+     - ``credit_flags_enable`` (superset, below)
+     - per bit, 0.0296 to 0.0302
+     - 0.1039
+     - ``u_credit_flags_gate``
+   * - ``u_interleaver``
+     - ``choice_client``, ``choice_justify``
+     - 15
+     - ``core_reset | decided_valid``
+     - 0.0487
+     - 0.0487
+     - ``u_choice_gate``
+   * - ``u_builder``
+     - ``fifo_data[0]`` to ``fifo_data[4]``, one gate each
+     - 5 x 128
+     - ``valid_q2 && fifo_tail[entry]``
+     - 0.0654 each
+     - 0.0654 each
+     - ``g_fifo_entry[entry].u_fifo_entry_gate``
+   * - ``u_builder``
+     - ``read_slot``, ``read_client``, ``read_justify``
+     - 22
+     - ``!read_active && (pending_valid || client_choice)`` (superset)
+     - 0.0273
+     - 0.0438
+     - ``u_read_gate``
+   * - ``u_builder``
+     - ``pending_slot``, ``pending_client``, ``pending_justify``
+     - 22
+     - ``client_choice``
+     - 0.0273
+     - 0.0273
+     - ``u_pending_gate``
+   * - ``u_frame_buffer``
+     - ``skid_data``, ``skid_row``, ``skid_bank``, ``skid_last`` of each entry, one gate each
+     - 4 x 143
+     - ``fb_write_valid && skid_tail[entry]``
+     - 0.0620 to 0.1108
+     - 0.0620 to 0.1108
+     - ``g_skid_entry[entry].u_skid_entry_gate``
+
+The 43 gates hold 4483 register bits. The interleaver is ``u_queue.u_interleaver``.
+Two enables are named signals of the queue manager and the interleaver:
+
+* ``free_map_enable = core_reset | (sweep_done & ~spare_valid) | slot_free_valid | frame_drop | op_link | op_purge``.
+  The drop at the cap and the purge depend on the state word just read, so
+  the gate takes ``op_link`` and ``op_purge`` alone.
+* ``credit_flags_enable = core_reset | choose | dequeue_read | op_dequeue | (op_table & table_write)``.
+  A new round (``renew``) is always a choice, and ``choose`` stands in for it
+  because ``renew`` waits for ``found_eligible`` on the eligibility loop.
+
+After the bring-up, from 6.4 us to the end of the run, the enables of
+``desk_data`` and ``last_word`` are high in 0.757 of the cycles and that of
+``fb_write_data`` in 0.546. Over the whole run they stay under one half.
+
+Large groups left ungated
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 10 8 40
+
+   * - unit
+     - registers
+     - bits
+     - load enable
+     - share
+     - reason
+   * - ``u_builder``
+     - ``odu_data``
+     - 128
+     - ``load``
+     - 0.5900
+     - Active in more than half the cycles, and ``load`` rests on ``odu_ready`` through ``take``. It stays on its multiplexer.
+   * - ``u_deskew``
+     - ``payload[0]`` to ``payload[3]``
+     - 256
+     - none
+     - 1.0
+     - Loads every cycle from the lane ports.
+   * - ``u_deskew``
+     - ``lane_id``, ``valid``, ``marker`` and the lane status flags
+     - 36
+     - none
+     - 1.0
+     - Loads every cycle from the lane ports.
+   * - ``u_delineator``
+     - ``frame_data``
+     - 128
+     - none
+     - 1.0
+     - Loads every cycle.
+   * - ``u_frame_buffer``
+     - ``fb_read_data``
+     - 128
+     - none
+     - 1.0
+     - Loads every cycle from the bank read multiplexer.
+   * - ``u_interleaver``
+     - ``forward_weight``, ``forward_credit``, ``forward_last``
+     - 32
+     - none
+     - 1.0
+     - Loads every cycle.
+
+The smaller groups near the output handshake (``block_open``, ``out_word``,
+``odu_start``, ``fifo_head``, ``fifo_tail``, ``fifo_count``) and the
+release state of the deskew stay on their multiplexers as well. Each is
+under eight bits or shares an enable with ``odu_ready`` or the release loop.
+
+Resets of gated groups
+~~~~~~~~~~~~~~~~~~~~~~
+
+A group with a synchronous reset takes its unit's ``core_reset`` into the
+gate enable (``core_reset | enable``), so the gate is open for the whole
+reset and the group is cleared to the same values as before. Inside the
+gated block the reset keeps its priority over the load. Groups without a
+reset (``desk_data``, ``physical``, ``last_word``, ``held_command``, the
+table access registers, the response entries, ``fb_write_data``,
+``next_slot``, the builder's FIFO, read and pending registers and the skid
+entries) have no reset term in their enable and stay without a reset. The
+four-state reset check watches the enable of every gate of the design,
+at the top and in the lanes.
+
+The lanes keep the gates of release 1.1.3 on their deskew FIFO and elastic
+buffer entries. Their other groups that load at most every other cycle
+(``u_block_lock``, 69 bits, 49.4% of the rx cycles; the descrambler's
+``stream``, 58 bits, and ``u_marker_lock``, 18 bits, both 48.4%; the
+elastic buffer's two 8-bit pointers, 30 to 39%) load at the block rate of
+the gearbox, 32 of every 66 rx cycles, at any traffic. Together they draw
+0.12 mW per lane, so gates would save a few hundredths of a milliwatt per
+lane, less the gates' own power, and would move the rx tree on which the
+lane's capture balance and Gray-bus spread rest. They are left ungated.
 
 Rx trees
 --------
