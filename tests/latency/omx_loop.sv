@@ -53,6 +53,7 @@ module omx_loop;
   omx_queue u_queue (
     .core_clk         (core_clk),
     .core_reset       (core_reset),
+    .scan_en          (1'b0),
     .sweep_done       (sweep_done),
     .frame_data       (frame_data),
     .frame_valid      (frame_valid),
@@ -91,6 +92,7 @@ module omx_loop;
   omx_frame_buffer u_frame_buffer (
     .core_clk        (core_clk),
     .core_reset      (core_reset),
+    .scan_en         (1'b0),
     .fb_write_valid  (fb_write_valid),
     .fb_write_slot   (fb_write_slot),
     .fb_write_word   (fb_write_word),
