@@ -29,9 +29,10 @@ proc tree_root {net} {
     return $net
 }
 
-# The builder would give the SRAMs a tree of their own, clocked well ahead
-# of the registers around them, so their clock pins are taken off before
-# the tree is built and joined to the nearest register leaf after it.
+# Each SRAM clock pin is driven by its wrapper's clock gate. The builder
+# would give the SRAMs a tree of their own, clocked well ahead of the
+# registers around them, so the pins and their gates are taken off before
+# the tree is built and joined to the tree beside a register leaf after it.
 set sram_pins {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -43,13 +44,23 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
             continue
         }
-        if {[sta::is_clock [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]} {
-            lappend sram_pins [list $iterm $net]
-            $iterm disconnect
+        if {![sta::is_clock [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]} {
+            continue
         }
+        set gate [net_driver $net]
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+        }
+        if {[llength [$net getITerms]] != 2} {
+            error "clock gate [$gate getName] drives more than [$inst getName]"
+        }
+        set gate_clock [$gate findITerm CLK]
+        lappend sram_pins [list $iterm $net $gate [$gate_clock getNet]]
+        $iterm disconnect
+        $gate_clock disconnect
     }
 }
-puts "SRAM clock pins held off the tree: [llength $sram_pins]"
+puts "SRAM clock pins and their gates held off the tree: [llength $sram_pins]"
 
 # the lanes' scan_clk pins get a branch of their own once the tree stands
 if {[info exists scan_branch_pins]} {
@@ -87,12 +98,21 @@ foreach inst [$block getInsts] {
 }
 
 # Each SRAM clock pin gets a buffer of its own beside the macro, a twin of
-# the nearest register leaf's buffer on the same feed, so that the macro is
-# clocked with the registers around it and loads no leaf of theirs.
+# the nearest register leaf's buffer, driven by the macro's clock gate. The
+# gate stands next to the buffer, so that the buffer alone drives the
+# macro's 25 fF pin with a clock tree edge.
+proc mean_late_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
 set index 0
 set sram_buffers {}
 foreach entry $sram_pins {
-    lassign $entry iterm root
+    lassign $entry iterm gated_net gate root
     lassign [$iterm getAvgXY] found x y
     set best ""
     set best_distance 0
@@ -111,10 +131,21 @@ foreach entry $sram_pins {
     if {$best eq ""} {
         error "no register leaf of [$root getName] for [[$iterm getInst] getName]"
     }
-    set feed ""
-    foreach leaf_pin [$best getITerms] {
-        if {[$leaf_pin isInputSignal]} {
-            set feed [$leaf_pin getNet]
+
+    # feeds of the gate: the nets from the leaf's input up to the root
+    set feeds {}
+    set stage $best
+    while {1} {
+        set feed ""
+        foreach stage_pin [$stage getITerms] {
+            if {[$stage_pin isInputSignal]} {
+                set feed [$stage_pin getNet]
+            }
+        }
+        lappend feeds $feed
+        set stage [net_driver $feed]
+        if {$stage eq "" || ![string match BUF* [[$stage getMaster] getName]]} {
+            break
         }
     }
 
@@ -124,25 +155,32 @@ foreach entry $sram_pins {
     $net setSigType CLOCK
     foreach buffer_pin [$buffer getITerms] {
         if {[$buffer_pin isInputSignal]} {
-            $buffer_pin connect $feed
+            $buffer_pin connect $gated_net
         } elseif {[$buffer_pin isOutputSignal]} {
             $buffer_pin connect $net
         }
     }
     $iterm connect $net
+    [$gate findITerm CLK] connect [lindex $feeds 0]
 
-    # just outside the macro's pin edge, legalized below
+    # just outside the macro's pin edge, the gate one buffer further out,
+    # legalized below
     set macro_box [[$iterm getInst] getBBox]
     set step [expr {2 * [$block getDbUnitsPerMicron]}]
     if {abs($x - [$macro_box xMin]) < abs($x - [$macro_box xMax])} {
         set buffer_x [expr {[$macro_box xMin] - 2 * $step}]
+        set gate_x [expr {$buffer_x - 2 * $step}]
     } else {
         set buffer_x [expr {[$macro_box xMax] + $step}]
+        set gate_x [expr {$buffer_x + 2 * $step}]
     }
     $buffer setLocation $buffer_x $y
     $buffer setPlacementStatus PLACED
-    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $name, fed as [$best getName]"
-    lappend sram_buffers [list $name [$best getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    $gate setLocation $gate_x $y
+    $gate setPlacementStatus PLACED
+    set macro_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    puts "$macro_pin on $name and [$gate getName], beside [$best getName]"
+    lappend sram_buffers [list $name [$best getName] $macro_pin [$gate getName] $feeds]
     incr index
 }
 detailed_placement
@@ -152,20 +190,36 @@ set clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# A twin of a register leaf's buffer drives the macro's clock pin, whose
-# load is many times a register's, so the macro would be clocked well after
-# the registers on its twin's leaf, and would set the tree's latest arrival.
-# Each twin takes the buffer of the tree's list that brings the macro's
-# arrival nearest the mean arrival of those registers.
-proc mean_late_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    }
-    expr {$sum / [llength $pins]}
+# A macro's clock pin loads its buffer many times more than a register's,
+# and its gate adds a stage, so the macro would be clocked well after the
+# registers of its leaf and would set the tree's latest arrival. Each gate
+# takes the feed, from the leaf's own up towards the root, and each buffer
+# the cell of the tree's list, that bring the macro's arrival nearest the
+# mean arrival of those registers.
+proc macro_arrival {gate feed buffer master macro_pin} {
+    set gate_clock [[ord::get_db_block] findITerm $gate/CLK]
+    $gate_clock disconnect
+    $gate_clock connect $feed
+    replace_cell [get_cells $buffer] $master
+    estimate_parasitics -placement
+    get_property [get_pins $macro_pin] arrival_max_rise
 }
+
+# the {feed master arrival} of the choices that comes nearest the target
+proc nearest_choice {gate buffer macro_pin target choices} {
+    set best ""
+    foreach choice $choices {
+        lassign $choice feed master
+        set arrival [macro_arrival $gate $feed $buffer $master $macro_pin]
+        if {$best eq "" || abs($arrival - $target) < abs([lindex $best 2] - $target)} {
+            set best [list $feed $master $arrival]
+        }
+    }
+    return $best
+}
+
 foreach entry $sram_buffers {
-    lassign $entry name leaf macro_pin
+    lassign $entry name leaf macro_pin gate feeds
     set leaf_net [get_nets -of_objects [get_pins -of_objects [get_cells $leaf] -filter "direction == output"]]
     set registers {}
     foreach pin [get_pins -of_objects $leaf_net -filter "direction == input"] {
@@ -177,21 +231,15 @@ foreach entry $sram_buffers {
         error "leaf $leaf of $name clocks no register"
     }
     set target [mean_late_arrival $registers]
-    set best ""
-    foreach master $clock_buffers {
-        replace_cell [get_cells $name] $master
-        estimate_parasitics -placement
-        set arrival [get_property [get_pins $macro_pin] arrival_max_rise]
-        set distance [expr {abs($arrival - $target)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $master
-            set best_distance $distance
-            set best_arrival $arrival
-        }
-    }
-    replace_cell [get_cells $name] $best
-    puts [format "%s: %s, macro clock at %.1f ps against its registers' mean %.1f ps" \
-        $name $best $best_arrival $target]
+
+    # the feed first, with the leaf's own cell, then the cell on that feed
+    set leaf_master [[[[ord::get_db_block] findInst $leaf] getMaster] getName]
+    set feed [lindex [nearest_choice $gate $name $macro_pin $target [lmap feed $feeds {list $feed $leaf_master}]] 0]
+    lassign [nearest_choice $gate $name $macro_pin $target [lmap master $clock_buffers {list $feed $master}]] \
+        feed master arrival
+    macro_arrival $gate $feed $name $master $macro_pin
+    puts [format "%s: %s behind %s on %s, macro clock at %.1f ps against its registers' mean %.1f ps" \
+        $name $master $gate [$feed getName] $arrival $target]
 }
 estimate_parasitics -placement
 

@@ -37,13 +37,10 @@ proc tree_figures {sinks source} {
         [lindex $latest 1] [lindex $earliest 1]
 }
 
-# The fast corner is printed for information.
 proc judge {figure limit text} {
-    global report failed corner
+    global report failed
     set line [format "%s %.1f ps (limit %d)" $text $figure $limit]
-    if {$corner ne "SS"} {
-        append line " info"
-    } elseif {$figure > $limit} {
+    if {$figure > $limit} {
         append line " FAIL"
         incr failed
     } else {
@@ -64,6 +61,7 @@ foreach clock {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3} {
 # core tree, every register and SRAM clock pin of the top and the lanes
 set sinks [all_registers -clock core_clk -edge_triggered -clock_pins]
 set macros [get_cells -hierarchical -filter "ref_name =~ fake*"]
+set macro_clock_pins {}
 if {[llength $macros] != 9} {
     error "expected 9 SRAMs, found [llength $macros]"
 }
@@ -78,7 +76,61 @@ foreach macro $macros {
         error "core_clk reaches no clock pin of [get_full_name $macro]"
     }
     lappend sinks {*}$clock_pins
+    lappend macro_clock_pins {*}$clock_pins
 }
+
+# Registers behind a clock gate are sinks of the core tree like the others.
+# They are found from each gate's output through the tree's buffers.
+proc gated_sinks {pin} {
+    set found {}
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[regexp {^(BUF|INV|CKINV)} [get_property $cell ref_name]]} {
+            lappend found {*}[gated_sinks [get_pins -of_objects $cell -filter "direction == output"]]
+        } else {
+            lappend found $load
+        }
+    }
+    return $found
+}
+set sink_names {}
+foreach pin $sinks {
+    dict set sink_names [get_full_name $pin] 1
+}
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set top_gates 0
+set gated_registers 0
+set gated_macro_pins 0
+foreach gate $gates {
+    if {[string match u_lane* [get_full_name $gate]]} {
+        continue
+    }
+    incr top_gates
+    foreach pin [gated_sinks [get_pins -of_objects $gate -filter "direction == output"]] {
+        if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            incr gated_macro_pins
+        } elseif {[dict exists $sink_names [get_full_name $pin]]} {
+            incr gated_registers
+        } else {
+            error "clock gate [get_full_name $gate] drives [get_full_name $pin], which is no sink"
+        }
+    }
+}
+if {$gated_macro_pins != [llength $macro_clock_pins]} {
+    error "$gated_macro_pins of [llength $macro_clock_pins] SRAM clock pins are behind a clock gate"
+}
+set line "clock $corner core_clk behind $top_gates top clock gates: $gated_registers register and $gated_macro_pins SRAM clock pins"
+puts $line
+puts $report $line
+
+# SRAM clock pins, each on its own buffer
+foreach pin $macro_clock_pins {
+    set line [format "clock %s SRAM pin %s: arrival %.1f ps, slew %.1f ps" $corner [get_full_name $pin] \
+        [late_arrival $pin] [get_property $pin slew_max_rise]]
+    puts $line
+    puts $report $line
+}
+
 set groups {}
 foreach pin $sinks {
     set group top

@@ -36,6 +36,26 @@ proc unreached {pins reached what} {
     return $missed
 }
 
+# The worst path of a check over the paths from or to a list of pins, as
+# {slack endpoint}, and the endpoints that any path reached.
+proc worst_over {direction pins delay} {
+    set reached {}
+    set worst {}
+    foreach path_end [find_timing_paths $direction $pins -path_delay $delay -endpoint_path_count 1 \
+        -group_path_count [expr {2 * [llength $pins]}]] {
+        set slack [get_property $path_end slack]
+        if {![string is double -strict $slack]} {
+            error "unreadable slack '$slack'"
+        }
+        set endpoint [get_full_name [get_property $path_end endpoint]]
+        dict set reached $endpoint 1
+        if {![llength $worst] || $slack < [lindex $worst 0]} {
+            set worst [list $slack $endpoint]
+        }
+    }
+    list $worst $reached
+}
+
 # worst setup and hold by capturing clock
 set worst_of_clocks {}
 foreach clock $clocks {
@@ -101,6 +121,39 @@ if {$mode eq "scan_capture"} {
     }
 }
 
+# Every clock gate's enable, at the top and in the lanes. In shift scan_en
+# holds every gate open, so an enable there may have no check.
+set enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == ENA"]
+if {![llength $enables]} {
+    error "no clock gate in the design"
+}
+foreach {check delay} {setup max hold min} {
+    lassign [worst_over -to $enables $delay] worst reached
+    if {![llength $worst]} {
+        if {$mode ne "scan_shift"} {
+            error "no clock gate enable has a $check check"
+        }
+        set line [format "flat %s %s gate enable %s: none of %d enables timed ok" $mode $corner $check [llength $enables]]
+        puts $line
+        puts $report $line
+        continue
+    }
+    set missed [expr {$mode eq "scan_shift" ? 0 : [unreached $enables $reached "gate enable $check check"]}]
+    lassign $worst slack endpoint
+    set verdict [expr {$slack < 0 || $missed ? "FAIL" : "ok"}]
+    if {$verdict eq "FAIL"} {
+        incr failed
+    }
+    set line [format "flat %s %s gate enable %s slack %.1f ps, %d of %d enables timed %s" $mode $corner \
+        $check $slack [dict size $reached] [llength $enables] $verdict]
+    puts $line
+    puts $report "$line, worst at $endpoint"
+    with_output_to_variable path_text {
+        report_checks -path_delay $delay -to [get_pins $endpoint] -format full_clock_expanded -digits 1
+    }
+    puts $report $path_text
+}
+
 # scan_en is timed to every SE pin, clock gates included, under its budget
 # in capture (constraints/omx_scan_enable_budget.tcl).
 if {$mode eq "scan_capture"} {
@@ -112,20 +165,7 @@ if {$mode eq "scan_capture"} {
         error "no SE pin in the design"
     }
     foreach {check delay} {setup max hold min} {
-        set reached {}
-        set worst {}
-        foreach path_end [find_timing_paths -from $enable -path_delay $delay -endpoint_path_count 1 \
-            -group_path_count [expr {2 * [llength $se_pins]}]] {
-            set slack [get_property $path_end slack]
-            if {![string is double -strict $slack]} {
-                error "unreadable slack '$slack'"
-            }
-            set endpoint [get_full_name [get_property $path_end endpoint]]
-            dict set reached $endpoint 1
-            if {![llength $worst] || $slack < [lindex $worst 0]} {
-                set worst [list $slack $endpoint]
-            }
-        }
+        lassign [worst_over -from $enable $delay] worst reached
         set missed [unreached $se_pins $reached "scan_en $check check"]
         if {![llength $worst]} {
             error "scan_en reaches no endpoint for $check"
