@@ -46,6 +46,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# The top's power at TT on the workload, the aim of the clock gates. The
+# macros' share of the saving rests on their typical-only views, whose
+# clock energy has no enable condition, so it is an estimate.
+[[goal]]
+figure = "power_mw"
+max = 60.0
+
 # budgets of the ports that the locked limits leave open
 [[timing.port]]
 name = "scan_in*"
