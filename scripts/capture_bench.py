@@ -144,9 +144,13 @@ def cell_directions(cells_dir):
     return direction
 
 
+LANE_CLOCKS = ("core_clk", "rx_clk", "scan_clk")
+
+
 def forward_cone(netlist, nets):
-    """Flops reached from nets through logic, and the input pins of the lane copies that are reached."""
+    """Flops reached from nets through logic, those reached at their clock pin, and the lane copies' input pins."""
     flops = set()
+    clocked = set()
     lane_pins = set()
     seen = set(nets)
     pending = list(nets)
@@ -158,8 +162,12 @@ def forward_cone(netlist, nets):
             master, pins = netlist.cells[instance]
             if master.startswith("SDFH"):
                 flops.add(instance)
+                if pin == "CLK":
+                    clocked.add(instance)
                 continue
             if master == "omx_lane":
+                if pin in LANE_CLOCKS:
+                    raise ValueError(f"a macro output reaches the clock pin {instance}/{pin}")
                 lane_pins.add((instance, pin, len(pins[pin]) - 1 - position))
                 continue
             if master in MACRO_OUTPUTS or master.startswith("DFFASRHQN"):
@@ -170,13 +178,13 @@ def forward_cone(netlist, nets):
                         if out and out not in seen:
                             seen.add(out)
                             pending.append(out)
-    return flops, lane_pins
+    return flops, clocked, lane_pins
 
 
 def macro_dependence(level, build, cells_dir):
-    """{flop name: [macro instances whose output reaches its D pin or its clock gate]}."""
+    """{flop: [macros whose output reaches its D pin or its clock gate]}, {flop: [macros through its clock]}, macros."""
     if level == "omx_lane":
-        return {}, []
+        return {}, {}, []
     if cells_dir is None:
         raise ValueError("no folder of cell models given")
     direction = cell_directions(cells_dir)
@@ -186,20 +194,24 @@ def macro_dependence(level, build, cells_dir):
         raise ValueError(f"{len(macros)} macros in the top netlist, not 9")
     lane = None
     depends = {}
+    clock_depends = {}
     for macro in macros:
         master, pins = top.cells[macro]
         pin = MACRO_OUTPUTS[master][0]
-        flops, lane_pins = forward_cone(top, [net for net in pins[pin] if net])
+        flops, clocked, lane_pins = forward_cone(top, [net for net in pins[pin] if net])
         if lane_pins:
             if lane is None:
                 lane = Netlist(build / "omx_lane" / "11_final.v", direction)
             for copy, port, bit in sorted(lane_pins):
                 net = f"{port}[{bit}]" if lane.widths.get(port) else port
-                inner, _ = forward_cone(lane, [net])
+                inner, inner_clocked, _ = forward_cone(lane, [net])
                 flops.update(f"{copy}/{name}" for name in inner)
+                clocked.update(f"{copy}/{name}" for name in inner_clocked)
         for flop in flops:
             depends.setdefault(flop, []).append(macro)
-    return depends, macros
+        for flop in clocked:
+            clock_depends.setdefault(flop, []).append(macro)
+    return depends, clock_depends, macros
 
 
 def netlist_macros(level, build):
@@ -352,7 +364,7 @@ def judge(arguments):
             raise ValueError(f"{out / 'flops.txt'}:{number}: unreadable line '{line}'")
         flops.append((int(words[0]), int(words[1]), words[2], words[3]))
     chains = max(flop[0] for flop in flops) + 1
-    depends, macros = macro_dependence(level, build, arguments.cells)
+    depends, clock_depends, macros = macro_dependence(level, build, arguments.cells)
     missing = [name for name in depends if name not in {flop[2] for flop in flops}]
     if missing:
         raise ValueError(f"{len(missing)} flops in a macro's cone are not on a chain, first {missing[0]}")
@@ -393,8 +405,12 @@ def judge(arguments):
                 if readback[at] != loaded[at]:
                     unreadable.append(f"{path} (load {loaded[at]}, read {readback[at]})")
                     continue
+                # An unknown gate enable gives an unknown clock edge. The RTL
+                # register loads D on it, while the cell model holds Q only
+                # where D equals Q, so such a bit is left out as well.
                 want = expected[at]
-                if want == "x":
+                gated = [macro for macro in clock_depends.get(name, []) if macro in unknown_macros]
+                if want == "x" or (gated and captured[at] == "x"):
                     blamed = [macro for macro in depends.get(name, []) if macro in unknown_macros]
                     if blamed:
                         left_out.setdefault(name, set()).add((seed, pattern))
@@ -421,10 +437,12 @@ def judge(arguments):
         for name in sorted(left_out, key=register_path):
             cases = left_out[name]
             handle.write(f"left-out {register_path(name)} {len(cases)} {' '.join(sorted(left_macros[name]))}\n")
-        handle.write("# depends MACRO REGISTER_BIT, compared wherever the macro output was known\n")
+        handle.write("# depends MACRO REGISTER_BIT [clock], compared wherever the macro output was known\n")
+        handle.write("# a register marked clock has its clock gate enable in the macro's cone\n")
         for macro in macros:
             for name in sorted((flop for flop, sources in depends.items() if macro in sources), key=register_path):
-                handle.write(f"depends {macro} {register_path(name)}\n")
+                through = " clock" if macro in clock_depends.get(name, []) else ""
+                handle.write(f"depends {macro} {register_path(name)}{through}\n")
 
     for line in unreadable[:5]:
         print(f"scan capture {level}: register not written by its RTL path: {line}")
@@ -438,8 +456,9 @@ def judge(arguments):
               f"{changed[chain]} of them changed by the capture")
     for macro in macros:
         count = sum(1 for sources in depends.values() if macro in sources)
-        print(f"scan capture {level}: {macro}: {count} flops depend on its output, "
-              f"{left_per_macro[macro]} bits left out while it was unknown")
+        gated = sum(1 for sources in clock_depends.values() if macro in sources)
+        print(f"scan capture {level}: {macro}: {count} flops depend on its output, {gated} of them through "
+              f"a clock gate, {left_per_macro[macro]} bits left out while it was unknown")
     left_bits = sum(len(cases) for cases in left_out.values())
     failed = mismatches or unknown or unreadable or idle or load_errors
     print(f"scan capture {level}: {'FAIL' if failed else 'PASS'} ({compared} bits compared, "

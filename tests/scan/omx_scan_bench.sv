@@ -1,5 +1,7 @@
 `timescale 1ns/1ps
 
+`include "omx_scan_gate_watch.svh"
+
 module omx_scan_bench;
 
   logic scan_clk = 1'b0;
@@ -75,6 +77,11 @@ module omx_scan_bench;
 
   `include "scan_ends.svh"
 
+  function automatic bit gates_open();
+    return omx_scan_gate_pkg::gates > 0 && omx_scan_gate_pkg::clocked_gates == omx_scan_gate_pkg::gates
+           && omx_scan_gate_pkg::closed == 0;
+  endfunction
+
   initial begin
     int seed;
     int failed;
@@ -87,6 +94,7 @@ module omx_scan_bench;
 
     // shift random bits through every chain and one more length
     shifting = 1'b1;
+    omx_scan_gate_pkg::shifting = 1'b1;
     for (edges = 1; edges <= 2 * LONGEST + 8; edges++) begin
       for (int port = 0; port < SCAN_WIDTH; port++) begin
         automatic bit value = 1'($urandom);
@@ -116,6 +124,7 @@ module omx_scan_bench;
     end
     edges--;
     shifting = 1'b0;
+    omx_scan_gate_pkg::shifting = 1'b0;
 
     unclocked = 0;
     checked = 0;
@@ -128,6 +137,10 @@ module omx_scan_bench;
     $display("SCAN no_capture_in_shift over %0d exception ends: %0d edges checked, %0d captures, %0d ends never clocked %s",
              ENDS, checked, captures, unclocked, (captures || unclocked) ? "FAIL" : "ok");
 
+    $display("SCAN clock gates: %0d watched, %0d clocked in the shift, %0d edges, %0d with the gate closed %s",
+             omx_scan_gate_pkg::gates, omx_scan_gate_pkg::clocked_gates, omx_scan_gate_pkg::edges,
+             omx_scan_gate_pkg::closed, gates_open() ? "ok" : "FAIL");
+
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("SCAN chain %0d scan_in[%0d] to scan_out[%0d] length %0d: %0d output errors, %0d flop errors, %0d unknown %s",
@@ -138,8 +151,9 @@ module omx_scan_bench;
         failed++;
       end
     end
-    if (failed || captures || unclocked) begin
-      $display("SCAN FAIL (%0d of %0d chains, %0d faults at exception ends)", failed, CHAINS, captures + unclocked);
+    if (failed || captures || unclocked || !gates_open()) begin
+      $display("SCAN FAIL (%0d of %0d chains, %0d faults at exception ends, clock gates %s)", failed, CHAINS,
+               captures + unclocked, gates_open() ? "open" : "not all open");
       $error("scan shift failed");
     end else begin
       $display("SCAN PASS (%0d chains, %0d edges, %0d exception ends)", CHAINS, edges, ENDS);

@@ -15,6 +15,7 @@ module omx_xcheck;
   bit  traffic = 0;
   bit  alone = 0;
   int  report_limit = 8;
+  int  expected_gates = 0;
 
   logic         core_clk = 1'b0;
   logic [3:0]   rx_clk = '0;
@@ -81,6 +82,7 @@ module omx_xcheck;
     void'($value$plusargs("reset_ns=%f", reset_ns));
     void'($value$plusargs("margin=%d", margin_cycles));
     void'($value$plusargs("cycles=%d", check_cycles));
+    void'($value$plusargs("gates=%d", expected_gates));
     alone = $test$plusargs("alone");
     traffic = $test$plusargs("traffic") || alone;
     random_state = random_state ^ (32'(seed) * 32'h85EBCA77);
@@ -161,6 +163,9 @@ module omx_xcheck;
     end else begin
       cycles_after_release++;
     end
+
+    // clock gate enables, over the same cycles as the lane outputs
+    omx_gate_watch_pkg::armed = cycles_after_release > margin_cycles;
   end
 
   // a lane reset and then a core reset alone, each in mid-traffic
@@ -291,10 +296,23 @@ module omx_xcheck;
              checked_cycles, valid_cycles, taken_words, client_blocks);
     $display("XCHECK %0d cycles with an unknown control output, %0d with unknown odu_data",
              control_errors, data_errors);
+    $display("XCHECK %0d clock gates watched (%0d %s), %0d enables read, %0d unknown",
+             omx_gate_watch_pkg::gates, expected_gates > 0 ? expected_gates : omx_gate_watch_pkg::wrappers,
+             expected_gates > 0 ? "in the netlists" : "wrappers", omx_gate_watch_pkg::samples,
+             omx_gate_watch_pkg::unknown_samples);
     if (!control_checked) begin
       $error("XCHECK FAIL: the core reset was shorter than the four edges that odu_valid needs");
     end else if (control_errors != 0 || data_errors != 0) begin
       $error("XCHECK FAIL: unknown outputs after reset");
+    end else if (omx_gate_watch_pkg::gates == 0) begin
+      $error("XCHECK FAIL: no clock gate was found");
+    end else if (omx_gate_watch_pkg::gates < omx_gate_watch_pkg::wrappers || omx_gate_watch_pkg::gates < expected_gates) begin
+      $error("XCHECK FAIL: fewer clock gates watched than the design holds");
+    end else if (omx_gate_watch_pkg::sampled_gates < omx_gate_watch_pkg::gates) begin
+      $error("XCHECK FAIL: %0d clock gates had no clock edge in the checked cycles",
+             omx_gate_watch_pkg::gates - omx_gate_watch_pkg::sampled_gates);
+    end else if (omx_gate_watch_pkg::unknown_samples != 0) begin
+      $error("XCHECK FAIL: unknown clock gate enables after reset");
     end else if (valid_cycles == 0 || taken_words == 0) begin
       $error("XCHECK FAIL: no word was sent in the checked cycles");
     end else begin

@@ -1,5 +1,6 @@
 tb/omx_tb_pkg.sv
 tests/latency/omx_link_source.sv
+tests/xcheck/omx_gate_watch.sv
 tests/xcheck/omx_xcheck.sv
 -y rtl
 +libext+.sv
