@@ -47,7 +47,7 @@ run_xcheck() {
         [ "$kind" = alone ] && words="$words +alone"
         if $simulate -f "$files" "$@" --top omx_xcheck --seed "$seed" --cache "$out/cache" $words \
             > "$log" 2>&1 && grep -q "^XCHECK PASS" "$log"; then
-            grep "^XCHECK [0-9s]" "$log" | tail -3
+            grep "^XCHECK [0-9s]" "$log" | tail -4
         else
             grep -E "^XCHECK|ERROR|error" "$log" | head -20
             echo "four-state reset check: FAIL at seed $seed, $kind ($log)"
@@ -59,6 +59,9 @@ run_xcheck() {
 
 case $mode in
 xcheck)
+    # Every gate must stand in its wrapper, whose instances give the count that the watched cells are held to.
+    stray=$(grep -l "ICG[A-Za-z0-9]*_ASAP7" "${1:-rtl}"/*.sv | grep -v "/omx_clock_gate.sv\$" || true)
+    [ -z "$stray" ] || { echo "four-state reset check: FAIL, clock gate cell outside its wrapper: $stray"; exit 1; }
     design_list tests/xcheck/rtl.f "${1:-rtl}" > "$out/files.f"
     run_xcheck "$out/files.f" $rtl_cells
     ;;
@@ -70,8 +73,10 @@ xcheck-netlist)
     for netlist in "$@"; do
         [ -f "$netlist" ] || { echo "netlist missing: $netlist"; exit 1; }
     done
+    gates=$(python3 tests/xcheck/count_gates.py "$@") || exit 1
+    echo "clock gates in the netlists: $gates"
     { grep -v -e "^-y" -e "^+libext" -e "^rtl/" tests/xcheck/rtl.f; printf "%s\n" "$@"; } > "$out/files.f"
-    run_xcheck "$out/files.f" $netlist_cells
+    run_xcheck "$out/files.f" $netlist_cells +gates=$gates
     ;;
 
 latency)
@@ -86,7 +91,7 @@ latency)
     status=0
     $simulate -f "$out/files.f" $rtl_cells --top omx_latency --seed 1 --cache "$out/cache" > "$out/latency.log" 2>&1 \
         || { status=$?; echo "latency harness: the simulation ended with status $status ($out/latency.log)"; }
-    $simulate -f "$out/loop.f" --top omx_loop --seed 1 --cache "$out/loop_cache" > "$out/loop.log" 2>&1 \
+    $simulate -f "$out/loop.f" $rtl_cells --top omx_loop --seed 1 --cache "$out/loop_cache" > "$out/loop.log" 2>&1 \
         || { status=$?; echo "loop harness: the simulation ended with status $status ($out/loop.log)"; }
     python3 scripts/judge_latency.py "$out/latency.log" --stress "$out/loop.log" "$@" || status=1
     exit $status
