@@ -49,7 +49,7 @@ set route_end_iterations 64
 # placement
 set place_density 0.62
 # most that cells may fill of the strip above the lane row, in percent
-set channel_density 30
+set channel_density 25
 # cell-free margin beside and above each lane's north pins, um
 set pin_keepout 1.89
 
