@@ -102,3 +102,5 @@ The records:
   SIGNOFF PASS in the three modes, the worst paths, the project reports and
   the hand-off manifest, with the analysis of the top's IR drop and the
   grid trials that led to it.
+- ``releases.rst``: every release with its commit, its changes, its main
+  figures and the records behind it.
