@@ -37,12 +37,13 @@ proc unreached {pins reached what} {
 }
 
 # The worst path of a check over the paths from or to a list of pins, as
-# {slack endpoint}, and the endpoints that any path reached.
-proc worst_over {direction pins delay} {
+# {slack endpoint}, and the endpoints that any path reached, of at most
+# ends endpoints.
+proc worst_over {direction pins delay ends} {
     set reached {}
     set worst {}
     foreach path_end [find_timing_paths $direction $pins -path_delay $delay -endpoint_path_count 1 \
-        -group_path_count [expr {2 * [llength $pins]}]] {
+        -group_path_count [expr {2 * $ends}]] {
         set slack [get_property $path_end slack]
         if {![string is double -strict $slack]} {
             error "unreadable slack '$slack'"
@@ -128,7 +129,7 @@ if {![llength $enables]} {
     error "no clock gate in the design"
 }
 foreach {check delay} {setup max hold min} {
-    lassign [worst_over -to $enables $delay] worst reached
+    lassign [worst_over -to $enables $delay [llength $enables]] worst reached
     if {![llength $worst]} {
         if {$mode ne "scan_shift"} {
             error "no clock gate enable has a $check check"
@@ -165,7 +166,7 @@ if {$mode eq "scan_capture"} {
         error "no SE pin in the design"
     }
     foreach {check delay} {setup max hold min} {
-        lassign [worst_over -from $enable $delay] worst reached
+        lassign [worst_over -from $enable $delay [llength $se_pins]] worst reached
         set missed [unreached $se_pins $reached "scan_en $check check"]
         if {![llength $worst]} {
             error "scan_en reaches no endpoint for $check"
