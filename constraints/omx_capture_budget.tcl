@@ -3,14 +3,14 @@
 # {earliest latest}. The top must keep every lane inside these ranges, and
 # the lane closes its crossings under them.
 set capture_core_pin {
-    slow {197 260}
-    typical {150 198}
-    fast {125 163}
+    slow {233 296}
+    typical {173.5 221.5}
+    fast {141 179}
 }
 set capture_scan_pin {
-    slow {207 273}
-    typical {155 205}
-    fast {124 165}
+    slow {243 309}
+    typical {178.5 228.5}
+    fast {140 181}
 }
 
 # most that the mean arrival at a lane's rx registers may differ from the

@@ -690,7 +690,8 @@ joins each gate's clock pin to one of the nets on the way from the nearest
 register leaf up to the root, and gives the buffer one of the tree's clock
 buffers. It takes the net and the buffer that bring the macro's arrival
 nearest the mean arrival of the registers on that leaf. The buffer stays
-the pin's only driver, so the pin keeps a clock tree edge.
+the pin's only driver and is a ``BUFx8`` or larger, so the pin keeps an
+edge of 40 ps or less at SS, as in release 1.1.3.
 
 Each lane's ``core_clk`` pin also has a leaf buffer of its own. The builder
 balances the pin against the lane's insertion from the view, but in one
@@ -1207,9 +1208,9 @@ from its mean core-register arrival by more than the balance window.
 ==========  ==================  ==================  ================
 corner      ``core_clk`` pin    ``scan_clk`` pin    balance window
 ==========  ==================  ==================  ================
-SS          197 to 260 ps       207 to 273 ps       15 ps
-TT          150 to 198 ps       155 to 205 ps       12 ps
-FF          125 to 163 ps       124 to 165 ps       10 ps
+SS          233 to 296 ps       243 to 309 ps       15 ps
+TT          173.5 to 221.5 ps   178.5 to 228.5 ps   12 ps
+FF          141 to 179 ps       140 to 181 ps       10 ps
 ==========  ==================  ==================  ================
 
 The ``core_clk`` ranges are the arrivals that the top's first routed
@@ -1242,6 +1243,19 @@ width of the ``core_clk`` range is what the lane's capture hold on its
 outputs pays: a trial with each range about 10 ps wider took the lane's
 capture hold at FF to +1.9 ps and its hold buffers from 1,064 to 1,235,
 0.058 mW more (trial T6 in the same record).
+Since release 1.2 each corner's pair is moved once more, by 36 ps at SS,
+23.5 ps at TT and 16 ps at FF. The clock gates deepen the top's core tree,
+whose builder delays the free leaves to match the gated ones, so the top's
+core insertion grew from 460.4 ps to 551.3 ps at SS, and the lanes' pins,
+balanced against the top's registers, came 25 to 35 ps later than before.
+The move centres the arrivals of the last trial of the gated design (run
+record ``release_1_2``: 238.8 to 303.0 ps at SS over both pins of the four
+lanes) and keeps the widths and the offset between the pins. At FF those
+arrivals fill the ranges to within 0.3 ps, since the lanes' ``scan_clk``
+pins lie 13 ps apart there. A lane built under a first move (34, 22 and 13 ps)
+placed and routed the same cells in the same places as release 1.1.3's,
+with views the same to the byte, and only four pairs of its hold buffers
+traded names.
 The figures per lane are in *Integration of omx*, section Clock balance in
 capture.
 

@@ -232,10 +232,10 @@ foreach entry $sram_buffers {
     }
     set target [mean_late_arrival $registers]
 
-    # the feed first, with the leaf's own cell, then the cell on that feed
-    set leaf_master [[[[ord::get_db_block] findInst $leaf] getMaster] getName]
-    set feed [lindex [nearest_choice $gate $name $macro_pin $target [lmap feed $feeds {list $feed $leaf_master}]] 0]
-    lassign [nearest_choice $gate $name $macro_pin $target [lmap master $clock_buffers {list $feed $master}]] \
+    # the feed first, with the weakest of the cells, then the cell on that feed
+    set weakest [lindex $sram_clock_buffers 0]
+    set feed [lindex [nearest_choice $gate $name $macro_pin $target [lmap feed $feeds {list $feed $weakest}]] 0]
+    lassign [nearest_choice $gate $name $macro_pin $target [lmap master $sram_clock_buffers {list $feed $master}]] \
         feed master arrival
     macro_arrival $gate $feed $name $master $macro_pin
     puts [format "%s: %s behind %s on %s, macro clock at %.1f ps against its registers' mean %.1f ps" \

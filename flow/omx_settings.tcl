@@ -82,6 +82,8 @@ set clock_max_skew 40
 set clock_path_slew_limit 58.5
 set lane_clock_pins u_lane*/core_clk
 set lane_clock_leaf_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# An SRAM clock pin's buffer keeps the pin's edge at or under 40 ps at SS.
+set sram_clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_late_derate 1.05
 set clock_cluster_size 20
 set clock_cluster_diameter 30
