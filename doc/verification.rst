@@ -205,6 +205,14 @@ cut meeting a stored word 11           A slot is freed only after its word 11 is
 (``omx_frame_buffer``)                 never meet that word of the same slot.
 output FIFO push while bypassed        Client words never take the bypass, since a choice is made
 (``omx_builder``)                      with at least 7 words ahead.
+calendar ``next_position[4]`` stuck    Drawn by the top's sample on the gated RTL of release 1.2
+at 0 (``omx_interleaver``, top,        (commit ``92d487b``). The calendar then cycles through
+mutant 29)                             positions 0 to 15 only. The calendar run uses lengths 1
+                                       and 8, and entries past 15 are written only by the
+                                       configuration run, with a random preferred client whose
+                                       effect on the choices the bench does not check exactly. The
+                                       bench is locked in this release, so no run was added and the
+                                       survivor stands as a known weakness.
 =====================================  ==============================================================
 
 Handshake survivors
@@ -271,13 +279,14 @@ Project harnesses
 =====================  ======================================================  =================
 harness                checks                                                  make target
 =====================  ======================================================  =================
-``tests/xcheck``       four-state reset: no control output unknown after the   ``xcheck``,
-                       resets, together and alone, and the sweep, on the RTL   ``xcheck-netlist``
-                       and the final netlists
+``tests/xcheck``       four-state reset: no control output and no clock gate   ``xcheck``,
+                       enable unknown after the resets, together and alone,    ``xcheck-netlist``
+                       and the sweep, on the RTL and the final netlists
 ``tests/latency``      selection to first word at most 8 cycles, also after    ``latency``
                        stalls of 1 to 12 cycles, and the two-cycle loop
 ``tests/scan``         a shift through every chain of the final netlists,      ``scan-shift``
-                       with the assertion ``no_capture_in_shift``
+                       with the assertion ``no_capture_in_shift``, and every
+                       clock gate open at each shift edge
 ``tests/scan``         one capture edge between a random load and the          ``scan-capture``
                        unload of every chain of the final netlists, against
                        the next state of the RTL
@@ -290,8 +299,11 @@ data and four a valid link, one of these with macro read data unknown while
 a port is idle and two with a reset of one lane and then a core reset alone
 in mid-traffic. It checks ``odu_valid``, ``odu_start`` and ``odu_data`` and
 the control outputs of the four lanes (``dsk_valid``, ``dsk_marker``,
-``dsk_status``, ``dsk_lane_id``). The latency harness also starts every flop
-unknown.
+``dsk_status``, ``dsk_lane_id``). It also reads the enable of every clock
+gate cell, at the top and in the lanes, while the gate's latch is open, and
+fails on an unknown enable or when it finds fewer gates than the design
+holds (the wrapper instances of the RTL, the gate cells of the netlists).
+The latency harness also starts every flop unknown.
 
 Exceptions in scan shift
 ------------------------
@@ -589,6 +601,27 @@ change: ``flat scan_capture FF scan_en hold slack -21.4 ps, 17670 of 17670
 SE pins timed FAIL`` (-17.2 ps at SS), at ``core_reset_trunk``, whose SE
 pin took ``scan_en`` straight from its port buffer. The top's ECO round now
 times ``scan_en`` under the same budget (``eco_time_scan_enable``).
+
+The checks of the clock gates of release 1.2 were broken in the same way.
+The first two runs were made while only the SRAM macros had gates (155
+gates with the lanes'); the clock report's run read the final layout of
+release 1.1.3, which has no gate at the top.
+
+==========================  ==========================================  ==========================================
+check (make target)         broken in the copy                          printed
+==========================  ==========================================  ==========================================
+``xcheck``                  the calendar gate's enable ORed with a      ``XCHECK 155 clock gates watched (155
+                            flop without reset that only holds itself   wrappers), 333845 enables read, 1928
+                                                                        unknown``, ``XCHECK FAIL: unknown clock
+                                                                        gate enables after reset``
+``xcheck-netlist``          ``+gates=156`` given for a netlist with     ``fewer clock gates watched than the
+                            155 gates                                   design holds``
+``scan-shift``              the calendar gate's SE tied to 0 in a copy  every chain passed, then ``3882 with the
+                            of the top's netlist                        gate closed FAIL``, ``scan shift omx:
+                                                                        FAIL``
+``clock-report``            release 1.1.3's final layout, whose SRAM    ``0 of 11 SRAM clock pins are behind a
+                            pins have no gate                           clock gate``, exit status 1
+==========================  ==========================================  ==========================================
 
 Known weaknesses
 ================
