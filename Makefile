@@ -229,7 +229,7 @@ FINAL_LAYOUTS = $(LANE)/11_final.odb $(TOP)/11_final.odb
 layout-reports: flat-timing clock-report gray-report pin-order slvt-share scan-shift scan-capture
 
 flat-timing: $(FINAL_LAYOUTS)
-	@status=0; for mode in func scan_shift scan_capture; do for corner in SS FF; do \
+	@status=0; for mode in func scan_shift scan_capture; do for corner in SS TT FF; do \
 	    log=$(TOP)/logs/report_flat_$${mode}_$$corner.log; \
 	    LEVEL_DIR=$(TOP) MODE=$$mode CORNER=$$corner $(LAYOUT) flow/report_flat.tcl > $$log 2>&1 \
 	        || status=1; \

@@ -61,7 +61,7 @@ foreach lane {0 1 2 3} {
             set verdict FAIL
             incr failed
         }
-        tell [format "capture %s u_lane%d/%s: %.1f to %.1f ps, budget %d to %d ps %s" \
+        tell [format "capture %s u_lane%d/%s: %.1f to %.1f ps, budget %g to %g ps %s" \
             $corner $lane $pin $early $late $earliest $latest $verdict]
     }
 
