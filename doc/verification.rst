@@ -145,7 +145,9 @@ The sign-off command's mutant check was run again at both levels on commit
 top 28 of 30 mutants over all modules and 18 of 20 in control logic are
 caught, and in the lane 26 of 30 and 18 of 20. These are the figures and the
 survivors of the earlier runs on commit f8ff998, and both levels meet the
-bars. Every survivor was examined, and none can be caught at the ports, for
+bars. On the gated RTL of release 1.2 the top's sample catches 27 of 30
+over all modules and 18 of 20 in control logic, with one new survivor
+(calendar position bit 4, below), and the lane's figures are unchanged. Every survivor was examined, and none can be caught at the ports, for
 the reasons below. The three survivors in ``omx_reset_handshake`` all sit in
 the rx side of an elastic buffer (``u_rx_handshake``). They were examined
 again on the current RTL in a unit harness of the elastic buffer (see
@@ -604,7 +606,7 @@ times ``scan_en`` under the same budget (``eco_time_scan_enable``).
 
 The checks of the clock gates of release 1.2 were broken in the same way.
 The first two runs were made while only the SRAM macros had gates (155
-gates with the lanes'); the clock report's run read the final layout of
+gates with the lanes'), and the clock report's run read the final layout of
 release 1.1.3, which has no gate at the top.
 
 ==========================  ==========================================  ==========================================
@@ -621,6 +623,9 @@ check (make target)         broken in the copy                          printed
                                                                         FAIL``
 ``clock-report``            release 1.1.3's final layout, whose SRAM    ``0 of 11 SRAM clock pins are behind a
                             pins have no gate                           clock gate``, exit status 1
+``flat-timing``             ``core_clk`` period 820 ps in               ``flat func SS gate enable setup slack
+                            ``constraints/omx_func.sdc``, on the        -66.8 ps, 198 of 198 enables timed FAIL``,
+                            layouts of release 1.2                      ``flat timing func SS: FAIL (2 checks)``
 ==========================  ==========================================  ==========================================
 
 Known weaknesses

@@ -39,6 +39,10 @@ release_1_1_2 (release)   ``omx_lane``   GDS     +90    0        +11.0  0       
 release_1_1_2 (release)   ``omx``        GDS     +47    0        +14.4  0          0       0           24,924 (53%, with macros)
 release_1_1_3 (release)   ``omx_lane``   GDS     +90    0        +11.0  0          0       0           1,653 (66%)
 release_1_1_3 (release)   ``omx``        GDS     +47    0        +14.4  0          0       0           24,924 (53%, with macros)
+release_1_2, trial B      ``omx``        GRT     n/a    n/a      n/a    n/a        2       n/a         n/a
+release_1_2, trial D      ``omx``        GDS     +49    0        +14.3  0          0       0           25,032 (53%, with macros)
+release_1_2 (release)     ``omx_lane``   GDS     +90    0        +11.0  0          0       0           1,653 (66%)
+release_1_2 (release)     ``omx``        GDS     +49    0        +14.3  0          0       0           25,032 (53%, with macros)
 ========================  =============  ======  =====  =======  =====  =========  ======  ==========  ========================
 
 The records:
@@ -102,5 +106,14 @@ The records:
   SIGNOFF PASS in the three modes, the worst paths, the project reports and
   the hand-off manifest, with the analysis of the top's IR drop and the
   grid trials that led to it.
+- ``power_breakdown_1_1_3.rst``: the power of release 1.1.3 at TT on the
+  workload by group, by unit and by register group with each load
+  enable's active share, the reason for the clock gates of release 1.2.
+- ``release_1_2.rst``: release 1.2, commit ``d4f95a8``, the clock gates at
+  the top: the closing run of ``bf4e32d`` and the release runs on the same
+  build, both levels SIGNOFF PASS in the three modes with the power goal
+  met, the power before and after, the gates' enable slack, the worst
+  paths, the project reports and the hand-off manifest, with the four
+  trials that led to it.
 - ``releases.rst``: every release with its commit, its changes, its main
   figures and the records behind it.

@@ -8,7 +8,7 @@ sign-off command with ``--release`` at each level on the same build and
 handed off by ``make handoff``. From release 1.1 on, the figures that the
 build records in ``runs/signoff.csv`` are committed first, and that commit
 is the release. Every release gives SIGNOFF PASS at both levels in each of
-its modes, with every project report passing. Release 1.1.3 is the current
+its modes, with every project report passing. Release 1.2 is the current
 one, and each release replaces the one before it.
 
 =======  ===========  ==========================  =================================================
@@ -26,6 +26,8 @@ release  commit       record                      change
                       ``release_1_1_2.rst``       capture ranges reworked (rows C9 to C15)
 1.1.3    ``dcf7d16``  ``release_1_1_3.rst``       the top's M9 straps widened to 2.0 um for its IR
                                                   drop (row C16)
+1.2      ``d4f95a8``  ``release_1_2.rst``         clock gates on the SRAM macros and 43 register
+                                                  groups at the top, for power (row P1)
 =======  ===========  ==========================  =================================================
 
 Main figures
@@ -46,6 +48,7 @@ release  lane setup    lane hold     top setup     top hold      lane IR     top
 1.1.1    +97.6         +8.5          +83.5         +15.3         0.19%       1.94%       77.72 mW     38.7 / 97.6
 1.1.2    +93.8         +10.1         +43.5         +14.1         0.150%      1.945%      77.520 mW    38.5 / 98.2
 1.1.3    +93.8         +10.1         +44.7         +14.1         0.150%      1.889%      77.518 mW    38.6 / 98.2
+1.2      +93.8         +10.1         +55.5         +14.1         0.150%      0.953%      42.206 mW    83.3 / 100.4
 =======  ============  ============  ============  ============  ==========  ==========  ===========  ===========
 
 Release 1.0
@@ -157,3 +160,26 @@ two regfiles. Every figure of release 1.0 is kept or better, including
 the four that release 1.1.1 had not kept: the rx trees (insertion 215.8
 to 217.0 ps, skew 10.3 ps), the power, the lane's IR drop and the lane's
 SLVT share (18 cells, 0.2%, against 19).
+
+Release 1.2
+===========
+
+Release 1.2 was built from ``bf4e32d``. It gates clocks at the top, for
+power, with the function unchanged: each SRAM clock pin behind a gate on
+its access enable, one stage above the macro's own clock buffer, and 43
+register groups whose load enables are active in at most half of the
+workload's cycles behind gates of their own. The reason is the power
+breakdown of release 1.1.3 (``power_breakdown_1_1_3.rst``). The lane is
+release 1.1.3's layout. Its capture clock ranges were moved by 36, 23.5
+and 16 ps at SS, TT and FF, with their widths kept, since the gated core
+tree is deeper.
+
+The top draws 42.206 mW at TT on the workload against 77.518 mW and meets
+the goal of 60.0 mW of its sign-off configuration; 28.7 mW of the saving
+is the macros' clock energy, an estimate and an upper bound. Its IR drop
+fell from 1.889% to 0.953%. The core tree's skew and insertion grew from
+38.6 ps and 460.4 ps to 83.3 ps and 551.3 ps at SS, within 100 ps and
+595 ps, and the top took 4,005 more hold buffers, most of them on scan
+paths between gated and free leaves. A first closing run of ``fcf486e``
+gave the same layouts and SIGNOFF PASS but stopped in the capture clock
+report, which could not read the half-picosecond ranges at TT.

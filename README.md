@@ -12,76 +12,85 @@ and placed four times in the top `omx` (core clock 1.0625 GHz, deskew
 control, delineator, configuration, queue manager, interleaver, block builder
 and nine SRAM macros).
 
-![routed top level, release 1.1.3](runs/images/omx_release_1_1_3.png)
+![routed top level, release 1.2](runs/images/omx_release_1_2.png)
 
-The routed top level of release 1.1.3, from its release build (run record
-`runs/release_1_1_3.rst`).
+The routed top level of release 1.2, from its release build (run record
+`runs/release_1_2.rst`).
 
 ## Targets and results
 
-Figures in this section are release 1.1.3's and come from its build (run
-record `runs/release_1_1_3.rst`): the sign-off command's reports of both
+Figures in this section are release 1.2's and come from its build (run
+record `runs/release_1_2.rst`): the sign-off command's reports of both
 levels, the project's layout reports on the same layouts, the testbench and
-the latency harness. Release 1.0's figures stand beside them. Figures that
-rest on the SRAM macros' typical-only views are estimates. Slack is the
-worst over the three modes and the SS, TT and FF corners.
+the latency harness. Release 1.1.3's figures stand beside them. Figures
+that rest on the SRAM macros' typical-only views are estimates. Slack is
+the worst over the three modes and the SS, TT and FF corners.
 
-| target | limit | `omx_lane` | `omx` | release 1.0 (lane / top) | state |
+| target | limit | `omx_lane` | `omx` | release 1.1.3 (lane / top) | state |
 |---|---|---|---|---|---|
 | sign-off command | SIGNOFF PASS | PASS | PASS | PASS / PASS | signed off |
-| setup, every mode, with OCV | slack >= 0 | +93.8 ps | +44.7 ps | +87.7 / +42.3 ps | met |
-| hold, every mode, SS, TT and FF | slack >= 0 | +10.1 ps | +14.1 ps | +9.3 / +11.0 ps | met |
-| flat timing over top and lanes, `func` | slack >= 0 | | setup +37.0 ps, hold +11.1 ps | +35.5 / +10.1 ps | met |
-| flat timing, `scan_capture` | slack >= 0 | | hold +35.0 ps SS, +11.1 ps FF | not timed | met |
-| `scan_en` to every SE pin, `scan_capture` | slack >= 0 | | setup +2792.8 ps, hold +56.6 ps | not timed | met |
-| capture balance, rx minus core registers | 15 / 12 / 10 ps (SS / TT / FF) | | -13.7 / -7.3 / -7.8 ps (worst lane) | not built | met |
-| scan capture simulation | every bit | 36,264 bits | 210,312 bits | not run | met |
-| core_clk skew over top and lanes | 100 ps | 20 ps | 38.6 ps | 24 / 41.3 ps | met |
-| core_clk insertion delay | 595 ps | 195 ps (mean) | 460.4 ps | 219 / 492.1 ps | met |
-| rx_clk skew, each lane | 80 ps | | 10.3 ps | 13.5 ps | met |
-| rx_clk insertion from the lane pin | 350 ps | | 215.8 to 217.0 ps | 233.9 to 234.2 ps | met |
-| Gray-bus spread, worst of 8 buses | 250 ps | | 98.2 ps | 101.1 ps | met |
-| SLVT share of cells | 32% | 0.2% | 0.6% (whole 0.4%) | 0.3 / 4.6% | met |
-| static IR drop per rail | 0.5% lane, 2.5% top | 0.150% | 1.889% | 0.161 / 1.942% | met |
-| power, workload at TT | top at most 60.0 mW (goal of release 1.2) | 2.406 mW | 77.518 mW | 2.417 / 77.535 mW | not yet met |
+| setup, every mode, with OCV | slack >= 0 | +93.8 ps | +55.5 ps | +93.8 / +44.7 ps | met |
+| hold, every mode, SS, TT and FF | slack >= 0 | +10.1 ps | +14.1 ps | +10.1 / +14.1 ps | met |
+| flat timing over top and lanes, `func` | slack >= 0 | | setup +48.9 ps, hold +11.1 ps | +37.0 / +11.1 ps | met |
+| flat timing, `scan_capture` | slack >= 0 | | hold +35.0 ps SS, +11.1 ps FF | +35.0 / +11.1 ps | met |
+| clock gate enables, every mode | slack >= 0 | | setup +54.2 ps, hold +66.8 ps | no gate at the top | met |
+| `scan_en` to every SE pin, `scan_capture` | slack >= 0 | | setup +3398.3 ps, hold +30.2 ps | +2792.8 / +56.6 ps | met |
+| capture balance, rx minus core registers | 15 / 12 / 10 ps (SS / TT / FF) | | +3.7 / +7.3 / +9.0 ps (worst lane) | -13.7 / -7.3 / -7.8 ps | met |
+| scan capture simulation | every bit | 36,264 bits | 210,312 bits | the same | met |
+| core_clk skew over top and lanes | 100 ps | 20 ps | 83.3 ps | 20 / 38.6 ps | met |
+| core_clk insertion delay | 595 ps | 195 ps (mean) | 551.3 ps | 195 / 460.4 ps | met |
+| rx_clk skew, each lane | 80 ps | | 10.3 ps | 10.3 ps | met |
+| rx_clk insertion from the lane pin | 350 ps | | 215.8 to 217.5 ps | 215.8 to 217.0 ps | met |
+| Gray-bus spread, worst of 8 buses | 250 ps | | 100.4 ps | 98.2 ps | met |
+| SLVT share of cells | 32% | 0.2% | 1.2% (whole 0.7%) | 0.2 / 0.6% | met |
+| static IR drop per rail | 0.5% lane, 2.5% top | 0.150% | 0.953% | 0.150 / 1.889% | met |
+| power, workload at TT | top at most 60.0 mW (goal) | 2.406 mW | 42.206 mW (estimate) | 2.406 / 77.518 mW | met |
 | selection to first word | 8 cycles | | 8 cycles | 8 cycles | met, no margin |
 | occupancy update and next choice | 2 cycles | | 2 cycles | 2 cycles | met |
 | core cycles per payload block | at most 12.0 | | 12.000 | 12.000 | met |
 | data blocks in per core cycle | at least 1.98 | | 1.9868 | 1.9868 | met |
 | die area (frozen outline) | 2,742 / 48,871 um2 | 2,741.5 um2 | 48,871 um2 | the same | met |
-| placed cells, four lanes and top | about 102,000 (estimate) | 8,180 each | 30,111 (whole 62,831) | 7,380 / 29,960 | estimate corrected, see below |
+| placed cells, four lanes and top | about 102,000 (estimate) | 8,180 each | 32,016 (whole 64,736) | 8,180 / 30,111 | estimate corrected, see below |
 
-The power goal is the project's own, set in the sign-off configuration
-for release 1.2. It is not one of the block's stated targets, and release
-1.1.3 was signed off without it.
+The power goal is the project's own, set in the top's sign-off
+configuration for release 1.2; it is not one of the block's stated
+targets. Of the 35.3 mW saved, 28.7 mW is the SRAM macros' clock energy,
+which their typical-only views charge at every clocked edge whatever the
+enables; a compiled SRAM draws less when deselected, so that share is an
+estimate and an upper bound.
 
 The skew, insertion, Gray, flat-timing and latency figures come from the
 project's own reports (`make layout-reports`, `make latency`), since the
 sign-off command counts clock skew only over a level's own registers and
 times the top with the lanes' views. The planned size was an estimate: the
 lane synthesizes to 6,099 cells against the estimated 21,000, the top's own
-logic to 25,629 against 18,000, and the deepest deskew setting (28) was
+logic to 23,606 against 18,000, and the deepest deskew setting (28) was
 chosen to come nearest. The specification gives the corrected size by unit
 (section Planned size). No logic was added to reach a size.
 
 ## Current release
 
-The current release is 1.1.3, commit `dcf7d16`. Both levels give SIGNOFF
-PASS in `func`, `scan_shift` and `scan_capture` under the release bars,
-and every project report passes. Its run record is
-[runs/release_1_1_3.rst](runs/release_1_1_3.rst), and
+The current release is 1.2, commit `d4f95a8`. It gates the clocks of the
+nine SRAM macros and of 43 register groups at the top, with the function
+unchanged, and the top's power at TT on the workload falls from 77.518 mW
+to 42.206 mW. Both levels give SIGNOFF PASS in `func`, `scan_shift` and
+`scan_capture` under the release bars, and every project report passes.
+Its run record is [runs/release_1_2.rst](runs/release_1_2.rst), and
 [runs/releases.rst](runs/releases.rst) lists every release with its
 commit, its changes and its main figures.
 
 ## State
 
-On release 1.1.3's layouts the project's own reports pass as well: flat
-timing, clock and capture clock balance, Gray-bus spread, SLVT share, scan
-shift, scan capture, the four-state check and latency, with the die-area
-goals and the recorded figures met, and every figure of release 1.0 is kept
-or better. Release 1.2, which recovers power by clock gating, is open. Its
-RTL, flow and checks are on `main`, and `signoff/pending` holds its power
-goal until the gated design has a sign-off run.
+On release 1.2's layouts the project's own reports pass as well: flat
+timing with every clock gate's enable, clock and capture clock balance,
+Gray-bus spread, SLVT share, scan shift, scan capture, the four-state
+check and latency, with the die-area goals, the power goal and the
+recorded figures met. No sign-off item is pending (`signoff/pending` is
+absent). Every target is met. The clock gates made the core tree deeper,
+so its skew and insertion and a few figures that follow from them (the
+top's hold at SS and TT, the `scan_en` hold margin, the Gray-bus spread,
+the top's SLVT share and hold buffers) are worse than release 1.1.3's,
+within their limits (run record, section What was not run or is worse).
 
 Closed are the specification and interface, the review table with the cases
 of both reviews and those found later, the protocol models and the Python
@@ -89,12 +98,13 @@ reference model, the full RTL, the testbench (12 runs, both figures met,
 coverage 99.5% of the top's lines and 100% of the lane's, mutant bars met
 at both levels), constraints for the three modes at both levels, the flow
 from RTL to GDS at both levels with an ECO stage, the hand-off set, the
-integration notes and the project's reports. The RTL was frozen at commit
-`f15a80a`. One change followed for the four-state reset check, in which the
-elastic buffer's handshake holds its acknowledge low in reset
-(`runs/handshake_reset.rst`). The clock gates of release 1.2 changed the
-RTL again, for power, with the function unchanged (reason in
-`runs/power_breakdown_1_1_3.rst`). The verification is summarized in
+integration notes, the project's reports and the clock gates of release
+1.2. The RTL was frozen at commit `f15a80a`. One change followed for the
+four-state reset check, in which the elastic buffer's handshake holds its
+acknowledge low in reset (`runs/handshake_reset.rst`), and the clock gates
+of release 1.2 changed it again, for power, with the function unchanged
+(reason in `runs/power_breakdown_1_1_3.rst`). The testbench of release
+1.1.3 is locked and did not change. The verification is summarized in
 [doc/verification.rst](doc/verification.rst), with every surviving mutant,
 the scan-shift assertion behind the exceptions inside one clock, and each
 project check seen to fail once.
@@ -106,9 +116,11 @@ Known weaknesses:
   phase. 30 blocks are covered, and 33 always give a deskew error.
 - Weight shares over all 128 clients are checked as a bound, not exactly.
 - The SRAM figures rest on typical-only views and are estimates. The
-  sign-off command adds the limits' SRAM power to each macro's Liberty
-  power, so the top's IR drop was closed at about twice the stated SRAM
-  power.
+  saving of the SRAM clock gates, 28.7 mW of the 35.3 mW, is an upper
+  bound, since the views charge the clock energy at every clocked edge
+  whatever the enables. The sign-off command adds the limits' SRAM power
+  to each macro's Liberty power, so the top's IR drop was closed at more
+  than the stated SRAM power.
 - The top's own timing reads the lanes' views. Paths inside a lane are
   timed only by the lane's run and by the flat report.
 - In `func` the chip must hold `scan_clk` low, as the constraints assume.
@@ -122,6 +134,22 @@ Known weaknesses:
   `test_mode`, between its register and its first synchronizer stage.
   `test_mode` is constant in every mode, and the sign-off's crossing check,
   which judges structure only, and the equivalence check accept it.
+- The gated core tree has 83.3 ps of skew and 551.3 ps of insertion at SS,
+  against limits of 100 and 595 ps, and the lanes' capture clocks fill the
+  FF ranges to within 0.3 ps.
+- The top holds 4,966 hold buffers (961 in release 1.1.3), most of them on
+  scan paths between gated and free leaves; the chains are stitched by
+  location, not by clock arrival.
+- The project's equivalence flow proves the lane's placed netlist only. A
+  trial of it on the top's placed netlist of release 1.2, outside `make`,
+  ended undecided after its 900 s budget, since the synthesis stages that
+  guide it name the lane as an undefined module. The sign-off command's
+  equivalence check passes at the top.
+- The top's mutant sample holds one survivor that the locked testbench
+  cannot be given a run for (calendar position bit 4 stuck at 0).
+- The lanes' groups that load at the gearbox's block rate, at just under
+  half the rx cycles, are left ungated (specification, section Clock
+  gates).
 
 ## Building and testing
 
