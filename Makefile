@@ -32,7 +32,7 @@ export LANE_VIEW = omx_lane
     equivalence signoff model clean FORCE
 .PHONY: route gds route-lane route-top
 .PHONY: ci-bench-top ci-bench-lane checks xcheck xcheck-netlist latency layout-reports flat-timing clock-report slvt-share scan-shift scan-capture synth-lane floorplan-lane place-lane synth-top floorplan-top place-top
-.PHONY: handoff pin-order gray-report
+.PHONY: handoff pin-order gray-report tree-report
 .DELETE_ON_ERROR:
 
 all: place
@@ -221,7 +221,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(LANE)/omx_lane.gds $(TOP)/omx.gds
 	signoff run $(SIGNOFF_LANE) -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/omx_lane $(SIGNOFF_FLAGS)
 	signoff run $(SIGNOFF_TOP) -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/omx $(SIGNOFF_FLAGS)
-	$(MAKE) -k layout-reports xcheck-netlist checks
+	$(MAKE) -k layout-reports tree-report xcheck-netlist checks
 
 # the project's own checks on the final layouts of both levels
 FINAL_LAYOUTS = $(LANE)/11_final.odb $(TOP)/11_final.odb
@@ -247,6 +247,18 @@ clock-report: $(FINAL_LAYOUTS)
 	        || status=1; \
 	    grep -E "^capture |^Error" $$log; \
 	done; exit $$status
+
+# the core tree leaf by leaf, and the top's hold buffers by the paths they
+# sit on, with their power from the sign-off run
+tree-report: $(FINAL_LAYOUTS)
+	@for corner in SS TT FF; do \
+	    log=$(TOP)/logs/tree_census_$$corner.log; \
+	    LEVEL_DIR=$(TOP) CORNER=$$corner BUILD_LABEL=$(BUILD) $(LAYOUT) flow/report_tree_census.tcl > $$log 2>&1 \
+	        || { tail -5 $$log; exit 1; }; \
+	    grep -E "^tree census" $$log; \
+	done
+	$(PYTHON) scripts/hold_buffer_classes.py --build $(TOP) --platform $(PLATFORM_DIR) --label $(BUILD) \
+	    --out $(TOP)/reports/hold_buffers.txt
 
 # Gray-bus spread at the first synchronizer stage, both corners in one report
 GRAY_REPORT = $(TOP)/reports/gray_spread.txt
