@@ -1,16 +1,29 @@
 # Arrival of scan_clk in scan_capture at each lane's clock pins, counted
 # from the top's scan_clk port with the derates applied, in ps by corner:
 # {earliest latest}. The top must keep every lane inside these ranges, and
-# the lane closes its crossings under them.
+# the lane closes its crossings under them. Each corner's pair is centred
+# on the arrivals of a top built by this flow (scripts/capture_ranges.py).
 set capture_core_pin {
-    slow {233 296}
-    typical {173.5 221.5}
-    fast {141 179}
+    slow {201.5 264.5}
+    typical {150 198}
+    fast {123.5 161.5}
 }
 set capture_scan_pin {
-    slow {243 309}
-    typical {178.5 228.5}
-    fast {140 181}
+    slow {211.5 277.5}
+    typical {155 205}
+    fast {122.5 163.5}
+}
+
+# Each range is as wide as the lane closes under, so the top keeps its
+# pins at least capture_room ps inside both ends. Because a lane's two
+# ranges move together, the room is set across the four lanes: the latest
+# scan_clk pin less the earliest core_clk pin (scan_clk), and the reverse
+# (core_clk), may span at most these ps by corner ("-" where none is set).
+set capture_room 2
+set capture_spans {
+    slow {scan_clk 72 core_clk 49}
+    typical {scan_clk - core_clk -}
+    fast {scan_clk 36 core_clk 35}
 }
 
 # most that the mean arrival at a lane's rx registers may differ from the

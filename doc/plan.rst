@@ -689,9 +689,19 @@ gates and the macro pins off before the tree is built, and afterwards
 joins each gate's clock pin to one of the nets on the way from the nearest
 register leaf up to the root, and gives the buffer one of the tree's clock
 buffers. It takes the net and the buffer that bring the macro's arrival
-nearest the mean arrival of the registers on that leaf. The buffer stays
+nearest the mean arrival of all the top's registers at SS. The buffer stays
 the pin's only driver and is a ``BUFx8`` or larger, so the pin keeps an
-edge of 40 ps or less at SS, as in release 1.1.3.
+edge of 40 ps or less at SS, as in release 1.1.3. Up to release 1.2 the
+target was the mean of the registers on the nearest leaf, and near the
+regfiles those leaves came late, so the queue state's pins set the top's
+insertion (551.3 ps at SS in release 1.2). A gate joined high on the tree
+adds its clock pin and a long wire to its feed. In a trial of release
+1.2.1 six of them shared one ``BUFx8`` net, and the 955 registers behind
+that net came 31.5 ps after the others once routed. The driver of each
+feed that took a gate therefore steps up through the tree's buffer cells,
+and at the strongest its own driver where that drives nothing else, while
+the registers behind it come more than 5 ps after the mean of all the
+top's registers.
 
 Each lane's ``core_clk`` pin also has a leaf buffer of its own. The builder
 balances the pin against the lane's insertion from the view, but in one
@@ -712,6 +722,21 @@ the rows have room and eases to 45 ps where they lack it, so the tree's size
 followed the placement: 370 buffers drawing 3.12 mW in release 1.1.1, 533
 drawing 3.54 mW in a build of the release 1.1.2 candidate (sign-off power of
 ``omx``).
+
+Gated registers are clocked by copies of their group's gate, each driving
+one cluster of the group's flops as a leaf of the tree (section Gate
+copies), so a gated flop has as many stages from the port as a free one.
+After the builder, every leaf of the register tree, gate copy or buffer,
+is balanced once more on the estimated wires. A leaf may move to another
+net of the builder's buffers within 30 um that drives no register, at most
+two more leaves to a net, where that brings its flops' mean arrival nearer
+the mean arrival of all the top's registers; a move that does not is taken
+back. A leaf still more than 4 ps from that mean then takes a step in
+drive within its kind, among cells of the same input load (``ICGx2`` to
+``ICGx5``, ``BUFx4`` and ``BUFx8``), so that the other leaves on its net
+keep their arrival, and keeps it where its flops come nearer and its edge
+stays at 50 ps or less. A stronger gate is slower into a light load, so a
+step that fails is tried the other way in the next round.
 
 The top's tree is built with a skew bound of 40 ps, the tree's own skew and
 its reserve for routing together. With 60 ps the tree had room for skew on
@@ -1096,6 +1121,50 @@ the gearbox, 32 of every 66 rx cycles, at any traffic. Together they draw
 0.12 mW per lane, so gates would save a few hundredths of a milliwatt per
 lane, less the gates' own power, and would move the rx tree on which the
 lane's capture balance and Gray-bus spread rest. They are left ungated.
+
+Gate copies
+~~~~~~~~~~~
+
+The RTL has one gate for each register group, up to 896 flops (the
+queue's ``next_slot``) over much of the core. An ``ICGx1`` reaches the
+58.5 ps clock-path slew limit at about 3.8 fF, so up to release 1.2 the
+builder hung a subtree of one to three buffer levels behind each gate and
+reached the gate about 110 ps ahead of its flops, earlier than the free
+leaves. Each register-group gate is therefore copied at the top after
+global placement. The group's flops are cut in two, across the middle of
+the longer side while a part spans more than 40 um and at the median while
+it holds more than 16 flops, and every part gets a copy of the gate with
+the group's enable and ``scan_en``, placed at the centre of its flops.
+``ICGx8DC``, the strongest gate cell, gives a 45 ps edge at SS at about
+27 fF, and 16 flops on the wire of a 40 um cluster load it with about
+24 fF. The builder then sizes every copy within the kit's gate cells
+(``ICGx2`` to ``ICGx8DC``, RVT or LVT) and uses it as a leaf, and the
+leaves are balanced as in section Core tree. The SRAM gates keep their
+``ICGx1`` and their buffer.
+
+A copy is the same cell on the same enable, ``scan_en`` and clock as the
+RTL's gate, so the function, the enable timing of each group and the
+gates' behaviour in the test modes are unchanged. The sign-off
+equivalence and RTL checks prove the final netlist with the copies, and
+the four-state and scan checks find the gates by cell, copies included.
+An enable now reaches every copy of its group, so its net is longer, and
+the enable slacks are read again on each release build.
+
+Scan order
+~~~~~~~~~~
+
+The top's four chains are stitched after global placement and the gate
+copies. Each chain enters and leaves each gated group once: the chain's
+snake runs over its free flops and the centres of its gated groups, and a
+group's flops follow one another copy by copy, each copy's flops in snake
+order. To keep a group whole, a gated flop sorts at its group's centre
+when the domain is split into four strips of equal count from west to
+east, so a group is split between two chains only where it lies on a
+strip's edge. The chain count, ports and lengths (1,360, 1,360, 1,360 and
+1,358 flops) are those of release 1.2, and no chain ends on a
+synchronizer's first stage. In release 1.2 the chains were stitched by
+location alone, so a chain passed between gated and free flops at nearly
+every flop, and 2,650 of the top's 4,966 hold buffers sat on such hops.
 
 Rx trees
 --------

@@ -4,6 +4,14 @@ load_stage 6_place
 
 set block [ord::get_db_block]
 
+proc mean_late_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
 # The driver of a clock net, or an empty string for a port.
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
@@ -71,8 +79,16 @@ if {[info exists scan_branch_pins]} {
 if {[info exists clock_path_slew_limit]} {
     set_max_transition -clock_path $clock_path_slew_limit [all_clocks]
 }
+
+# The builder sizes the register-group gates and their copies within the
+# kit's gate cells, and balances them against the free leaves. The bar on
+# gate cells is lifted for the builder alone, so no later repair moves them.
+if {[info exists gate_cells]} {
+    unset_dont_use $gate_cells
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+set_dont_use $barred_cells
 
 # The builder puts its root buffer between a clock pin and the pin's port
 # buffer, its only load. Where the level's settings name the pin
@@ -101,13 +117,6 @@ foreach inst [$block getInsts] {
 # the nearest register leaf's buffer, driven by the macro's clock gate. The
 # gate stands next to the buffer, so that the buffer alone drives the
 # macro's 25 fF pin with a clock tree edge.
-proc mean_late_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    }
-    expr {$sum / [llength $pins]}
-}
 
 set index 0
 set sram_buffers {}
@@ -190,12 +199,23 @@ set clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+if {[info exists leaf_balance_reach]} {
+    source flow/leaf_balance.tcl
+}
+set top_registers {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend top_registers [sta::find_pin [$inst getName]/CLK]
+    }
+}
+
 # A macro's clock pin loads its buffer many times more than a register's,
 # and its gate adds a stage, so the macro would be clocked well after the
 # registers of its leaf and would set the tree's latest arrival. Each gate
 # takes the feed, from the leaf's own up towards the root, and each buffer
 # the cell of the tree's list, that bring the macro's arrival nearest the
-# mean arrival of those registers.
+# mean arrival of all the level's registers. Matched to its own leaf's
+# registers instead, a regfile pin set the top's insertion in release 1.2.
 proc macro_arrival {gate feed buffer master macro_pin} {
     set gate_clock [[ord::get_db_block] findITerm $gate/CLK]
     $gate_clock disconnect
@@ -218,30 +238,107 @@ proc nearest_choice {gate buffer macro_pin target choices} {
     return $best
 }
 
-foreach entry $sram_buffers {
-    lassign $entry name leaf macro_pin gate feeds
-    set leaf_net [get_nets -of_objects [get_pins -of_objects [get_cells $leaf] -filter "direction == output"]]
-    set registers {}
-    foreach pin [get_pins -of_objects $leaf_net -filter "direction == input"] {
-        if {[get_property $pin is_clock]} {
-            lappend registers $pin
+proc choose_sram_feeds {} {
+    foreach entry $::sram_buffers {
+        lassign $entry name leaf macro_pin gate feeds
+        set target [mean_late_arrival $::top_registers]
+
+        # the feed first, with the weakest of the cells, then the cell on that feed
+        set weakest [lindex $::sram_clock_buffers 0]
+        set feed [lindex [nearest_choice $gate $name $macro_pin $target [lmap feed $feeds {list $feed $weakest}]] 0]
+        lassign [nearest_choice $gate $name $macro_pin $target [lmap master $::sram_clock_buffers {list $feed $master}]] \
+            feed master arrival
+        macro_arrival $gate $feed $name $master $macro_pin
+        puts [format "%s: %s behind %s on %s, macro clock at %.1f ps against the registers' mean %.1f ps" \
+            $name $master $gate [$feed getName] $arrival $target]
+    }
+    estimate_parasitics -placement
+}
+choose_sram_feeds
+
+# A gate joined high on the tree adds its clock pin and a long wire to its
+# feed: in a trial six of them on one BUFx8 net put the 955 registers
+# behind it 31.5 ps after the others. The driver of each feed that took a
+# gate steps up through the tree's cells while the registers behind it come
+# later than the mean of all registers by more than sram_feed_tolerance.
+proc registers_behind {inst} {
+    set pins {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[string match SDFH* $master]} {
+            lappend pins [sta::find_pin [$load getName]/CLK]
+        } elseif {[regexp {^(BUF|ICG)} $master] && [$load findITerm Y] ne "NULL"} {
+            lappend pins {*}[registers_behind $load]
+        } elseif {[string match ICG* $master]} {
+            foreach gated [[[$load findITerm GCLK] getNet] getITerms] {
+                if {[$gated isInputSignal] && [string match SDFH* [[[$gated getInst] getMaster] getName]]} {
+                    lappend pins [sta::find_pin [[$gated getInst] getName]/CLK]
+                }
+            }
         }
     }
-    if {![llength $registers]} {
-        error "leaf $leaf of $name clocks no register"
-    }
-    set target [mean_late_arrival $registers]
-
-    # the feed first, with the weakest of the cells, then the cell on that feed
-    set weakest [lindex $sram_clock_buffers 0]
-    set feed [lindex [nearest_choice $gate $name $macro_pin $target [lmap feed $feeds {list $feed $weakest}]] 0]
-    lassign [nearest_choice $gate $name $macro_pin $target [lmap master $sram_clock_buffers {list $feed $master}]] \
-        feed master arrival
-    macro_arrival $gate $feed $name $master $macro_pin
-    puts [format "%s: %s behind %s on %s, macro clock at %.1f ps against its registers' mean %.1f ps" \
-        $name $master $gate [$feed getName] $arrival $target]
+    return $pins
 }
-estimate_parasitics -placement
+# Each pass moves the feeds' drivers, and so the macros on them; the macros
+# are then chosen again, and the drivers checked once more.
+proc step_feed_drivers {} {
+    set block [ord::get_db_block]
+    set feed_drivers {}
+    foreach entry $::sram_buffers {
+        set gate [$block findInst [lindex $entry 3]]
+        set driver [net_driver [[$gate findITerm CLK] getNet]]
+        if {$driver ne "" && [string match clkbuf* [$driver getName]] && [$driver getName] ni $feed_drivers} {
+            lappend feed_drivers [$driver getName]
+        }
+    }
+    foreach name $feed_drivers {
+        set driver [$block findInst $name]
+        set registers [registers_behind $driver]
+        if {![llength $registers]} {
+            continue
+        }
+        set steps {}
+        while {$driver ne ""} {
+            set offset [expr {[mean_late_arrival $registers] - [mean_late_arrival $::top_registers]}]
+            set at [lsearch -exact $::clock_buffers [[$driver getMaster] getName]]
+            if {$offset <= $::sram_feed_tolerance || $at < 0} {
+                break
+            }
+            set stepped 0
+            if {$at < [llength $::clock_buffers] - 1} {
+                $driver swapMaster [[ord::get_db] findMaster [lindex $::clock_buffers [expr {$at + 1}]]]
+                estimate_parasitics -placement
+                if {[mean_late_arrival $registers] - [mean_late_arrival $::top_registers] < $offset} {
+                    set stepped 1
+                    lappend steps "[$driver getName] [lindex $::clock_buffers [expr {$at + 1}]]"
+                } else {
+                    $driver swapMaster [[ord::get_db] findMaster [lindex $::clock_buffers $at]]
+                    estimate_parasitics -placement
+                }
+            }
+            # at its strongest, the driver's own feed is stepped up next if it
+            # drives nothing else
+            if {!$stepped} {
+                set parent [net_driver [[$driver findITerm A] getNet]]
+                set driver ""
+                if {$parent ne "" && [string match clkbuf* [$parent getName]]
+                    && [llength [[[$parent findITerm Y] getNet] getITerms]] == 2} {
+                    set driver $parent
+                }
+            }
+        }
+        puts [format "%s: %d registers behind it %+.1f ps from the mean after %s" $name [llength $registers] \
+            [expr {[mean_late_arrival $registers] - [mean_late_arrival $::top_registers]}] \
+            [expr {[llength $steps] ? [join $steps ", "] : "no step"}]]
+    }
+}
+step_feed_drivers
+choose_sram_feeds
+step_feed_drivers
 
 # The builder gives each lane's core_clk pin a leaf of its own, but counts
 # the lane's registers behind it from the view, and in one build left them
@@ -252,12 +349,6 @@ estimate_parasitics -placement
 # late derate here. The cells are the larger ones of the tree, since a weak
 # leaf's slow edge at the pin lengthens the lane's insertion.
 if {[info exists lane_clock_pins]} {
-    set top_registers {}
-    foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
-            lappend top_registers [sta::find_pin [$inst getName]/CLK]
-        }
-    }
     set lane_core_insertion [expr {[dict get [lane_insertion SS] core_clk] * $clock_late_derate}]
     foreach pin_name [lsort [lmap pin [get_pins $lane_clock_pins] {get_full_name $pin}]] {
         set pin [get_pins $pin_name]

@@ -23,6 +23,14 @@ repair_setup $setup_margin
 recover_slvt $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+
+# The route's markers stay in the database, and the repaired route's
+# report would hold the first route's markers even where the repaired route
+# has none, so they are cleared first.
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+}
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
 
 foreach report {congestion.rpt congestion_repaired.rpt} {

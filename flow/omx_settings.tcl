@@ -63,9 +63,20 @@ set chains {
 }
 set chain_band 2.16
 
+# Copies of each register-group gate, one for each cluster of its flops.
+# ICGx8DC, the strongest gate cell, gives a 45 ps edge at SS at about
+# 27 fF; 16 flops (0.45 fF each) and the wire of a 40 um cluster (about
+# 110 um at 0.15 fF/um) load it with about 24 fF.
+set gate_cluster_size 16
+set gate_cluster_span 40
+
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+set gate_cells {}
+foreach size {2 2p67DC 3 4 4DC 5 5p33DC 6p67DC 8DC} {
+    lappend gate_cells ICGx${size}_ASAP7_75t_R ICGx${size}_ASAP7_75t_L
+}
 # The builder's root buffer at each rx_clk port drives only the port's own
 # buffer (release 1.1.1: 6.5 uW each). They come out in the ECO round, since
 # taken out at the tree they moved the layout after it, and a trial then
@@ -84,7 +95,21 @@ set lane_clock_pins u_lane*/core_clk
 set lane_clock_leaf_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 # An SRAM clock pin's buffer keeps the pin's edge at or under 40 ps at SS.
 set sram_clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set sram_feed_tolerance 5
 set clock_late_derate 1.05
+
+# Leaves after the builder: a feed within this reach in um, at most this
+# many more leaves on one feed, and a step in drive where a leaf's flops
+# still lie more than the tolerance in ps from the registers' mean, within
+# a slew in ps. The steps in drive keep the cell's input load, so that a
+# leaf's new cell does not move the others on its feed: the gate cells
+# with 2.1 fF at CLK, from the slowest to the fastest at a cluster's load.
+set leaf_balance_reach 30
+set leaf_balance_loads 2
+set leaf_balance_tolerance 4.0
+set leaf_balance_slew 50
+set gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set leaf_buffer_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 

@@ -32,20 +32,20 @@ proc centre {inst} {
 }
 
 # West half upward, east half downward, so that a chain starts and ends
-# near the scan pins on the south edge.
-proc snake_order {flops band} {
+# near the scan pins on the south edge. Items are {x y payload}.
+proc snake_items {items band} {
     set band [expr {round($band * [[ord::get_db_block] getDbUnitsPerMicron])}]
-    set xs [lsort -integer [lmap flop $flops { lindex [centre $flop] 0 }]]
+    set xs [lsort -integer [lmap item $items { lindex $item 0 }]]
     set middle [lindex $xs [expr {[llength $xs] / 2}]]
     set west {}
     set east {}
-    foreach flop $flops {
-        lassign [centre $flop] x y
+    foreach item $items {
+        lassign $item x y payload
         set row [expr {$y / $band}]
         if {$x < $middle} {
-            lappend west [list $row [expr {$row % 2 ? -$x : $x}] $flop]
+            lappend west [list $row [expr {$row % 2 ? -$x : $x}] $payload]
         } else {
-            lappend east [list [expr {-$row}] [expr {$row % 2 ? -$x : $x}] $flop]
+            lappend east [list [expr {-$row}] [expr {$row % 2 ? -$x : $x}] $payload]
         }
     }
     set order {}
@@ -53,6 +53,70 @@ proc snake_order {flops band} {
         foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $half]] {
             lappend order [lindex $entry 2]
         }
+    }
+    return $order
+}
+
+proc snake_order {flops band} {
+    snake_items [lmap flop $flops { concat [centre $flop] [list $flop] }] $band
+}
+
+proc mean_centre {flops} {
+    set x 0
+    set y 0
+    foreach flop $flops {
+        lassign [centre $flop] flop_x flop_y
+        incr x $flop_x
+        incr y $flop_y
+    }
+    list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
+}
+
+# The clock gate copy that drives a flop, or an empty string for a free flop.
+proc flop_gate {flop} {
+    foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# A gated group is the set of gate copies on one enable net.
+proc flop_group {flop} {
+    set gate [flop_gate $flop]
+    expr {$gate eq "" ? "" : [[[$gate findITerm ENA] getNet] getName]}
+}
+
+# Each gated group is entered and left once: the snake runs over the free
+# flops and the groups' centres, and a group's flops follow one another,
+# copy by copy, each copy's flops in snake order.
+proc group_order {flops band} {
+    set items {}
+    array set members {}
+    foreach flop $flops {
+        set group [flop_group $flop]
+        if {$group eq ""} {
+            lappend items [concat [centre $flop] [list [list $flop]]]
+        } else {
+            lappend members($group) $flop
+        }
+    }
+    foreach group [lsort [array names members]] {
+        array unset copies
+        foreach flop $members($group) {
+            lappend copies([[flop_gate $flop] getName]) $flop
+        }
+        set copy_items [lmap copy [lsort [array names copies]] { concat [mean_centre $copies($copy)] [list $copies($copy)] }]
+        set ordered {}
+        foreach cluster [snake_items $copy_items $band] {
+            lappend ordered {*}[snake_order $cluster $band]
+        }
+        lappend items [concat [mean_centre $members($group)] [list $ordered]]
+    }
+    set order {}
+    foreach item [snake_items $items $band] {
+        lappend order {*}$item
     }
     return $order
 }
@@ -99,6 +163,10 @@ proc drop_unloaded {net} {
     }
 }
 
+if {[info exists gate_cluster_size]} {
+    source flow/gate_clones.tcl
+}
+
 # flops by domain
 array set domain_flops {}
 foreach inst [$block getInsts] {
@@ -123,8 +191,27 @@ foreach domain [lsort -unique [lmap chain $chains { lindex $chain 1 }]] {
     }
     set members [lmap chain $chains { if {[lindex $chain 1] ne $domain} continue; set chain }]
 
-    # split the domain into strips of equal count from west to east
-    set flops [lsort -integer -index 0 [lmap flop $domain_flops($root) { list [lindex [centre $flop] 0] $flop }]]
+    # Split the domain into strips of equal count from west to east. With
+    # gate copies a gated flop sorts at its group's centre, so that a group
+    # falls into one strip unless it lies on a strip's edge.
+    set keys {}
+    if {[info exists gate_cluster_size]} {
+        array unset group_flops
+        foreach flop $domain_flops($root) {
+            lappend group_flops([flop_group $flop]) $flop
+        }
+        foreach group [array names group_flops] {
+            if {$group ne ""} {
+                set group_x [lindex [mean_centre $group_flops($group)] 0]
+                foreach flop $group_flops($group) {
+                    dict set keys $flop $group_x
+                }
+            }
+        }
+    }
+    set flops [lsort -integer -index 0 [lmap flop $domain_flops($root) {
+        list [expr {[dict exists $keys $flop] ? [dict get $keys $flop] : [lindex [centre $flop] 0]}] $flop
+    }]]
     set flops [lmap entry $flops { lindex $entry 1 }]
     set share [expr {int(ceil(double([llength $flops]) / [llength $members]))}]
     set first 0
@@ -132,7 +219,11 @@ foreach domain [lsort -unique [lmap chain $chains { lindex $chain 1 }]] {
         lassign $chain index _ scan_in scan_out
         set strip [lrange $flops $first [expr {$first + $share - 1}]]
         incr first $share
-        set order [move_sync_from_end [snake_order $strip $chain_band]]
+        if {[info exists gate_cluster_size]} {
+            set order [move_sync_from_end [group_order $strip $chain_band]]
+        } else {
+            set order [move_sync_from_end [snake_order $strip $chain_band]]
+        }
 
         set in_net [[$block findBTerm $scan_in] getNet]
         if {$in_net eq "NULL"} {
