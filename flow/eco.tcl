@@ -72,12 +72,67 @@ if {[info exists scan_branch_pins]} {
     set branch_off [scan_branch_off]
     puts "scan_clk branch [expr {$branch_off ? "off" : "within"}] half its balance window"
 }
-if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin && $slew_violations == 0 && !$branch_off} {
+# Pins of the core tree over the clock-path slew limit on the extracted
+# wires, by net. Placed wires read the tree faster than routed ones, and in
+# release 1.2.1's first build two SRAM gates on a long feed came to 70.0 ps
+# and the gates on one leaf net to 61.1 ps, all within the limit at the
+# tree stage. Where the level's settings name the limit.
+proc clock_slew_misses {} {
+    set misses {}
+    if {![info exists ::clock_path_slew_limit]} {
+        return $misses
+    }
+    foreach pattern {BUF* INV* ICG* SDFH* fake*} {
+        foreach cell [get_cells -filter "ref_name =~ $pattern"] {
+            foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+                if {![get_property $pin is_clock]
+                    || "core_clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+                    continue
+                }
+                set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+                if {$slew > $::clock_path_slew_limit} {
+                    dict lappend misses [get_full_name [get_nets -of_objects $pin]] $pin
+                }
+            }
+        }
+    }
+    return $misses
+}
+set clock_misses [clock_slew_misses]
+puts "routed: [dict size $clock_misses] clock nets with pins over the clock-path slew limit"
+if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin && $slew_violations == 0 && !$branch_off
+    && ![dict size $clock_misses]} {
     exit
 }
 
 # repair on the extracted wires, new and moved cells routed again
 global_route -start_incremental
+
+# Each such net's driver steps up through the tree's cells. Where it is at
+# the strongest already, the far pins get a buffer of their own beside
+# them, whose delay the early SRAM pins of banks 0 and 1 can take.
+set scale [[ord::get_db_block] getDbUnitsPerMicron]
+dict for {net pins} $clock_misses {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+    set at [lsearch -exact $clock_buffers [get_property $driver ref_name]]
+    if {$at >= 0 && $at < [llength $clock_buffers] - 1} {
+        set master [lindex $clock_buffers [expr {$at + 1}]]
+        replace_cell $driver $master
+        puts "clock slew: [get_full_name $driver] to $master for [llength $pins] pins of $net"
+    } else {
+        set x 0.0
+        set y 0.0
+        foreach pin $pins {
+            lassign [[[ord::get_db_block] findITerm [get_full_name $pin]] getAvgXY] found pin_x pin_y
+            set x [expr {$x + $pin_x / double($scale)}]
+            set y [expr {$y + $pin_y / double($scale)}]
+        }
+        set location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+        insert_buffer -buffer_cell $eco_clock_buffer -load_pins $pins -location $location \
+            -buffer_name clock_slew_buffer -net_name clock_slew_net
+        puts "clock slew: $eco_clock_buffer before [llength $pins] pins of $net"
+    }
+}
 if {$branch_off} {
     tune_scan_branch "" eco 1
 }
@@ -101,4 +156,5 @@ write_spef $build/reports/eco.spef
 read_spef $build/reports/eco.spef
 lassign [routed_slack] setup_slack hold_slack slew_violations
 puts "after the ECO: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps, $slew_violations pins over slew"
+puts "after the ECO: [dict size [clock_slew_misses]] clock nets with pins over the clock-path slew limit"
 report_stage eco

@@ -137,6 +137,9 @@ set hold_margin 4
 set eco_setup_margin 45
 set eco_hold_margin 12
 set eco_time_scan_enable 1
+# buffer before clock pins over the clock-path slew limit whose net's
+# driver is at the strongest cell already
+set eco_clock_buffer BUFx8_ASAP7_75t_L
 
 # finish
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -131,6 +131,53 @@ foreach pin $macro_clock_pins {
     puts $report $line
 }
 
+# Every pin of the top's core tree, its buffers and gates and its register
+# and SRAM clock pins, within the clock-path slew limit that the flow aims
+# the tree at, at every corner.
+set clock_slew_limit 58.5
+set tree_pins {}
+foreach pattern {BUF* INV* ICG*} {
+    foreach cell [get_cells -filter "ref_name =~ $pattern"] {
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin is_clock]} {
+                lappend tree_pins $pin
+            }
+        }
+    }
+}
+foreach pin $sinks {
+    if {![string match u_lane* [get_full_name $pin]]} {
+        lappend tree_pins $pin
+    }
+}
+if {[llength $tree_pins] < [llength $macro_clock_pins] + $top_gates} {
+    error "only [llength $tree_pins] pins found on the core tree"
+}
+set worst_slew 0.0
+set worst_pin ""
+foreach pin $tree_pins {
+    foreach edge {rise fall} {
+        set slew [get_property $pin slew_max_$edge]
+        if {![string is double -strict $slew]} {
+            error "no slew at [get_full_name $pin]"
+        }
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+}
+set line [format "clock %s core_clk slew at %d pins of the top's tree %.1f ps (limit %g) at %s" \
+    $corner [llength $tree_pins] $worst_slew $clock_slew_limit $worst_pin]
+if {$worst_slew > $clock_slew_limit} {
+    append line " FAIL"
+    incr failed
+} else {
+    append line " ok"
+}
+puts $line
+puts $report $line
+
 set groups {}
 foreach pin $sinks {
     set group top
