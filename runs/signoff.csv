@@ -1,7 +1,7 @@
 name,figure,value
 omx,bench_in_blocks_per_cycle,1.9868
 omx,bench_out_cycles_per_block,12
-omx,cell_area_um2,4263.24
+omx,cell_area_um2,4264.59
 omx,core_area_um2,46882.3
 omx,die_area_um2,48870.8
 omx,excepted_endpoints,30
@@ -9,11 +9,11 @@ omx,exceptions,16
 omx,hold_slack_ns,0.015169
 omx,max_delays_ns,12.145
 omx,period_ns,0.941
-omx,power_mw,42.7828
-omx,setup_slack_ns,0.047022
+omx,power_mw,42.7903
+omx,setup_slack_ns,0.047379
 omx,synth_cells,23606
 omx,timed_endpoints,37494
-omx,wire_length_um,341774
+omx,wire_length_um,341793
 omx_lane,bench_in_blocks_per_cycle,1.9868
 omx_lane,bench_out_cycles_per_block,12
 omx_lane,cell_area_um2,1638.22
