@@ -232,3 +232,36 @@ P1     high      A macro's clock gate that drives the macro pin itself: an ICGx1
                  write enable (read data, age subtraction, compare) would keep
                  about 60 ps of its 250 ps.
 =====  ========  ================================================================  ================================================================  ================================================================
+
+Release 1.2.1 plan
+==================
+
+The plan of release 1.2.1, the core tree and the scan order after the
+clock gates, was reviewed against the capture budget and the kit's gate
+tables before the flow was changed. Its two faults are below. The reading
+also found sound: the sign-off equivalence and RTL checks accept copied
+gates; the four-state and shift gate checks, the flat and clock reports
+and the chain check find gates by cell, so copies are covered; a group's
+reset reaches every copy through the shared enable; the top's chains hold
+no synchronizer stage; ``scan_en`` at the gates keeps its hold margin,
+since the latch samples it with the clock low; SRAM pin edges stay within
+40 ps with ``BUFx8`` and up; and only the lane's three capture SDC files
+change with the ranges.
+
+=====  ========  ================================================================  ================================================================  ================================================================
+id     severity  failing case                                                      fix                                                               covered by
+=====  ========  ================================================================  ================================================================  ================================================================
+T1     medium    Moving each lane's two capture ranges together, widths kept,      The room is stated across the lanes: the latest ``scan_clk`` pin  Release 1.2.1 run: the clock report's smallest room and spans
+                 cannot give 2 ps of room at FF on release 1.2's arrivals. The     less the earliest ``core_clk`` pin at most 36 ps at FF and 72 ps  per corner, and the lane's sign-off in ``scan_capture`` under
+                 binding pair is lane 0's ``scan_clk`` pin against lane 2's        at SS, the reverse at most 35 and 49 ps. The clock report gives   the moved ranges (run record release_1_2_1).
+                 ``core_clk`` pin, 39.3 ps apart against the 36 ps that a 2 ps     both spans and the smallest room at every corner and fails a
+                 room at both ends allows, so the best common move leaves 0.35     pin outside its range or a span over its bound.
+                 ps.
+T2     medium    A gate that drives one level of its own buffers, fed one stage    Each register-group gate is copied by location, one copy per      Release 1.2.1 run: the clock report (core skew with the gated
+                 above the free leaves, does not arrive with them. The RTL's       cluster of at most 16 flops within 40 um, placed at the centre    leaves, SRAM pins, slew at SS, TT and FF), the flat report's
+                 ``ICGx1``, not sized by the flow, meets the 58.5 ps clock-path    of its flops. The builder sizes the copies within ``ICGx2`` to    gate-enable slack per mode and corner, and the sign-off
+                 slew limit only up to about 3.8 fF, so it drives a single         ``ICGx8DC`` and uses each as a leaf; every leaf then takes its    equivalence and RTL checks on the final netlist (run record
+                 buffer, and gate plus buffer take about 94 ps at SS against       feed and its drive by delay. The enable slacks are read again on  release_1_2_1).
+                 about 29 ps for a free leaf, so every scan hop between gated and  the new clock pins.
+                 free flops would still need hold buffers.
+=====  ========  ================================================================  ================================================================  ================================================================

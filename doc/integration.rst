@@ -10,13 +10,13 @@ has one supply domain (VDD and VSS), five functional clocks and one scan
 clock.
 
 Both levels are signed off in the modes ``func``, ``scan_shift`` and
-``scan_capture``. Release 1.2 is commit ``d4f95a8``: in its closing run
-(``make signoff`` from a fresh clone of ``bf4e32d``) and in the release runs
-on the same build (run record ``release_1_2``) the lane and the top each
+``scan_capture``. Release 1.2.1 is commit ``1a380bf``: in its closing run
+(``make signoff`` from a fresh clone of ``966d797``) and in the release runs
+on the same build (run record ``release_1_2_1``) the lane and the top each
 give SIGNOFF PASS, and the project's own checks pass on the same layouts.
 Figures in this document come from that build unless another run is named.
-Release 1.2 gates the clocks of the SRAM macros and of 43 register groups
-at the top, for power, with the function, the ports and the lane's layout
+Release 1.2.1 rebuilds the top's core tree and scan order after the clock
+gates of release 1.2, with the function, the ports and the lane's layout
 unchanged, and moves the lanes' capture clock ranges (section Scan).
 Release 1.1.3 (commit ``dcf7d16``, run ``release_1_1_3``) is replaced by
 it, and release 1.1.2 (commit ``c826315``, run ``release_1_1_2``) was
@@ -74,7 +74,7 @@ Every pin is on M5, 0.2 um long from the die edge, and each group stands in
 the order below from west to east. ``make pin-order`` writes the full table
 of each level from its final layout and fails on a pin out of order, on
 another edge or missing. The centres below are from the run
-``release_1_2``, in um along the edge, the same as in release 1.0.
+``release_1_2_1``, in um along the edge, the same as in release 1.0.
 
 ===========  =====================================  ==================
 group        pins, west to east                     centres (um)
@@ -132,7 +132,7 @@ supply pins are its M6 straps. The lane's 82 core pins are spread at a
 0.48 um pitch, and all other signal pins of both levels are at 0.192 um.
 
 The macros are placed as follows in the routed layout of the run
-``release_1_2``, the same as in release 1.0. Origins are lower-left corners
+``release_1_2_1``, the same as in release 1.0. Origins are lower-left corners
 in die coordinates, and FN is mirrored about the vertical axis.
 
 ============================================  ======================  =================  ===========
@@ -214,37 +214,37 @@ are counted from the top's clock pin, or from the lane's ``rx_clk`` pin for
 the rx clocks.
 
 ============================================  ===============  ======  ===============  ==================
-figure (run ``release_1_2``)                  SS               TT      FF               report
+figure (run ``release_1_2_1``)                SS               TT      FF               report
 ============================================  ===============  ======  ===============  ==================
-``core_clk`` mean arrival at the top's        463.7 ps         343.1   275.2 ps         sign-off of ``omx``
+``core_clk`` mean arrival at the top's        424.5 ps         315.8   254.8 ps         sign-off of ``omx``
 port registers
-``core_clk`` latest arrival at a register or  551.3 ps         404.5   321.3 ps         clock report
+``core_clk`` latest arrival at a register or  468.4 ps         342.2   277.2 ps         clock report
 SRAM pin, top and lanes
-``core_clk`` skew, top and lanes              83.3 ps          64.2    55.9 ps          clock report
-``scan_clk`` mean arrival at the top's port   475.4 ps         351.2   281.4 ps         sign-off of ``omx``
+``core_clk`` skew, top and lanes              43.0 ps          30.1    28.1 ps          clock report
+``scan_clk`` mean arrival at the top's port   436.0 ps         323.6   260.8 ps         sign-off of ``omx``
 registers
 ``rx_clkN`` mean arrival at the lane's        191.7 ps         138.2   108.1 ps         sign-off of
 registers, from the lane pin                                                            ``omx_lane``
-``rx_clkN`` latest arrival from the lane pin  215.8 to 217.5   154.8   120.6 to 121.3   clock report
+``rx_clkN`` latest arrival from the lane pin  215.8 to 217.5   154.7   120.6 to 121.3   clock report
                                               ps               to      ps
                                                                155.8
 ============================================  ===============  ======  ===============  ==================
 
-In release 1.1.3 the same figures were 414.6, 460.4, 38.6 and 425.5 ps at
-SS for the first four rows, in release 1.0 437.3, 492.1, 41.3 and 483.9
-ps. Release 1.2 gates clocks at the top (*Zokor-OMX specification*,
-section Clock gates), and the tree builder delays the free leaves to
-match the gated ones, so the core tree's arrivals are later and its skew
-wider, within the limits of 100 ps and 595 ps. Each SRAM clock pin, behind
-its gate and its own buffer, takes the clock with the registers of the
-nearest free leaf, each lane's ``core_clk`` leaf is set so that the lane's
-registers take it with the top's, and the top's tree is built with no skew
-on purpose (section Core tree of the specification). The latest sink is
-the queue state regfile's read clock pin and the earliest a top register
-(``u_queue.writing_word[2]``). The lanes' clock pins drive their port
-buffers with no root buffer between. The ``scan_clk`` arrival at the top's
-registers lies close to ``core_clk``'s, because the lanes' ``scan_clk``
-pins hang on a branch of their own.
+In release 1.2 the same figures were 463.7, 551.3, 83.3 and 475.4 ps at
+SS for the first four rows, in release 1.1.3 414.6, 460.4, 38.6 and
+425.5 ps. Release 1.2 gated clocks at the top, and release 1.2.1 copies
+each register gate at its flops and uses the copies as leaves of the tree,
+balances every leaf and each SRAM clock pin to the mean arrival of the
+top's registers, and builds the top's tree with no skew on purpose
+(*Zokor-OMX specification*, sections Core tree and Gate copies). Each
+lane's ``core_clk`` leaf is set so that the lane's registers take it with
+the top's, and on the routed wires they come about 10 ps after the top's
+mean: the latest sink is a register of lane 1 and the earliest a top
+register (``u_config.read_tag[3]``). Every pin of the top's tree keeps the
+flow's clock-path slew limit of 58.5 ps (57.1 ps at SS). The lanes' clock
+pins drive their port buffers with no root buffer between. The
+``scan_clk`` arrival at the top's registers lies close to ``core_clk``'s,
+because the lanes' ``scan_clk`` pins hang on a branch of their own.
 
 Between its ``rx_clkN`` pin and the lane's pin the top places a port
 buffer and a clock buffer, the same for every lane. That path takes 31.6 to
@@ -365,41 +365,45 @@ least as well, or the drop below no longer holds.
 The limit of 3% static drop per rail is shared between the levels, because
 their drops add. The sign-off command solves the drop at the typical corner
 at the power of the workload run, and reports it as 0.15% in the lane and
-0.95% at the top of its 0.7 V supply.
+1.24% at the top of its 0.7 V supply.
 
 ==============================  =====================  =======================
 level                           share of 3% at 0.63 V  static drop, worst rail
-                                                       (``release_1_2``)
+                                                       (``release_1_2_1``)
 ==============================  =====================  =======================
 ``omx_lane``                    0.5%, 3.2 mV           1.047 mV
-``omx``                         2.5%, 15.8 mV          6.67 mV
-both levels, worst cases added  3%, 18.9 mV            7.72 mV
+``omx``                         2.5%, 15.8 mV          8.68 mV
+both levels, worst cases added  3%, 18.9 mV            9.73 mV
 ==============================  =====================  =======================
 
-The top's drop was 13.220 mV in release 1.1.3. The SRAM clock gates took
-most of the macros' current away, and the top's grid was kept as it was.
+The top's drop was 6.67 mV in release 1.2 and 13.220 mV in release 1.1.3.
+The SRAM clock gates of release 1.2 took most of the macros' current
+away. In release 1.2.1 the gate copies and the tree buffers above them
+toggle in every cycle, and the worst point is a tree buffer beside banks
+2 and 3 (8.68 mV on VSS). The top's grid is that of release 1.1.3.
 
 The SRAM read powers used for IR are the estimates of the requirements,
 3.0 mW for each 256 x 128 bank, 1.5 mW for each 128 x 64 regfile and
 1.0 mW for the 256 x 32 calendar, 22 mW in all. The sign-off command adds
 them to each macro's own Liberty power, so the macros carry more than the
-stated power in the drop analysis: in release 1.2 3.45 to 3.47 mW a bank,
+stated power in the drop analysis: in releases 1.2 and 1.2.1 3.45 to 3.47 mW a bank,
 1.98 and 2.10 mW for the two regfiles and 1.31 mW for the calendar (6.02,
 7.35 and 3.99 mW before the clock gates).
 
 The top's power in the workload run (17.7 us of simulated traffic) is
-42.21 mW, against 77.52 mW in release 1.1.3, made up as follows:
+42.79 mW, against 42.21 mW in release 1.2 and 77.52 mW in release 1.1.3,
+made up as follows:
 
-==========================================  ===========  ===========
-part (sign-off of ``omx``)                  1.1.3        1.2
-==========================================  ===========  ===========
-top cells                                   13.08 mW     6.46 mW
-nine SRAM macros, Liberty power             32.82 mW     4.12 mW
-SRAM estimates added                        22.00 mW     22.00 mW
-four lanes, 2.41 mW each (sign-off of       9.62 mW      9.62 mW
+==========================================  ===========  ===========  ===========
+part (sign-off of ``omx``)                  1.1.3        1.2          1.2.1
+==========================================  ===========  ===========  ===========
+top cells                                   13.08 mW     6.46 mW      7.04 mW
+nine SRAM macros, Liberty power             32.82 mW     4.12 mW      4.13 mW
+SRAM estimates added                        22.00 mW     22.00 mW     22.00 mW
+four lanes, 2.41 mW each (sign-off of       9.62 mW      9.62 mW      9.62 mW
 ``omx_lane``)
-total                                       77.52 mW     42.21 mW
-==========================================  ===========  ===========
+total                                       77.52 mW     42.21 mW     42.79 mW
+==========================================  ===========  ===========  ===========
 
 The clock gates of release 1.2 clock each SRAM pin only in the cycles in
 which its macro is accessed, and each gated register group only when it
@@ -407,7 +411,7 @@ loads. The macros' views charge their clock energy at every clocked edge
 whatever the enables, and a compiled SRAM draws less when deselected, so
 the saving on the macros is an estimate and an upper bound, and every
 macro figure rests on typical-only views. Without the added estimates the
-figure is 20.21 mW. The block's own sign-off configuration sets a goal of
+figure is 20.79 mW. The block's own sign-off configuration sets a goal of
 at most 60.0 mW on this figure.
 
 Scan
@@ -432,9 +436,12 @@ chains hold 17,526 scan flops, which are every register except the two
 flops of each reset synchronizer. Each scan flop passes its scan input to
 an inverted output, so bits are inverted at every flop along a chain. The
 chain order is written by the scan stitch to ``reports/scan_chains.txt`` in
-each level's build folder. The chain lengths come from that report in the
-run ``release_1_2`` (the same as in release 1.0), where the project's scan
-shift and capture simulations passed on both levels' final netlists.
+each level's build folder. Since release 1.2.1 each of the top's chains
+enters and leaves each gated register group once (*Zokor-OMX
+specification*, section Scan order). The chain lengths come from that
+report in the run ``release_1_2_1`` (the same as in release 1.0), where the
+project's scan shift and capture simulations passed on both levels' final
+netlists.
 
 =================  ===============  ============  ===========================================
 state              ``test_mode``    ``scan_en``   behaviour
@@ -485,10 +492,10 @@ pin                                 state
 ``scan_en`` falls after the last shift edge of the load and rises after the
 capture edge, within the same 4000 ps budget as the other signal ports. The
 constraints of every mode hold ``scan_en`` constant, so the sign-off does
-not time its change; the flat report times it from the port to all 17,724
+not time its change; the flat report times it from the port to all 18,064
 SE pins of both levels, scan flops and clock gates. In the run
-``release_1_2`` it met this budget with 3398.3 ps of setup margin at SS
-and 30.2 ps of hold margin at FF.
+``release_1_2_1`` it met this budget with 3303.0 ps of setup margin at SS
+and 63.7 ps of hold margin at FF.
 
 The reset synchronizers are bypassed by ``test_mode``, so each reset pin
 feeds one scan flop of its domain: ``core_reset_trunk`` at the top and
@@ -513,41 +520,45 @@ lane so that the lane's two trees reach their registers together
 signed off against the arrival range below at each pin, and the top's
 clock report checks the real arrivals against it and the difference of the
 two mean register arrivals against the balance window. Figures from the
-capture clock report of the run ``release_1_2``, derated early to late, counted
+capture clock report of the run ``release_1_2_1``, derated early to late, counted
 from the ``scan_clk`` port:
 
 ========  ========  ====================  ====================  ================
 corner    lane      ``core_clk`` pin      ``scan_clk`` pin      rx minus core
 ========  ========  ====================  ====================  ================
-SS        budget    233 to 296 ps         243 to 309 ps         within 15 ps
-          0         244.7 to 282.5 ps     261.8 to 302.3 ps     +2.8 ps
-          1         245.0 to 282.8 ps     262.6 to 303.0 ps     +3.4 ps
-          2         238.8 to 275.7 ps     254.6 to 294.0 ps     +3.7 ps
-          3         245.6 to 283.5 ps     254.8 to 294.6 ps     -3.0 ps
-TT        budget    173.5 to 221.5 ps     178.5 to 228.5 ps     within 12 ps
-          0         181.8 to 209.3 ps     196.3 to 225.5 ps     +7.3 ps
-          1         182.0 to 209.5 ps     196.2 to 225.2 ps     +7.1 ps
-          2         176.5 to 203.2 ps     188.7 to 216.8 ps     +6.8 ps
-          3         183.5 to 211.4 ps     185.5 to 213.4 ps     -4.1 ps
-FF        budget    141 to 179 ps         140 to 181 ps         within 10 ps
-          0         146.2 to 167.6 ps     158.4 to 180.7 ps     +9.0 ps
-          1         146.4 to 167.8 ps     157.7 to 179.8 ps     +8.2 ps
-          2         141.4 to 162.0 ps     150.6 to 171.8 ps     +7.6 ps
-          3         148.2 to 170.0 ps     145.5 to 166.3 ps     -5.0 ps
+SS        budget    201.5 to 264.5 ps     211.5 to 277.5 ps     within 15 ps
+          0         220.8 to 256.5 ps     225.4 to 260.9 ps     -10.0 ps
+          1         220.8 to 256.5 ps     224.0 to 259.2 ps     -11.7 ps
+          2         213.5 to 248.3 ps     217.2 to 251.4 ps     -9.1 ps
+          3         218.0 to 253.6 ps     234.6 to 271.6 ps     +4.9 ps
+TT        budget    150 to 198 ps         155 to 205 ps         within 12 ps
+          0         165.0 to 191.1 ps     170.6 to 196.3 ps     -1.7 ps
+          1         164.8 to 190.9 ps     169.0 to 194.4 ps     -3.4 ps
+          2         158.5 to 183.7 ps     162.1 to 186.7 ps     -2.0 ps
+          3         162.8 to 188.8 ps     171.3 to 197.4 ps     +3.1 ps
+FF        budget    123.5 to 161.5 ps     122.5 to 163.5 ps     within 10 ps
+          0         134.0 to 154.4 ps     139.2 to 158.9 ps     +2.1 ps
+          1         133.8 to 154.1 ps     137.3 to 156.8 ps     +0.3 ps
+          2         128.1 to 147.6 ps     130.6 to 149.2 ps     +0.8 ps
+          3         132.3 to 152.5 ps     135.0 to 154.4 ps     +1.0 ps
 ========  ========  ====================  ====================  ================
 
-Lane 0's rx registers trail its core registers by 9.0 ps at FF, inside the
-window of 10 ps, and at FF lane 0's ``scan_clk`` pin and lane 2's
-``core_clk`` pin come within 0.4 ps of the range's ends. The lane closes
-its crossings in capture with the launch at the earliest arrival of one
-pin and the capture at the latest of the other, so a chip that clocks
-these pins anywhere within the budget keeps the lane's capture timing. Its
-capture hold slack is +33.7 ps at SS, +20.7 ps at TT and +10.1 ps at FF
-(sign-off of ``omx_lane``); the top's is +37.1, +22.4 and +14.1 ps. The
-ranges were moved with release 1.2 by 36, 23.5 and 16 ps at SS, TT and
-FF, with their widths and the offset between the pins kept, because the
-clock gates deepen the top's core tree; the lane's timing is the same under
-the moved ranges.
+Every lane pin keeps at least 4.6 ps of room at both ends of its range
+(5.7 ps at SS, 6.9 ps at TT), and the largest balance is lane 1's -11.7 ps
+at SS, inside the window of 15 ps. The lane closes its crossings in
+capture with the launch at the earliest arrival of one pin and the
+capture at the latest of the other, so a chip that clocks these pins
+anywhere within the budget keeps the lane's capture timing. Since a lane's
+two ranges hold a fixed offset, a chip must also keep the spans across
+the lanes that the clock report checks: the latest ``scan_clk`` pin less
+the earliest ``core_clk`` pin at most 72 ps at SS and 36 ps at FF, the
+reverse at most 49 and 35 ps. Its capture hold slack is +33.7 ps at SS,
++20.7 ps at TT and +10.1 ps at FF (sign-off of ``omx_lane``); the top's is
++39.8, +25.1 and +15.2 ps. The ranges were moved with release 1.2.1 by
+31.5, 23.5 and 17.5 ps at SS, TT and FF, with their widths and the offset
+between the pins kept, because the gate copies brought the top's core
+insertion from 551.3 to 468.4 ps; the lane's timing is the same under the
+moved ranges.
 The lane's Gray pointers take their capture pads on a path that only
 ``test_mode`` selects (*Zokor-OMX specification*, section Capture clock
 balance), so the pads do not lie on their functional path.
@@ -596,7 +607,7 @@ its power and its routed views.
 ==============================  ==========================================  ==========================================
 check                           ``omx_lane``                                ``omx``
 ==============================  ==========================================  ==========================================
-verdict (``release_1_2``)       SIGNOFF PASS                                SIGNOFF PASS
+verdict (``release_1_2_1``)     SIGNOFF PASS                                SIGNOFF PASS
 testbench, coverage, mutants,   on RTL, synthesized and final netlists      on RTL, synthesized and final netlists
 gate simulation
 equivalence with the RTL        with ``scan_en`` at 0, scan outputs not     with ``scan_en`` at 0, scan outputs not
@@ -610,7 +621,7 @@ setup and hold                  the three modes at SS, TT and FF,           the 
                                 capture clocks                              pin. Paths inside a lane are not timed.
                                                                             ``scan_en`` is constant in every mode
 SRAM timing and power           none in the lane                            typical-only views, derated 10%
-DRC                             13,425 markers in 13 rules that stock       74,752 markers in 18 rules that stock
+DRC                             13,425 markers in 13 rules that stock       74,770 markers in 18 rules that stock
                                 blocks break too are not judged             blocks break too are not judged. The deck
                                                                             ran on 106 of 527 windows, and the SRAMs
                                                                             are black boxes
@@ -629,46 +640,47 @@ top's run sees only through the lane views. They run on the final layouts
 of both levels together (``make layout-reports``).
 
 =============================================  ================================  =========  ======
-report (``release_1_2``)                       figure                            limit      result
+report (``release_1_2_1``)                     figure                            limit      result
 =============================================  ================================  =========  ======
-flat timing over top and lanes, ``func``       setup +48.9 ps at SS, hold        0          pass
+flat timing over top and lanes, ``func``       setup +42.9 ps at SS, hold        0          pass
                                                +11.1 ps at FF
 flat timing over top and lanes,                setup +89.5 ps at SS, hold        0          pass
 ``scan_shift``                                 +35.0 ps at SS, +11.1 ps at FF
-flat timing over top and lanes,                setup +5394.8 ps at SS, hold      0          pass
+flat timing over top and lanes,                setup +5379.5 ps at SS, hold      0          pass
 ``scan_capture``                               +35.0 ps at SS, +11.1 ps at FF;
                                                7,768 of 7,768 crossing ends
                                                with a hold check
-enables of the 198 clock gates, every mode,    setup +54.2 ps (``func``, SS),    0          pass
-SS, TT and FF                                  hold +66.8 ps (FF)
-``scan_en`` to 17,724 SE pins under its        setup +3398.3 ps at SS, hold      0          pass
-budget, ``scan_capture``                       +99.4 ps at SS, +30.2 ps at FF
-capture clock balance, rx minus core           -3.0 to +3.7 ps at SS, -4.1 to    15, 12,    pass
-registers, worst lane                          +7.3 ps at TT, -5.0 to +9.0 ps    10 ps
+enables of the 538 clock gates, every mode,    setup +69.4 ps (``func``, SS),    0          pass
+SS, TT and FF                                  hold +68.0 ps (FF)
+``scan_en`` to 18,064 SE pins under its        setup +3303.0 ps at SS, hold      0          pass
+budget, ``scan_capture``                       +158.5 ps at SS, +63.7 ps at FF
+capture clock balance, rx minus core           -11.7 to +4.9 ps at SS, -3.4 to   15, 12,    pass
+registers, worst lane                          +3.1 ps at TT, +0.3 to +2.1 ps    10 ps
                                                at FF
-capture clock pins against the budget          all 8 pins at 3 corners within    budget     pass
-Gray-bus spread, worst of 8 buses, SS          100.4 ps (release 1.1.3: 98.2,    250 ps     pass
+capture clock pins against the budget          all 8 pins at 3 corners within,   budget     pass
+                                               4.6 ps of room or more
+Gray-bus spread, worst of 8 buses, SS          98.4 ps (release 1.2: 100.4,      250 ps     pass
                                                release 1.0: 101.1)
 scan capture simulation, bits compared         36,264 lane, 210,312 top, no      all        pass
                                                mismatch, none left out
 =============================================  ================================  =========  ======
 
 The clock figures of these reports are in the section Clocks. In the same
-run the SLVT share was 0.7% of the cells of both levels (limit 32%), and
-the four-state check on the final netlists, with all 198 clock gates
+run the SLVT share was 0.4% of the cells of both levels (limit 32%), and
+the four-state check on the final netlists, with all 538 clock gates
 watched, the latency harness and the scan shift simulation passed.
 
 Open items
 ==========
 
-No sign-off item is pending after the run ``release_1_2`` (the pending
+No sign-off item is pending after the run ``release_1_2_1`` (the pending
 list ``signoff/pending`` is absent). These items remain open outside the
 sign-off checks.
 
 ====================================  ==================================================================
 item                                  state
 ====================================  ==================================================================
-planned size                          64,736 routed cells against the 102,000 of the requirements. The
+planned size                          60,541 routed cells against the 102,000 of the requirements. The
                                       corrected size is given in *Zokor-OMX specification*, section
                                       Planned size
 memory test                           the block has no memory self-test; the SRAM contents are unknown

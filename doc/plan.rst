@@ -738,6 +738,16 @@ keep their arrival, and keeps it where its flops come nearer and its edge
 stays at 50 ps or less. A stronger gate is slower into a light load, so a
 step that fails is tried the other way in the next round.
 
+Placed wires read the tree faster than routed ones, so the ECO round
+checks every pin of the top's tree (tree buffers, gates, register and
+SRAM clock pins) against the clock-path slew limit of 58.5 ps on the
+extracted wires. The driver of a net with a pin over the limit steps up
+through the tree's cells, and where it is the strongest already the far
+pins get a ``BUFx8`` of their own beside them. In the first closing build
+of release 1.2.1 the gates of banks 0 and 1, on a long feed, read 70.0 ps
+at their clock pins, and three gate copies of one leaf net up to 61.1 ps.
+The clock report fails any pin over the limit at its corner.
+
 The top's tree is built with a skew bound of 40 ps, the tree's own skew and
 its reserve for routing together. With 60 ps the tree had room for skew on
 purpose, and the flat skew over the top, the SRAMs and the lanes moved from
@@ -1277,9 +1287,9 @@ from its mean core-register arrival by more than the balance window.
 ==========  ==================  ==================  ================
 corner      ``core_clk`` pin    ``scan_clk`` pin    balance window
 ==========  ==================  ==================  ================
-SS          233 to 296 ps       243 to 309 ps       15 ps
-TT          173.5 to 221.5 ps   178.5 to 228.5 ps   12 ps
-FF          141 to 179 ps       140 to 181 ps       10 ps
+SS          201.5 to 264.5 ps   211.5 to 277.5 ps   15 ps
+TT          150 to 198 ps       155 to 205 ps       12 ps
+FF          123.5 to 161.5 ps   122.5 to 163.5 ps   10 ps
 ==========  ==================  ==================  ================
 
 The ``core_clk`` ranges are the arrivals that the top's first routed
@@ -1325,6 +1335,19 @@ pins lie 13 ps apart there. A lane built under a first move (34, 22 and 13 ps)
 placed and routed the same cells in the same places as release 1.1.3's,
 with views the same to the byte, and only four pairs of its hold buffers
 traded names.
+Since release 1.2.1 each corner's pair is moved by 31.5 ps at SS, 23.5 ps
+at TT and 17.5 ps at FF, with the widths and the offset kept. The gate
+copies and the leaf balance (section Core tree) brought the top's core
+insertion from 551.3 ps to 468.4 ps at SS, and the lanes' pins came as
+much earlier. ``scripts/capture_ranges.py`` centres each pair on the
+arrivals of the last trial (trial H in run record ``release_1_2_1``), so
+that the pins keep 5.7, 6.9 and 4.6 ps of room at SS, TT and FF.
+Because a lane's two ranges move together, the room is also bound across
+the lanes (review row T1): the latest ``scan_clk`` pin less the earliest
+``core_clk`` pin may span at most 72 ps at SS and 36 ps at FF, and the
+reverse at most 49 and 35 ps. The clock report gives both spans and the
+smallest room at each corner, fails a pin outside its range or a span
+over its bound, and flags a room under 2 ps.
 The figures per lane are in *Integration of omx*, section Clock balance in
 capture.
 

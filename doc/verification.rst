@@ -628,6 +628,32 @@ check (make target)         broken in the copy                          printed
                             layouts of release 1.2                      ``flat timing func SS: FAIL (2 checks)``
 ==========================  ==========================================  ==========================================
 
+The checks added for release 1.2.1 were broken the same way, on the
+layouts of its trial H (run record ``release_1_2_1``), or, for the two
+diagnosis scripts, on release 1.2's build. The tree's slew check failed
+unbroken on the first closing build of release 1.2.1, whose layout is
+trial H's; the ECO step that mends it followed.
+
+==========================  ==========================================  ==========================================
+check (make target)         broken in the copy                          printed
+==========================  ==========================================  ==========================================
+``clock-report``            the FF bound on the ``scan_clk`` span set   ``capture FF span scan_clk after core_clk
+                            to 30 ps in ``constraints/                  over the lanes 30.8 ps (at most 30)
+                            omx_capture_budget.tcl``                    FAIL``, exit status 1
+``clock-report``            release 1.2's capture ranges on trial       ``capture SS smallest room at a lane pin
+                            H's layout                                  -25.8 ps (aim 2) FAIL``
+``clock-report``            none: trial H's layout, before the ECO      ``clock SS core_clk slew at 5998 pins of
+                            round mended the tree's slew                the top's tree 70.0 ps (limit 58.5) at
+                                                                        u_frame_buffer.u_bank0.u_clock_gate.
+                                                                        u_gate/CLK FAIL``, exit status 1
+global route stage          every layer's share kept free raised to     ``global route ends with 20000 gcells
+                            0.9, on trial H's tree                      over capacity``, exit status 1
+``tree-report``             the top's parasitics file removed           ``missing input .../omx/omx.spef``, exit
+                                                                        status 1
+``tree-report``             the sign-off power table removed            ``missing input .../none.tsv``, exit
+                                                                        status 1
+==========================  ==========================================  ==========================================
+
 Known weaknesses
 ================
 

@@ -43,6 +43,9 @@ release_1_2, trial B      ``omx``        GRT     n/a    n/a      n/a    n/a     
 release_1_2, trial D      ``omx``        GDS     +49    0        +14.3  0          0       0           25,032 (53%, with macros)
 release_1_2 (release)     ``omx_lane``   GDS     +90    0        +11.0  0          0       0           1,653 (66%)
 release_1_2 (release)     ``omx``        GDS     +49    0        +14.3  0          0       0           25,032 (53%, with macros)
+release_1_2_1, trial H    ``omx``        GDS     +46    0        +15.3  0          0       0           24,777 (53%, with macros)
+release_1_2_1 (release)   ``omx_lane``   GDS     +89    0        +11.0  0          0       0           1,653 (66%)
+release_1_2_1 (release)   ``omx``        GDS     +45    0        +15.3  0          0       0           24,778 (53%, with macros)
 ========================  =============  ======  =====  =======  =====  =========  ======  ==========  ========================
 
 The records:
@@ -115,5 +118,14 @@ The records:
   met, the power before and after, the gates' enable slack, the worst
   paths, the project reports and the hand-off manifest, with the four
   trials that led to it.
+- ``diagnosis_1_2.rst``: the core tree of release 1.2 leaf by leaf and its
+  4,966 hold buffers by the paths they sit on, with the reports in
+  ``diagnosis_1_2/``, the reason for the flow changes of release 1.2.1.
+- ``release_1_2_1.rst``: release 1.2.1, the core tree and scan order after
+  the clock gates: the closing runs of ``d690315`` and ``966d797`` and the
+  release runs on the second build, both levels SIGNOFF PASS in the three
+  modes, the diagnosis, the hold buffers by class before and after, the
+  clock trees per corner, the capture rooms, the worst paths, the project
+  reports and the hand-off manifest, with the nine trials that led to it.
 - ``releases.rst``: every release with its commit, its changes, its main
   figures and the records behind it.

@@ -8,7 +8,7 @@ sign-off command with ``--release`` at each level on the same build and
 handed off by ``make handoff``. From release 1.1 on, the figures that the
 build records in ``runs/signoff.csv`` are committed first, and that commit
 is the release. Every release gives SIGNOFF PASS at both levels in each of
-its modes, with every project report passing. Release 1.2 is the current
+its modes, with every project report passing. Release 1.2.1 is the current
 one, and each release replaces the one before it.
 
 =======  ===========  ==========================  =================================================
@@ -28,6 +28,10 @@ release  commit       record                      change
                                                   drop (row C16)
 1.2      ``d4f95a8``  ``release_1_2.rst``         clock gates on the SRAM macros and 43 register
                                                   groups at the top, for power (row P1)
+1.2.1    ``1a380bf``  ``diagnosis_1_2.rst``,      the core tree and scan order after the gates:
+                      ``release_1_2_1.rst``       gate copies as leaves, leaves and SRAM pins
+                                                  balanced to the registers' mean, chains by
+                                                  gated group, capture ranges moved (rows T1, T2)
 =======  ===========  ==========================  =================================================
 
 Main figures
@@ -49,6 +53,7 @@ release  lane setup    lane hold     top setup     top hold      lane IR     top
 1.1.2    +93.8         +10.1         +43.5         +14.1         0.150%      1.945%      77.520 mW    38.5 / 98.2
 1.1.3    +93.8         +10.1         +44.7         +14.1         0.150%      1.889%      77.518 mW    38.6 / 98.2
 1.2      +93.8         +10.1         +55.5         +14.1         0.150%      0.953%      42.206 mW    83.3 / 100.4
+1.2.1    +93.8         +10.1         +47.4         +15.2         0.150%      1.240%      42.790 mW    43.0 / 98.4
 =======  ============  ============  ============  ============  ==========  ==========  ===========  ===========
 
 Release 1.0
@@ -183,3 +188,30 @@ fell from 1.889% to 0.953%. The core tree's skew and insertion grew from
 paths between gated and free leaves. A first closing run of ``fcf486e``
 gave the same layouts and SIGNOFF PASS but stopped in the capture clock
 report, which could not read the half-picosecond ranges at TT.
+
+Release 1.2.1
+=============
+
+Release 1.2.1 was built from ``966d797``. It rebuilds the top's core tree
+and scan order after the clock gates, with the RTL, the function, the
+testbench and the constraints of release 1.2; the lanes' capture ranges
+moved by 31.5, 23.5 and 17.5 ps at SS, TT and FF to follow the top's tree,
+and the lane is release 1.2's layout. The reason is the diagnosis of
+release 1.2's tree and hold buffers (``diagnosis_1_2.rst``). Each
+register-group gate is copied by location, one copy per cluster of at
+most 16 flops within 40 um, and the tree builder sizes the copies and
+uses them as leaves. The leaves and the SRAM pins are balanced to the mean
+arrival of the top's registers, the feeds that take SRAM gates get
+stronger drivers, the ECO round holds every pin of the tree within the
+clock-path slew limit, and the top's chains enter and leave each gated
+group once.
+
+At SS the core skew fell from 83.3 to 43.0 ps and the insertion from
+551.3 to 468.4 ps, and the top's hold buffers from 4,966 to 631. The top
+draws 42.790 mW against 42.206 mW, since the gates and the tree above them
+now toggle in every cycle, and its IR drop rose from 0.953% to 1.240%. A
+first closing run of ``d690315`` passed the sign-off at both levels, but a
+new slew check of the clock report found the clock pins of two SRAM gates
+at 70.0 ps against the flow's limit of 58.5 ps; release 1.2's layout
+fails it too. The ECO step that mends it followed (``966d797``).
+

@@ -12,85 +12,99 @@ and placed four times in the top `omx` (core clock 1.0625 GHz, deskew
 control, delineator, configuration, queue manager, interleaver, block builder
 and nine SRAM macros).
 
-![routed top level, release 1.2](runs/images/omx_release_1_2.png)
+![routed top level, release 1.2.1](runs/images/omx_release_1_2_1.png)
 
-The routed top level of release 1.2, from its release build (run record
-`runs/release_1_2.rst`).
+The routed top level of release 1.2.1, from its release build (run record
+`runs/release_1_2_1.rst`).
 
 ## Targets and results
 
-Figures in this section are release 1.2's and come from its build (run
-record `runs/release_1_2.rst`): the sign-off command's reports of both
+Figures in this section are release 1.2.1's and come from its build (run
+record `runs/release_1_2_1.rst`): the sign-off command's reports of both
 levels, the project's layout reports on the same layouts, the testbench and
-the latency harness. Release 1.1.3's figures stand beside them. Figures
+the latency harness. Release 1.2's figures stand beside them. Figures
 that rest on the SRAM macros' typical-only views are estimates. Slack is
 the worst over the three modes and the SS, TT and FF corners.
 
-| target | limit | `omx_lane` | `omx` | release 1.1.3 (lane / top) | state |
+| target | limit | `omx_lane` | `omx` | release 1.2 (lane / top) | state |
 |---|---|---|---|---|---|
 | sign-off command | SIGNOFF PASS | PASS | PASS | PASS / PASS | signed off |
-| setup, every mode, with OCV | slack >= 0 | +93.8 ps | +55.5 ps | +93.8 / +44.7 ps | met |
-| hold, every mode, SS, TT and FF | slack >= 0 | +10.1 ps | +14.1 ps | +10.1 / +14.1 ps | met |
-| flat timing over top and lanes, `func` | slack >= 0 | | setup +48.9 ps, hold +11.1 ps | +37.0 / +11.1 ps | met |
+| setup, every mode, with OCV | slack >= 0 | +93.8 ps | +47.4 ps | +93.8 / +55.5 ps | met |
+| hold, every mode, SS, TT and FF | slack >= 0 | +10.1 ps | +15.2 ps | +10.1 / +14.1 ps | met |
+| flat timing over top and lanes, `func` | slack >= 0 | | setup +42.9 ps, hold +11.1 ps | +48.9 / +11.1 ps | met |
 | flat timing, `scan_capture` | slack >= 0 | | hold +35.0 ps SS, +11.1 ps FF | +35.0 / +11.1 ps | met |
-| clock gate enables, every mode | slack >= 0 | | setup +54.2 ps, hold +66.8 ps | no gate at the top | met |
-| `scan_en` to every SE pin, `scan_capture` | slack >= 0 | | setup +3398.3 ps, hold +30.2 ps | +2792.8 / +56.6 ps | met |
-| capture balance, rx minus core registers | 15 / 12 / 10 ps (SS / TT / FF) | | +3.7 / +7.3 / +9.0 ps (worst lane) | -13.7 / -7.3 / -7.8 ps | met |
+| clock gate enables, every mode | slack >= 0 | | setup +69.4 ps, hold +68.0 ps | +54.2 / +66.8 ps | met |
+| `scan_en` to every SE pin, `scan_capture` | slack >= 0 | | setup +3303.0 ps, hold +63.7 ps | +3398.3 / +30.2 ps | met |
+| capture balance, rx minus core registers | 15 / 12 / 10 ps (SS / TT / FF) | | -11.7 / -3.4 / +2.1 ps (worst lane) | +3.7 / +7.3 / +9.0 ps | met |
+| room of the lanes' capture clocks in their ranges | 2 ps (aim) | | 5.7 / 6.9 / 4.6 ps (SS / TT / FF) | 0.3 ps at FF | met |
 | scan capture simulation | every bit | 36,264 bits | 210,312 bits | the same | met |
-| core_clk skew over top and lanes | 100 ps | 20 ps | 83.3 ps | 20 / 38.6 ps | met |
-| core_clk insertion delay | 595 ps | 195 ps (mean) | 551.3 ps | 195 / 460.4 ps | met |
+| core_clk skew over top and lanes | 100 ps | 20 ps | 43.0 ps | 20 / 83.3 ps | met |
+| slew on the top's core tree (flow limit) | 58.5 ps | | 57.1 ps | 97.3 ps | met |
+| core_clk insertion delay | 595 ps | 195 ps (mean) | 468.4 ps | 195 / 551.3 ps | met |
 | rx_clk skew, each lane | 80 ps | | 10.3 ps | 10.3 ps | met |
-| rx_clk insertion from the lane pin | 350 ps | | 215.8 to 217.5 ps | 215.8 to 217.0 ps | met |
-| Gray-bus spread, worst of 8 buses | 250 ps | | 100.4 ps | 98.2 ps | met |
-| SLVT share of cells | 32% | 0.2% | 1.2% (whole 0.7%) | 0.2 / 0.6% | met |
-| static IR drop per rail | 0.5% lane, 2.5% top | 0.150% | 0.953% | 0.150 / 1.889% | met |
-| power, workload at TT | top at most 60.0 mW (goal) | 2.406 mW | 42.206 mW (estimate) | 2.406 / 77.518 mW | met |
+| rx_clk insertion from the lane pin | 350 ps | | 215.8 to 217.5 ps | 215.8 to 217.5 ps | met |
+| Gray-bus spread, worst of 8 buses | 250 ps | | 98.4 ps | 100.4 ps | met |
+| SLVT share of cells | 32% | 0.2% | 0.7% (whole 0.4%) | 0.2 / 1.2% | met |
+| static IR drop per rail | 0.5% lane, 2.5% top | 0.150% | 1.240% | 0.150 / 0.953% | met |
+| power, workload at TT | top at most 60.0 mW (goal) | 2.406 mW | 42.790 mW (estimate) | 2.406 / 42.206 mW | met |
 | selection to first word | 8 cycles | | 8 cycles | 8 cycles | met, no margin |
 | occupancy update and next choice | 2 cycles | | 2 cycles | 2 cycles | met |
 | core cycles per payload block | at most 12.0 | | 12.000 | 12.000 | met |
 | data blocks in per core cycle | at least 1.98 | | 1.9868 | 1.9868 | met |
 | die area (frozen outline) | 2,742 / 48,871 um2 | 2,741.5 um2 | 48,871 um2 | the same | met |
-| placed cells, four lanes and top | about 102,000 (estimate) | 8,180 each | 32,016 (whole 64,736) | 8,180 / 30,111 | estimate corrected, see below |
+| placed cells, four lanes and top | about 102,000 (estimate) | 8,180 each | 27,821 (whole 60,541) | 8,180 / 32,016 | estimate corrected, see below |
 
 The power goal is the project's own, set in the top's sign-off
 configuration for release 1.2; it is not one of the block's stated
-targets. Of the 35.3 mW saved, 28.7 mW is the SRAM macros' clock energy,
-which their typical-only views charge at every clocked edge whatever the
-enables; a compiled SRAM draws less when deselected, so that share is an
-estimate and an upper bound.
+targets. The SRAM macros' share of release 1.2's saving, 28.7 mW, rests
+on their typical-only views, which charge the clock energy at every
+clocked edge whatever the enables; a compiled SRAM draws less when
+deselected, so that share is an estimate and an upper bound.
 
-The skew, insertion, Gray, flat-timing and latency figures come from the
-project's own reports (`make layout-reports`, `make latency`), since the
-sign-off command counts clock skew only over a level's own registers and
-times the top with the lanes' views. The planned size was an estimate: the
-lane synthesizes to 6,099 cells against the estimated 21,000, the top's own
-logic to 23,606 against 18,000, and the deepest deskew setting (28) was
-chosen to come nearest. The specification gives the corrected size by unit
-(section Planned size). No logic was added to reach a size.
+The skew, insertion, room, Gray, flat-timing and latency figures come from
+the project's own reports (`make layout-reports`, `make latency`), since
+the sign-off command counts clock skew only over a level's own registers
+and times the top with the lanes' views. The planned size was an estimate:
+the lane synthesizes to 6,099 cells against the estimated 21,000, the
+top's own logic to 23,606 against 18,000, and the deepest deskew setting
+(28) was chosen to come nearest. The specification gives the corrected
+size by unit (section Planned size). No logic was added to reach a size.
 
 ## Current release
 
-The current release is 1.2, commit `d4f95a8`. It gates the clocks of the
-nine SRAM macros and of 43 register groups at the top, with the function
-unchanged, and the top's power at TT on the workload falls from 77.518 mW
-to 42.206 mW. Both levels give SIGNOFF PASS in `func`, `scan_shift` and
-`scan_capture` under the release bars, and every project report passes.
-Its run record is [runs/release_1_2.rst](runs/release_1_2.rst), and
+The current release is 1.2.1, commit `1a380bf`. It is release 1.2 with
+the core tree and the scan order rebuilt after the clock gates: each
+register-group gate is copied by location, one copy per cluster of its
+flops, sized by the tree builder and used as a leaf; every leaf and each
+SRAM pin is balanced to the mean arrival of the top's registers; and the
+top's chains enter and leave each gated group once. The RTL, the
+function, the testbench and the constraints are release 1.2's, except the
+lanes' capture ranges, which follow the top's tree. The ECO round also
+holds every pin of the top's tree within the flow's clock-path slew limit
+on the routed wires. At SS the core skew falls from 83.3 to 43.0 ps and
+the insertion from 551.3 to 468.4 ps, and the top holds 631 hold buffers
+against 4,966. Both levels give SIGNOFF
+PASS in `func`, `scan_shift` and `scan_capture` under the release bars,
+and every project report passes. Its run record is
+[runs/release_1_2_1.rst](runs/release_1_2_1.rst), and
 [runs/releases.rst](runs/releases.rst) lists every release with its
 commit, its changes and its main figures.
 
 ## State
 
-On release 1.2's layouts the project's own reports pass as well: flat
-timing with every clock gate's enable, clock and capture clock balance,
-Gray-bus spread, SLVT share, scan shift, scan capture, the four-state
-check and latency, with the die-area goals, the power goal and the
-recorded figures met. No sign-off item is pending (`signoff/pending` is
-absent). Every target is met. The clock gates made the core tree deeper,
-so its skew and insertion and a few figures that follow from them (the
-top's hold at SS and TT, the `scan_en` hold margin, the Gray-bus spread,
-the top's SLVT share and hold buffers) are worse than release 1.1.3's,
-within their limits (run record, section What was not run or is worse).
+On release 1.2.1's layouts the project's own reports pass as well: flat
+timing with every clock gate's enable, clock and capture clock balance
+with the lanes' room in their ranges, Gray-bus spread, SLVT share, scan
+shift, scan capture, the four-state check and latency, with the die-area
+goals, the power goal and the recorded figures met. No sign-off item is
+pending (`signoff/pending` is absent). Every target is met. Of the aims of
+release 1.2.1 (core skew at most 50 ps and insertion at most 500 ps at
+SS, at most 1,500 hold buffers at the top, power at most 42.206 mW) the
+power is missed by 0.584 mW: the gate copies and the tree buffers that
+feed them toggle in every cycle (run record, section Power). The top's IR
+drop (1.240% against 0.953%) and its setup slack (+47.4 against +55.5 ps)
+are worse than release 1.2's, within their limits (run record, section
+What was not run or is worse).
 
 Closed are the specification and interface, the review table with the cases
 of both reviews and those found later, the protocol models and the Python
@@ -98,10 +112,11 @@ reference model, the full RTL, the testbench (12 runs, both figures met,
 coverage 99.5% of the top's lines and 100% of the lane's, mutant bars met
 at both levels), constraints for the three modes at both levels, the flow
 from RTL to GDS at both levels with an ECO stage, the hand-off set, the
-integration notes, the project's reports and the clock gates of release
-1.2. The RTL was frozen at commit `f15a80a`. One change followed for the
-four-state reset check, in which the elastic buffer's handshake holds its
-acknowledge low in reset (`runs/handshake_reset.rst`), and the clock gates
+integration notes, the project's reports, the clock gates of release
+1.2 and the core tree and scan order of release 1.2.1, whose aims are
+met but for the power, 0.584 mW over. The RTL was frozen at commit
+`f15a80a`. One change followed for the four-state reset check, in which
+the elastic buffer's handshake holds its acknowledge low in reset (`runs/handshake_reset.rst`), and the clock gates
 of release 1.2 changed it again, for power, with the function unchanged
 (reason in `runs/power_breakdown_1_1_3.rst`). The testbench of release
 1.1.3 is locked and did not change. The verification is summarized in
@@ -134,17 +149,18 @@ Known weaknesses:
   `test_mode`, between its register and its first synchronizer stage.
   `test_mode` is constant in every mode, and the sign-off's crossing check,
   which judges structure only, and the equivalence check accept it.
-- The gated core tree has 83.3 ps of skew and 551.3 ps of insertion at SS,
-  against limits of 100 and 595 ps, and the lanes' capture clocks fill the
-  FF ranges to within 0.3 ps.
-- The top holds 4,966 hold buffers (961 in release 1.1.3), most of them on
-  scan paths between gated and free leaves; the chains are stitched by
-  location, not by clock arrival.
+- The gate copies put the gating at the leaves, so the tree down to the
+  383 register gates toggles in every cycle: the top draws 0.584 mW more
+  than in release 1.2 (42.790 against 42.206 mW), although its hold
+  buffers fell from 4,966 to 631.
+- The lanes' capture clocks keep 4.6 ps of room at FF in their ranges; a
+  change to the top's tree needs the ranges centred again
+  (`scripts/capture_ranges.py`) and the lane rebuilt.
 - The project's equivalence flow proves the lane's placed netlist only. A
   trial of it on the top's placed netlist of release 1.2, outside `make`,
   ended undecided after its 900 s budget, since the synthesis stages that
   guide it name the lane as an undefined module. The sign-off command's
-  equivalence check passes at the top.
+  equivalence and RTL checks pass at the top, with the gate copies.
 - The top's mutant sample holds one survivor that the locked testbench
   cannot be given a run for (calendar position bit 4 stuck at 0).
 - The lanes' groups that load at the gearbox's block rate, at just under
@@ -164,8 +180,9 @@ both levels, the floorplan and scan check, the four-state reset check and the
 latency harness. `make signoff` rebuilds both levels from a clean checkout to
 GDS, runs the sign-off command on each and then the project's own layout
 reports (flat timing in the three modes, clock and capture clock reports,
-Gray-bus spread, pin order, SLVT share, scan shift, scan capture, four-state
-check on the netlists, latency). After a change that moves the main
+Gray-bus spread, pin order, SLVT share, scan shift, scan capture, the core
+tree census and the top's hold buffers by path, four-state check on the
+netlists, latency). After a change that moves the main
 figures, `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`,
 and `SIGNOFF_FLAGS=--release` applies the release bars.
 The flow stops before detailed routing when the global route ends with any
