@@ -4,11 +4,13 @@ set sdc [lindex $argv 2]
 set parameters {}
 set boxes {}
 set box_libs {}
+set rtl_dir rtl
 foreach word [lrange $argv 3 end] {
     lassign [split $word =] key value
     switch -- $key {
         box     { lappend boxes $value }
         lib     { lappend box_libs $value }
+        rtl     { set rtl_dir $value }
         default { lappend parameters $key=$value }
     }
 }
@@ -53,14 +55,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
-set read_options [list -top $top -library_dir rtl]
+set read_options [list -top $top -library_dir $rtl_dir]
 foreach parameter $parameters {
     lappend read_options -parameter $parameter
 }
 foreach box $boxes {
     lappend read_options -blackbox $box
 }
-read_rtl {*}$read_options rtl/$top.sv
+read_rtl {*}$read_options $rtl_dir/$top.sv
 
 read_sdc -read_dir /opt/signoff $sdc
 
