@@ -30,9 +30,9 @@ export LANE_VIEW = omx_lane
 
 .PHONY: all synth floorplan place views pictures ci ci-flow ci-bench check-floorplan check-floorplan-top \
     equivalence signoff model clean FORCE
-.PHONY: route gds route-lane route-top
+.PHONY: route gds route-lane route-top route-eco
 .PHONY: ci-bench-top ci-bench-lane checks xcheck xcheck-netlist latency layout-reports flat-timing clock-report slvt-share scan-shift scan-capture synth-lane floorplan-lane place-lane synth-top floorplan-top place-top
-.PHONY: handoff pin-order gray-report tree-report
+.PHONY: handoff pin-order gray-report tree-report eco-sources synth-eco ci-bench-eco
 .DELETE_ON_ERROR:
 
 all: place
@@ -41,7 +41,7 @@ synth: synth-lane synth-top
 floorplan: floorplan-lane floorplan-top
 place: place-lane place-top
 route: route-lane route-top
-gds: $(LANE)/omx_lane.gds $(TOP)/omx.gds
+gds: $(LANE)/omx_lane.gds $(TOP)/omx.gds $(ECO)/omx.gds
 
 synth-lane: $(LANE)/synth/omx_lane.v
 floorplan-lane: $(LANE)/2_power_grid.odb
@@ -66,6 +66,37 @@ $(TOP)/synth.key: FORCE | $(LANE_VIEWS)
 $(TOP)/synth/omx.v: $(TOP)/synth.key
 	mkdir -p $(TOP)/synth $(TOP)/logs
 	$(call synthesize,omx,$(TOP)/synth,constraints/omx_func.sdc,box=omx_lane lib=$(LANE)/views/omx_lane_est_ss.lib)
+
+# Release 1.3 ECO. rtl/ and tb/ stay as release 1.2.1 has them, so the
+# patches in eco/ are applied to a copy, and the ECO's synthesis and
+# sign-off read that copy and its own design file.
+ECO = $(BUILD)/omx_eco
+ECO_SRC = $(ECO)/src
+ECO_DESIGN = $(ECO_SRC)/design.json
+ECO_PATCHES = $(wildcard eco/rtl.patch eco/tb.patch eco/model.patch)
+ECO_SOURCES = $(filter-out %/__pycache__,$(wildcard rtl/*.sv tb/* $(if $(filter eco/model.patch,$(ECO_PATCHES)),model/*)))
+
+eco-sources: $(ECO_DESIGN)
+synth-eco: $(ECO)/synth/omx.v
+
+$(ECO)/src.key: FORCE
+	@$(STAMP) $@ $(ECO_SOURCES) $(ECO_PATCHES) design.json scripts/eco_design.py
+$(ECO_DESIGN): $(ECO)/src.key
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_SOURCES) $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do \
+	    patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	$(PYTHON) scripts/eco_design.py design.json $(ECO_SRC) $@
+
+# the patched RTL, with the frozen settings and the lane boxed as for the top
+$(ECO)/synth.key: FORCE | $(LANE_VIEWS) $(ECO_DESIGN)
+	@$(STAMP) $@ $(ECO_SRC)/rtl/*.sv $(TOP_SDC) tools/synth.tcl tools/flow.mk $(LANE_VIEWS)
+$(ECO)/synth/omx.v: $(ECO)/synth.key
+	mkdir -p $(ECO)/synth
+	$(call synthesize,omx,$(ECO)/synth,constraints/omx_func.sdc,box=omx_lane lib=$(LANE)/views/omx_lane_est_ss.lib \
+	    rtl=$(ECO_SRC)/rtl)
 
 # Layout stages, each from the database of the one before. A stage's key
 # holds the content of its inputs, so a stage is redone only when they change.
@@ -109,6 +140,24 @@ $(eval $(call stage,omx,9_route,detail_route,$(TOP)/8_global_route.odb,$(TOP_SDC
 $(eval $(call stage,omx,10_eco,eco,$(TOP)/9_route.odb,$(TOP_SDC) $(TOP_CAPTURE_SDC) $(LANE_ROUTED_VIEWS) \
     flow/scan_clock_branch.tcl constraints/omx_scan_enable_budget.tcl))
 $(eval $(call stage,omx,11_final,finish,$(TOP)/10_eco.odb,$(TOP_SDC) $(TOP_CAPTURE_SDC) $(LANE_ROUTED_VIEWS)))
+
+# The release 1.3 ECO on the frozen top's final layout, its fill and
+# parasitics, and its GDS. Its folder holds the same file names as the top's,
+# so that the reports and the hand-off read either.
+ECO_LAYOUT = LEVEL=omx LEVEL_DIR=$(ECO) $(LAYOUT)
+$(ECO)/10_eco.key: FORCE | $(TOP)/11_final.odb
+	@$(STAMP) $@ $(TOP)/11_final.odb $(TOP)/omx.spef flow/idle_fill_eco.tcl flow/idle_fill_settings.tcl \
+	    flow/omx_settings.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_CAPTURE_SDC) $(LANE_ROUTED_VIEWS)
+$(ECO)/10_eco.odb: $(ECO)/10_eco.key
+	mkdir -p $(ECO)/logs $(ECO)/reports
+	ECO_START=$(TOP)/11_final.odb ECO_START_SPEF=$(TOP)/omx.spef $(ECO_LAYOUT) flow/idle_fill_eco.tcl \
+	    > $(ECO)/logs/idle_fill_eco.log 2>&1 || { tail -20 $(ECO)/logs/idle_fill_eco.log; exit 1; }
+$(ECO)/11_final.key: FORCE | $(ECO)/10_eco.odb
+	@$(STAMP) $@ $(ECO)/10_eco.odb flow/finish.tcl flow/omx_settings.tcl $(FLOW_COMMON) $(TOP_SDC) \
+	    $(TOP_CAPTURE_SDC) $(LANE_ROUTED_VIEWS)
+$(ECO)/11_final.odb: $(ECO)/11_final.key
+	$(ECO_LAYOUT) flow/finish.tcl > $(ECO)/logs/finish.log 2>&1 || { tail -20 $(ECO)/logs/finish.log; exit 1; }
+route-eco: $(ECO)/11_final.odb
 
 # the lane's abstract and timing view from its placement, estimates for the top
 $(LANE)/views.key: FORCE | $(LANE)/6_place.odb
@@ -155,6 +204,11 @@ $(TOP)/omx.gds: $(TOP)/11_final.odb $(LANE)/omx_lane.gds scripts/merge_gds.py
 	    --lef $(KIT_LEF) $(SRAM_LEF) $(LANE)/views/omx_lane.lef --gds $(LANE)/omx_lane.gds $(KIT_GDS) \
 	    --empty '^fake' > $(TOP)/logs/gds.log 2>&1 || { tail -5 $(TOP)/logs/gds.log; exit 1; }
 
+$(ECO)/omx.gds: $(ECO)/11_final.odb $(LANE)/omx_lane.gds scripts/merge_gds.py
+	$(PYTHON) scripts/merge_gds.py $@ $(ECO)/11_final.def $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(KIT_LEF) $(SRAM_LEF) $(LANE)/views/omx_lane.lef --gds $(LANE)/omx_lane.gds $(KIT_GDS) \
+	    --empty '^fake' > $(ECO)/logs/gds.log 2>&1 || { tail -5 $(ECO)/logs/gds.log; exit 1; }
+
 # constraints, supplies and macros of the placed lane
 $(BUILD)/%/checks.pass: $(BUILD)/%/5_scan_stitch.odb flow/checks.tcl
 	$(call lay_out,$*,checks)
@@ -190,8 +244,9 @@ $(LANE)/equivalence.pass: $(LANE)/6_place.odb
 # continuous integration
 SIGNOFF_LANE ?= signoff/omx_lane.toml
 SIGNOFF_TOP ?= signoff/omx.toml
+SIGNOFF_ECO ?= signoff/omx_eco.toml
 
-ci: ci-bench ci-flow checks
+ci: ci-bench ci-bench-eco ci-flow checks
 
 # the two levels' function checks run side by side under make -j
 ci-bench: ci-bench-top ci-bench-lane
@@ -199,6 +254,10 @@ ci-bench-top:
 	signoff run $(SIGNOFF_TOP) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j 5 --out $(BUILD)/signoff/ci_omx
 ci-bench-lane:
 	signoff run $(SIGNOFF_LANE) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j 5 --out $(BUILD)/signoff/ci_omx_lane
+
+# the release 1.3 ECO's patched testbench on its patched RTL
+ci-bench-eco: $(ECO_DESIGN)
+	signoff run $(SIGNOFF_ECO) -D build=$(BUILD) --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_omx_eco
 
 # four-state reset check, latency and eligibility loop
 checks: xcheck latency
@@ -333,6 +392,6 @@ model:
 	$(MAKE) -C model
 
 clean:
-	rm -rf $(LANE) $(TOP)
+	rm -rf $(LANE) $(TOP) $(ECO)
 
 FORCE:

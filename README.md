@@ -174,10 +174,12 @@ The test command, which CI runs from `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
-on both levels, the lane's flow through placement with its checks, the
-equivalence proof of the placed lane against the RTL, the early sign-off of
-both levels, the floorplan and scan check, the four-state reset check and the
-latency harness. `make signoff` rebuilds both levels from a clean checkout to
+on both levels, its lock, design and bench checks on the release 1.3 ECO's
+patched copy of the RTL and testbench (`make eco-sources`), the lane's flow
+through placement with its checks, the equivalence proof of the placed lane
+against the RTL, the early sign-off of both levels, the floorplan and scan
+check, the four-state reset check and the latency harness.
+`make signoff` rebuilds both levels from a clean checkout to
 GDS, runs the sign-off command on each and then the project's own layout
 reports (flat timing in the three modes, clock and capture clock reports,
 Gray-bus spread, pin order, SLVT share, scan shift, scan capture, the core
