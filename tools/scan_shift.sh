@@ -1,12 +1,19 @@
 #!/bin/sh
 # run from the project root:
-#   tools/scan_shift.sh LEVEL BUILD OUT_DIR
-# LEVEL is omx_lane or omx, BUILD the folder that holds both levels
+#   tools/scan_shift.sh [--top TOP_DIR] LEVEL BUILD OUT_DIR
+# LEVEL is omx_lane or omx, BUILD the folder that holds both levels, TOP_DIR
+# the top's final layout if not BUILD/omx (an ECO's)
 set -eu
 
+top=""
+if [ "${1:-}" = "--top" ]; then
+    top=$2
+    shift 2
+fi
 level=$1
 build=$2
 out=$3
+top=${top:-$build/omx}
 mkdir -p "$out"
 
 cells=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}/verilog/stdcell
@@ -14,14 +21,14 @@ simulate="poppy sim --threads ${THREADS:-4} --timescale 1ns/1ps -nospecify"
 
 case $level in
 omx_lane) netlists="$build/omx_lane/11_final.v" ;;
-omx) netlists="$build/omx/11_final.v $build/omx_lane/11_final.v" ;;
+omx) netlists="$top/11_final.v $build/omx_lane/11_final.v" ;;
 *) echo "unknown level $level"; exit 1 ;;
 esac
 for netlist in $netlists; do
     [ -f "$netlist" ] || { echo "scan shift $level: FAIL, netlist missing: $netlist"; exit 1; }
 done
 
-python3 scripts/scan_bench.py "$level" "$build" "$out"
+python3 scripts/scan_bench.py "$level" "$build" "$out" --top "$top"
 
 . scripts/netlist_models.sh
 models=$(netlist_models "$cells" "$out") || { echo "scan shift $level: FAIL, no cell models"; exit 1; }
