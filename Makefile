@@ -8,6 +8,7 @@ include tools/flow.mk
 
 LANE = $(BUILD)/omx_lane
 TOP = $(BUILD)/omx
+ECO = $(BUILD)/omx_eco
 STAMP = $(PYTHON) scripts/stamp.py
 
 LANE_RTL = $(addprefix rtl/,omx_lane.sv omx_lane_rx.sv omx_gearbox.sv omx_block_lock.sv \
@@ -32,7 +33,7 @@ export LANE_VIEW = omx_lane
     equivalence signoff model clean FORCE
 .PHONY: route gds route-lane route-top route-eco
 .PHONY: ci-bench-top ci-bench-lane checks xcheck xcheck-netlist latency layout-reports flat-timing clock-report slvt-share scan-shift scan-capture synth-lane floorplan-lane place-lane synth-top floorplan-top place-top
-.PHONY: handoff pin-order gray-report tree-report eco-sources synth-eco ci-bench-eco
+.PHONY: handoff pin-order gray-report tree-report eco-sources synth-eco ci-bench-eco scan-chains eco-mutants
 .DELETE_ON_ERROR:
 
 all: place
@@ -70,7 +71,6 @@ $(TOP)/synth/omx.v: $(TOP)/synth.key
 # Release 1.3 ECO. rtl/ and tb/ stay as release 1.2.1 has them, so the
 # patches in eco/ are applied to a copy, and the ECO's synthesis and
 # sign-off read that copy and its own design file.
-ECO = $(BUILD)/omx_eco
 ECO_SRC = $(ECO)/src
 ECO_DESIGN = $(ECO_SRC)/design.json
 ECO_PATCHES = $(wildcard eco/rtl.patch eco/tb.patch eco/model.patch)
@@ -159,6 +159,23 @@ $(ECO)/11_final.odb: $(ECO)/11_final.key
 	$(ECO_LAYOUT) flow/finish.tcl > $(ECO)/logs/finish.log 2>&1 || { tail -20 $(ECO)/logs/finish.log; exit 1; }
 route-eco: $(ECO)/11_final.odb
 
+# Release 1.3 signs off the ECO's top, so make signoff, the project's
+# reports and the hand-off read its folder and its patched RTL. Release
+# 1.2.1's top keeps signoff/omx.toml for a run by hand, and its reports run
+# with FINAL_TOP=$(TOP) FINAL_RTL=rtl.
+FINAL_TOP = $(ECO)
+FINAL_RTL = $(ECO_SRC)/rtl
+FINAL_NAME = $(notdir $(FINAL_TOP))
+FINAL_LAYOUT = LEVEL=omx LEVEL_DIR=$(FINAL_TOP) $(LAYOUT)
+
+# The ECO's chains, traced through its netlist against the top's stitch
+# report; the top's own report comes with its scan stitch.
+$(ECO)/reports/scan_chains.txt: $(ECO)/11_final.odb scripts/scan_chains.py scripts/scan_bench.py
+	$(PYTHON) scripts/scan_chains.py $(ECO)/11_final.v --start $(TOP)/reports/scan_chains.txt --out $@
+$(TOP)/reports/scan_chains.txt: $(TOP)/5_scan_stitch.odb
+scan-chains: $(FINAL_TOP)/reports/scan_chains.txt
+	@grep -E "^# |^[0-9]+ scan_in" $<
+
 # the lane's abstract and timing view from its placement, estimates for the top
 $(LANE)/views.key: FORCE | $(LANE)/6_place.odb
 	@$(STAMP) $@ $(LANE)/6_place.odb flow/views.tcl $(FLOW_COMMON) $(LANE_SDC)
@@ -216,7 +233,7 @@ $(BUILD)/%/checks.pass: $(BUILD)/%/5_scan_stitch.odb flow/checks.tcl
 	touch $@
 
 pictures: $(LANE)/images/placement.png $(TOP)/images/placement.png $(LANE)/images/final.png $(TOP)/images/final.png \
-    $(TOP)/images/congestion.png
+    $(TOP)/images/congestion.png $(ECO)/images/final.png $(ECO)/images/eco_cells.png
 $(TOP)/images/congestion.png: $(TOP)/8_global_route.odb scripts/congestion_map.py
 	mkdir -p $(TOP)/images
 	$(PYTHON) scripts/congestion_map.py $(TOP)/8_global_route.def $(TOP)/reports/route.guide \
@@ -229,6 +246,20 @@ $(BUILD)/%/images/final.png: $(BUILD)/%/11_final.odb flow/picture.tcl
 	mkdir -p $(@D)
 	LEVEL=$* LEVEL_DIR=$(BUILD)/$* LAYOUT=$(BUILD)/$*/11_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$*/logs/picture_final.log 2>&1
+
+# The ECO's final layout, and its new cells marked: the edit's cells and
+# flops by name, with the signal wires left out so that the marks show.
+# Marks need the viewer, which runs offscreen.
+ECO_CELLS = idle_fill* u_config.idle_fill* u_builder.fill_copy*
+$(ECO)/images/final.png: $(ECO)/11_final.odb flow/picture.tcl
+	mkdir -p $(@D)
+	LEVEL=omx LEVEL_DIR=$(ECO) LAYOUT=$(ECO)/11_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO)/logs/picture_final.log 2>&1
+$(ECO)/images/eco_cells.png: $(ECO)/11_final.odb flow/picture.tcl
+	mkdir -p $(@D)
+	LEVEL=omx LEVEL_DIR=$(ECO) LAYOUT=$(ECO)/11_final.def IMAGE=$@ MARK="$(ECO_CELLS)" QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -no_splash -exit flow/picture.tcl > $(ECO)/logs/picture_eco_cells.log 2>&1 \
+	    || { tail -5 $(ECO)/logs/picture_eco_cells.log; exit 1; }
 
 # floorplan and scan targets
 check-floorplan: $(LANE)/6_place.odb
@@ -259,14 +290,33 @@ ci-bench-lane:
 ci-bench-eco: $(ECO_DESIGN)
 	signoff run $(SIGNOFF_ECO) -D build=$(BUILD) --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_omx_eco
 
-# four-state reset check, latency and eligibility loop
+# Each deliberate bug in eco/mutants/, applied to the patched copy, must
+# fail the ECO's testbench.
+ECO_MUTANTS = $(wildcard eco/mutants/*.patch)
+eco-mutants: $(ECO_DESIGN)
+	@status=0; for patch in $(ECO_MUTANTS); do \
+	    name=$$(basename $$patch .patch); copy=$(BUILD)/eco_mutants/$$name/omx_eco/src; \
+	    rm -rf $$copy; mkdir -p $$copy; cp -r $(ECO_SRC)/. $$copy/; \
+	    patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $$copy < $$patch || exit 1; \
+	    $(PYTHON) scripts/eco_design.py design.json $$copy $$copy/design.json || exit 1; \
+	    log=$(BUILD)/eco_mutants/$$name.log; \
+	    signoff run $(SIGNOFF_ECO) -D build=$(BUILD)/eco_mutants/$$name --only design,bench -j 4 \
+	        --out $(BUILD)/signoff/eco_mutant_$$name > $$log 2>&1; \
+	    if grep -q "^PASS  design" $$log && grep -q "^FAIL  bench" $$log; then \
+	        echo "eco mutant $$name: caught, $$(grep -c "run/test=.*BENCH FAIL\|run/test=.*ERROR" $$log) failing lines"; \
+	    else \
+	        echo "eco mutant $$name: NOT caught, see $$log"; status=1; \
+	    fi; \
+	done; exit $$status
+
+# four-state reset check, latency and eligibility loop, on the signed top's RTL
 checks: xcheck latency
-xcheck:
-	tools/sim_checks.sh xcheck $(BUILD)/checks/xcheck
-xcheck-netlist: $(LANE)/11_final.odb $(TOP)/11_final.odb
-	tools/sim_checks.sh xcheck-netlist $(BUILD)/checks/xcheck_netlist $(TOP)/11_final.v $(LANE)/11_final.v
-latency:
-	tools/sim_checks.sh latency $(BUILD)/checks/latency
+xcheck: $(ECO_DESIGN)
+	tools/sim_checks.sh xcheck $(BUILD)/checks/xcheck $(FINAL_RTL)
+xcheck-netlist: $(LANE)/11_final.odb $(FINAL_TOP)/11_final.odb
+	tools/sim_checks.sh xcheck-netlist $(BUILD)/checks/xcheck_netlist $(FINAL_TOP)/11_final.v $(LANE)/11_final.v
+latency: $(ECO_DESIGN)
+	tools/sim_checks.sh latency $(BUILD)/checks/latency $(FINAL_RTL)
 
 ci-flow: $(LANE)/checks.pass $(LANE)/equivalence.pass $(LANE)/6_place.odb $(LANE_VIEWS) $(TOP)/synth/omx.v
 	$(PYTHON) scripts/check_floorplan.py omx_lane $(LANE)
@@ -274,35 +324,37 @@ ci-flow: $(LANE)/checks.pass $(LANE)/equivalence.pass $(LANE)/6_place.odb $(LANE
 	signoff run $(SIGNOFF_TOP) -D build=$(BUILD) --early $(TOP)/synth/omx.v
 
 # The lane is signed off first, since the top's sign-off reads its report.
+# The signed top is the ECO's, whose configuration is named for its folder.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures; --release applies the release bars.
 SIGNOFF_FLAGS ?=
-signoff: $(LANE)/omx_lane.gds $(TOP)/omx.gds
+SIGNOFF_FINAL = signoff/$(FINAL_NAME).toml
+signoff: $(LANE)/omx_lane.gds $(TOP)/omx.gds $(ECO)/omx.gds $(ECO)/synth/omx.v $(ECO_DESIGN)
 	signoff run $(SIGNOFF_LANE) -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/omx_lane $(SIGNOFF_FLAGS)
-	signoff run $(SIGNOFF_TOP) -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/omx $(SIGNOFF_FLAGS)
-	$(MAKE) -k layout-reports tree-report xcheck-netlist checks
+	signoff run $(SIGNOFF_FINAL) -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/$(FINAL_NAME) $(SIGNOFF_FLAGS)
+	$(MAKE) -k layout-reports tree-report xcheck-netlist checks eco-mutants
 
-# the project's own checks on the final layouts of both levels
-FINAL_LAYOUTS = $(LANE)/11_final.odb $(TOP)/11_final.odb
+# the project's own checks on the final layouts of the lane and the signed top
+FINAL_LAYOUTS = $(LANE)/11_final.odb $(FINAL_TOP)/11_final.odb
 
 layout-reports: flat-timing clock-report gray-report pin-order slvt-share scan-shift scan-capture
 
 flat-timing: $(FINAL_LAYOUTS)
 	@status=0; for mode in func scan_shift scan_capture; do for corner in SS TT FF; do \
-	    log=$(TOP)/logs/report_flat_$${mode}_$$corner.log; \
-	    LEVEL_DIR=$(TOP) MODE=$$mode CORNER=$$corner $(LAYOUT) flow/report_flat.tcl > $$log 2>&1 \
+	    log=$(FINAL_TOP)/logs/report_flat_$${mode}_$$corner.log; \
+	    MODE=$$mode CORNER=$$corner $(FINAL_LAYOUT) flow/report_flat.tcl > $$log 2>&1 \
 	        || status=1; \
 	    grep -E "^(flat|Error)" $$log; \
 	done; done; exit $$status
 
 clock-report: $(FINAL_LAYOUTS)
 	@status=0; for corner in SS TT FF; do \
-	    log=$(TOP)/logs/report_clocks_$$corner.log; \
-	    LEVEL_DIR=$(TOP) CORNER=$$corner $(LAYOUT) flow/report_clocks.tcl > $$log 2>&1 \
+	    log=$(FINAL_TOP)/logs/report_clocks_$$corner.log; \
+	    CORNER=$$corner $(FINAL_LAYOUT) flow/report_clocks.tcl > $$log 2>&1 \
 	        || status=1; \
 	    grep -E "^clock |^Error" $$log; \
-	    log=$(TOP)/logs/report_capture_clocks_$$corner.log; \
-	    LEVEL_DIR=$(TOP) CORNER=$$corner $(LAYOUT) flow/report_capture_clocks.tcl > $$log 2>&1 \
+	    log=$(FINAL_TOP)/logs/report_capture_clocks_$$corner.log; \
+	    CORNER=$$corner $(FINAL_LAYOUT) flow/report_capture_clocks.tcl > $$log 2>&1 \
 	        || status=1; \
 	    grep -E "^capture |^Error" $$log; \
 	done; exit $$status
@@ -311,67 +363,78 @@ clock-report: $(FINAL_LAYOUTS)
 # sit on, with their power from the sign-off run
 tree-report: $(FINAL_LAYOUTS)
 	@for corner in SS TT FF; do \
-	    log=$(TOP)/logs/tree_census_$$corner.log; \
-	    LEVEL_DIR=$(TOP) CORNER=$$corner BUILD_LABEL=$(BUILD) $(LAYOUT) flow/report_tree_census.tcl > $$log 2>&1 \
+	    log=$(FINAL_TOP)/logs/tree_census_$$corner.log; \
+	    CORNER=$$corner BUILD_LABEL=$(BUILD) $(FINAL_LAYOUT) flow/report_tree_census.tcl > $$log 2>&1 \
 	        || { tail -5 $$log; exit 1; }; \
 	    grep -E "^tree census" $$log; \
 	done
-	$(PYTHON) scripts/hold_buffer_classes.py --build $(TOP) --platform $(PLATFORM_DIR) --label $(BUILD) \
-	    --out $(TOP)/reports/hold_buffers.txt
+	$(PYTHON) scripts/hold_buffer_classes.py --build $(FINAL_TOP) --platform $(PLATFORM_DIR) --label $(BUILD) \
+	    --out $(FINAL_TOP)/reports/hold_buffers.txt
 
 # Gray-bus spread at the first synchronizer stage, both corners in one report
-GRAY_REPORT = $(TOP)/reports/gray_spread.txt
+GRAY_REPORT = $(FINAL_TOP)/reports/gray_spread.txt
 gray-report: $(GRAY_REPORT)
 	@cat $(GRAY_REPORT)
 $(GRAY_REPORT): $(FINAL_LAYOUTS) flow/report_gray.tcl flow/report_load.tcl $(TOP_SDC) constraints/omx_lane_crossings.sdc
-	@rm -f $(TOP)/reports/gray_spread_SS.txt $(TOP)/reports/gray_spread_FF.txt
+	@rm -f $(FINAL_TOP)/reports/gray_spread_SS.txt $(FINAL_TOP)/reports/gray_spread_FF.txt
 	@status=0; for corner in SS FF; do \
-	    log=$(TOP)/logs/report_gray_$$corner.log; \
-	    LEVEL_DIR=$(TOP) CORNER=$$corner $(LAYOUT) flow/report_gray.tcl > $$log 2>&1 || status=1; \
+	    log=$(FINAL_TOP)/logs/report_gray_$$corner.log; \
+	    CORNER=$$corner $(FINAL_LAYOUT) flow/report_gray.tcl > $$log 2>&1 || status=1; \
 	    grep -E "^(gray .*FAIL|gray report|Error)" $$log; \
 	done; \
-	cat $(TOP)/reports/gray_spread_SS.txt > $@ && grep -v "^#" $(TOP)/reports/gray_spread_FF.txt >> $@ || status=1; \
+	cat $(FINAL_TOP)/reports/gray_spread_SS.txt > $@ && grep -v "^#" $(FINAL_TOP)/reports/gray_spread_FF.txt >> $@ || status=1; \
 	exit $$status
 
-# placed pins of both levels against their pin order files
-PIN_TABLES = $(LANE)/reports/pin_order.txt $(TOP)/reports/pin_order.txt
+# placed pins of both levels against their pin order files; the ECO keeps
+# the top's
+PIN_TABLES = $(LANE)/reports/pin_order.txt $(FINAL_TOP)/reports/pin_order.txt
 pin-order: $(PIN_TABLES)
 $(BUILD)/%/reports/pin_order.txt: $(BUILD)/%/11_final.odb flow/%.pins scripts/pin_order.py scripts/check_floorplan.py
 	$(PYTHON) scripts/pin_order.py $(BUILD)/$*/11_final.def flow/$*.pins $@
+$(ECO)/reports/pin_order.txt: $(ECO)/11_final.odb flow/omx.pins scripts/pin_order.py scripts/check_floorplan.py
+	$(PYTHON) scripts/pin_order.py $(ECO)/11_final.def flow/omx.pins $@
 
 slvt-share: $(FINAL_LAYOUTS)
-	$(PYTHON) scripts/slvt_share.py $(BUILD)
+	$(PYTHON) scripts/slvt_share.py $(BUILD) --top $(FINAL_TOP)
 
-scan-shift: $(FINAL_LAYOUTS)
-	@status=0; for level in omx_lane omx; do \
-	    tools/scan_shift.sh $$level $(BUILD) $(BUILD)/checks/scan_$$level || status=1; \
-	done; exit $$status
+scan-shift: $(FINAL_LAYOUTS) $(FINAL_TOP)/reports/scan_chains.txt
+	@status=0; \
+	tools/scan_shift.sh omx_lane $(BUILD) $(BUILD)/checks/scan_omx_lane || status=1; \
+	tools/scan_shift.sh --top $(FINAL_TOP) omx $(BUILD) $(BUILD)/checks/scan_$(FINAL_NAME) || status=1; \
+	exit $$status
 
 # one capture edge between a random load and the unload, against the RTL
-scan-capture: $(FINAL_LAYOUTS)
-	@status=0; for level in omx_lane omx; do \
-	    tools/scan_capture.sh $$level $(BUILD) $(BUILD)/checks/capture_$$level || status=1; \
-	done; exit $$status
+scan-capture: $(FINAL_LAYOUTS) $(FINAL_TOP)/reports/scan_chains.txt $(ECO_DESIGN)
+	@status=0; \
+	tools/scan_capture.sh omx_lane $(BUILD) $(BUILD)/checks/capture_omx_lane || status=1; \
+	tools/scan_capture.sh --top $(FINAL_TOP) --rtl $(FINAL_RTL) omx $(BUILD) $(BUILD)/checks/capture_$(FINAL_NAME) \
+	    || status=1; \
+	exit $$status
 
-# Hand-off set of both levels from their final layouts: GDS, netlist, SPEF
-# at each sign-off corner, abstracts and timing views, constraints of each
-# mode, pin order and the Gray-bus spread, with a manifest.
-TOP_ROUTED_VIEWS = $(TOP)/views/omx.lef $(addprefix $(TOP)/views/omx_,ss.lib tt.lib ff.lib)
+# Hand-off set of the lane and the signed top from their final layouts:
+# GDS, netlist, SPEF at each sign-off corner, abstracts and timing views,
+# constraints of each mode, pin order and the Gray-bus spread, with a
+# manifest that names each file's database.
+TOP_ROUTED_VIEWS = $(FINAL_TOP)/views/omx.lef $(addprefix $(FINAL_TOP)/views/omx_,ss.lib tt.lib ff.lib)
 LANE_HANDOFF_SDC = $(addprefix $(LANE)/handoff/omx_lane_,func.sdc scan_shift.sdc \
     scan_capture_ss.sdc scan_capture_tt.sdc scan_capture_ff.sdc)
-TOP_HANDOFF_SDC = $(addprefix $(TOP)/handoff/omx_,func.sdc scan_shift.sdc scan_capture.sdc)
+TOP_HANDOFF_SDC = $(addprefix $(FINAL_TOP)/handoff/omx_,func.sdc scan_shift.sdc scan_capture.sdc)
 
-handoff: $(LANE)/omx_lane.gds $(TOP)/omx.gds $(LANE_ROUTED_VIEWS) $(TOP_ROUTED_VIEWS) \
+handoff: $(LANE)/omx_lane.gds $(FINAL_TOP)/omx.gds $(LANE_ROUTED_VIEWS) $(TOP_ROUTED_VIEWS) \
     $(LANE_HANDOFF_SDC) $(TOP_HANDOFF_SDC) $(PIN_TABLES) $(GRAY_REPORT) scripts/handoff.py
-	$(PYTHON) scripts/handoff.py $(BUILD) $(BUILD)/handoff
+	$(PYTHON) scripts/handoff.py $(BUILD) $(BUILD)/handoff --top $(FINAL_TOP)
+
+# $(call lay_out_final,STAGE,LOG_SUFFIX): a script on the signed top's final layout
+lay_out_final = $(FINAL_LAYOUT) flow/$(1).tcl > $(FINAL_TOP)/logs/$(1)$(2).log 2>&1 \
+    || { tail -20 $(FINAL_TOP)/logs/$(1)$(2).log; exit 1; }
 
 # the top's abstract and timing views for the chip, one corner a session
-$(TOP)/handoff_views.key: FORCE | $(TOP)/11_final.odb
-	@$(STAMP) $@ $(TOP)/11_final.odb $(TOP)/omx.spef flow/handoff_views.tcl $(FLOW_COMMON) $(TOP_SDC) \
+$(FINAL_TOP)/handoff_views.key: FORCE | $(FINAL_TOP)/11_final.odb
+	@$(STAMP) $@ $(FINAL_TOP)/11_final.odb $(FINAL_TOP)/omx.spef flow/handoff_views.tcl $(FLOW_COMMON) $(TOP_SDC) \
 	    $(TOP_CAPTURE_SDC) $(LANE_ROUTED_VIEWS)
-$(TOP_ROUTED_VIEWS) &: $(TOP)/handoff_views.key
-	mkdir -p $(TOP)/views
-	for corner in SS TT FF; do CORNER=$$corner $(call lay_out,omx,handoff_views,_$$corner) || exit 1; done
+$(TOP_ROUTED_VIEWS) &: $(FINAL_TOP)/handoff_views.key
+	mkdir -p $(FINAL_TOP)/views $(FINAL_TOP)/logs
+	for corner in SS TT FF; do CORNER=$$corner $(call lay_out_final,handoff_views,_$$corner) || exit 1; done
 
 # constraints of each mode with their sourced files and reference pins resolved
 $(LANE)/handoff_sdc.key: FORCE | $(LANE)/11_final.odb
@@ -382,11 +445,12 @@ $(LANE_HANDOFF_SDC) &: $(LANE)/handoff_sdc.key
 	for role in slow typical fast; do \
 	    MODE=scan_capture SIGNOFF_ROLE=$$role $(call lay_out,omx_lane,handoff_sdc,_capture_$$role) || exit 1; \
 	done
-$(TOP)/handoff_sdc.key: FORCE | $(TOP)/11_final.odb
-	@$(STAMP) $@ $(TOP)/11_final.odb $(TOP)/omx.spef flow/handoff_sdc.tcl $(FLOW_COMMON) $(TOP_SDC) \
+$(FINAL_TOP)/handoff_sdc.key: FORCE | $(FINAL_TOP)/11_final.odb
+	@$(STAMP) $@ $(FINAL_TOP)/11_final.odb $(FINAL_TOP)/omx.spef flow/handoff_sdc.tcl $(FLOW_COMMON) $(TOP_SDC) \
 	    $(TOP_CAPTURE_SDC) $(LANE_ROUTED_VIEWS)
-$(TOP_HANDOFF_SDC) &: $(TOP)/handoff_sdc.key
-	for mode in func scan_shift scan_capture; do MODE=$$mode $(call lay_out,omx,handoff_sdc,_$$mode) || exit 1; done
+$(TOP_HANDOFF_SDC) &: $(FINAL_TOP)/handoff_sdc.key
+	mkdir -p $(FINAL_TOP)/logs
+	for mode in func scan_shift scan_capture; do MODE=$$mode $(call lay_out_final,handoff_sdc,_$$mode) || exit 1; done
 
 model:
 	$(MAKE) -C model

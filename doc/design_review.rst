@@ -265,3 +265,57 @@ T2     medium    A gate that drives one level of its own buffers, fed one stage 
                  about 29 ps for a free leaf, so every scan hop between gated and  the new clock pins.
                  free flops would still need hold buffers.
 =====  ========  ================================================================  ================================================================  ================================================================
+
+Release 1.3 plan
+================
+
+The plan of release 1.3, the IDLE_FILL register added as a functional ECO
+on the routed top of release 1.2.1, was reviewed against the released
+interface, specification, RTL of the builder and the configuration unit,
+run record and sign-off configuration before the patches and the ECO were
+written. Its five faults are below. The reading also found sound: 0x0202 is
+unknown in release 1.2.1, and no locked bench run or model case reads or
+writes it; response blocks keep bytes 13 to 191 at zero; a held word cannot
+change, since the output word loads only on its load enable; the path from
+the register to the builder takes about 450 ps at SS against the 941 ps
+period even across 250 um; latency and throughput are unchanged; the new
+flops' arrival target lies inside the range of the top's registers; capture
+gains no crossing and no dependence on a macro; the frozen check's
+exceptions cover the added flops; the lock passes with an ECO configuration
+that includes the top's limits file; and the locked bench's run time leaves
+room for the new checks within the sign-off command's time limit.
+
+=====  ========  ================================================================  ================================================================  ================================================================
+id     severity  failing case                                                      fix                                                               covered by
+=====  ========  ================================================================  ================================================================  ================================================================
+E1     high      The plan put IDLE_FILL in the configuration unit on one of the    The register stays in the configuration unit, on the free core    Release 1.3 closing run: the core reset run of the patched bench
+                 unit's clock gates. None of them opens on a core reset            clock, with the core reset and the write enable in its D logic.   (``+test=reset_core``: a write of 0xA5, a core reset in
+                 (``u_table_access_gate`` opens only on an executed command), so   It takes the free leaf rather than the interleaver's table gate,  mid-traffic, then a read of 0x00 and idle blocks of zeros) and
+                 after a write of 0xA5 and a core reset the register still read    so it needs no table access. Its flops take the nearest free      the four-state reset check on the ECO netlist.
+                 0xA5.                                                             leaf of the core tree with slew headroom.
+E2     medium    Copying the whole fan-in cones of the changed registers (the 128  The edit adds only cells whose function is new and joins them to  Release 1.3 closing run: the ECO's sign-off, with ``equiv`` and
+                 output word bits and the response entries) brings about 1,200     existing nets found by query: one AO21 per output word bit        ``rtl`` and the frozen check's figures against the goals.
+                 cells, not the 150 to 250 planned, and rebuilds the top's worst   between its D logic and its D pin, on the output word's load
+                 path (``odu_ready`` to the builder's word count, +47.4 ps at SS   enable, and one gate on each pushed bit of the response entry
+                 in run record release_1_2_1) from unplaced and unbuffered cells.  that changes. Equivalence proves the ECO netlist against
+                                                                                   synthesis of the patched RTL. The ECO's goals were set from the
+                                                                                   planned edit before its first layout.
+E3     medium    Chain lengths within two flops of each other cannot hold. The     Each new flop joins its chain at the nearest hop between two      Release 1.3 closing run: the scan shift simulation through every
+                 chains are cut by location into four strips, so the 16 new flops  flops of free leaves, so no chain enters a gated group twice and  chain of the ECO netlist, and the floorplan and scan check.
+                 fall in one or two chains (1,366 to 1,376 flops against 1,358 to  none ends on a new flop, and it takes ``scan_en`` from the flop
+                 1,360).                                                           after it. The chain count and ports stay, and the longest chain
+                                                                                   grows by at most the number of new flops. *Integration of omx*
+                                                                                   gives the new lengths.
+E4     medium    The design file already lists twelve bench runs, the sign-off     The new checks go into existing runs: the configuration run, the  Release 1.3 closing run: the bench of the ECO's sign-off
+                 command's limit, so the new checks could not be added as runs     core reset run and a run that makes the builder's own idle        configuration on the patched RTL, gate simulation of the ECO
+                 beside the locked ones.                                           blocks. Every check of the locked runs stays, the workload run    netlist, coverage and mutants.
+                                                                                   is unchanged, and the bench patch lists the runs that it
+                                                                                   changes.
+E5     medium    Repair after the incremental route leaves new buffers unrouted    Start cells are LOCKED while the new cells are legalized and are  Release 1.3 closing run: the frozen check with cells moved 0,
+                 at fill. The flow's own repair round resizes and legalizes        held from every repair by dont_touch. Repair of slew, setup and   the clock report (slew at every pin of the tree) and the capture
+                 unlocked start cells again and steps up tree drivers over the     hold acts only on new nets and sizes only new cells, with the     rooms at SS, TT and FF.
+                 slew limit (worst tree pin 57.1 ps of 58.5 ps at SS in run        tree's slew step off, and it comes before the changed nets are
+                 record release_1_2_1), which fails the frozen placement and       routed. New flops take free leaves whose clock pins stay under
+                 clock tree and can use up the lanes' 4.6 ps of capture room at    50 ps at SS, so no tree cell changes.
+                 FF.
+=====  ========  ================================================================  ================================================================  ================================================================

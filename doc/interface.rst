@@ -201,7 +201,7 @@ block                   bytes 4 to 191
 ======================  ==================================================================
 client                  bytes 4 to 191 of the client's frame, unchanged
 configuration response  bytes 4 to 12 as in the section on responses, the rest zero
-idle                    zero
+idle                    bits 7:0 of IDLE_FILL in every byte (zero up to release 1.2.1)
 ======================  ==================================================================
 
 The justification count of a client block is the number of block positions
@@ -276,6 +276,7 @@ address          name        type  fields                                       
 0x0100 + p       CAL[p]      rw    0 OPEN, 14:8 PREF_CLIENT, 15 PREF_VALID                 0x0000_0001
 0x0200           SLOT_CAP    rw    7:0 most frames queued for one client, 1 to 128         0x0000_0020
 0x0201           CAL_LENGTH  rw    8:0 calendar positions in use, 1 to 256                 0x0000_0100
+0x0202           IDLE_FILL   rw    7:0 fill byte of idle blocks                            0x0000_0000
 0x0210           FRAMES_IN   ro    client frames linked into a queue                       0
 0x0211           DROP_CRC    ro    bad header CRCs checked in sync                         0
 0x0212           DROP_FULL   ro    frames dropped for want of a slot or at SLOT_CAP        0
@@ -289,7 +290,8 @@ address          name        type  fields                                       
 0x0228           ALIGN       ro    0 deskew aligned, 2:1 delineation state                 --
 ===============  ==========  ====  ======================================================  =============
 
-Every other address is unknown.
+Every other address is unknown. IDLE_FILL is present from release 1.3, and
+up to release 1.2.1 its address is unknown.
 
 WEIGHT
 ------
@@ -342,6 +344,34 @@ Lowering SLOT_CAP removes no queued frame.
 After a write to CAL_LENGTH, the next two positions are those already read
 ahead, and the new length applies to the step after them. The position that
 follows is 0 when the one before it is CAL_LENGTH - 1 or above.
+
+IDLE_FILL
+---------
+
+Bits 7:0 of IDLE_FILL fill bytes 4 to 191 of every idle block, both those
+of calendar positions and those that the builder inserts on its own. Bytes 0
+to 3 of an idle block keep the header given in section Payload block.
+Client and response blocks do not use the register, and bytes 13 to 191 of a
+response block stay zero. A read returns the byte last written, with status
+done. A core reset clears the register with the others, so idle blocks are
+zero again after the sweep. While IDLE_FILL holds its reset value, the
+output is that of release 1.2.1, except for the response to a read of
+IDLE_FILL itself.
+
+An idle block carries one fill byte in all its 12 words: the value that
+IDLE_FILL held in the cycle before the block's first word appeared on
+``odu_data``. A write that takes effect while an idle block is being sent
+therefore changes only the idle blocks after it, and a word held with
+``odu_ready`` low does not change. Seen at the ports, the idle blocks change
+from the old value to the new one at a single block. That block starts after
+the last block of the configuration frame has been received on the lanes,
+and no later than the first idle block that starts after the response to a
+read in a later configuration frame.
+
+The register is held in the configuration unit and needs no table access.
+A write to it that finds a table access of the previous command still open
+is nevertheless dropped and counted in CMD_ERR, as every command is then
+(section Collisions).
 
 Counters
 --------
@@ -471,6 +501,9 @@ A new round of credits meets a choice                 The choice that finds no e
 A configuration command arrives while a table         The command is dropped and counted in CMD_ERR. A table access ends
 access of the previous one is still open              within three cycles and commands are at least 12 cycles apart, so
                                                       this does not happen in operation.
+A write to IDLE_FILL meets an idle block being        The block keeps the fill byte of its first word to its end, and the
+sent                                                  new byte fills the idle blocks that start later (section
+                                                      IDLE_FILL).
 A write to SLOT_CAP meets frames being stored         A frame whose last word reaches its bank four or more cycles before
                                                       the write takes effect is checked against the old value, and one
                                                       two or fewer cycles before against the new value. At three cycles

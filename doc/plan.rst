@@ -336,6 +336,18 @@ has seen it set. The LANE and ALIGN values are taken from the lane flags into
 the response queue in one cycle, so that path runs from the lane row to the
 configuration unit within one period.
 
+From release 1.3 the unit also holds IDLE_FILL in ``idle_fill`` (8 bits),
+the only writable register that it keeps itself. The register loads at the
+end of the cycle in which an executed write command addresses it while no
+table access is open, and a read of it is a local read of a known address
+with data ``{24'd0, idle_fill}``. ``idle_fill`` is clocked by
+the free core clock, with the core reset and the write enable in its D
+logic. None of the unit's gates opens on a core reset, since
+``u_table_access_gate`` opens only on an executed command, so on a gated
+clock the register would keep its value through a core reset (*Design
+review*, row E1). The byte runs to the builder on a port of its own, about
+60 um of wire.
+
 Queueing and interleaving
 =========================
 
@@ -527,6 +539,16 @@ cycle after word 11 has been read from its bank. ``response_taken`` pulses
 when the response block's first word is loaded into ``odu_data``, and
 ``omx_config`` holds the response unchanged until then. ``odu_valid`` stays
 high after the sweep, and a word held with ``odu_ready`` low does not change.
+
+From release 1.3 idle blocks carry the fill byte. The builder keeps a copy
+of it in ``fill_copy`` (8 bits, free core clock, no reset), which loads with
+the first word of every local block: ``idle_fill`` for an idle block and
+zero for a response. The first word of an idle block takes bytes 4 to 15
+from ``idle_fill`` itself, at the edge that loads the copy, and every later
+word of a local block carries ``fill_copy`` in all 16 bytes. A response's
+later words therefore stay zero without a select of their own, and a write
+to IDLE_FILL in mid-block reaches only the next idle block. The copy needs
+no reset, because every word that uses it follows the word that loads it.
 
 Latency
 -------
@@ -1736,6 +1758,167 @@ The change adds no flop and no port, and it sets the minimum length of local
 reset in section Reset lengths. The run record *Handshake reset* gives the
 checks before and after.
 
+Functional ECO of release 1.3
+=============================
+
+Release 1.3 adds IDLE_FILL (*Interface of omx*, section IDLE_FILL) as an
+ECO on the routed top of release 1.2.1. The RTL, testbench, constraints and
+stage scripts stay as release 1.2.1 has them, so that make rebuilds its
+databases from them. The changes to the RTL and the testbench are patches
+in ``eco/`` (``eco/rtl.patch`` for the RTL), which make applies to a copy.
+Synthesis of the patched RTL with the frozen settings gives the reference
+netlist for the equivalence check. The ECO stage then edits the top's
+routed database of release 1.2.1 as make rebuilds it. The lane is not
+rebuilt.
+
+Edit
+----
+
+The edit adds only the cells whose function is new and joins them to nets
+that the start already has. Copying the fan-in cones of the changed
+registers instead would bring about 1,200 cells and rebuild the top's worst
+path, ``odu_ready`` to the builder's word count, from unplaced cells
+(*Design review*, row E2). Every start cell keeps its name, master and
+place, and none is removed. New cells are named after their function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - cells
+     - count
+     - function
+   * - IDLE_FILL, ``u_config.idle_fill``
+     - 8
+     - scan flops (``SDFHx1``), cleared by the configuration unit's reset
+   * - builder's copy, ``u_builder.fill_copy``
+     - 8
+     - scan flops (``SDFHx1``)
+   * - output word gates
+     - 128
+     - one ``AO21`` per bit of ``odu_data``, between its D logic and its D pin
+   * - fill terms for bytes 4 to 15
+     - 8
+     - the register's bit in the first word of an idle block, the copy's bit
+       in the later words of a local block
+   * - fill terms for bytes 0 to 3
+     - 8
+     - the copy's bit in the later words of a local block
+   * - other logic
+     - 88
+     - the copy's load and data, the write decode and the register's D
+       logic, the read mux entry, the buffer of the load enable
+   * - total
+     - 248
+     -
+
+Each output word gate ORs into the bit's existing D logic the output
+word's load enable ANDed with the bit's fill term. In the start logic every
+byte that the fill replaces is zero in an idle block, so an OR is enough,
+and while the load enable is low the bit keeps its value through its
+existing hold term. The load enable reaches the new gates through a buffer
+of its own, so its start net gains one pin.
+
+The write decode takes an executed write command to IDLE_FILL while no
+table access is open. The read mux entry ORs the fill bits into the 8 data
+bits of the pushed response entry for a local read of IDLE_FILL, and
+clears the entry's unknown-address flag for it. Each of these new gates
+takes over the loads of the pushed bit's net, whose driver stays as it was.
+Synthesis keeps some of the pushed bits inverted (in release 1.2.1 data
+bits 2 to 6 and the flag), so the edit reads each net's sense at the
+entry's D pin through the unate cells between them, and an inverted bit
+gets the dual gate (``OA21`` with the register's inverted output).
+
+Queries
+-------
+
+The edit finds every existing net by query, and the stage fails when a
+query does not give exactly one answer. Synthesis keeps the RTL names of
+registers, so the registers that the new logic reads (the held command, the
+delineator's frame flags, ``table_request``, the builder's block state and
+the output word) are found by name. Two nets have no register name:
+
+* The output word's load enable is the one net that the D logic of all
+  128 output word bits pairs with the bit's own output (the hold term),
+  traced through buffers and inverters to its root.
+* Each bit of the pushed response entry is the net that the D logic of all
+  four queue entries takes and that no other bit's logic takes.
+
+Clocks and scan
+---------------
+
+The 16 new flops are clocked from the nearest free leaf of the core tree
+whose flops' clock pins stay under 50 ps of slew at SS on the start's
+extracted wires, against the clock-path slew limit of 58.5 ps. The headroom
+takes the new clock pin and its wire, so no tree cell is added, moved or
+resized. The IDLE_FILL flops need a free leaf because none of the
+configuration unit's gates opens on a core reset (section Configuration
+unit). The stage fails when a new flop's clock arrival at SS lies outside
+the range of the top's registers.
+
+Each new flop joins the top's chains at the nearest hop between two flops
+of free leaves, and takes ``scan_en`` from the flop after it. So no chain
+enters a gated group twice, and no chain ends on a new flop. The chain
+count and ports stay. The chains are cut by location, so the new flops fall
+in one or two of them, and the longest chain grows by at most 16 flops
+(*Design review*, row E3). *Integration of omx* gives the chain lengths.
+
+Holds, repair and routing
+-------------------------
+
+The fill is taken out first. Start cells are LOCKED while the new cells are
+legalized into free sites, and every start cell and net is held from repair
+by dont_touch (*Design review*, row E5). Repair of slew, setup and hold acts
+only on new nets and sizes only new cells, and the flow's slew step on the
+clock tree stays off. The one exception is the feed of each scan hop that a
+new flop joins, which then reaches only the new flop and may take a hold
+buffer. Placement estimates read the ``odu_ready`` paths through the new
+word gates about 25 ps slower than the routed wires, so setup is repaired
+to zero slack there, and the stage fails if setup or hold misses on the
+extracted wires after the route. Repair comes before the changed nets are routed, so
+every added cell is routed. The changed nets lose their old wires and are
+routed by an incremental global route and then the detailed router. The
+final stage places the fill again around the new cells and writes the
+parasitics, and the GDS and the hand-off views come from that database.
+
+Goals
+-----
+
+The ECO's own goals were set from the planned edit before its first
+layout. Cells resized counts start cells only.
+
+===============  ============  ==============================================
+figure           goal          made up of
+===============  ============  ==============================================
+cells added      at most 300   248 cells of the edit, up to 52 repair buffers
+cells removed    0
+cells moved      0
+cells resized    0
+nets rerouted    at most 600   about 280 new nets, 193 start nets whose pins
+                               change and about 70 neighbours
+===============  ============  ==============================================
+
+The neighbours are rerouted nets that the edit does not touch. They are
+taken at the rate of release 1.2.1's own ECO round, 63 neighbours for 408
+changed nets in its closing run.
+
+Sign-off
+--------
+
+The ECO has its own sign-off configuration. It includes the top's locked
+limits, and its ``[frozen]`` table starts from release 1.2.1's routed top
+database as make rebuilds it from the frozen files. The table keeps the
+ports, pins, pin order, outline, placement and clock tree of the start, and
+lists the 16 new flops as exceptions to the clock tree, since they are new
+sinks. The equivalence check proves the ECO netlist against synthesis of
+the patched RTL, and the RTL check compares it with the patched RTL. The
+patched bench runs on the patched RTL, with coverage and mutants, and on
+the ECO netlist in gate simulation. The project's own reports run on the
+ECO's database as on release 1.2.1's, with the new flops in each. The lane
+keeps its capture ranges, so each lane pin's arrival must stay within its
+range (section Capture clock balance) with at least 2 ps of room at SS, TT
+and FF.
+
 Units
 =====
 
@@ -1900,6 +2083,7 @@ signal                     meaning
 ``response_valid``         a response is waiting
 ``response_data[71:0]``    bytes 4 to 12 of the response block, byte 4 in bits 7:0
 ``response_taken``         pulse: the builder has started the block
+``idle_fill[7:0]``         IDLE_FILL, from release 1.3
 =========================  ==================================================
 
 Event pulses to ``omx_config`` for its counters are ``frame_accepted``,

@@ -65,6 +65,69 @@ lane clocks were added). The sign-off
 command runs them on the RTL, on the synthesized netlists and on the final
 netlists.
 
+Idle fill checks of release 1.3
+-------------------------------
+
+Release 1.3 adds IDLE_FILL as an ECO, so its checks are a patch
+(``eco/tb.patch``) that make applies to a copy of the testbench together
+with the RTL patch. Its opening lines list the runs that it changes. The
+locked runs keep every check, and the workload run is unchanged, so its
+power activity and the figure ``out_cycles_per_block`` (12) stay comparable,
+as does ``in_blocks_per_cycle`` (1.9868).
+
+In every run an idle block fails unless bytes 4 to 191 all equal the fill
+that the bench expects for it. The bench takes the expected fill from the
+writes in the order they were sent. A write must be in effect once the
+response to any later read has come out, unless its frame was lost to a
+disturbance, and a core reset sets the expected fill back to 0x00. A read
+of 0x0202 must return the value written with a good status, and bits 31:8
+must read zero, since the writes carry random upper bits.
+
+===================  ==================================================================
+run                  what the patch adds
+===================  ==================================================================
+``config``           reads the reset value, then runs the locked run with a fill of
+                     0xA5, so that client, response and closed-calendar idle blocks are
+                     checked against a non-zero fill; at the end, with idle frames only,
+                     36 free-running writes cycling 0xFF, 0x00 and 0xA5 (half of them
+                     with random ``odu_ready``) and 12 writes sent while ``odu_ready``
+                     holds word k (0 to 11) of an idle block, each read back. The held
+                     block must keep its fill and the next idle block must take the new
+                     one. Word 11 is the write held across a block start
+``reset_core``       before each of the three mid-traffic core resets a fill of 0xA5,
+                     read back; after each reset a read of 0x00 and at least one idle
+                     block, checked against zero (82 to 86 a reset)
+``line_rate_max``    a closing stretch with a fill of 0x5A in which the builder sends idle
+                     blocks of its own while frames are queued (9 in the run), counted
+                     and required
+===================  ==================================================================
+
+Each new check was seen to fail on a deliberate bug in ``eco/mutants/``,
+applied on top of the RTL patch (``make eco-mutants`` repeats it):
+
+====================  ==========================================  ==========================================
+patch                 bug                                         first line printed
+====================  ==========================================  ==========================================
+``fill_per_word``     every word takes the register's byte, not   ``idle block byte 176 is 0xff, byte 4 is
+                      the byte held from the block's first word   0xa5`` (config), ``idle block byte 16 is
+                                                                  0x5a, byte 4 is 0x00`` (line_rate_max)
+``no_reset``          a core reset leaves IDLE_FILL as it was     ``idle block has fill 0xa5, expected
+                                                                  0x00`` (reset_core, from a zero start)
+``response_fill``     response blocks carry the fill in bytes 13  ``response byte 13 is 0xa5, not zero``
+                      to 191                                      (config)
+====================  ==========================================  ==========================================
+
+From the sign-off command's random start the ``no_reset`` bug fails the
+reset runs at once, on the register's power-up value. With a zero start
+(``+verilator+rand+reset+0``) ``reset_core`` fails after its first
+mid-traffic reset, as above. Six more hand-made bugs in the new lines were
+caught (the copy's select inverted, word 0 taken from the stale copy, a
+read of 0, fill bit 3 stuck, a reset value of 0xFF, bits 31:8 read
+non-zero), and kept in no file. On the patched design, coverage reaches
+99.48% of lines and 99.23% of branches with every new line and branch
+reached, and the mutant draw gives 27 of 30 and 18 of 20 (26 and 15 with
+``--seed 2``). Neither draw placed a mutant in the new logic.
+
 Weight shares
 -------------
 
@@ -693,3 +756,18 @@ Known weaknesses
   the bench tolerates only for frames marked as in flight at the event.
 - Between 31 and 32 blocks of skew the outcome depends on clock phase, so
   the bench tests 30 and 33 blocks, not the covered value plus one block.
+- The idle fill's write that meets a block's first word on the same edge is
+  accepted with either fill, since the specification leaves that edge open.
+  The free-running fill writes land where the traffic puts them, and the
+  exact landing in each word is checked only by the 12 held writes, which
+  assume the write in effect 400 ns after its frame has been sent.
+- A write to IDLE_FILL dropped because a table access is open cannot be made
+  at the ports, since commands are at least 12 cycles apart.
+- No idle block carries a non-zero fill in ``reset_core``, where the backlog
+  keeps the calendar busy, so 0xA5 is confirmed there by the read back. The
+  builder's own idle blocks early in ``line_rate_max`` carry 0x00, since a
+  fill write before the weight bound shifted the stimulus and broke a locked
+  check, and those of ``test_mode`` carry 0x00. The bench takes an idle
+  block as the builder's own when three frames were queued at the start of
+  the block before it, which holds only while every calendar position is
+  open.

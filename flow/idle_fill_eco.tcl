@@ -652,3 +652,11 @@ report_stage idle_fill
 if {$outside} {
     error "$outside new flops are clocked outside the core registers' range"
 }
+
+# A miss on the extracted wires stops the stage, for a second round.
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "after the edit: setup %.1f ps, hold %.1f ps" $setup $hold]
+if {$setup < 0 || $hold < 0} {
+    error "the edit misses timing on the extracted wires"
+}

@@ -18,6 +18,9 @@ set copy_register_name {u_builder.fill_copy\[%d\]$_DFFE_PP_}
 # under the clock-path slew limit of 58.5 ps at the slow corner.
 set leaf_slew_limit 50.0
 
-# repair margins of the new nets, ps, as in the flow's own ECO round
-set idle_fill_setup_margin 20
+# Repair margins of the new nets, ps. The placement estimates read the
+# odu_ready paths through the new word gates about 25 ps slower than the
+# routed wires do, so setup is repaired to zero slack there, and the
+# extracted wires are judged after the route. Hold keeps the flow's margin.
+set idle_fill_setup_margin 0
 set idle_fill_hold_margin 12

@@ -27,9 +27,9 @@ CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?=,\s*\.|$)", re.S)
 DECLARATION = re.compile(r"^\s*(input|output|wire)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|\w+)\s*;", re.M)
 
 
-def chain_table(level, build):
+def chain_table(level, folders):
     """[(scan in, scan out, [netlist flop names from scan_in on])] in the order of the benches."""
-    lane = read_chains(build / "omx_lane" / "reports" / "scan_chains.txt")
+    lane = read_chains(folders["omx_lane"] / "reports" / "scan_chains.txt")
     chains = []
     if level == "omx_lane":
         for chain, (port_in, port_out, members) in sorted(lane.items()):
@@ -38,7 +38,7 @@ def chain_table(level, build):
     for copy in range(LANE_COPIES):
         for chain, (port_in, port_out, members) in sorted(lane.items()):
             chains.append((2 * copy + port_in, 2 * copy + port_out, [f"u_lane{copy}/{name}" for name in members]))
-    top = read_chains(build / "omx" / "reports" / "scan_chains.txt")
+    top = read_chains(folders["omx"] / "reports" / "scan_chains.txt")
     for chain, (port_in, port_out, members) in sorted(top.items()):
         chains.append((port_in, port_out, list(members)))
     return chains
@@ -181,14 +181,14 @@ def forward_cone(netlist, nets):
     return flops, clocked, lane_pins
 
 
-def macro_dependence(level, build, cells_dir):
+def macro_dependence(level, folders, cells_dir):
     """{flop: [macros whose output reaches its D pin or its clock gate]}, {flop: [macros through its clock]}, macros."""
     if level == "omx_lane":
         return {}, {}, []
     if cells_dir is None:
         raise ValueError("no folder of cell models given")
     direction = cell_directions(cells_dir)
-    top = Netlist(build / "omx" / "11_final.v", direction)
+    top = Netlist(folders["omx"] / "11_final.v", direction)
     macros = sorted(name for name, (master, _) in top.cells.items() if master in MACRO_OUTPUTS)
     if len(macros) != 9:
         raise ValueError(f"{len(macros)} macros in the top netlist, not 9")
@@ -201,7 +201,7 @@ def macro_dependence(level, build, cells_dir):
         flops, clocked, lane_pins = forward_cone(top, [net for net in pins[pin] if net])
         if lane_pins:
             if lane is None:
-                lane = Netlist(build / "omx_lane" / "11_final.v", direction)
+                lane = Netlist(folders["omx_lane"] / "11_final.v", direction)
             for copy, port, bit in sorted(lane_pins):
                 net = f"{port}[{bit}]" if lane.widths.get(port) else port
                 inner, inner_clocked, _ = forward_cone(lane, [net])
@@ -214,11 +214,11 @@ def macro_dependence(level, build, cells_dir):
     return depends, clock_depends, macros
 
 
-def netlist_macros(level, build):
+def netlist_macros(level, folders):
     """[(instance, master)] of the SRAM macros in a level's netlist."""
     if level == "omx_lane":
         return []
-    text = (build / "omx" / "11_final.v").read_text()
+    text = (folders["omx"] / "11_final.v").read_text()
     found = re.findall(r"^\s*(fake\w+)\s+(\\\S+|\w+)\s*\(", text, re.M)
     return sorted((instance.lstrip("\\"), master) for master, instance in found if master in MACRO_OUTPUTS)
 
@@ -230,9 +230,9 @@ def task(header, body):
 
 def prepare(arguments):
     level = arguments.level
-    build = arguments.build
+    folders = arguments.folders
     out = arguments.out
-    chains = chain_table(level, build)
+    chains = chain_table(level, folders)
     width = 2 if level == "omx_lane" else 12
     for side in (0, 1):
         ports = sorted(chain[side] for chain in chains)
@@ -256,7 +256,7 @@ def prepare(arguments):
     paths = [flop[3] for flop in flops]
     if len(set(paths)) != len(paths):
         raise ValueError("two flops map to one RTL register bit")
-    macros = netlist_macros(level, build)
+    macros = netlist_macros(level, folders)
 
     out.mkdir(parents=True, exist_ok=True)
     with open(out / "flops.txt", "w") as handle:
@@ -355,7 +355,6 @@ def read_bits(path, count):
 
 def judge(arguments):
     level = arguments.level
-    build = arguments.build
     out = arguments.out
     flops = []
     for number, line in enumerate((out / "flops.txt").read_text().splitlines(), 1):
@@ -364,7 +363,7 @@ def judge(arguments):
             raise ValueError(f"{out / 'flops.txt'}:{number}: unreadable line '{line}'")
         flops.append((int(words[0]), int(words[1]), words[2], words[3]))
     chains = max(flop[0] for flop in flops) + 1
-    depends, clock_depends, macros = macro_dependence(level, build, arguments.cells)
+    depends, clock_depends, macros = macro_dependence(level, arguments.folders, arguments.cells)
     missing = [name for name in depends if name not in {flop[2] for flop in flops}]
     if missing:
         raise ValueError(f"{len(missing)} flops in a macro's cone are not on a chain, first {missing[0]}")
@@ -477,7 +476,9 @@ def main():
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3])
     parser.add_argument("--patterns", type=int, default=4)
     parser.add_argument("--cells", type=Path, help="folder of the kit's cell models")
+    parser.add_argument("--top", type=Path, help="folder of the top's final layout, if not omx/ of the build")
     arguments = parser.parse_args()
+    arguments.folders = {"omx_lane": arguments.build / "omx_lane", "omx": arguments.top or arguments.build / "omx"}
     try:
         if arguments.step == "prepare":
             return prepare(arguments)

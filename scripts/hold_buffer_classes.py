@@ -294,7 +294,7 @@ def main():
     build = Path(arguments.build)
     netlist_path = build / "11_final.v"
     lane_path = Path(arguments.lane_netlist) if arguments.lane_netlist else build.parent / "omx_lane" / "11_final.v"
-    power_path = Path(arguments.power) if arguments.power else build.parent / "signoff" / "omx" / "power" / "instances.tsv"
+    power_path = Path(arguments.power) if arguments.power else build.parent / "signoff" / build.name / "power" / "instances.tsv"
     for path in (netlist_path, lane_path, power_path):
         if not path.is_file():
             fail(f"missing input {path}")

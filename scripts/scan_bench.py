@@ -124,7 +124,7 @@ def glob(pattern):
     return re.compile("".join(".*" if char == "*" else "." if char == "?" else re.escape(char) for char in pattern))
 
 
-def exception_ends(level, build):
+def exception_ends(level, folders):
     """[(bench path of the cell, name of the end)] of every register end of a false or multicycle path.
 
     The ends are found by the SDC's own patterns on the final netlist, and a
@@ -138,7 +138,7 @@ def exception_ends(level, build):
         if not patterns:
             continue
         if design not in netlists:
-            netlists[design] = read_cells(build / design / "11_final.v")
+            netlists[design] = read_cells(folders[design] / "11_final.v")
         cells = netlists[design]
         for where, pattern in patterns:
             instance, _, pin = pattern.rpartition("/")
@@ -164,12 +164,14 @@ def main():
     parser.add_argument("level", choices=["omx", "omx_lane"])
     parser.add_argument("build", type=Path, help="build folder with omx_lane/ and omx/")
     parser.add_argument("out", type=Path, help="folder of the generated include")
+    parser.add_argument("--top", type=Path, help="folder of the top's final layout, if not omx/ of the build")
     arguments = parser.parse_args()
+    folders = {"omx_lane": arguments.build / "omx_lane", "omx": arguments.top or arguments.build / "omx"}
 
     # The top's lane chains run through the lane copies, lane N on the top's
     # scan ports 2N (rx) and 2N + 1 (core).
     try:
-        lane = read_chains(arguments.build / "omx_lane" / "reports" / "scan_chains.txt")
+        lane = read_chains(folders["omx_lane"] / "reports" / "scan_chains.txt")
         chains = []
         if arguments.level == "omx_lane":
             for chain, (port_in, port_out, members) in sorted(lane.items()):
@@ -180,7 +182,7 @@ def main():
                 for chain, (port_in, port_out, members) in sorted(lane.items()):
                     chains.append((2 * copy + port_in, 2 * copy + port_out,
                                    [f"u_lane{copy}.\\{name} " for name in members]))
-            top = read_chains(arguments.build / "omx" / "reports" / "scan_chains.txt")
+            top = read_chains(folders["omx"] / "reports" / "scan_chains.txt")
             for chain, (port_in, port_out, members) in sorted(top.items()):
                 chains.append((port_in, port_out, [f"\\{name} " for name in members]))
             width = 12
@@ -192,7 +194,7 @@ def main():
         print(f"scan chains: FAIL, {error}")
         return 1
     try:
-        ends = exception_ends(arguments.level, arguments.build)
+        ends = exception_ends(arguments.level, folders)
     except (OSError, ValueError) as error:
         print(f"scan exceptions: FAIL, {error}")
         return 1

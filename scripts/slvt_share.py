@@ -69,17 +69,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("build", type=Path, help="build folder with omx_lane/ and omx/")
     parser.add_argument("--layout", default="11_final.def", help="DEF of each level")
+    parser.add_argument("--top", type=Path, help="folder of the top's final layout, if not omx/ of the build")
     arguments = parser.parse_args()
+    top_folder = arguments.top or arguments.build / "omx"
 
     try:
         lane = count_cells(arguments.build / "omx_lane" / arguments.layout)
-        top = count_cells(arguments.build / "omx" / arguments.layout)
+        top = count_cells(top_folder / arguments.layout)
     except (OSError, ValueError, IndexError) as error:
         print(f"slvt: FAIL, {error}")
         return 1
 
     whole = {flavour: top[flavour] + LANE_COPIES * lane[flavour] for flavour in top}
-    passed = [judge("omx_lane", lane), judge("omx", top), judge("whole design", whole)]
+    passed = [judge("omx_lane", lane), judge(top_folder.name, top), judge("whole design", whole)]
     print("slvt share: " + ("PASS" if all(passed) else "FAIL"))
     return 0 if all(passed) else 1
 

@@ -179,22 +179,28 @@ patched copy of the RTL and testbench (`make eco-sources`), the lane's flow
 through placement with its checks, the equivalence proof of the placed lane
 against the RTL, the early sign-off of both levels, the floorplan and scan
 check, the four-state reset check and the latency harness.
-`make signoff` rebuilds both levels from a clean checkout to
-GDS, runs the sign-off command on each and then the project's own layout
-reports (flat timing in the three modes, clock and capture clock reports,
-Gray-bus spread, pin order, SLVT share, scan shift, scan capture, the core
-tree census and the top's hold buffers by path, four-state check on the
-netlists, latency). After a change that moves the main
+`make signoff` rebuilds both levels and the release 1.3 ECO from a clean
+checkout to GDS, runs the sign-off command on the lane and on the ECO's top
+(`signoff/omx_eco.toml`) and then the project's own layout reports on the
+lane and the ECO's top (flat timing in the three modes, clock and capture
+clock reports, Gray-bus spread, pin order, SLVT share, scan shift, scan
+capture, the core tree census and the top's hold buffers by path, four-state
+check on the netlists, and the four-state check and latency on the patched
+RTL). Release 1.2.1's top keeps `signoff/omx.toml`, which runs by hand, and
+its reports run with `FINAL_TOP=build/omx FINAL_RTL=rtl`. `make scan-chains`
+prints the ECO's chains, traced through its netlist, with the flops that it
+added. After a change that moves the main
 figures, `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`,
 and `SIGNOFF_FLAGS=--release` applies the release bars.
 The flow stops before detailed routing when the global route ends with any
-overflow. `make pictures` draws both levels and the top's congestion map.
+overflow. `make pictures` draws both levels, the top's congestion map, and
+the ECO's final layout twice, the second time with the ECO's cells marked.
 `make model` runs the protocol models (needs the Debian package rumur).
 Results go to `build/`.
 
 `make handoff` writes the hand-off set of both levels into `build/handoff/`
-from their final layouts. It holds the routed GDS, the final netlist, the
-SPEF at SS, TT and FF, the LEF abstract and the Liberty views at SS, TT and
+from their final layouts, the top's from the ECO's. It holds the routed GDS,
+the final netlist, the SPEF at SS, TT and FF, the LEF abstract and the Liberty views at SS, TT and
 FF, the constraints of each mode as plain SDC (the lane's capture SDC once
 per corner), the placed pin order and, for the top, the Gray-bus spread
 report and the list of flops whose capture depends on an SRAM output. The
@@ -203,8 +209,9 @@ way, one corner a session and without a driving cell on the ports. The SDC
 files are the sign-off constraints with their sourced files and the mean
 clock arrival resolved on the final layout, so they stand alone. The kit's
 extraction rules hold a single RC corner, so the three SPEF files of a level
-hold the same parasitics. `manifest.csv` lists every file with the commit it
-was built from and the verdict of the level's last sign-off run, and says
+hold the same parasitics. `manifest.csv` lists every file with the database
+that it comes from (`omx_eco/11_final.odb` for the top), the commit it was
+built from and the verdict of that layout's last sign-off run, and says
 whether that run read the same layout. The set is not committed.
 
 The project needs these installed programs: the sign-off command `signoff`
