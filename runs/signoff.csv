@@ -14,6 +14,21 @@ omx,setup_slack_ns,0.047379
 omx,synth_cells,23606
 omx,timed_endpoints,37494
 omx,wire_length_um,341793
+omx_eco,bench_in_blocks_per_cycle,1.9868
+omx_eco,bench_out_cycles_per_block,12
+omx_eco,cell_area_um2,4291.7
+omx_eco,core_area_um2,46882.3
+omx_eco,die_area_um2,48870.8
+omx_eco,excepted_endpoints,30
+omx_eco,exceptions,16
+omx_eco,hold_slack_ns,0.015169
+omx_eco,max_delays_ns,12.145
+omx_eco,period_ns,0.941
+omx_eco,power_mw,42.8637
+omx_eco,setup_slack_ns,0.033701
+omx_eco,synth_cells,23737
+omx_eco,timed_endpoints,37590
+omx_eco,wire_length_um,347779
 omx_lane,bench_in_blocks_per_cycle,1.9868
 omx_lane,bench_out_cycles_per_block,12
 omx_lane,cell_area_um2,1638.22
