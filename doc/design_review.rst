@@ -293,6 +293,7 @@ E1     high      The plan put IDLE_FILL in the configuration unit on one of the 
                  (``u_table_access_gate`` opens only on an executed command), so   It takes the free leaf rather than the interleaver's table gate,  mid-traffic, then a read of 0x00 and idle blocks of zeros) and
                  after a write of 0xA5 and a core reset the register still read    so it needs no table access. Its flops take the nearest free      the four-state reset check on the ECO netlist.
                  0xA5.                                                             leaf of the core tree with slew headroom.
+                                                                                                                                                     Passes in run ``release_1_3``.
 E2     medium    Copying the whole fan-in cones of the changed registers (the 128  The edit adds only cells whose function is new and joins them to  Release 1.3 closing run: the ECO's sign-off, with ``equiv`` and
                  output word bits and the response entries) brings about 1,200     existing nets found by query: one AO21 per output word bit        ``rtl`` and the frozen check's figures against the goals.
                  cells, not the 150 to 250 planned, and rebuilds the top's worst   between its D logic and its D pin, on the output word's load
@@ -300,17 +301,21 @@ E2     medium    Copying the whole fan-in cones of the changed registers (the 12
                  in run record release_1_2_1) from unplaced and unbuffered cells.  that changes. Equivalence proves the ECO netlist against
                                                                                    synthesis of the patched RTL. The ECO's goals were set from the
                                                                                    planned edit before its first layout.
+                                                                                                                                                     Passes in run ``release_1_3``: 254 cells added, 0 removed,
+                                                                                                                                                     0 moved, 487 nets rerouted.
 E3     medium    Chain lengths within two flops of each other cannot hold. The     Each new flop joins its chain at the nearest hop between two      Release 1.3 closing run: the scan shift simulation through every
                  chains are cut by location into four strips, so the 16 new flops  flops of free leaves, so no chain enters a gated group twice and  chain of the ECO netlist, and the floorplan and scan check.
                  fall in one or two chains (1,366 to 1,376 flops against 1,358 to  none ends on a new flop, and it takes ``scan_en`` from the flop
                  1,360).                                                           after it. The chain count and ports stay, and the longest chain
                                                                                    grows by at most the number of new flops. *Integration of omx*
                                                                                    gives the new lengths.
+                                                                                                                                                     Passes in run ``release_1_3``: chains of 1,360 to 1,371.
 E4     medium    The design file already lists twelve bench runs, the sign-off     The new checks go into existing runs: the configuration run, the  Release 1.3 closing run: the bench of the ECO's sign-off
                  command's limit, so the new checks could not be added as runs     core reset run and a run that makes the builder's own idle        configuration on the patched RTL, gate simulation of the ECO
                  beside the locked ones.                                           blocks. Every check of the locked runs stays, the workload run    netlist, coverage and mutants.
                                                                                    is unchanged, and the bench patch lists the runs that it
                                                                                    changes.
+                                                                                                                                                     Passes in run ``release_1_3``.
 E5     medium    Repair after the incremental route leaves new buffers unrouted    Start cells are LOCKED while the new cells are legalized and are  Release 1.3 closing run: the frozen check with cells moved 0,
                  at fill. The flow's own repair round resizes and legalizes        held from every repair by dont_touch. Repair of slew, setup and   the clock report (slew at every pin of the tree) and the capture
                  unlocked start cells again and steps up tree drivers over the     hold acts only on new nets and sizes only new cells, with the     rooms at SS, TT and FF.
@@ -318,4 +323,6 @@ E5     medium    Repair after the incremental route leaves new buffers unrouted 
                  record release_1_2_1), which fails the frozen placement and       routed. New flops take free leaves whose clock pins stay under
                  clock tree and can use up the lanes' 4.6 ps of capture room at    50 ps at SS, so no tree cell changes.
                  FF.
+                                                                                                                                                     Passes in run ``release_1_3``: 0 cells moved, tree slew
+                                                                                                                                                     57.1 ps at SS, smallest capture room 2.1 ps at FF.
 =====  ========  ================================================================  ================================================================  ================================================================

@@ -10,14 +10,19 @@ has one supply domain (VDD and VSS), five functional clocks and one scan
 clock.
 
 Both levels are signed off in the modes ``func``, ``scan_shift`` and
-``scan_capture``. Release 1.2.1 is commit ``1a380bf``: in its closing run
-(``make signoff`` from a fresh clone of ``966d797``) and in the release runs
-on the same build (run record ``release_1_2_1``) the lane and the top each
-give SIGNOFF PASS, and the project's own checks pass on the same layouts.
-Figures in this document come from that build unless another run is named.
-Release 1.2.1 rebuilds the top's core tree and scan order after the clock
-gates of release 1.2, with the function, the ports and the lane's layout
-unchanged, and moves the lanes' capture clock ranges (section Scan).
+``scan_capture``. The current release is 1.3, commit ``310e377`` (run
+record ``release_1_3``): release 1.2.1 with the IDLE_FILL register added
+as an ECO on its routed top (section Release 1.3). In its closing run
+(``make signoff`` from a fresh clone of ``6531ea8``) and in its release
+run (``make signoff`` with the release bars from a fresh clone of
+``310e377``) the lane and the ECO's top each give SIGNOFF PASS,
+and the project's own checks pass on the same layouts. Figures in this
+document come from release 1.2.1's build (commit ``1a380bf``, run record
+``release_1_2_1``) unless release 1.3 is named; the lane and every part of
+the top that the ECO did not touch are the same in both. Release 1.2.1
+rebuilt the top's core tree and scan order after the clock gates of
+release 1.2, with the function, the ports and the lane's layout
+unchanged, and moved the lanes' capture clock ranges (section Scan).
 Release 1.1.3 (commit ``dcf7d16``, run ``release_1_1_3``) is replaced by
 it, and release 1.1.2 (commit ``c826315``, run ``release_1_1_2``) was
 replaced by release 1.1.3, which differs in the top's M9 straps. Release
@@ -28,6 +33,34 @@ replaced by release 1.1.3, which differs in the top's M9 straps. Release
 only. Figures that rest on the SRAM views, which are typical only, are
 estimates. The ports, their formats and the registers are specified in
 *Interface of omx*.
+
+Release 1.3
+===========
+
+Release 1.3 adds one register, IDLE_FILL at 0x0202, whose byte fills bytes
+4 to 191 of every idle block (*Interface of omx*, section IDLE_FILL). With
+its reset value the block behaves as release 1.2.1, except that a read of
+0x0202 now returns the register with a good status instead of the
+unknown-address flag. The change is an ECO on release 1.2.1's routed top:
+the lane, the ports, the pins and their order, the outline, the placement
+of every start cell and the clock tree are release 1.2.1's, and 254 cells
+and 16 scan flops were added (*Zokor-OMX specification*, section
+Functional ECO of release 1.3).
+
+For the chip this changes the following. The top's LEF abstract and its
+SDC files are the same to the byte as release 1.2.1's, and the lane's
+hand-off files too, apart from the date in the GDS header. The top's GDS,
+netlist, SPEF and Liberty views are new. In the Liberty views the setup
+requirement of ``odu_ready`` grows, by 16.9 ps at SS and the smallest
+slew, and its hold requirement by 3.3 ps, because ``odu_ready`` now also
+reaches the builder's copy of the fill byte through three new gates. The
+top's chains 9 and 10 grow by 11 and 5 flops (section Scan), and a full
+load still takes 1,937 shift cycles. The power at TT on the workload is
+42.864 mW (release 1.2.1: 42.790 mW). The lanes' capture clock pins keep
+4.2, 6.0 and 2.1 ps of room in their ranges at SS, TT and FF (release
+1.2.1: 5.7, 6.9 and 4.6 ps), since new wires run beside the head net of the
+top's ``scan_clk`` branch to the lanes; the ranges of the lane's capture
+SDC files are unchanged.
 
 Hand-off set
 ============
@@ -427,13 +460,19 @@ chain ``k``    flops                         length      shift at 100 MHz
 =============  ============================  ==========  ========================
 2N             lane N, ``rx_clk`` domain     1,085       10.85 us
 2N + 1         lane N, ``core_clk`` domain   1,937       19.37 us
-8, 9, 10       top, ``core_clk`` domain      1,360       13.60 us
+8              top, ``core_clk`` domain      1,360       13.60 us
+9              top, ``core_clk`` domain      1,371       13.71 us
+10             top, ``core_clk`` domain      1,365       13.65 us
 11             top, ``core_clk`` domain      1,358       13.58 us
 =============  ============================  ==========  ========================
 
 A full load or unload therefore takes 1,937 shift cycles, 19.37 us. The
-chains hold 17,526 scan flops, which are every register except the two
-flops of each reset synchronizer. Each scan flop passes its scan input to
+chains hold 17,542 scan flops, which are every register except the two
+flops of each reset synchronizer. The lengths of chains 9 and 10 are
+release 1.3's: its ECO put the 16 new flops into them, at the nearest hop
+between two flops of free leaves (``reports/scan_chains.txt`` in the
+ECO's build folder, written by ``make scan-chains``); release 1.2.1's
+chains 8 to 10 hold 1,360 flops each. Each scan flop passes its scan input to
 an inverted output, so bits are inverted at every flop along a chain. The
 chain order is written by the scan stitch to ``reports/scan_chains.txt`` in
 each level's build folder. Since release 1.2.1 each of the top's chains
@@ -602,7 +641,12 @@ Sign-off coverage
 The sign-off command judges each level by its configuration
 (``signoff/omx_lane.toml``, ``signoff/omx.toml``) over the locked limits.
 The lane is signed off first, and the top's run reads the lane's report,
-its power and its routed views.
+its power and its routed views. From release 1.3 the top is signed off by
+the ECO's configuration, ``signoff/omx_eco.toml``, which includes the same
+limits and tables, reads the patched RTL and testbench, and adds the
+frozen check against release 1.2.1's final top with the ECO's goals.
+Its release runs gave SIGNOFF PASS with the same checks as the table
+below, and ``frozen`` besides.
 
 ==============================  ==========================================  ==========================================
 check                           ``omx_lane``                                ``omx``

@@ -46,6 +46,8 @@ release_1_2 (release)     ``omx``        GDS     +49    0        +14.3  0       
 release_1_2_1, trial H    ``omx``        GDS     +46    0        +15.3  0          0       0           24,777 (53%, with macros)
 release_1_2_1 (release)   ``omx_lane``   GDS     +89    0        +11.0  0          0       0           1,653 (66%)
 release_1_2_1 (release)   ``omx``        GDS     +45    0        +15.3  0          0       0           24,778 (53%, with macros)
+release_1_3, trial 1      ``omx``        ECO     +40    0        +15.3  0          0       0           n/a
+release_1_3 (release)     ``omx``        ECO     +39    0        +15.3  0          0       0           24,805 (53%, with macros)
 ========================  =============  ======  =====  =======  =====  =========  ======  ==========  ========================
 
 The records:
@@ -127,5 +129,9 @@ The records:
   modes, the diagnosis, the hold buffers by class before and after, the
   clock trees per corner, the capture rooms, the worst paths, the project
   reports and the hand-off manifest, with the nine trials that led to it.
+- ``release_1_3.rst``: release 1.3, the IDLE_FILL register as an ECO on
+  release 1.2.1's routed top, its goals, queries, new flops and chains,
+  the five trials of the ECO stage on release 1.2.1's build, and the
+  figures before and after.
 - ``releases.rst``: every release with its commit, its changes, its main
   figures and the records behind it.

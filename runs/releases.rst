@@ -8,7 +8,7 @@ sign-off command with ``--release`` at each level on the same build and
 handed off by ``make handoff``. From release 1.1 on, the figures that the
 build records in ``runs/signoff.csv`` are committed first, and that commit
 is the release. Every release gives SIGNOFF PASS at both levels in each of
-its modes, with every project report passing. Release 1.2.1 is the current
+its modes, with every project report passing. Release 1.3 is the current
 one, and each release replaces the one before it.
 
 =======  ===========  ==========================  =================================================
@@ -32,6 +32,9 @@ release  commit       record                      change
                       ``release_1_2_1.rst``       gate copies as leaves, leaves and SRAM pins
                                                   balanced to the registers' mean, chains by
                                                   gated group, capture ranges moved (rows T1, T2)
+1.3      ``310e377``  ``release_1_3.rst``         the IDLE_FILL register, as an ECO on release
+                                                  1.2.1's routed top with the RTL and testbench
+                                                  changes as patches (rows E1 to E5)
 =======  ===========  ==========================  =================================================
 
 Main figures
@@ -54,6 +57,7 @@ release  lane setup    lane hold     top setup     top hold      lane IR     top
 1.1.3    +93.8         +10.1         +44.7         +14.1         0.150%      1.889%      77.518 mW    38.6 / 98.2
 1.2      +93.8         +10.1         +55.5         +14.1         0.150%      0.953%      42.206 mW    83.3 / 100.4
 1.2.1    +93.8         +10.1         +47.4         +15.2         0.150%      1.240%      42.790 mW    43.0 / 98.4
+1.3      +93.8         +10.1         +33.7         +15.2         0.150%      1.240%      42.864 mW    43.0 / 98.5
 =======  ============  ============  ============  ============  ==========  ==========  ===========  ===========
 
 Release 1.0
@@ -215,3 +219,23 @@ new slew check of the clock report found the clock pins of two SRAM gates
 at 70.0 ps against the flow's limit of 58.5 ps; release 1.2's layout
 fails it too. The ECO step that mends it followed (``966d797``).
 
+Release 1.3
+===========
+
+Release 1.3 adds the IDLE_FILL register (0x0202), whose byte fills the
+payload of idle blocks. It came after release 1.2.1 was signed off, and
+is made as an ECO: the frozen RTL, testbench, constraints and stage
+scripts rebuild release 1.2.1's databases, whose final DEFs equal those of
+the build of ``1a380bf`` to the byte, and ``flow/idle_fill_eco.tcl`` edits
+the rebuilt top, with the RTL and testbench changes as patches in
+``eco/``. The ECO's top is signed off by ``signoff/omx_eco.toml`` with a
+frozen check against release 1.2.1's top and its own goals: 254 cells
+added against at most 300, none removed, moved or resized, 487 nets
+rerouted against at most 600. Release 1.3 did not keep two figures of
+release 1.2.1: the top's setup slack, on ``odu_ready`` into the builder's
+new copy of the fill byte, and the lanes' capture room at FF, 2.1 against
+4.6 ps, since new wires run beside the ``scan_clk`` branch's head net. Its
+closing run was the first build of ``6531ea8``, after five
+trials of the ECO stage on release 1.2.1's build (``release_1_3.rst``).
+Its release runs came from a second fresh clone, of ``310e377``, since the
+first build was lost with its machine, and gave the recorded figures.

@@ -12,48 +12,52 @@ and placed four times in the top `omx` (core clock 1.0625 GHz, deskew
 control, delineator, configuration, queue manager, interleaver, block builder
 and nine SRAM macros).
 
-![routed top level, release 1.2.1](runs/images/omx_release_1_2_1.png)
+![routed top level, release 1.3](runs/images/omx_release_1_3.png)
 
-The routed top level of release 1.2.1, from its release build (run record
-`runs/release_1_2_1.rst`).
+The routed top level of release 1.3, the IDLE_FILL ECO on release 1.2.1's
+top, from its release build (run record `runs/release_1_3.rst`).
 
 ## Targets and results
 
-Figures in this section are release 1.2.1's and come from its build (run
-record `runs/release_1_2_1.rst`): the sign-off command's reports of both
-levels, the project's layout reports on the same layouts, the testbench and
-the latency harness. Release 1.2's figures stand beside them. Figures
+Figures in this section are release 1.3's and come from its build (run
+record `runs/release_1_3.rst`, commit `310e377`): the sign-off command's
+reports of the lane and of the ECO's top, the project's layout reports on
+the same layouts, the testbench and the latency harness. Release 1.2.1's
+figures stand beside them. The lane is release 1.2.1's layout. Figures
 that rest on the SRAM macros' typical-only views are estimates. Slack is
 the worst over the three modes and the SS, TT and FF corners.
 
-| target | limit | `omx_lane` | `omx` | release 1.2 (lane / top) | state |
+| target | limit | `omx_lane` | `omx` (ECO's top) | release 1.2.1 (lane / top) | state |
 |---|---|---|---|---|---|
 | sign-off command | SIGNOFF PASS | PASS | PASS | PASS / PASS | signed off |
-| setup, every mode, with OCV | slack >= 0 | +93.8 ps | +47.4 ps | +93.8 / +55.5 ps | met |
-| hold, every mode, SS, TT and FF | slack >= 0 | +10.1 ps | +15.2 ps | +10.1 / +14.1 ps | met |
-| flat timing over top and lanes, `func` | slack >= 0 | | setup +42.9 ps, hold +11.1 ps | +48.9 / +11.1 ps | met |
+| setup, every mode, with OCV | slack >= 0 | +93.8 ps | +33.7 ps | +93.8 / +47.4 ps | met |
+| hold, every mode, SS, TT and FF | slack >= 0 | +10.1 ps | +15.2 ps | +10.1 / +15.2 ps | met |
+| flat timing over top and lanes, `func` | slack >= 0 | | setup +27.7 ps, hold +11.1 ps | +42.9 / +11.1 ps | met |
 | flat timing, `scan_capture` | slack >= 0 | | hold +35.0 ps SS, +11.1 ps FF | +35.0 / +11.1 ps | met |
-| clock gate enables, every mode | slack >= 0 | | setup +69.4 ps, hold +68.0 ps | +54.2 / +66.8 ps | met |
-| `scan_en` to every SE pin, `scan_capture` | slack >= 0 | | setup +3303.0 ps, hold +63.7 ps | +3398.3 / +30.2 ps | met |
-| capture balance, rx minus core registers | 15 / 12 / 10 ps (SS / TT / FF) | | -11.7 / -3.4 / +2.1 ps (worst lane) | +3.7 / +7.3 / +9.0 ps | met |
-| room of the lanes' capture clocks in their ranges | 2 ps (aim) | | 5.7 / 6.9 / 4.6 ps (SS / TT / FF) | 0.3 ps at FF | met |
-| scan capture simulation | every bit | 36,264 bits | 210,312 bits | the same | met |
-| core_clk skew over top and lanes | 100 ps | 20 ps | 43.0 ps | 20 / 83.3 ps | met |
-| slew on the top's core tree (flow limit) | 58.5 ps | | 57.1 ps | 97.3 ps | met |
-| core_clk insertion delay | 595 ps | 195 ps (mean) | 468.4 ps | 195 / 551.3 ps | met |
+| clock gate enables, every mode | slack >= 0 | | setup +69.4 ps, hold +68.1 ps | +69.4 / +68.0 ps | met |
+| `scan_en` to every SE pin, `scan_capture` | slack >= 0 | | setup +3298.6 ps, hold +62.8 ps | +3303.0 / +63.7 ps | met |
+| room of the lanes' capture clocks in their ranges | 2 ps | | 4.2 / 6.0 / 2.1 ps (SS / TT / FF) | 5.7 / 6.9 / 4.6 ps | met |
+| scan capture simulation | every bit | 36,264 bits | 210,504 bits | 36,264 / 210,312 | met |
+| core_clk skew over top and lanes | 100 ps | 20 ps | 43.0 ps | 20 / 43.0 ps | met |
+| slew on the top's core tree (flow limit) | 58.5 ps | | 57.1 ps | 57.1 ps | met |
+| core_clk insertion delay | 595 ps | 195 ps (mean) | 469.1 ps | 195 / 468.4 ps | met |
 | rx_clk skew, each lane | 80 ps | | 10.3 ps | 10.3 ps | met |
-| rx_clk insertion from the lane pin | 350 ps | | 215.8 to 217.5 ps | 215.8 to 217.5 ps | met |
-| Gray-bus spread, worst of 8 buses | 250 ps | | 98.4 ps | 100.4 ps | met |
-| SLVT share of cells | 32% | 0.2% | 0.7% (whole 0.4%) | 0.2 / 1.2% | met |
-| static IR drop per rail | 0.5% lane, 2.5% top | 0.150% | 1.240% | 0.150 / 0.953% | met |
-| power, workload at TT | top at most 60.0 mW (goal) | 2.406 mW | 42.790 mW (estimate) | 2.406 / 42.206 mW | met |
+| rx_clk insertion from the lane pin | 350 ps | | 215.8 to 217.6 ps | 215.8 to 217.5 ps | met |
+| Gray-bus spread, worst of 8 buses | 250 ps | | 98.5 ps | 98.4 ps | met |
+| SLVT share of cells | 32% | 0.2% | 0.8% (whole 0.5%) | 0.2 / 0.7% | met |
+| static IR drop per rail | 0.5% lane, 2.5% top | 0.150% | 1.240% | 0.150 / 1.240% | met |
+| power, workload at TT | top at most 60.0 mW (goal) | 2.406 mW | 42.864 mW (estimate) | 2.406 / 42.790 mW | met |
+| ECO cells added, removed, moved, resized | at most 300, 0, 0, 0 (goals) | | 254, 0, 0, 0 | | met |
+| ECO nets rerouted | at most 600 (goal) | | 487 | | met |
 | selection to first word | 8 cycles | | 8 cycles | 8 cycles | met, no margin |
 | occupancy update and next choice | 2 cycles | | 2 cycles | 2 cycles | met |
 | core cycles per payload block | at most 12.0 | | 12.000 | 12.000 | met |
 | data blocks in per core cycle | at least 1.98 | | 1.9868 | 1.9868 | met |
 | die area (frozen outline) | 2,742 / 48,871 um2 | 2,741.5 um2 | 48,871 um2 | the same | met |
-| placed cells, four lanes and top | about 102,000 (estimate) | 8,180 each | 27,821 (whole 60,541) | 8,180 / 32,016 | estimate corrected, see below |
+| placed cells, four lanes and top | about 102,000 (estimate) | 8,180 each | 28,075 (whole 60,795) | 8,180 / 27,821 | estimate corrected, see below |
 
+The ECO's goals are the project's own, set in its sign-off configuration
+from the planned edit before its first layout.
 The power goal is the project's own, set in the top's sign-off
 configuration for release 1.2; it is not one of the block's stated
 targets. The SRAM macros' share of release 1.2's saving, 28.7 mW, rests
@@ -72,57 +76,62 @@ size by unit (section Planned size). No logic was added to reach a size.
 
 ## Current release
 
-The current release is 1.2.1, commit `1a380bf`. It is release 1.2 with
-the core tree and the scan order rebuilt after the clock gates: each
-register-group gate is copied by location, one copy per cluster of its
-flops, sized by the tree builder and used as a leaf; every leaf and each
-SRAM pin is balanced to the mean arrival of the top's registers; and the
-top's chains enter and leave each gated group once. The RTL, the
-function, the testbench and the constraints are release 1.2's, except the
-lanes' capture ranges, which follow the top's tree. The ECO round also
-holds every pin of the top's tree within the flow's clock-path slew limit
-on the routed wires. At SS the core skew falls from 83.3 to 43.0 ps and
-the insertion from 551.3 to 468.4 ps, and the top holds 631 hold buffers
-against 4,966. Both levels give SIGNOFF
-PASS in `func`, `scan_shift` and `scan_capture` under the release bars,
-and every project report passes. Its run record is
-[runs/release_1_2_1.rst](runs/release_1_2_1.rst), and
+The current release is 1.3, commit `310e377`. It is release 1.2.1 with
+one register added, IDLE_FILL (0x0202), whose byte fills bytes 4 to 191 of
+every idle block, where release 1.2.1 sends zeros. The change is an ECO on
+release 1.2.1's routed top. The RTL, testbench, constraints and stage
+scripts of release 1.2.1 stay as they are, and make rebuilds its lane and
+top from them (the rebuilt top's final DEF equals that of the build of
+`1a380bf` to the byte). The RTL and testbench changes are patches in
+`eco/` that make applies to a copy, and the ECO is a stage on the rebuilt
+top, `flow/idle_fill_eco.tcl`, which adds 248 cells joined to existing nets
+found by query, clocks its 16 new flops from existing leaves of the core
+tree and joins them to the scan chains, with every start cell held in
+place and from repair. The ECO has its own sign-off configuration,
+`signoff/omx_eco.toml`, with the top's limits, a frozen check against
+release 1.2.1's top and its own goals. The lane and the ECO's top give
+SIGNOFF PASS in `func`, `scan_shift` and `scan_capture` under the release
+bars, and every project report passes. Its run record is
+[runs/release_1_3.rst](runs/release_1_3.rst), and
 [runs/releases.rst](runs/releases.rst) lists every release with its
-commit, its changes and its main figures.
+commit, its changes and its main figures. Release 1.2.1 (commit
+`1a380bf`) stays buildable from its commit.
 
 ## State
 
-On release 1.2.1's layouts the project's own reports pass as well: flat
+On release 1.3's layouts the project's own reports pass as well: flat
 timing with every clock gate's enable, clock and capture clock balance
 with the lanes' room in their ranges, Gray-bus spread, SLVT share, scan
-shift, scan capture, the four-state check and latency, with the die-area
-goals, the power goal and the recorded figures met. No sign-off item is
-pending (`signoff/pending` is absent). Every target is met. Of the aims of
-release 1.2.1 (core skew at most 50 ps and insertion at most 500 ps at
-SS, at most 1,500 hold buffers at the top, power at most 42.206 mW) the
-power is missed by 0.584 mW: the gate copies and the tree buffers that
-feed them toggle in every cycle (run record, section Power). The top's IR
-drop (1.240% against 0.953%) and its setup slack (+47.4 against +55.5 ps)
-are worse than release 1.2's, within their limits (run record, section
-What was not run or is worse).
+shift, scan capture, the four-state check and latency, and the ECO bench's
+deliberate bugs are each caught, with the die-area goals, the power goal,
+the ECO's goals and the recorded figures met. No sign-off item is pending
+(`signoff/pending` is absent). Every target is met. Worse than release
+1.2.1, within their limits: the top's setup slack (+33.7 against +47.4
+ps) and flat `func` setup (+27.7 against +42.9 ps), on `odu_ready` into the
+builder's new copy of the fill byte and its output word; the lanes'
+capture room at FF (2.1 against 4.6 ps, 2 ps asked), since new wires
+beside the `scan_clk` branch's head net added 1.6 fF to it; and the power, 0.073 mW more (run record, section What was not
+run or is worse). Release 1.2.1's power aim stays missed by 0.584 mW.
 
 Closed are the specification and interface, the review table with the cases
-of both reviews and those found later, the protocol models and the Python
+of every review and those found later, the protocol models and the Python
 reference model, the full RTL, the testbench (12 runs, both figures met,
 coverage 99.5% of the top's lines and 100% of the lane's, mutant bars met
 at both levels), constraints for the three modes at both levels, the flow
 from RTL to GDS at both levels with an ECO stage, the hand-off set, the
 integration notes, the project's reports, the clock gates of release
-1.2 and the core tree and scan order of release 1.2.1, whose aims are
-met but for the power, 0.584 mW over. The RTL was frozen at commit
-`f15a80a`. One change followed for the four-state reset check, in which
-the elastic buffer's handshake holds its acknowledge low in reset (`runs/handshake_reset.rst`), and the clock gates
-of release 1.2 changed it again, for power, with the function unchanged
-(reason in `runs/power_breakdown_1_1_3.rst`). The testbench of release
-1.1.3 is locked and did not change. The verification is summarized in
-[doc/verification.rst](doc/verification.rst), with every surviving mutant,
-the scan-shift assertion behind the exceptions inside one clock, and each
-project check seen to fail once.
+1.2, the core tree and scan order of release 1.2.1, and the IDLE_FILL ECO
+of release 1.3 with its bench patch (review rows E1 to E5). The RTL was
+frozen at commit `f15a80a`. One change followed for the four-state reset
+check, in which the elastic buffer's handshake holds its acknowledge low in
+reset (`runs/handshake_reset.rst`), and the clock gates of release 1.2
+changed it again, for power, with the function unchanged (reason in
+`runs/power_breakdown_1_1_3.rst`). The RTL and the testbench are locked
+since; release 1.3 changes them only by the patches in `eco/`. The
+verification is summarized in [doc/verification.rst](doc/verification.rst),
+with every surviving mutant, the scan-shift assertion behind the
+exceptions inside one clock, the checks of the bench patch and the bugs
+that they catch, and each project check seen to fail once.
 
 Known weaknesses:
 
@@ -150,17 +159,28 @@ Known weaknesses:
   `test_mode` is constant in every mode, and the sign-off's crossing check,
   which judges structure only, and the equivalence check accept it.
 - The gate copies put the gating at the leaves, so the tree down to the
-  383 register gates toggles in every cycle: the top draws 0.584 mW more
-  than in release 1.2 (42.790 against 42.206 mW), although its hold
-  buffers fell from 4,966 to 631.
-- The lanes' capture clocks keep 4.6 ps of room at FF in their ranges; a
-  change to the top's tree needs the ranges centred again
-  (`scripts/capture_ranges.py`) and the lane rebuilt.
+  383 register gates toggles in every cycle: the top draws more than in
+  release 1.2 (42.864 mW in release 1.3 against 42.206 mW), although its
+  hold buffers fell from 4,966 to 631.
+- The lanes' capture clocks keep 2.1 ps of room at FF in their ranges
+  after the ECO; any further change at the top needs the ranges centred
+  again (`scripts/capture_ranges.py`) and the lane rebuilt. The ECO's
+  wires beside the `scan_clk` branch's head net made every lane's
+  `scan_clk` pin 2.1 to 2.4 ps later at FF; keeping new wires off the
+  clock nets was not tried.
+- The ECO stage finds its nets by the structure that synthesis gave
+  release 1.2.1; another netlist makes its queries stop with an error, and
+  the sign-off equivalence check proves what it joins.
+- The IDLE_FILL write dropped while a table access is open cannot be made
+  at the ports and is not tested; the bench's own idle blocks with a fill
+  are 9, in one stretch of `line_rate_max` (*Verification*, Known
+  weaknesses).
 - The project's equivalence flow proves the lane's placed netlist only. A
   trial of it on the top's placed netlist of release 1.2, outside `make`,
   ended undecided after its 900 s budget, since the synthesis stages that
   guide it name the lane as an undefined module. The sign-off command's
-  equivalence and RTL checks pass at the top, with the gate copies.
+  equivalence and RTL checks pass at the top, with the gate copies and the
+  ECO's cells.
 - The top's mutant sample holds one survivor that the locked testbench
   cannot be given a run for (calendar position bit 4 stuck at 0).
 - The lanes' groups that load at the gearbox's block rate, at just under
