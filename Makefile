@@ -8,7 +8,6 @@ include tools/flow.mk
 
 LANE = $(BUILD)/omx_lane
 TOP = $(BUILD)/omx
-ECO = $(BUILD)/omx_eco
 STAMP = $(PYTHON) scripts/stamp.py
 
 LANE_RTL = $(addprefix rtl/,omx_lane.sv omx_lane_rx.sv omx_gearbox.sv omx_block_lock.sv \
@@ -31,9 +30,9 @@ export LANE_VIEW = omx_lane
 
 .PHONY: all synth floorplan place views pictures ci ci-flow ci-bench check-floorplan check-floorplan-top \
     equivalence signoff model clean FORCE
-.PHONY: route gds route-lane route-top route-eco
+.PHONY: route gds route-lane route-top
 .PHONY: ci-bench-top ci-bench-lane checks xcheck xcheck-netlist latency layout-reports flat-timing clock-report slvt-share scan-shift scan-capture synth-lane floorplan-lane place-lane synth-top floorplan-top place-top
-.PHONY: handoff pin-order gray-report tree-report eco-sources synth-eco ci-bench-eco scan-chains eco-mutants
+.PHONY: handoff pin-order gray-report tree-report scan-chains bench-bugs
 .DELETE_ON_ERROR:
 
 all: place
@@ -42,7 +41,7 @@ synth: synth-lane synth-top
 floorplan: floorplan-lane floorplan-top
 place: place-lane place-top
 route: route-lane route-top
-gds: $(LANE)/omx_lane.gds $(TOP)/omx.gds $(ECO)/omx.gds
+gds: $(LANE)/omx_lane.gds $(TOP)/omx.gds
 
 synth-lane: $(LANE)/synth/omx_lane.v
 floorplan-lane: $(LANE)/2_power_grid.odb
@@ -67,36 +66,6 @@ $(TOP)/synth.key: FORCE | $(LANE_VIEWS)
 $(TOP)/synth/omx.v: $(TOP)/synth.key
 	mkdir -p $(TOP)/synth $(TOP)/logs
 	$(call synthesize,omx,$(TOP)/synth,constraints/omx_func.sdc,box=omx_lane lib=$(LANE)/views/omx_lane_est_ss.lib)
-
-# Release 1.3 ECO. rtl/ and tb/ stay as release 1.2.1 has them, so the
-# patches in eco/ are applied to a copy, and the ECO's synthesis and
-# sign-off read that copy and its own design file.
-ECO_SRC = $(ECO)/src
-ECO_DESIGN = $(ECO_SRC)/design.json
-ECO_PATCHES = $(wildcard eco/rtl.patch eco/tb.patch eco/model.patch)
-ECO_SOURCES = $(filter-out %/__pycache__,$(wildcard rtl/*.sv tb/* $(if $(filter eco/model.patch,$(ECO_PATCHES)),model/*)))
-
-eco-sources: $(ECO_DESIGN)
-synth-eco: $(ECO)/synth/omx.v
-
-$(ECO)/src.key: FORCE
-	@$(STAMP) $@ $(ECO_SOURCES) $(ECO_PATCHES) design.json scripts/eco_design.py
-$(ECO_DESIGN): $(ECO)/src.key
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp --parents $(ECO_SOURCES) $(ECO_SRC)
-	for patch in $(ECO_PATCHES); do \
-	    patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
-	done
-	$(PYTHON) scripts/eco_design.py design.json $(ECO_SRC) $@
-
-# the patched RTL, with the frozen settings and the lane boxed as for the top
-$(ECO)/synth.key: FORCE | $(LANE_VIEWS) $(ECO_DESIGN)
-	@$(STAMP) $@ $(ECO_SRC)/rtl/*.sv $(TOP_SDC) tools/synth.tcl tools/flow.mk $(LANE_VIEWS)
-$(ECO)/synth/omx.v: $(ECO)/synth.key
-	mkdir -p $(ECO)/synth
-	$(call synthesize,omx,$(ECO)/synth,constraints/omx_func.sdc,box=omx_lane lib=$(LANE)/views/omx_lane_est_ss.lib \
-	    rtl=$(ECO_SRC)/rtl)
 
 # Layout stages, each from the database of the one before. A stage's key
 # holds the content of its inputs, so a stage is redone only when they change.
@@ -141,37 +110,13 @@ $(eval $(call stage,omx,10_eco,eco,$(TOP)/9_route.odb,$(TOP_SDC) $(TOP_CAPTURE_S
     flow/scan_clock_branch.tcl constraints/omx_scan_enable_budget.tcl))
 $(eval $(call stage,omx,11_final,finish,$(TOP)/10_eco.odb,$(TOP_SDC) $(TOP_CAPTURE_SDC) $(LANE_ROUTED_VIEWS)))
 
-# The release 1.3 ECO on the frozen top's final layout, its fill and
-# parasitics, and its GDS. Its folder holds the same file names as the top's,
-# so that the reports and the hand-off read either.
-ECO_LAYOUT = LEVEL=omx LEVEL_DIR=$(ECO) $(LAYOUT)
-$(ECO)/10_eco.key: FORCE | $(TOP)/11_final.odb
-	@$(STAMP) $@ $(TOP)/11_final.odb $(TOP)/omx.spef flow/idle_fill_eco.tcl flow/idle_fill_settings.tcl \
-	    flow/omx_settings.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_CAPTURE_SDC) $(LANE_ROUTED_VIEWS)
-$(ECO)/10_eco.odb: $(ECO)/10_eco.key
-	mkdir -p $(ECO)/logs $(ECO)/reports
-	ECO_START=$(TOP)/11_final.odb ECO_START_SPEF=$(TOP)/omx.spef $(ECO_LAYOUT) flow/idle_fill_eco.tcl \
-	    > $(ECO)/logs/idle_fill_eco.log 2>&1 || { tail -20 $(ECO)/logs/idle_fill_eco.log; exit 1; }
-$(ECO)/11_final.key: FORCE | $(ECO)/10_eco.odb
-	@$(STAMP) $@ $(ECO)/10_eco.odb flow/finish.tcl flow/omx_settings.tcl $(FLOW_COMMON) $(TOP_SDC) \
-	    $(TOP_CAPTURE_SDC) $(LANE_ROUTED_VIEWS)
-$(ECO)/11_final.odb: $(ECO)/11_final.key
-	$(ECO_LAYOUT) flow/finish.tcl > $(ECO)/logs/finish.log 2>&1 || { tail -20 $(ECO)/logs/finish.log; exit 1; }
-route-eco: $(ECO)/11_final.odb
-
-# Release 1.3 signs off the ECO's top, so make signoff, the project's
-# reports and the hand-off read its folder and its patched RTL. Release
-# 1.2.1's top keeps signoff/omx.toml for a run by hand, and its reports run
-# with FINAL_TOP=$(TOP) FINAL_RTL=rtl.
-FINAL_TOP = $(ECO)
-FINAL_RTL = $(ECO_SRC)/rtl
+# the project's reports read the final top and its RTL
+FINAL_TOP = $(TOP)
+FINAL_RTL = rtl
 FINAL_NAME = $(notdir $(FINAL_TOP))
 FINAL_LAYOUT = LEVEL=omx LEVEL_DIR=$(FINAL_TOP) $(LAYOUT)
 
-# The ECO's chains, traced through its netlist against the top's stitch
-# report; the top's own report comes with its scan stitch.
-$(ECO)/reports/scan_chains.txt: $(ECO)/11_final.odb scripts/scan_chains.py scripts/scan_bench.py
-	$(PYTHON) scripts/scan_chains.py $(ECO)/11_final.v --start $(TOP)/reports/scan_chains.txt --out $@
+# the top's chains, from its scan stitch
 $(TOP)/reports/scan_chains.txt: $(TOP)/5_scan_stitch.odb
 scan-chains: $(FINAL_TOP)/reports/scan_chains.txt
 	@grep -E "^# |^[0-9]+ scan_in" $<
@@ -221,11 +166,6 @@ $(TOP)/omx.gds: $(TOP)/11_final.odb $(LANE)/omx_lane.gds scripts/merge_gds.py
 	    --lef $(KIT_LEF) $(SRAM_LEF) $(LANE)/views/omx_lane.lef --gds $(LANE)/omx_lane.gds $(KIT_GDS) \
 	    --empty '^fake' > $(TOP)/logs/gds.log 2>&1 || { tail -5 $(TOP)/logs/gds.log; exit 1; }
 
-$(ECO)/omx.gds: $(ECO)/11_final.odb $(LANE)/omx_lane.gds scripts/merge_gds.py
-	$(PYTHON) scripts/merge_gds.py $@ $(ECO)/11_final.def $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --lef $(KIT_LEF) $(SRAM_LEF) $(LANE)/views/omx_lane.lef --gds $(LANE)/omx_lane.gds $(KIT_GDS) \
-	    --empty '^fake' > $(ECO)/logs/gds.log 2>&1 || { tail -5 $(ECO)/logs/gds.log; exit 1; }
-
 # constraints, supplies and macros of the placed lane
 $(BUILD)/%/checks.pass: $(BUILD)/%/5_scan_stitch.odb flow/checks.tcl
 	$(call lay_out,$*,checks)
@@ -233,7 +173,7 @@ $(BUILD)/%/checks.pass: $(BUILD)/%/5_scan_stitch.odb flow/checks.tcl
 	touch $@
 
 pictures: $(LANE)/images/placement.png $(TOP)/images/placement.png $(LANE)/images/final.png $(TOP)/images/final.png \
-    $(TOP)/images/congestion.png $(ECO)/images/final.png $(ECO)/images/eco_cells.png
+    $(TOP)/images/congestion.png
 $(TOP)/images/congestion.png: $(TOP)/8_global_route.odb scripts/congestion_map.py
 	mkdir -p $(TOP)/images
 	$(PYTHON) scripts/congestion_map.py $(TOP)/8_global_route.def $(TOP)/reports/route.guide \
@@ -246,20 +186,6 @@ $(BUILD)/%/images/final.png: $(BUILD)/%/11_final.odb flow/picture.tcl
 	mkdir -p $(@D)
 	LEVEL=$* LEVEL_DIR=$(BUILD)/$* LAYOUT=$(BUILD)/$*/11_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$*/logs/picture_final.log 2>&1
-
-# The ECO's final layout, and its new cells marked: the edit's cells and
-# flops by name, with the signal wires left out so that the marks show.
-# Marks need the viewer, which runs offscreen.
-ECO_CELLS = idle_fill* u_config.idle_fill* u_builder.fill_copy*
-$(ECO)/images/final.png: $(ECO)/11_final.odb flow/picture.tcl
-	mkdir -p $(@D)
-	LEVEL=omx LEVEL_DIR=$(ECO) LAYOUT=$(ECO)/11_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO)/logs/picture_final.log 2>&1
-$(ECO)/images/eco_cells.png: $(ECO)/11_final.odb flow/picture.tcl
-	mkdir -p $(@D)
-	LEVEL=omx LEVEL_DIR=$(ECO) LAYOUT=$(ECO)/11_final.def IMAGE=$@ MARK="$(ECO_CELLS)" QT_QPA_PLATFORM=offscreen \
-	    openroad -gui -no_init -no_splash -exit flow/picture.tcl > $(ECO)/logs/picture_eco_cells.log 2>&1 \
-	    || { tail -5 $(ECO)/logs/picture_eco_cells.log; exit 1; }
 
 # floorplan and scan targets
 check-floorplan: $(LANE)/6_place.odb
@@ -275,9 +201,8 @@ $(LANE)/equivalence.pass: $(LANE)/6_place.odb
 # continuous integration
 SIGNOFF_LANE ?= signoff/omx_lane.toml
 SIGNOFF_TOP ?= signoff/omx.toml
-SIGNOFF_ECO ?= signoff/omx_eco.toml
 
-ci: ci-bench ci-bench-eco ci-flow checks
+ci: ci-bench ci-flow checks
 
 # the two levels' function checks run side by side under make -j
 ci-bench: ci-bench-top ci-bench-lane
@@ -286,36 +211,32 @@ ci-bench-top:
 ci-bench-lane:
 	signoff run $(SIGNOFF_LANE) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j 5 --out $(BUILD)/signoff/ci_omx_lane
 
-# the release 1.3 ECO's patched testbench on its patched RTL
-ci-bench-eco: $(ECO_DESIGN)
-	signoff run $(SIGNOFF_ECO) -D build=$(BUILD) --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_omx_eco
-
-# Each deliberate bug in eco/mutants/, applied to the patched copy, must
-# fail the ECO's testbench.
-ECO_MUTANTS = $(wildcard eco/mutants/*.patch)
-eco-mutants: $(ECO_DESIGN)
-	@status=0; for patch in $(ECO_MUTANTS); do \
-	    name=$$(basename $$patch .patch); copy=$(BUILD)/eco_mutants/$$name/omx_eco/src; \
-	    rm -rf $$copy; mkdir -p $$copy; cp -r $(ECO_SRC)/. $$copy/; \
+# Each deliberate bug in tests/bugs/, applied to a copy of rtl/ and
+# tb/, must fail the testbench.
+BENCH_BUGS = $(wildcard tests/bugs/*.patch)
+bench-bugs:
+	@status=0; for patch in $(BENCH_BUGS); do \
+	    name=$$(basename $$patch .patch); copy=$(BUILD)/bugs/$$name/src; \
+	    rm -rf $$copy; mkdir -p $$copy; cp --parents rtl/*.sv tb/*.sv $$copy/; \
 	    patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $$copy < $$patch || exit 1; \
-	    $(PYTHON) scripts/eco_design.py design.json $$copy $$copy/design.json || exit 1; \
-	    log=$(BUILD)/eco_mutants/$$name.log; \
-	    signoff run $(SIGNOFF_ECO) -D build=$(BUILD)/eco_mutants/$$name --only design,bench -j 4 \
-	        --out $(BUILD)/signoff/eco_mutant_$$name > $$log 2>&1; \
+	    $(PYTHON) scripts/copy_design.py design.json $$copy $$copy/design.json || exit 1; \
+	    log=$(BUILD)/bugs/$$name.log; \
+	    signoff run $(SIGNOFF_TOP) -D build=$(BUILD)/bugs/$$name -D design=$$copy/design.json --only design,bench -j 4 \
+	        --out $(BUILD)/signoff/bug_$$name > $$log 2>&1; \
 	    if grep -q "^PASS  design" $$log && grep -q "^FAIL  bench" $$log; then \
-	        echo "eco mutant $$name: caught, $$(grep -c "run/test=.*BENCH FAIL\|run/test=.*ERROR" $$log) failing lines"; \
+	        echo "bug $$name: caught, $$(grep -c "run/test=.*BENCH FAIL\|run/test=.*ERROR" $$log) failing lines"; \
 	    else \
-	        echo "eco mutant $$name: NOT caught, see $$log"; status=1; \
+	        echo "bug $$name: NOT caught, see $$log"; status=1; \
 	    fi; \
 	done; exit $$status
 
 # four-state reset check, latency and eligibility loop, on the signed top's RTL
 checks: xcheck latency
-xcheck: $(ECO_DESIGN)
+xcheck:
 	tools/sim_checks.sh xcheck $(BUILD)/checks/xcheck $(FINAL_RTL)
 xcheck-netlist: $(LANE)/11_final.odb $(FINAL_TOP)/11_final.odb
 	tools/sim_checks.sh xcheck-netlist $(BUILD)/checks/xcheck_netlist $(FINAL_TOP)/11_final.v $(LANE)/11_final.v
-latency: $(ECO_DESIGN)
+latency:
 	tools/sim_checks.sh latency $(BUILD)/checks/latency $(FINAL_RTL)
 
 ci-flow: $(LANE)/checks.pass $(LANE)/equivalence.pass $(LANE)/6_place.odb $(LANE_VIEWS) $(TOP)/synth/omx.v
@@ -324,15 +245,14 @@ ci-flow: $(LANE)/checks.pass $(LANE)/equivalence.pass $(LANE)/6_place.odb $(LANE
 	signoff run $(SIGNOFF_TOP) -D build=$(BUILD) --early $(TOP)/synth/omx.v
 
 # The lane is signed off first, since the top's sign-off reads its report.
-# The signed top is the ECO's, whose configuration is named for its folder.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures; --release applies the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_FINAL = signoff/$(FINAL_NAME).toml
-signoff: $(LANE)/omx_lane.gds $(TOP)/omx.gds $(ECO)/omx.gds $(ECO)/synth/omx.v $(ECO_DESIGN)
+signoff: $(LANE)/omx_lane.gds $(TOP)/omx.gds
 	signoff run $(SIGNOFF_LANE) -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/omx_lane $(SIGNOFF_FLAGS)
 	signoff run $(SIGNOFF_FINAL) -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/$(FINAL_NAME) $(SIGNOFF_FLAGS)
-	$(MAKE) -k layout-reports tree-report xcheck-netlist checks eco-mutants
+	$(MAKE) -k layout-reports tree-report xcheck-netlist checks bench-bugs
 
 # the project's own checks on the final layouts of the lane and the signed top
 FINAL_LAYOUTS = $(LANE)/11_final.odb $(FINAL_TOP)/11_final.odb
@@ -385,15 +305,11 @@ $(GRAY_REPORT): $(FINAL_LAYOUTS) flow/report_gray.tcl flow/report_load.tcl $(TOP
 	cat $(FINAL_TOP)/reports/gray_spread_SS.txt > $@ && grep -v "^#" $(FINAL_TOP)/reports/gray_spread_FF.txt >> $@ || status=1; \
 	exit $$status
 
-# placed pins of both levels against their pin order files; the ECO keeps
-# the top's
+# placed pins of both levels against their pin order files
 PIN_TABLES = $(LANE)/reports/pin_order.txt $(FINAL_TOP)/reports/pin_order.txt
 pin-order: $(PIN_TABLES)
 $(BUILD)/%/reports/pin_order.txt: $(BUILD)/%/11_final.odb flow/%.pins scripts/pin_order.py scripts/check_floorplan.py
 	$(PYTHON) scripts/pin_order.py $(BUILD)/$*/11_final.def flow/$*.pins $@
-$(ECO)/reports/pin_order.txt: $(ECO)/11_final.odb flow/omx.pins scripts/pin_order.py scripts/check_floorplan.py
-	$(PYTHON) scripts/pin_order.py $(ECO)/11_final.def flow/omx.pins $@
-
 slvt-share: $(FINAL_LAYOUTS)
 	$(PYTHON) scripts/slvt_share.py $(BUILD) --top $(FINAL_TOP)
 
@@ -404,7 +320,7 @@ scan-shift: $(FINAL_LAYOUTS) $(FINAL_TOP)/reports/scan_chains.txt
 	exit $$status
 
 # one capture edge between a random load and the unload, against the RTL
-scan-capture: $(FINAL_LAYOUTS) $(FINAL_TOP)/reports/scan_chains.txt $(ECO_DESIGN)
+scan-capture: $(FINAL_LAYOUTS) $(FINAL_TOP)/reports/scan_chains.txt
 	@status=0; \
 	tools/scan_capture.sh omx_lane $(BUILD) $(BUILD)/checks/capture_omx_lane || status=1; \
 	tools/scan_capture.sh --top $(FINAL_TOP) --rtl $(FINAL_RTL) omx $(BUILD) $(BUILD)/checks/capture_$(FINAL_NAME) \
@@ -456,6 +372,6 @@ model:
 	$(MAKE) -C model
 
 clean:
-	rm -rf $(LANE) $(TOP) $(ECO)
+	rm -rf $(LANE) $(TOP)
 
 FORCE:

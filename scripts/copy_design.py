@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""Write the design file of an ECO, which reads the RTL and the testbench
-from the patched copy of rtl/ and tb/.
+"""Write the design file of a copy of rtl/ and tb/, such as one with a
+deliberate bug, which reads the RTL and the testbench from that copy.
 
-usage: eco_design.py DESIGN_JSON COPY_DIR OUT_JSON
+usage: copy_design.py DESIGN_JSON COPY_DIR OUT_JSON
 
 Every other entry, the bench's data and the specification among them, stays
-as the frozen design file has it.
+as the design file has it.
 """
 import json
 import pathlib
@@ -32,11 +32,11 @@ def main(argv):
     named = design["files"] + design["bench"]["files"]
     missing = [path for path in named if not pathlib.Path(path).is_file()]
     if missing:
-        sys.exit(f"eco_design: the patched copy lacks {', '.join(missing)}")
+        sys.exit(f"copy_design: the copy lacks {', '.join(missing)}")
     added = sorted(str(path) for folder in COPIED for path in pathlib.Path(copy, folder).rglob("*.sv")
                    if str(path) not in named)
     if added:
-        sys.exit(f"eco_design: {', '.join(added)} are not in {design_path}; a patch that adds a file "
+        sys.exit(f"copy_design: {', '.join(added)} are not in {design_path}; a patch that adds a file "
                  "needs its place in the file list")
 
     pathlib.Path(out).write_text(json.dumps(design, indent=2) + "\n")
