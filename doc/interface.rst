@@ -166,6 +166,25 @@ then byte 1, most significant bit first. Bytes 4 to 191 are the payload.
 Frames of another type pass the CRC check, count for delineation, and are
 dropped. Idle frames are dropped in the same way.
 
+Payload scrambling
+------------------
+
+The payload of every frame, of every type, is scrambled by the
+self-synchronizing scrambler x^43 + 1 before it is striped onto the lanes,
+bit-serially in stream order (byte 4 of a frame first, and bit 0 of each
+byte first), so ``s[i] = p[i] ^ s[i-43]``. Here i counts the payload bits
+of consecutive frames, and the header bytes are sent unscrambled and do not
+advance the scrambler. The receiver computes ``p[i] = s[i] ^ s[i-43]`` from
+the last 43 payload bits that it received. The scrambler runs on from frame
+to frame and is never reset, so its start value is free. A payload byte
+elsewhere in this document, in a command, a client block or a test case, is
+the byte before scrambling.
+
+The scrambler keeps a client's payload from repeating a good header every
+192 bytes, which would capture the delineation after a loss of alignment.
+The block delineates on the unscrambled headers and descrambles each frame
+that it passes.
+
 Output
 ======
 
@@ -199,7 +218,7 @@ byte   content
 ======================  ==================================================================
 block                   bytes 4 to 191
 ======================  ==================================================================
-client                  bytes 4 to 191 of the client's frame, unchanged
+client                  bytes 4 to 191 of the client's frame, unchanged (descrambled)
 configuration response  bytes 4 to 12 as in the section on responses, the rest zero
 idle                    bits 7:0 of IDLE_FILL in every byte (zero up to release 1.2.1)
 ======================  ==================================================================

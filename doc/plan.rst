@@ -299,6 +299,21 @@ a row return to hunt. The third one is counted too. When presync fails or
 sync is lost, the hunt restarts on the word that failed, so its other offsets
 can still match.
 
+The output word is descrambled on its way to the output register
+(*Interface of omx*, section Payload scrambling). ``scramble_history`` holds
+bits 127:85 of the aligned word before, the last 43 payload bits received,
+and loads with every accepted word in every state. Each payload bit of the
+word is XORed with the payload bit 43 before it, taken from the same word or
+from the history. In a header word the four header bytes pass unchanged and
+the history follows them, since the header does not advance the scrambler.
+The first frame passed after a hunt is the third at its offset, so its
+history comes from its predecessor at the same offset.
+
+Headers are sent unscrambled and payloads scrambled, so the hunt finds the
+real boundary. A payload byte pattern that forms a good header at one offset
+in every frame, or a fill of one of the two CRC's fixed byte pairs (0x5F
+0xEA and 0xAF 0xF5), no longer survives onto the link.
+
 A frame is passed on when its own header is good and the delineator is in
 sync after checking it. Client and configuration frames are passed, and idle
 frames and frames of an unknown type are dropped after the check. The output
@@ -597,7 +612,8 @@ Domains
 through two flop stages, the second with one flop for each unit and each
 lane, so every destination is two stages after the synchronizer. Each lane
 registers its ``core_reset`` pin once more. ``rx_rst_nN`` is synchronized in
-its lane and registered once. In both test modes the synchronizers are
+its lane and registered once, and the synchronizer output and its register
+both reset the receive path (section Reset lengths). In both test modes the synchronizers are
 bypassed by ``test_mode``, so each pin feeds one scan flop of its domain
 (``core_reset_trunk`` at the top, ``rx_reset`` in each lane). In
 ``scan_capture`` the tester holds every reset pin inactive, so those flops
@@ -641,7 +657,20 @@ synchronizer bit that resolves one cycle late adds a cycle on each side,
 which gives the three cycles of each clock. Every other flop that a reset
 clears is reset synchronously in one cycle. The pin synchronizer asserts at
 once and releases on the second rising edge, so a local reset lasts at least
-as long as the pulse at the pin. The handshake itself then needs both clocks
+as long as the pulse at the pin.
+
+In each lane the receive path is reset by the synchronizer output or by
+``rx_reset``, its register. The synchronizer output is already asserted at
+the first rx edge, also when ``rx_clk`` starts under a held reset, so every
+receive flop takes its reset value on that edge, and ``rx_reset`` keeps the
+reset one cycle after the synchronizer releases. A lane whose clock starts
+late therefore shows at the ports what a lane with a running clock shows,
+and its status toggles change at most once, from their power-up value to
+zero. At the top the core flops follow the core reset two stages after the
+synchronizer, so a core clock that starts under a held reset moves them from
+their power-up values until the reset reaches them, as at any power-up. No
+port shows this, since the output and every lane's core side stay in reset
+for the whole pulse. The handshake itself then needs both clocks
 of the lane to run for about four cycles of each (request, acknowledge and
 release through two-flop synchronizers).
 
