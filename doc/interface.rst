@@ -237,6 +237,12 @@ builder). So the output can carry more idle
 blocks than the calendar asks for, never fewer, and each client's blocks
 keep the order and the justification counts of the positions.
 
+While the lanes are aligned, a client frame can be chosen for a block
+position at most 30 core cycles after its last block has arrived on all four
+lanes, that is after the ``rx_clk`` edge that samples the last bit of the
+frame's last block on the latest lane. The bound holds when no earlier frame
+of the client is queued, and a frame behind others is chosen after them.
+
 Configuration
 =============
 
@@ -259,7 +265,11 @@ A command is executed once its frame has been received whole with a good
 header while the delineator is in sync. A frame cut by a loss of alignment
 is never executed. A write has no response. A write to a read-only or unknown
 address is ignored and not counted. Commands are executed in the order of
-their frames.
+their frames. While the lanes are aligned, a command is executed at most 21
+core cycles after the last block of its frame has arrived on all four lanes,
+counted as in section Payload block. A write to WEIGHT, CAL, SLOT_CAP or
+CAL_LENGTH then takes effect within four more cycles, at the end of its
+table access (*Zokor-OMX specification*, section Configuration unit).
 
 Responses
 ---------
@@ -319,14 +329,18 @@ A client with weight 0 is disabled. Its frames are dropped at their first
 word and counted in DROP_OFF, also when no slot is free, and frames already
 queued are removed in the background, without being sent or counted, and
 their slots freed. A frame whose first word was taken before the weight was
-set to 0 is still linked, counted in FRAMES_IN and then removed.
+set to 0 is still linked, counted in FRAMES_IN and then removed. Frames not
+yet removed when the weight is set above 0 again stay queued and are sent,
+so how many are removed by then is free at the ports.
 
 A weight above 0 is the credit that the client receives at each new round of
 the weighted-fair choice (*Zokor-OMX specification*, section Calendar and
 weighted-fair choice). A write enables or disables the client at once, and the
 client's remaining credit is kept until the next round begins, which gives it
-the new weight. A client chosen in the cycle in which its weight goes to 0 is
-still sent. A read returns the weight.
+the new weight. Seen at the ports, a frame of the client that directly
+follows the configuration frame follows either the old or the new weight,
+and every later frame follows the new one. A client chosen in the cycle in
+which its weight goes to 0 is still sent. A read returns the weight.
 
 CAL
 ---
@@ -353,7 +367,8 @@ SLOT_CAP and CAL_LENGTH
 -----------------------
 
 A write of 0 is taken as 1, and a value above the range as its top (128 for
-SLOT_CAP, 256 for CAL_LENGTH). A read returns the value taken.
+SLOT_CAP, 256 for CAL_LENGTH). The whole 32-bit value is compared, so 0x100
+written to SLOT_CAP is taken as 128. A read returns the value taken.
 
 SLOT_CAP is checked when a frame's last word is stored. The frame is dropped
 and counted in DROP_FULL when its client already has SLOT_CAP frames queued.

@@ -460,7 +460,7 @@ client's credit is set to its weight, and the choice is made with the new
 credits. A chosen client's credit falls by one. A new round starts only at
 an OPEN position, so a calendar without OPEN entries carries only idle blocks
 once the preferred clients have used their credit. After the initialization
-sweep, all weights and credits are 1.
+sweep, all weights and credits are 1, and rule 2 searches from client 0.
 
 The interleaver holds the current and the next calendar entry in flops, read
 ahead from ``u_calendar``. After reset both held entries are OPEN and valid,
@@ -2009,6 +2009,34 @@ domain and chain 1 in the core domain. ``dsk_status`` holds the bits of the
 LANE register (*Interface of omx*, section LANE), with bits 2:0 through
 synchronizers, bit 3 the overflow flag, cleared by a flush or the core-side
 hold, bit 4 the core-side hold, and bits 7:5 the FIFO level flags.
+
+The core-side ports follow the rules below, in core cycles, with each input
+sampled at the end of its cycle.
+
+================  ==========================================================================
+port              rule
+================  ==========================================================================
+``dsk_data``      the head block as ``block_data`` holds it: sync header in bits 1:0 as on
+                  the line, payload in bits 65:2 with its first received bit in bit 2, data
+                  descrambled and markers raw
+``dsk_valid``     a block is at the head, and ``dsk_marker`` says whether it is a marker
+``core_reset``    active high and synchronous, registered once in the lane. A reset in
+                  cycle t raises ``dsk_status[4]`` in cycle t+2, which empties the FIFO, so
+                  ``dsk_valid`` is low from cycle t+3
+``dsk_pop``       registered once. A pop in cycle t removes the head at the end of cycle
+                  t+1, and ``dsk_valid``, ``dsk_data`` and ``dsk_status[7:5]`` show the
+                  next block in cycle t+2. Pops may come in consecutive cycles, each
+                  removing one block, and a pop with no block at the head is ignored
+``dsk_flush``     a level, registered once. While it is high in cycle t, the FIFO is
+                  emptied and the overflow flag cleared at the end of cycle t+1, and
+                  ``dsk_valid`` and ``dsk_status[7:5]`` are low from cycle t+2. Blocks
+                  that arrive meanwhile are dropped, and after the flush falls every block
+                  ahead of the first marker is dropped too, so the first head is a marker
+================  ==========================================================================
+
+A block that the elastic buffer's read side takes in cycle t is at the head in
+cycle t+1 if the FIFO was empty, and is counted in ``dsk_status[7:5]`` from
+cycle t+1 otherwise. The read side stalls while the FIFO is full.
 
 Top
 ---
