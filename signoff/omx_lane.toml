@@ -172,7 +172,7 @@ reason = "lock state and lane number, levels that change only on lock and loss o
 [[crossing]]
 scheme = "synchroniser"
 from = ["bip_toggle", "u_elastic_buffer.overflow_toggle"]
-reason = "event toggles, at most one change per marker period, compared with their last value in the core domain"
+reason = "event toggles that change at most every second rx cycle, so each level lasts at least 2.408 ns, longer than two core cycles (1.882 ns), and every change passes the two stages; the core side compares each with its last value and keeps a sticky overflow flag or counts the BIP change"
 
 [[crossing]]
 scheme = "qualified"

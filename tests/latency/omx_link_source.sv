@@ -17,6 +17,7 @@ module omx_link_source (
 
   logic [63:0]   lane_payload [4][$];
   logic [57:0]   scrambler [4];
+  logic [42:0]   payload_scrambler;
   logic [7:0]    bip_sum [4];
   int            marker_count [4];
   logic [127:0]  tx_bits [4];
@@ -40,6 +41,18 @@ module omx_link_source (
       tx_count[lane] = int'(random32() % 32);
       tx_bits[lane] = {96'd0, random32()} & ((128'd1 << tx_count[lane]) - 1);
     end
+    payload_scrambler = {random32(), random32()};
+  endfunction
+
+  // payload scrambler x^43 + 1 over bytes 4 to 191, headers left out
+  function automatic logic [1535:0] scramble_payload(input logic [1535:0] frame);
+    logic [1535:0] scrambled;
+    scrambled = frame;
+    for (int i = 32; i < 1536; i++) begin
+      scrambled[i] = frame[i] ^ payload_scrambler[42];
+      payload_scrambler = {payload_scrambler[41:0], scrambled[i]};
+    end
+    return scrambled;
   endfunction
 
   // a frame of the stream is cut into 24 blocks, block 4n+j on logical lane j
@@ -52,6 +65,7 @@ module omx_link_source (
       frame = client_frame(0, idle_frames_sent, 7, TYPE_IDLE);
       idle_frames_sent++;
     end
+    frame = scramble_payload(frame);
     for (int block = 0; block < 24; block++) begin
       lane_payload[block % 4].push_back(frame[64 * block +: 64]);
     end
