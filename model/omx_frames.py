@@ -97,6 +97,59 @@ def response_block(command_bytes, read_data, status):
     return payload_block(TRIBUTARY_RESPONSE, 0, body + bytes(FRAME_BYTES - 4 - len(body)))
 
 
+PAYLOAD_BITS = (FRAME_BYTES - 4) * 8
+SCRAMBLE_DELAY = 43
+SCRAMBLE_MASK = (1 << SCRAMBLE_DELAY) - 1
+PAYLOAD_MASK = (1 << PAYLOAD_BITS) - 1
+
+
+class PayloadScrambler:
+    """Self-synchronizing x^43 + 1 over bytes 4 to 191 of each frame, bit 0
+    of byte 4 first. Bit 0 of the history is the oldest of the last 43
+    scrambled payload bits."""
+
+    def __init__(self, history=0):
+        self.history = history & SCRAMBLE_MASK
+
+    def scramble(self, frame):
+        payload = int.from_bytes(frame[4:FRAME_BYTES], "little")
+        history = self.history
+        out = 0
+        for shift in range(0, PAYLOAD_BITS, SCRAMBLE_DELAY):
+            width = min(SCRAMBLE_DELAY, PAYLOAD_BITS - shift)
+            chunk = ((payload >> shift) ^ history) & ((1 << width) - 1)
+            out |= chunk << shift
+            history = (history >> width) | (chunk << (SCRAMBLE_DELAY - width))
+        self.history = history
+        return bytes(frame[0:4]) + out.to_bytes(FRAME_BYTES - 4, "little")
+
+
+class PayloadDescrambler:
+    def __init__(self, history=0):
+        self.history = history & SCRAMBLE_MASK
+
+    def descramble(self, frame):
+        received = int.from_bytes(frame[4:FRAME_BYTES], "little")
+        key = (self.history | received << SCRAMBLE_DELAY) & PAYLOAD_MASK
+        self.history = received >> (PAYLOAD_BITS - SCRAMBLE_DELAY)
+        return bytes(frame[0:4]) + (received ^ key).to_bytes(FRAME_BYTES - 4, "little")
+
+
+def payload_history(preceding):
+    """The last 43 bits of the 6 bytes ahead of a frame header, which end the
+    previous frame's payload."""
+    return int.from_bytes(bytes(preceding[-6:]), "little") >> 5
+
+
+def scramble_stream(data, history=0):
+    """Scramble the payload of every frame in a stream of whole frames."""
+    if len(data) % FRAME_BYTES:
+        raise ValueError("stream must hold whole frames")
+    scrambler = PayloadScrambler(history)
+    return b"".join(scrambler.scramble(data[index:index + FRAME_BYTES])
+                    for index in range(0, len(data), FRAME_BYTES))
+
+
 def block_hex(block):
     """384 hex digits, byte 191 first, so that $readmemh puts byte 0 in bits 7:0."""
     return bytes(reversed(block)).hex()

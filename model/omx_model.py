@@ -36,7 +36,8 @@ COUNTERS = {
 
 
 class Delineator:
-    """Finds 192-byte frames in the merged byte stream by their header CRC."""
+    """Finds 192-byte frames in the merged byte stream by their header CRC
+    and descrambles the payload of each frame that it passes."""
 
     def __init__(self):
         self.data = bytearray()
@@ -87,7 +88,8 @@ class Delineator:
                     self._to_hunt(self.position)
                     continue
             if self.state == SYNC and good and frame[1] in (frames.TYPE_CLIENT, frames.TYPE_CONFIG):
-                passed.append(frame)
+                history = frames.payload_history(self.data[start - 6:start])
+                passed.append(frames.PayloadDescrambler(history).descramble(frame))
             self.position += frames.FRAME_BYTES
         self._trim()
         return passed, crc_errors
@@ -109,8 +111,9 @@ class Delineator:
         self.bad = 0
 
     def _trim(self):
+        # keep the bytes ahead of the next header, which seed its descrambler
         oldest = self.scan if self.state == HUNT else self.position
-        drop = oldest - self.base
+        drop = oldest - self.base - 8
         if drop > 4096:
             del self.data[:drop]
             self.base += drop

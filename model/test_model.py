@@ -84,6 +84,87 @@ class MarkerTest(unittest.TestCase):
         self.assertEqual(link.marker_bip(second), expected)
 
 
+def random_frames(count, seed):
+    rng = random.Random(seed)
+    kinds = (frames.TYPE_CLIENT, frames.TYPE_CONFIG, frames.TYPE_IDLE)
+    return [frames.osu_frame(rng.getrandbits(7), rng.choice(kinds),
+                             bytes(rng.getrandbits(8) for _ in range(frames.FRAME_BYTES - 4)))
+            for _ in range(count)]
+
+
+def payload_bits(frame_list):
+    return int.from_bytes(b"".join(frame[4:] for frame in frame_list), "little")
+
+
+def split_frames(data):
+    return [data[index:index + frames.FRAME_BYTES] for index in range(0, len(data), frames.FRAME_BYTES)]
+
+
+class PayloadScramblerTest(unittest.TestCase):
+    def test_round_trip(self):
+        plain = random_frames(12, 7)
+        history = random.Random(8).getrandbits(43)
+        line = frames.scramble_stream(b"".join(plain), history)
+        self.assertNotEqual(line, b"".join(plain))
+        descrambler = frames.PayloadDescrambler(history)
+        self.assertEqual([descrambler.descramble(frame) for frame in split_frames(line)], plain)
+
+    def test_headers_unchanged_and_skipped(self):
+        plain = random_frames(6, 9)
+        line = split_frames(frames.scramble_stream(b"".join(plain), 0x123456789AB))
+        self.assertEqual([frame[0:4] for frame in line], [frame[0:4] for frame in plain])
+        renamed = [frames.header_bytes(index, frames.TYPE_IDLE) + frame[4:] for index, frame in enumerate(plain)]
+        other = split_frames(frames.scramble_stream(b"".join(renamed), 0x123456789AB))
+        self.assertEqual([frame[4:] for frame in other], [frame[4:] for frame in line])
+
+    def test_serial_definition(self):
+        plain = random_frames(3, 10)
+        history = random.Random(11).getrandbits(43)
+        line = split_frames(frames.scramble_stream(b"".join(plain), history))
+        plain_bits = payload_bits(plain)
+        sent = [(history >> k) & 1 for k in range(43)]
+        for index in range(3 * frames.PAYLOAD_BITS):
+            sent.append((plain_bits >> index & 1) ^ sent[-43])
+        expected = sum(bit << index for index, bit in enumerate(sent[43:]))
+        self.assertEqual(payload_bits(line), expected)
+
+    def test_header_pattern_in_payload_not_on_link(self):
+        offset = 4 + 100
+        pattern = frames.header_bytes(0x15, frames.TYPE_CLIENT)
+        plain = []
+        for sequence in range(64):
+            payload = bytearray(frames.client_payload(0x15, sequence))
+            payload[offset - 4:offset] = pattern
+            plain.append(frames.osu_frame(0x15, frames.TYPE_CLIENT, bytes(payload)))
+        self.assertTrue(all(frames.header_good(frame[offset:]) for frame in plain))
+        line = split_frames(frames.scramble_stream(b"".join(plain), 0x2AAAAAAAAAA))
+        self.assertEqual([frame[offset:offset + 4] == pattern for frame in line], [False] * 64)
+        self.assertFalse(any(frames.header_good(frame[offset:]) for frame in line))
+
+    def test_fixed_pair_fill_not_repeated_on_link(self):
+        for pair in ((0x5F, 0xEA), (0xAF, 0xF5)):
+            plain = [frames.osu_frame(3, frames.TYPE_CLIENT, bytes(pair) * 94) for _ in range(16)]
+            line = split_frames(frames.scramble_stream(b"".join(plain), 0))
+            for start in range(4, frames.FRAME_BYTES - 3):
+                self.assertEqual(frames.header_good(plain[0][start:]), start % 2 == 0)
+                good = [frames.header_good(frame[start:]) for frame in line]
+                runs = [all(good[index:index + 3]) for index in range(len(good) - 2)]
+                self.assertFalse(any(runs), "pair %02x %02x at offset %d" % (pair + (start,)))
+
+    def test_descrambler_resynchronizes_after_43_bits(self):
+        plain = random_frames(4, 12)
+        true_history = random.Random(13).getrandbits(43)
+        line = split_frames(frames.scramble_stream(b"".join(plain), true_history))
+        rng = random.Random(14)
+        for _ in range(8):
+            wrong_history = rng.getrandbits(43)
+            descrambler = frames.PayloadDescrambler(wrong_history)
+            result = [descrambler.descramble(frame) for frame in line]
+            error = int.from_bytes(result[0][4:], "little") ^ int.from_bytes(plain[0][4:], "little")
+            self.assertEqual(error, wrong_history ^ true_history)
+            self.assertEqual(result[1:], plain[1:])
+
+
 def random_stream(length, seed):
     rng = random.Random(seed)
     return bytes(rng.getrandbits(8) for _ in range(length))
@@ -112,8 +193,12 @@ class LinkTest(unittest.TestCase):
         self.assertEqual([receiver.bip_errors for receiver in receivers], [0, 1, 0, 0])
 
 
+TEST_SEED = 0x4C1D2E3F5A6
+
+
 def stream_of(frame_list, lead=0):
-    return bytes(lead) + b"".join(frame_list)
+    """The link stream of the frames, payloads scrambled, after lead bytes of zero."""
+    return bytes(lead) + frames.scramble_stream(b"".join(frame_list), TEST_SEED)
 
 
 def idle_frames(count):
@@ -151,6 +236,32 @@ class DelineationTest(unittest.TestCase):
         bad = [frames.corrupt_header(frame) for frame in idle_frames(3)]
         instance = run_model(bad)
         self.assertEqual(instance.registers.counters["drop_crc"], 3)
+
+    def test_hunt_after_loss_finds_real_header(self):
+        offset = 4 + 100
+        plain = idle_frames(4)
+        for sequence in range(12):
+            payload = bytearray(frames.client_payload(0x21, sequence))
+            payload[offset - 4:offset] = frames.header_bytes(0x55, frames.TYPE_CLIENT)
+            plain.append(frames.osu_frame(0x21, frames.TYPE_CLIENT, bytes(payload)))
+
+        # lose alignment inside frame 5, ahead of the header pattern
+        for scrambled in (False, True):
+            data = b"".join(plain)
+            if scrambled:
+                data = frames.scramble_stream(data, TEST_SEED)
+            delineator = model.Delineator()
+            passed = []
+            for index in range(0, len(data), frames.WORD_BYTES):
+                if index == 5 * frames.FRAME_BYTES + 64:
+                    delineator.reset()
+                    passed = []
+                passed += delineator.push(data[index:index + frames.WORD_BYTES])[0]
+            self.assertEqual(delineator.state, model.SYNC)
+            if scrambled:
+                self.assertEqual(passed, plain[8:])
+            else:
+                self.assertEqual(passed[0][0:4], frames.header_bytes(0x55, frames.TYPE_CLIENT))
 
 
 class QueueTest(unittest.TestCase):
@@ -267,14 +378,19 @@ class ConfigTest(unittest.TestCase):
         self.assertEqual(instance.registers.counters["cmd_err"], 2)
 
 
+def flip_last_bit(frame):
+    return frame[:-1] + bytes((frame[-1] ^ 0x80,))
+
+
 BROKEN = {
     "crc": (frames, "crc16", lambda data, crc=0x0000: ORIGINAL["crc16"](data, crc)),
     "scrambler": (link.Scrambler, "scramble",
                   lambda self, payload: ORIGINAL["scramble"](self, payload) ^ 1 << 63),
+    "payload": (frames.PayloadScrambler, "scramble", lambda self, frame: flip_last_bit(ORIGINAL["payload"](self, frame))),
     "marker": (link, "MARKER_BYTES", {0: (0xC1, 0x68, 0x21), 1: (0x9D, 0x71, 0x8E),
                                      2: (0x4D, 0x95, 0x7B), 3: (0x59, 0x4B, 0xE8)}),
 }
-ORIGINAL = {"crc16": frames.crc16, "scramble": link.Scrambler.scramble}
+ORIGINAL = {"crc16": frames.crc16, "scramble": link.Scrambler.scramble, "payload": frames.PayloadScrambler.scramble}
 
 
 def main():
