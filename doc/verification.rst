@@ -12,11 +12,14 @@ interface document, not from the RTL.
 Testbench runs
 ==============
 
-Every run checks each output block: the header CRC and tributary, payload
-bytes 4 to 191 against the frames sent, with no loss, duplicate or reordering
-within a client, the justification count, idle and response blocks, a word
-held unchanged while ``odu_ready`` is low, and ``odu_valid`` high from the end
-of the sweep on.
+The bench's transmitter scrambles bytes 4 to 191 of every frame it sends
+with x^43 + 1 (*Interface of omx*, section Payload scrambling), from a start
+value drawn from the seed, and every check compares the output with the
+unscrambled bytes. Every run checks each output block: the header CRC and
+tributary, payload bytes 4 to 191 against the frames sent, with no loss,
+duplicate or reordering within a client, the justification count, idle and
+response blocks, a word held unchanged while ``odu_ready`` is low, and
+``odu_valid`` high from the end of the sweep on.
 
 ===================  ==================================================================
 run                  what it adds
@@ -29,12 +32,14 @@ run                  what it adds
                      ``in_blocks_per_cycle``, then ``odu_ready`` toggling inside blocks
                      at the full input rate, with reader yields and an exact DROP_FULL,
                      then the weight bound over all 128 clients (see Weight shares)
-``reset_core``       core resets at the minimum length with swept phase, one while a
-                     word is held, a marker arriving during the sweep, from a random
-                     start state
-``reset_lane``       each lane reset alone (one while a word is held), core and lane
-                     together, 12 resets in a row swept across the handshake, from a
-                     random start state
+``reset_core``       lane 0's clock started after the sweep (see Late lane clock), core
+                     resets at the minimum length with swept phase, one while a word is
+                     held, a marker arriving during the sweep, header patterns across
+                     four core resets (see Header patterns), from a random start state
+``reset_lane``       lane 2's clock started after the sweep, each lane reset alone (one
+                     while a word is held), core and lane together, 12 resets in a row
+                     swept across the handshake, header patterns across two lane
+                     resets, from a random start state
 ``lane_errors``      lanes swapped, lane IDs, BIP errors counted exactly, wrong lane IDs,
                      invalid headers below the unlock count, a marker pattern under a
                      data header, loss and regain of marker lock
@@ -45,35 +50,83 @@ run                  what it adds
                      (one at the stop, one for each held marker after the first, one at
                      the restart), and a core reset during a stop with no count
 ``delineation``      single and double header CRC errors in sync, unknown types, three
-                     in a row back to hunt, frames at all 16 byte offsets
+                     in a row back to hunt, frames at all 16 byte offsets, header
+                     patterns across four spoiled markers
 ``buffer_full``      a 100-frame queue, the buffer past full with ``odu_ready`` toggling
                      inside blocks, SLOT_CAP 4, refill to 126 frames
 ``config``           all 128 clients, every register kind in mid-traffic with clamps,
                      unknown addresses and opcodes, closed and preferred calendar
-                     positions, weight 0 (queued frames removed, new ones dropped), the
-                     response queue of four, then 32 calendar writes against the
-                     read-ahead (see Calendar writes)
+                     positions, closed position 19 in a calendar of 24, weight 0
+                     (queued frames removed, new ones dropped), the response queue of
+                     four, then 32 calendar writes against the read-ahead (see
+                     Calendar writes)
 ``test_mode``        ``test_mode`` 1 with ``scan_en`` 0 on ``scan_clk``, the reset
                      synchronizers bypassed, each lane reset alone and a core reset
 ``vectors``          the three cases that the Python reference model generated in
                      ``tests/cases``, every non-idle block compared per tributary
 ===================  ==================================================================
 
-The 12 runs take about 19 s together (18.9 s in the top's sign-off run,
-against 14.9 s before the weight bound, the calendar writes and the stopped
-lane clocks were added). The sign-off
-command runs them on the RTL, on the synthesized netlists and on the final
-netlists.
+The 12 runs take about 30 s together (29.6 s of processor time in the top's
+sign-off run, against 21.6 s on the same machine before the late lane clock,
+the header patterns and the calendar of 24 were added). The sign-off command runs them on the
+RTL, on the synthesized netlists and on the final netlists. These three
+additions have so far been run on the RTL only.
+
+Late lane clock
+---------------
+
+``reset_core`` and ``reset_lane`` begin with one lane's clock held low from
+power-up, while the other lanes run and carry valid blocks and every reset
+pin is low. The core reset is released after 19.3 ns and the sweep ends.
+Between 0.3 and 6 us later the held clock starts at 830.08 MHz with its lane
+reset still low, and the reset is released 19.3 ns after the clock's first
+edge. Once the first frame has come out, every BIP_ERR must read 1 at most
+(*Interface of omx*, section Counters) and DESKEW_ERR must read 0, since the
+lane's core side is held until its clock runs. Every other check of the run
+follows.
+
+The outcome depends on the lane's power-up values, which the simulator draws
+from its seed and each flop's name. ``reset_core`` takes lane 0 with
+``+verilator+seed+10``, and ``reset_lane`` takes lane 2 with seed 1, which
+the sign-off command gives every run. At these starts the receive path, when
+reset by ``rx_reset`` alone, counts 2. The gate-level runs give their own
+seeds after these.
+
+Header patterns
+---------------
+
+From some frame on, one client sends its client frames back to back, and
+every ninth frame is a read of ALIGN. Each client frame carries a good OSU
+header at one payload offset (bytes o to o + 3, with the client ID taken
+from the sequence number, type 0x00 and the header CRC), or bytes 10 to 191
+filled with the CRC's two fixed points (0x5F 0xEA at an even sequence
+number, 0xAF 0xF5 at an odd one), which holds a good header at every second
+offset. After 600 ns of this the link loses its alignment once:
+
+=====================  ======================  ==============================================
+run                    event                   patterns
+=====================  ======================  ==============================================
+``delineation``        one bit of bytes 0 to   offsets 26, 100 and 178 and the fixed points,
+                       2 of one marker on one  each with DESKEW_ERR and that lane's BIP_ERR
+                       lane flipped            counted exactly once
+``reset_lane``         a lane reset            offset 178 and the fixed points
+``reset_core``         a core reset            offsets 26, 100 and 178 and the fixed points
+=====================  ======================  ==============================================
+
+The first frame that comes out after the event marks sync, and it must come
+out within 9, 7.5 or 3.6 us of the event. Every client frame and every read
+sent after it must come out, the frames with their bytes and tributary and
+the reads answered with 0x0000_0005. Frames and reads that were in flight at
+the event or were sent before sync may be lost. The pattern runs on for
+1.5 us after sync.
 
 Idle fill checks of release 1.3
 -------------------------------
 
-Release 1.3 adds IDLE_FILL as an ECO, so its checks are a patch
-(``eco/tb.patch``) that make applies to a copy of the testbench together
-with the RTL patch. Its opening lines list the runs that it changes. The
-locked runs keep every check, and the workload run is unchanged, so its
-power activity and the figure ``out_cycles_per_block`` (12) stay comparable,
-as does ``in_blocks_per_cycle`` (1.9868).
+Release 1.3 adds IDLE_FILL, and the testbench checks it in the runs below.
+The runs keep every check that they held before, and the workload run is
+unchanged, so its power activity and the figure ``out_cycles_per_block``
+(12) stay comparable, as does ``in_blocks_per_cycle`` (1.9868).
 
 In every run an idle block fails unless bytes 4 to 191 all equal the fill
 that the bench expects for it. The bench takes the expected fill from the
@@ -84,7 +137,7 @@ of 0x0202 must return the value written with a good status, and bits 31:8
 must read zero, since the writes carry random upper bits.
 
 ===================  ==================================================================
-run                  what the patch adds
+run                  what the fill checks add
 ===================  ==================================================================
 ``config``           reads the reset value, then runs the locked run with a fill of
                      0xA5, so that client, response and closed-calendar idle blocks are
@@ -96,19 +149,21 @@ run                  what the patch adds
                      one. Word 11 is the write held across a block start
 ``reset_core``       before each of the three mid-traffic core resets a fill of 0xA5,
                      read back; after each reset a read of 0x00 and at least one idle
-                     block, checked against zero (82 to 86 a reset)
+                     block, checked against zero (73 to 84 a reset)
 ``line_rate_max``    a closing stretch with a fill of 0x5A in which the builder sends idle
                      blocks of its own while frames are queued (9 in the run), counted
                      and required
 ===================  ==================================================================
 
-Each new check was seen to fail on a deliberate bug in ``eco/mutants/``,
-applied on top of the RTL patch (``make eco-mutants`` repeats it):
+Each fill check was seen to fail on a deliberate bug in ``tests/bugs/``.
+``make bench-bugs`` applies each patch there to a copy of ``rtl/`` and
+``tb/`` and expects the bench to fail (section Failing inputs lists the
+fourth patch):
 
 ====================  ==========================================  ==========================================
 patch                 bug                                         first line printed
 ====================  ==========================================  ==========================================
-``fill_per_word``     every word takes the register's byte, not   ``idle block byte 176 is 0xff, byte 4 is
+``fill_per_word``     every word takes the register's byte, not   ``idle block byte 160 is 0xff, byte 4 is
                       the byte held from the block's first word   0xa5`` (config), ``idle block byte 16 is
                                                                   0x5a, byte 4 is 0x00`` (line_rate_max)
 ``no_reset``          a core reset leaves IDLE_FILL as it was     ``idle block has fill 0xa5, expected
@@ -176,7 +231,9 @@ Failing inputs
 Each new check was seen to fail on a changed copy of the RTL, built outside
 the repository with the same bench. The copies with the credit and stale
 flags held first tripped the RTL's own assertions, so they were run again
-without assertions, as the mutant check runs.
+without assertions, as the mutant check runs. For the header patterns the
+copy's bench also sent the payloads unscrambled, which is the link format
+that the delineator without its descrambler expects.
 
 ================================================  =================  ================================================
 change                                            run                failed on
@@ -192,7 +249,30 @@ stale flag of client 37 held at 0                 ``line_rate_max``  client 37 a
 the hunt's first overflow always without a count  ``lane_loss``      DESKEW_ERR rose by 2, expected 3
 a lane held in reset no longer a lock fault       ``lane_loss``      DESKEW_ERR read 1 after the core reset,
                                                                      expected 0
+calendar ``next_position[4]`` stuck at 0          ``config``         0 idle blocks in 153 with position 19 closed,
+                                                                     ``closed position 19 does not give one idle
+                                                                     block in 24``
+the lane's receive path reset by ``rx_reset``     ``reset_core``     BIP_ERR[0] read 2 after lane 0's clock
+alone (``tests/bugs/late_rx_reset.patch``)                           started under its reset, 1 at most expected
+the same                                          ``reset_lane``     BIP_ERR[2] read 2 after lane 2's clock
+                                                                     started under its reset
+no payload descrambler in the delineator, and     ``delineation``    no frame within 9 us of the spoiled marker at
+payloads sent unscrambled                                            offsets 26 and 178 and with the fixed points,
+                                                                     with 0 of 643 or 644 client frames and 0 of 81
+                                                                     reads out. Offset 100 was delivered.
+the same                                          ``reset_core``     no frame within 3.6 us of the core reset at
+                                                                     offset 178 and with the fixed points, with 0 of
+                                                                     306 frames and 0 of 38 reads out. Offsets 26
+                                                                     and 100 were delivered.
+the same                                          ``reset_lane``     no frame within 7.5 us of the lane reset at
+                                                                     offset 178 and with the fixed points, with 0 of
+                                                                     538 frames and 0 of 67 reads out
 ================================================  =================  ================================================
+
+With the late_rx_reset patch, ``make bench-bugs`` sees these two runs fail
+and the other ten pass. Over seeds 1 to 24 and all four lanes, the patched
+copy counted 2 in 10 of 96 power-ups (``reset_core`` cut short after its
+reads of BIP_ERR), and the RTL never counted more than 1.
 
 Coverage and mutants
 ====================
@@ -771,3 +851,22 @@ Known weaknesses
   block as the builder's own when three frames were queued at the start of
   the block before it, which holds only while every calendar position is
   open.
+- A payload computed against the state of the link's payload scrambler can
+  still form a good header on the link, as on any link scrambled this way.
+  The bench sends no such payload.
+- A header pattern at one offset o catches a delineator that locks on it
+  only when the hunt meets the pattern before a real header, which depends
+  on where in the frame the lanes realign (about o/192 of the time). The
+  fixed points, with a good header at every second offset, are met first
+  nearly always. Without the descrambler, offset 100 in ``delineation`` and
+  offsets 26 and 100 in ``reset_core`` were still delivered.
+- The late lane clock shows the receive path reset by ``rx_reset`` alone
+  only at some power-up values, so the two runs that catch it rest on their
+  seeds and on the names of the lane's flops, from which the simulator draws
+  the start values. If a change moves the draw, ``make bench-bugs`` reports
+  the patch as not caught. Both runs start the held clock 1,453 ns after the
+  sweep, because that delay is their first draw from the bench's seed.
+- The synchronizer output in the receive path's reset also keeps the lane's
+  overflow toggle from changing twice at a late clock start, which no port
+  shows. The deskew control flushes while the late lane's core side is held,
+  and DESKEW_ERR read 0 with and without the late_rx_reset patch.
