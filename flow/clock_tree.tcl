@@ -238,10 +238,36 @@ proc nearest_choice {gate buffer macro_pin target choices} {
     return $best
 }
 
+# A feed takes only gates within sram_feed_span of each other. In one
+# build five bank gates over 110 um on one feed came over the clock-path
+# slew limit after routing, and the buffer that the ECO round put before
+# them clocked the banks 50 ps late, past the skew limit.
+proc group_feeds {gate feeds taken} {
+    set block [ord::get_db_block]
+    lassign [[$block findInst $gate] getLocation] x y
+    set span [expr {$::sram_feed_span * [$block getDbUnitsPerMicron]}]
+    set allowed {}
+    foreach feed $feeds {
+        set near 1
+        foreach other [expr {[dict exists $taken [$feed getName]] ? [dict get $taken [$feed getName]] : {}}] {
+            lassign $other other_x other_y
+            if {abs($other_x - $x) + abs($other_y - $y) > $span} {
+                set near 0
+            }
+        }
+        if {$near} {
+            lappend allowed $feed
+        }
+    }
+    return [expr {[llength $allowed] ? $allowed : [lrange $feeds 0 0]}]
+}
+
 proc choose_sram_feeds {} {
+    set taken {}
     foreach entry $::sram_buffers {
         lassign $entry name leaf macro_pin gate feeds
         set target [mean_late_arrival $::top_registers]
+        set feeds [group_feeds $gate $feeds $taken]
 
         # the feed first, with the weakest of the cells, then the cell on that feed
         set weakest [lindex $::sram_clock_buffers 0]
@@ -249,6 +275,7 @@ proc choose_sram_feeds {} {
         lassign [nearest_choice $gate $name $macro_pin $target [lmap master $::sram_clock_buffers {list $feed $master}]] \
             feed master arrival
         macro_arrival $gate $feed $name $master $macro_pin
+        dict lappend taken [$feed getName] [[[ord::get_db_block] findInst $gate] getLocation]
         puts [format "%s: %s behind %s on %s, macro clock at %.1f ps against the registers' mean %.1f ps" \
             $name $master $gate [$feed getName] $arrival $target]
     }
@@ -347,12 +374,27 @@ step_feed_drivers
 # register arrival nearest the mean arrival of the top's registers. The
 # lane's insertion is a mean midway between early and late, so it takes the
 # late derate here. The cells are the larger ones of the tree, since a weak
-# leaf's slow edge at the pin lengthens the lane's insertion.
+# leaf's slow edge at the pin lengthens the lane's insertion, which the view
+# counts from a sharp edge. In one build two leaves stood 57 and 59 um from
+# their pins and took 25 ps edges on the extracted wires against 14 ps at
+# the others, and those lanes' core registers came 8 ps later than the view
+# gave, past the capture balance window. So each pin is first given a
+# buffer of its own beside it, as each SRAM pin has, behind the leaf.
 if {[info exists lane_clock_pins]} {
     set lane_core_insertion [expr {[dict get [lane_insertion SS] core_clk] * $clock_late_derate}]
     foreach pin_name [lsort [lmap pin [get_pins $lane_clock_pins] {get_full_name $pin}]] {
         set pin [get_pins $pin_name]
-        set leaf [net_driver [[$block findITerm $pin_name] getNet]]
+        set pin_iterm [$block findITerm $pin_name]
+        set leaf [net_driver [$pin_iterm getNet]]
+        set leaf_net [$pin_iterm getNet]
+        set name lane_clock_buffer_[[$pin_iterm getInst] getName]
+        set pin_net [new_clock_net ${name}_out]
+        set pin_buffer [new_repeater $lane_clock_pin_buffer $name $leaf_net $pin_net]
+        $pin_iterm disconnect
+        $pin_iterm connect $pin_net
+        lassign [$pin_iterm getAvgXY] found pin_x pin_y
+        place_near $pin_buffer $pin_x [expr {[[[$pin_iterm getInst] getBBox] yMax] + [$block getDbUnitsPerMicron]}]
+
         set leaf_input ""
         foreach iterm [$leaf getITerms] {
             if {[$iterm isInputSignal]} {
@@ -387,8 +429,8 @@ if {[info exists lane_clock_pins]} {
         $leaf_input disconnect
         $leaf_input connect $feed
         $leaf swapMaster [[ord::get_db] findMaster $master]
-        puts [format "%s: %s on %s, lane registers %+.1f ps from the top's mean" \
-            $pin_name $master [$feed getName] $best_offset]
+        puts [format "%s: %s on %s, lane registers %+.1f ps from the top's mean, edge %.1f ps" \
+            $pin_name $master [$feed getName] $best_offset [get_property $pin slew_max_rise]]
     }
     estimate_parasitics -placement
 }

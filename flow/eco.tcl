@@ -108,18 +108,30 @@ if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin && $sle
 # repair on the extracted wires, new and moved cells routed again
 global_route -start_incremental
 
-# Each such net's driver steps up through the tree's cells. Where it is at
-# the strongest already, the far pins get a buffer of their own beside
-# them, whose delay the early SRAM pins of banks 0 and 1 can take.
+# Each such net's driver steps up through the tree's cells, timed again on
+# the extracted wires after each step, since one step left a bank gate at
+# 63.8 ps in one build. Where it is at the strongest already and a pin is
+# still over, the far pins get a buffer of their own beside them, whose
+# delay the early SRAM pins of banks 0 and 1 can take.
+proc pins_over_slew {pins} {
+    foreach pin $pins {
+        if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $::clock_path_slew_limit} {
+            return 1
+        }
+    }
+    return 0
+}
 set scale [[ord::get_db_block] getDbUnitsPerMicron]
 dict for {net pins} $clock_misses {
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
     set at [lsearch -exact $clock_buffers [get_property $driver ref_name]]
-    if {$at >= 0 && $at < [llength $clock_buffers] - 1} {
-        set master [lindex $clock_buffers [expr {$at + 1}]]
+    while {$at >= 0 && $at < [llength $clock_buffers] - 1 && [pins_over_slew $pins]} {
+        incr at
+        set master [lindex $clock_buffers $at]
         replace_cell $driver $master
         puts "clock slew: [get_full_name $driver] to $master for [llength $pins] pins of $net"
-    } else {
+    }
+    if {[pins_over_slew $pins]} {
         set x 0.0
         set y 0.0
         foreach pin $pins {

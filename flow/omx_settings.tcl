@@ -93,9 +93,13 @@ set clock_max_skew 40
 set clock_path_slew_limit 58.5
 set lane_clock_pins u_lane*/core_clk
 set lane_clock_leaf_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set lane_clock_pin_buffer BUFx8_ASAP7_75t_L
 # An SRAM clock pin's buffer keeps the pin's edge at or under 40 ps at SS.
 set sram_clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set sram_feed_tolerance 5
+# gates within this reach share a feed: a bank pair's lie 2 um apart, the
+# pairs 54 um and the regfiles and the calendar up to 49 um
+set sram_feed_span 30
 set clock_late_derate 1.05
 
 # Leaves after the builder: a feed within this reach in um, at most this
