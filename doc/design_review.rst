@@ -326,3 +326,39 @@ E5     medium    Repair after the incremental route leaves new buffers unrouted 
                                                                                                                                                      Passes in run ``release_1_3``: 0 cells moved, tree slew
                                                                                                                                                      57.1 ps at SS, smallest capture room 2.1 ps at FF.
 =====  ========  ================================================================  ================================================================  ================================================================
+
+Release 1.4 plan
+================
+
+The plan of release 1.4, the two mends of the lane's reset and of the
+delineation (payload scrambling), was reviewed against the requirements,
+the specification and the interface alone. Its two faults are below. The
+reading also found sound: every receive flop takes its reset value on the
+first rx edge, so a BIP toggle changes once at most; the release edge of the
+receive reset is unchanged, since ``rx_reset`` is still high in the cycle in
+which the synchronizer releases; in ``scan_capture`` the bypassed
+synchronizer output is held at 0, so the receive reset is the scan-loaded
+``rx_reset``; the descrambler's taps in a header word; the first frame passed
+after a hunt takes its history from the frame before it at the same offset;
+commands are read from the descrambled word 0 and responses leave
+unscrambled; the descrambler adds no register stage, so the latency bounds
+hold; a header pattern or a fill of the CRC's fixed pairs does not survive
+scrambling from an unknown state.
+
+=====  ========  ================================================================  ================================================================  ================================================================
+id     severity  failing case                                                      fix                                                               covered by
+=====  ========  ================================================================  ================================================================  ================================================================
+V1     high      The scrambler's start value is free, and at all ones with zero    The header CRC of the link's frames carries the coset 0x5555      Bench runs with the scrambler set to all ones and to all zeros,
+                 payloads every scrambled byte is 0xFF. Since CRC(0xFF, 0xFF) is   (*Interface of omx*, section OSU frames), as the ATM header       client 0 frames of zero payload and a loss of alignment: every
+                 0x0000, bytes 190 and 191 of one frame and bytes 0 and 1 of the   does. No window of an all-zero or all-one fill, alone or across   frame comes out after realignment (section Header patterns of
+                 next client 0 header (0x00 0x00) form a good header two bytes     any legal header, is then good. Output blocks keep the CRC        *Verification*), and the same run without the coset, which
+                 early. A hunt locks there and drops every frame as an unknown     without the coset.                                                fails; model tests of the same window.
+                 type while ALIGN still reads 5.
+V2     medium    A lane whose clock is stopped at power-up can hold an             The plan states the wait in the block rule, which the RTL         Late lane clock checks of ``reset_core`` and ``reset_lane``:
+                 acknowledge of 1 with no request. The plan's block rule for the   already holds (``start`` takes ``waiting``), so the core side     LANE bit 4 reads 1 while the clock is stopped, DESKEW_ERR stays
+                 elastic buffer named the local reset, the own request and the     stays held until the lane clock runs.                             0 and every BIP_ERR is at most 1 after alignment.
+                 other side's request, but not the wait for an earlier
+                 acknowledge to fall, so by the plan the core side left its hold
+                 one cycle after the core reset and the deskew control could
+                 count errors against a stopped lane.
+=====  ========  ================================================================  ================================================================  ================================================================

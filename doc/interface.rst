@@ -162,7 +162,8 @@ byte   content
 
 The header CRC is CRC-16 with polynomial x^16 + x^12 + x^5 + 1 (0x1021),
 initial value 0xFFFF, no reflection and no final inversion, over byte 0 and
-then byte 1, most significant bit first. Bytes 4 to 191 are the payload.
+then byte 1, most significant bit first, and then XORed with the coset
+0x5555. Client 0's data frames therefore start 0x00 0x00 0x48 0x5A. Bytes 4 to 191 are the payload.
 Frames of another type pass the CRC check, count for delineation, and are
 dropped. Idle frames are dropped in the same way.
 
@@ -211,7 +212,7 @@ byte   content
 =====  =================================================================
 0      tributary identifier: client ID 0x00 to 0x7F, 0xFE configuration response, 0xFF idle
 1      justification count
-2      CRC-16 over bytes 0 and 1, bits 15:8, computed as for the OSU header
+2      CRC-16 over bytes 0 and 1, bits 15:8, computed as for the OSU header without the coset
 3      the same CRC, bits 7:0
 =====  =================================================================
 

@@ -124,8 +124,9 @@ is in reset itself, acknowledges on the same edge. The requesting side clears
 its pointer only once it sees that acknowledge, because until then the other
 side still samples the pointer, and a cleared Gray pointer changes several
 bits at once. Each side blocks its part of the buffer (pointer and, on the
-core side, the deskew FIFO) while its local reset, its own request or the
-other side's request is up, and for one cycle after, which covers a pointer
+core side, the deskew FIFO) while its local reset, its wait for an earlier
+acknowledge to fall, its own request or the other side's request is up, and
+for one cycle after, which covers a pointer
 bit that resolves one cycle later than the request in its synchronizer. The
 requesting side drops its request once its local reset has ended and the
 acknowledge has arrived, and the other side leaves its hold when the request
@@ -311,14 +312,21 @@ history comes from its predecessor at the same offset.
 
 Headers are sent unscrambled and payloads scrambled, so the hunt finds the
 real boundary. A payload byte pattern that forms a good header at one offset
-in every frame, or a fill of one of the two CRC's fixed byte pairs (0x5F
-0xEA and 0xAF 0xF5), no longer survives onto the link.
+in every frame, or a fill of one of the two byte pairs that the header check
+takes as their own CRC (0x6F 0xEC and 0x9F 0xF3), no longer survives onto
+the link.
 
 A frame is passed on when its own header is good and the delineator is in
 sync after checking it. Client and configuration frames are passed, and idle
 frames and frames of an unknown type are dropped after the check. The output
 is registered, one cycle after the deskew word that holds the frame word's
 last byte, with frames aligned to words, 12 words a frame.
+
+The header check adds the coset 0x5555 to the computed CRC (*Interface of
+omx*, section OSU frames). Without it the four bytes 0xFF 0xFF 0x00 0x00
+form a good header, and a scrambler at all ones with zero payloads puts 0xFF
+0xFF ahead of every header of client 0 (0x00 0x00 0x1D 0x0F), which would
+capture the hunt two bytes early.
 
 A loss of deskew alignment, or the core reset, returns the delineator to hunt.
 A passed frame in progress is then cut. ``frame_cut`` pulses, without
@@ -740,7 +748,10 @@ gates and the macro pins off before the tree is built, and afterwards
 joins each gate's clock pin to one of the nets on the way from the nearest
 register leaf up to the root, and gives the buffer one of the tree's clock
 buffers. It takes the net and the buffer that bring the macro's arrival
-nearest the mean arrival of all the top's registers at SS. The buffer stays
+nearest the mean arrival of all the top's registers at SS, among the nets
+whose other SRAM gates lie within 30 um of this one, so that a bank pair or
+the regfiles and calendar can share a feed but the banks along the north
+edge cannot load one net over 110 um. The buffer stays
 the pin's only driver and is a ``BUFx8`` or larger, so the pin keeps an
 edge of 40 ps or less at SS, as in release 1.1.3. Up to release 1.2 the
 target was the mean of the registers on the nearest leaf, and near the
@@ -757,15 +768,19 @@ top's registers.
 Each lane's ``core_clk`` pin also has a leaf buffer of its own. The builder
 balances the pin against the lane's insertion from the view, but in one
 trial build it left the lanes' registers about 30 ps after the top's at SS,
-and the flat skew came to 58.8 ps. The tree stage therefore gives each such
-leaf the feed, its own or the one a buffer further up, and the cell
-(``BUFx8``, ``BUFx12f`` or ``BUFx16f``) that bring the lane's mean register
-arrival nearest the mean arrival of the top's registers. The lane's
-insertion, from its capture timing view, is a mean midway between early
-and late arrival, so it takes the 5% late derate there. ``BUFx4`` is left
-out: its slow edge at the pin lengthens the lane's insertion beyond the
-view's figure, and in a trial it put lane 0's rx registers 18.3 ps ahead of
-its core registers in capture at SS.
+and the flat skew came to 58.8 ps. The tree stage therefore drives each
+lane pin from a ``BUFx8`` of its own beside the pin, behind the leaf, and
+gives the leaf the feed, its own or the one a buffer further up, and the
+cell (``BUFx8``, ``BUFx12f`` or ``BUFx16f``) that bring the lane's mean
+register arrival nearest the mean arrival of the top's registers. The
+lane's insertion, from its capture timing view, is a mean midway between
+early and late arrival, so it takes the 5% late derate there. The view
+counts the insertion from a sharp edge, and a slow edge at the pin
+lengthens it: leaves that stood 57 and 59 um from their pins gave those
+pins 25 ps edges against 14 ps at the others, and those lanes' core
+registers came 8 ps later than the view gave, which put lane 2's rx
+registers 19.2 ps ahead of its core registers in capture at SS. With the
+buffer beside the pin, every lane pin has an edge of about 11 ps.
 
 The leaves aim at a slew of 45 ps at the registers, under a clock-path
 slew limit of 58.5 ps. Without that limit the builder aims at 37.5 ps where
@@ -793,8 +808,9 @@ Placed wires read the tree faster than routed ones, so the ECO round
 checks every pin of the top's tree (tree buffers, gates, register and
 SRAM clock pins) against the clock-path slew limit of 58.5 ps on the
 extracted wires. The driver of a net with a pin over the limit steps up
-through the tree's cells, and where it is the strongest already the far
-pins get a ``BUFx8`` of their own beside them. In the first closing build
+through the tree's cells, timed again after each step, and where it is the
+strongest and a pin is still over, the far pins get a ``BUFx8`` of their
+own beside them. In the first closing build
 of release 1.2.1 the gates of banks 0 and 1, on a long feed, read 70.0 ps
 at their clock pins, and three gate copies of one leaf net up to 61.1 ps.
 The clock report fails any pin over the limit at its corner.
@@ -1321,8 +1337,10 @@ trees reach their registers together. The lane gives both insertions for
 each corner from its capture timing view
 (``omx_lane_capture_CORNER.insertion``). The chains are grown on the placed
 wires in the clock tree stage, tuned again on the global routes, and tuned
-once more in the ECO round if a lane is off by more than half its window on
-the extracted wires. The branch is held in ``func`` by the case analysis on
+once more in the ECO round, on the extracted wires, for a lane outside its
+window. A stage added or taken off there is timed on estimated wires, and a
+stage taken off a lane inside its window once left it 15.3 ps off at SS
+once routed. The branch is held in ``func`` by the case analysis on
 ``scan_clk``, so functional timing does not see it.
 
 The budget between the levels is stated as the derated earliest and latest
@@ -1778,7 +1796,7 @@ level          die (um)           core (um)          utilization at the floorpla
 After the clock trees, repair and the ECO the lane reaches 63% and the top
 53% in the same run.
 
-One change was made after the freeze. ``omx_reset_handshake`` holds its
+The first change after the freeze was for a check. ``omx_reset_handshake`` holds its
 acknowledge low in local reset. The four-state reset check on the final
 netlists found no client block in its link run, because the handshake had no
 reset and its unknown start never resolved in four states. The RTL form of
@@ -1787,11 +1805,22 @@ The change adds no flop and no port, and it sets the minimum length of local
 reset in section Reset lengths. The run record *Handshake reset* gives the
 checks before and after.
 
+The clock gates of release 1.2 changed the RTL again, for power, with the
+function unchanged. Release 1.4 takes IDLE_FILL of release 1.3 into the RTL
+and mends two faults: the lane's receive path is reset from the first rx
+edge (section Reset lengths), and frame payloads are scrambled on the link,
+with a coset on the header CRC (section Delineation).
+
 Functional ECO of release 1.3
 =============================
 
-Release 1.3 adds IDLE_FILL (*Interface of omx*, section IDLE_FILL) as an
-ECO on the routed top of release 1.2.1. The RTL, testbench, constraints and
+Release 1.3 added IDLE_FILL (*Interface of omx*, section IDLE_FILL) as an
+ECO on the routed top of release 1.2.1. From release 1.4 the register is
+part of the RTL and both levels are laid out from it, so make no longer runs
+this ECO. Its stage (``flow/idle_fill_eco.tcl`` with its settings), its
+patches in ``eco/`` and its sign-off configuration ``signoff/omx_eco.toml``
+stay in the tree and run at commit ``8574759``. The rest of this section
+describes release 1.3. The RTL, testbench, constraints and
 stage scripts stay as release 1.2.1 has them, so that make rebuilds its
 databases from them. The changes to the RTL and the testbench are patches
 in ``eco/`` (``eco/rtl.patch`` for the RTL), which make applies to a copy.

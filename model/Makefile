@@ -10,7 +10,7 @@ MODELS := lane_link queue_state
 # each pair is model:constant, run with the constant set to false and expected to fail
 BROKEN := lane_link:WAIT_ACK_LOW lane_link:CLEAR_ON_ACK lane_link:HOLD_CYCLE lane_link:RESET_SPANS_PEER \
     queue_state:BYPASS queue_state:CHOICE_SPACING
-BROKEN_ENCODERS := crc scrambler marker payload
+BROKEN_ENCODERS := crc coset scrambler marker payload
 
 .PHONY: all models broken python cases clean
 .PRECIOUS: $(BUILD)/%.c $(BUILD)/%

@@ -14,6 +14,8 @@ TRIBUTARY_IDLE = 0xFF
 STATUS_DONE = 0x00
 STATUS_UNKNOWN_ADDRESS = 0x01
 
+HEADER_COSET = 0x5555
+
 
 def crc16(data, crc=0xFFFF):
     """x^16 + x^12 + x^5 + 1, initial 0xFFFF, most significant bit first,
@@ -28,13 +30,23 @@ def crc16(data, crc=0xFFFF):
     return crc
 
 
+def header_crc(first, second):
+    return crc16((first, second)) ^ HEADER_COSET
+
+
 def header_bytes(first, second):
-    crc = crc16((first, second))
+    crc = header_crc(first, second)
     return bytes((first, second, crc >> 8, crc & 0xFF))
 
 
 def header_good(frame):
-    return crc16(frame[0:2]) == (frame[2] << 8 | frame[3])
+    return header_crc(frame[0], frame[1]) == (frame[2] << 8 | frame[3])
+
+
+def block_header(tributary, justify):
+    """Output block header, whose CRC carries no coset."""
+    crc = crc16((tributary, justify))
+    return bytes((tributary, justify, crc >> 8, crc & 0xFF))
 
 
 def osu_frame(client, frame_type, payload=b""):
@@ -80,7 +92,7 @@ def payload_block(tributary, justify, body):
     """192-byte output block. body is bytes 4 to 191."""
     if len(body) != FRAME_BYTES - 4:
         raise ValueError("block body must be 188 bytes")
-    return header_bytes(tributary, justify) + bytes(body)
+    return block_header(tributary, justify) + bytes(body)
 
 
 def client_block(frame, justify):

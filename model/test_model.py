@@ -22,6 +22,14 @@ class CrcTest(unittest.TestCase):
     def test_bit_7_of_client_is_zero(self):
         self.assertEqual(frames.osu_frame(0xFF, frames.TYPE_CLIENT)[0], 0x7F)
 
+    def test_coset_on_link_headers_only(self):
+        self.assertEqual(frames.osu_frame(0, frames.TYPE_CLIENT)[0:4], bytes((0x00, 0x00, 0x48, 0x5A)))
+        self.assertEqual(frames.idle_block()[0:4], bytes((0xFF, 0x00, 0x1E, 0xF0)))
+
+    def test_coset_rejects_ones_ahead_of_zero_pair(self):
+        self.assertEqual(frames.crc16((0xFF, 0xFF)), 0x0000)
+        self.assertFalse(frames.header_good(bytes((0xFF, 0xFF, 0x00, 0x00))))
+
 
 class ScramblerTest(unittest.TestCase):
     def test_round_trip_and_self_synchronization(self):
@@ -142,7 +150,8 @@ class PayloadScramblerTest(unittest.TestCase):
         self.assertFalse(any(frames.header_good(frame[offset:]) for frame in line))
 
     def test_fixed_pair_fill_not_repeated_on_link(self):
-        for pair in ((0x5F, 0xEA), (0xAF, 0xF5)):
+        for pair in ((0x6F, 0xEC), (0x9F, 0xF3)):
+            self.assertEqual(frames.header_bytes(*pair)[2:], bytes(pair))
             plain = [frames.osu_frame(3, frames.TYPE_CLIENT, bytes(pair) * 94) for _ in range(16)]
             line = split_frames(frames.scramble_stream(b"".join(plain), 0))
             for start in range(4, frames.FRAME_BYTES - 3):
@@ -262,6 +271,24 @@ class DelineationTest(unittest.TestCase):
                 self.assertEqual(passed, plain[8:])
             else:
                 self.assertEqual(passed[0][0:4], frames.header_bytes(0x55, frames.TYPE_CLIENT))
+
+    def test_hunt_with_ones_scrambler_and_zero_payloads(self):
+        plain = [frames.osu_frame(0, frames.TYPE_CLIENT) for _ in range(12)]
+        data = frames.scramble_stream(b"".join(plain), frames.SCRAMBLE_MASK)
+        self.assertEqual(data[frames.FRAME_BYTES - 2:frames.FRAME_BYTES + 4],
+                         bytes((0xFF, 0xFF, 0x00, 0x00, 0x48, 0x5A)))
+
+        # lose alignment inside frame 3
+        delineator = model.Delineator()
+        passed = []
+        for index in range(0, len(data), frames.WORD_BYTES):
+            if index == 3 * frames.FRAME_BYTES + 64:
+                delineator.reset()
+                passed = []
+            passed += delineator.push(data[index:index + frames.WORD_BYTES])[0]
+        self.assertEqual(delineator.state, model.SYNC)
+        self.assertEqual(delineator.position % frames.FRAME_BYTES, 0)
+        self.assertEqual(passed, plain[6:])
 
 
 class QueueTest(unittest.TestCase):
@@ -384,6 +411,7 @@ def flip_last_bit(frame):
 
 BROKEN = {
     "crc": (frames, "crc16", lambda data, crc=0x0000: ORIGINAL["crc16"](data, crc)),
+    "coset": (frames, "HEADER_COSET", 0x0000),
     "scrambler": (link.Scrambler, "scramble",
                   lambda self, payload: ORIGINAL["scramble"](self, payload) ^ 1 << 63),
     "payload": (frames.PayloadScrambler, "scramble", lambda self, frame: flip_last_bit(ORIGINAL["payload"](self, frame))),
