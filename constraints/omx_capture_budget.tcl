@@ -4,14 +4,14 @@
 # the lane closes its crossings under them. Each corner's pair is centred
 # on the arrivals of a top built by this flow (scripts/capture_ranges.py).
 set capture_core_pin {
-    slow {201.5 264.5}
-    typical {150 198}
-    fast {123.5 161.5}
+    slow {217.5 280.5}
+    typical {164.5 212.5}
+    fast {135.5 173.5}
 }
 set capture_scan_pin {
-    slow {211.5 277.5}
-    typical {155 205}
-    fast {122.5 163.5}
+    slow {227.5 293.5}
+    typical {169.5 219.5}
+    fast {134.5 175.5}
 }
 
 # Each range is as wide as the lane closes under, so the top keeps its

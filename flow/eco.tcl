@@ -66,11 +66,15 @@ proc routed_slack {} {
 }
 lassign [routed_slack] setup_slack hold_slack slew_violations
 puts "routed: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps, $slew_violations pins over slew"
+# A lane is tuned again here only where it is outside its balance window,
+# since a stage added or taken off is timed on estimated wires: in one build
+# a stage taken off lane 2 inside its window left it 15.3 ps off at SS once
+# routed.
 set branch_off 0
 if {[info exists scan_branch_pins]} {
     source flow/scan_clock_branch.tcl
-    set branch_off [scan_branch_off]
-    puts "scan_clk branch [expr {$branch_off ? "off" : "within"}] half its balance window"
+    set branch_off [scan_branch_off 1.0]
+    puts "scan_clk branch [expr {$branch_off ? "off" : "within"}] its balance window"
 }
 # Pins of the core tree over the clock-path slew limit on the extracted
 # wires, by net. Placed wires read the tree faster than routed ones, and in
@@ -146,7 +150,7 @@ dict for {net pins} $clock_misses {
     }
 }
 if {$branch_off} {
-    tune_scan_branch "" eco 1
+    tune_scan_branch "" eco 1 1.0
 }
 free_scan_enable 1
 repair_design

@@ -244,10 +244,10 @@ proc branch_error {shortfall {change {SS 0 FF 0}}} {
     return $error
 }
 
-proc scan_branch_off {} {
+proc scan_branch_off {{limit 0.5}} {
     lane_capture_insertions
     dict for {lane entry} [branch_lanes] {
-        if {[branch_error [branch_shortfall $lane]] > 0.5} {
+        if {[branch_error [branch_shortfall $lane]] > $limit} {
             return 1
         }
     }
@@ -262,7 +262,8 @@ proc lane_capture_insertions {} {
 # Each round adds a stage to a lane, or takes its last one out, where that
 # brings the lane nearer its target, and estimates the wires again unless
 # estimate is empty. The delay of one stage is taken from the last change.
-proc tune_scan_branch {estimate name rounds} {
+# A lane whose error is at or under keep is left as it is.
+proc tune_scan_branch {estimate name rounds {keep 0.0}} {
     global scan_branch_delay scan_branch_stage_delay scan_branch_stages
     set block [ord::get_db_block]
     set scale [$block getDbUnitsPerMicron]
@@ -295,6 +296,9 @@ proc tune_scan_branch {estimate name rounds} {
                 continue
             }
             set now [branch_error $shortfall]
+            if {$now <= $keep} {
+                continue
+            }
             set added [branch_error $shortfall $stage_delay]
             set removed [branch_error $shortfall [dict map {corner delay} $stage_delay {expr {-$delay}}]]
             if {$added < $now && $added <= $removed && [llength $stages] < $scan_branch_stages} {
