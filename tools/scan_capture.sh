@@ -3,7 +3,7 @@
 #   tools/scan_capture.sh [--top TOP_DIR] [--rtl RTL_DIR] LEVEL BUILD OUT_DIR
 # LEVEL is omx_lane or omx, BUILD the folder that holds both levels, TOP_DIR
 # the top's final layout if not BUILD/omx and RTL_DIR its RTL if not rtl
-# (an ECO's layout and patched copy); SEEDS and PATTERNS set the runs
+# (another layout and its RTL); SEEDS and PATTERNS set the runs
 set -eu
 
 top=""

@@ -2,7 +2,7 @@
 # run from the project root:
 #   tools/scan_shift.sh [--top TOP_DIR] LEVEL BUILD OUT_DIR
 # LEVEL is omx_lane or omx, BUILD the folder that holds both levels, TOP_DIR
-# the top's final layout if not BUILD/omx (an ECO's)
+# the top's final layout if not BUILD/omx
 set -eu
 
 top=""
