@@ -354,11 +354,11 @@ V1     high      The scrambler's start value is free, and at all ones with zero 
                  next client 0 header (0x00 0x00) form a good header two bytes     any legal header, is then good. Output blocks keep the CRC        *Verification*), and the same run without the coset, which
                  early. A hunt locks there and drops every frame as an unknown     without the coset.                                                fails; model tests of the same window.
                  type while ALIGN still reads 5.
-V2     medium    A lane whose clock is stopped at power-up can hold an             The plan states the wait in the block rule, which the RTL         Late lane clock checks of ``reset_core`` and ``reset_lane``:
-                 acknowledge of 1 with no request. The plan's block rule for the   already holds (``start`` takes ``waiting``), so the core side     LANE bit 4 reads 1 while the clock is stopped, DESKEW_ERR stays
-                 elastic buffer named the local reset, the own request and the     stays held until the lane clock runs.                             0 and every BIP_ERR is at most 1 after alignment.
-                 other side's request, but not the wait for an earlier
-                 acknowledge to fall, so by the plan the core side left its hold
-                 one cycle after the core reset and the deskew control could
+V2     medium    A lane whose clock is stopped at power-up can hold an             The plan states the wait in the block rule, which the RTL         Late lane clock checks of ``reset_core`` and ``reset_lane``,
+                 acknowledge of 1 with no request. The plan's block rule for the   already holds. Open in the RTL: a start with the rx acknowledge   with a stop of 9.45 us: DESKEW_ERR 0 and every BIP_ERR at most
+                 elastic buffer named the local reset, the own request and the     and the core side's request both at 1 still releases the core     1 at the sign-off seeds. At seeds 11 and 25 of ``reset_lane``
+                 other side's request, but not the wait for an earlier             side when the core reset ends, since the stopped rx clock never   and 1, 6, 11 and 16 of ``reset_core`` DESKEW_ERR reads 2, the
+                 acknowledge to fall, so by the plan the core side left its hold   clears that acknowledge (*Verification*, section Late lane        open fault.
+                 one cycle after the core reset and the deskew control could       clock).
                  count errors against a stopped lane.
 =====  ========  ================================================================  ================================================================  ================================================================

@@ -10,57 +10,48 @@ has one supply domain (VDD and VSS), five functional clocks and one scan
 clock.
 
 Both levels are signed off in the modes ``func``, ``scan_shift`` and
-``scan_capture``. The current release is 1.3, commit ``310e377`` (run
-record ``release_1_3``): release 1.2.1 with the IDLE_FILL register added
-as an ECO on its routed top (section Release 1.3). In its closing run
-(``make signoff`` from a fresh clone of ``6531ea8``) and in its release
-run (``make signoff`` with the release bars from a fresh clone of
-``310e377``) the lane and the ECO's top each give SIGNOFF PASS,
-and the project's own checks pass on the same layouts. Figures in this
-document come from release 1.2.1's build (commit ``1a380bf``, run record
-``release_1_2_1``) unless release 1.3 is named; the lane and every part of
-the top that the ECO did not touch are the same in both. Release 1.2.1
-rebuilt the top's core tree and scan order after the clock gates of
-release 1.2, with the function, the ports and the lane's layout
-unchanged, and moved the lanes' capture clock ranges (section Scan).
-Release 1.1.3 (commit ``dcf7d16``, run ``release_1_1_3``) is replaced by
-it, and release 1.1.2 (commit ``c826315``, run ``release_1_1_2``) was
-replaced by release 1.1.3, which differs in the top's M9 straps. Release
-1.1.1 (commit ``7c02763``, run ``release_1_1_1``) was replaced by release
-1.1.2. Release 1.1 (commit ``d53b7c5``, run
-``release_1_1``) added the capture mode, and release 1.0 (commit
-``79682ae``, run ``release_1_0``) signed off ``func`` and ``scan_shift``
-only. Figures that rest on the SRAM views, which are typical only, are
-estimates. The ports, their formats and the registers are specified in
-*Interface of omx*.
+``scan_capture``. The current release is 1.4, commit @REL@ (run record
+``release_1_4``): both levels laid out again from the RTL with IDLE_FILL
+of release 1.3 and two mends (section Release 1.4). In its closing run
+(``make signoff`` from a fresh clone with an empty build folder) the lane
+and the top each give SIGNOFF PASS, and the project's own checks pass on
+the same layouts. Figures in this document come from that build unless
+another release is named. Release 1.3 (commit ``310e377``, run
+``release_1_3``) added IDLE_FILL as an ECO on the routed top of release
+1.2.1 (commit ``1a380bf``, run ``release_1_2_1``), which rebuilt the top's
+core tree and scan order after the clock gates of release 1.2. Release
+1.1.3 (commit ``dcf7d16``) widened the top's M9 straps, release 1.1
+(commit ``d53b7c5``) added the capture mode, and release 1.0 (commit
+``79682ae``) signed off ``func`` and ``scan_shift`` only. Figures that rest
+on the SRAM views, which are typical only, are estimates. The ports, their
+formats and the registers are specified in *Interface of omx*.
 
-Release 1.3
+Release 1.4
 ===========
 
-Release 1.3 adds one register, IDLE_FILL at 0x0202, whose byte fills bytes
-4 to 191 of every idle block (*Interface of omx*, section IDLE_FILL). With
-its reset value the block behaves as release 1.2.1, except that a read of
-0x0202 now returns the register with a good status instead of the
-unknown-address flag. The change is an ECO on release 1.2.1's routed top:
-the lane, the ports, the pins and their order, the outline, the placement
-of every start cell and the clock tree are release 1.2.1's, and 254 cells
-and 16 scan flops were added (*Zokor-OMX specification*, section
-Functional ECO of release 1.3).
+Release 1.4 changes the link format that the block receives. The client
+mapper must scramble bytes 4 to 191 of every frame with the
+self-synchronizing scrambler x^43 + 1 and must put the coset 0x5555 on
+each frame's header CRC (*Interface of omx*, sections OSU frames and
+Payload scrambling). A mapper of release 1.3's format is not understood: its
+headers fail the check, so the block never reaches frame sync. The output
+format is unchanged, and so are the ports, the pins and their order, the
+outline, the registers and the reset lengths.
 
-For the chip this changes the following. The top's LEF abstract and its
-SDC files are the same to the byte as release 1.2.1's, and the lane's
-hand-off files too, apart from the date in the GDS header. The top's GDS,
-netlist, SPEF and Liberty views are new. In the Liberty views the setup
-requirement of ``odu_ready`` grows, by 16.9 ps at SS and the smallest
-slew, and its hold requirement by 3.3 ps, because ``odu_ready`` now also
-reaches the builder's copy of the fill byte through three new gates. The
-top's chains 9 and 10 grow by 11 and 5 flops (section Scan), and a full
-load still takes 1,937 shift cycles. The power at TT on the workload is
-42.864 mW (release 1.2.1: 42.790 mW). The lanes' capture clock pins keep
-4.2, 6.0 and 2.1 ps of room in their ranges at SS, TT and FF (release
-1.2.1: 5.7, 6.9 and 4.6 ps), since new wires run beside the head net of the
-top's ``scan_clk`` branch to the lanes; the ranges of the lane's capture
-SDC files are unchanged.
+A lane whose ``rx_clkN`` starts after power-up under a held ``rx_rst_nN``
+now counts at most one in its BIP_ERR, as a lane with a running clock does.
+At some power-up values of the lane's reset handshake the lane's core side
+still leaves its hold while the clock is stopped, and DESKEW_ERR can count
+then (*Interface of omx*, section Resets). A core reset once every lane
+clock runs clears that count. After a
+loss of alignment the delineator finds the real frame boundary whatever
+the payloads hold, except a payload computed against the scrambler's state.
+
+Every hand-off file of both levels is new, since both levels were laid out
+again. The lanes' capture clock ranges moved by 16, 14.5 and 12 ps at SS,
+TT and FF (section Scan), because each lane's ``core_clk`` pin now has a
+buffer of its own at the top. The power at TT on the workload is @POWER@ mW
+(release 1.3: 42.864 mW).
 
 Hand-off set
 ============

@@ -665,22 +665,28 @@ synchronizer bit that resolves one cycle late adds a cycle on each side,
 which gives the three cycles of each clock. Every other flop that a reset
 clears is reset synchronously in one cycle. The pin synchronizer asserts at
 once and releases on the second rising edge, so a local reset lasts at least
-as long as the pulse at the pin.
+as long as the pulse at the pin. The handshake itself then needs both clocks
+of the lane to run for about four cycles of each (request, acknowledge and
+release through two-flop synchronizers).
 
 In each lane the receive path is reset by the synchronizer output or by
 ``rx_reset``, its register. The synchronizer output is already asserted at
 the first rx edge, also when ``rx_clk`` starts under a held reset, so every
 receive flop takes its reset value on that edge, and ``rx_reset`` keeps the
-reset one cycle after the synchronizer releases. A lane whose clock starts
-late therefore shows at the ports what a lane with a running clock shows,
-and its status toggles change at most once, from their power-up value to
-zero. At the top the core flops follow the core reset two stages after the
+reset one cycle after the synchronizer releases. The status toggles of a
+lane whose clock starts late therefore change at most once, from their
+power-up value to zero, and its BIP_ERR counts at most one, as with a
+running clock. The handshake's flops on the rx side keep their power-up
+values until that first edge, though, and one such start still differs at
+the ports (*Design review*, row V2, open): with the rx acknowledge and the
+core side's request both at 1, the core side takes the acknowledge as the
+answer to its request when the core reset ends, leaves its hold while the
+lane clock is still stopped, and the deskew control can count errors
+against the stopped lane. At the top the core flops follow the core reset two stages after the
 synchronizer, so a core clock that starts under a held reset moves them from
 their power-up values until the reset reaches them, as at any power-up. No
 port shows this, since the output and every lane's core side stay in reset
-for the whole pulse. The handshake itself then needs both clocks
-of the lane to run for about four cycles of each (request, acknowledge and
-release through two-flop synchronizers).
+for the whole pulse.
 
 The specification sets the minimum length of each reset at its pin to 16
 cycles of the slowest clock, 16 x 1.204 ns = 19.3 ns, with both clocks of
@@ -694,7 +700,7 @@ local reset raises a request. Its blocks stop, and the other lanes overflow
 and report deskew errors. After a core reset the handshake cannot finish
 without the lane clock, so the lane's core side stays held (status bit 4)
 until the clock runs again, and the deskew control waits in FLUSH without
-errors.
+errors, except after the power-up start named above.
 
 Clocks and clock trees
 ======================
@@ -1356,9 +1362,9 @@ from its mean core-register arrival by more than the balance window.
 ==========  ==================  ==================  ================
 corner      ``core_clk`` pin    ``scan_clk`` pin    balance window
 ==========  ==================  ==================  ================
-SS          201.5 to 264.5 ps   211.5 to 277.5 ps   15 ps
-TT          150 to 198 ps       155 to 205 ps       12 ps
-FF          123.5 to 161.5 ps   122.5 to 163.5 ps   10 ps
+SS          217.5 to 280.5 ps   227.5 to 293.5 ps   15 ps
+TT          164.5 to 212.5 ps   169.5 to 219.5 ps   12 ps
+FF          135.5 to 173.5 ps   134.5 to 175.5 ps   10 ps
 ==========  ==================  ==================  ================
 
 The ``core_clk`` ranges are the arrivals that the top's first routed
@@ -1411,6 +1417,14 @@ insertion from 551.3 ps to 468.4 ps at SS, and the lanes' pins came as
 much earlier. ``scripts/capture_ranges.py`` centres each pair on the
 arrivals of the last trial (trial H in run record ``release_1_2_1``), so
 that the pins keep 5.7, 6.9 and 4.6 ps of room at SS, TT and FF.
+Since release 1.4 each corner's pair is moved by 16 ps at SS, 14.5 ps at
+TT and 12 ps at FF, with the widths and the offset kept. Each lane's
+``core_clk`` pin now has a buffer of its own beside it (section Core tree),
+and the lanes' core registers are balanced to the top's mean, so the pins
+come later. The same script centres each pair on the arrivals of the last
+trial before the closing run (run record ``release_1_4``), which leaves
+5.8, 7.2 and 5.6 ps of room, and the lane built under the moved ranges
+gives the same views.
 Because a lane's two ranges move together, the room is also bound across
 the lanes (review row T1): the latest ``scan_clk`` pin less the earliest
 ``core_clk`` pin may span at most 72 ps at SS and 36 ps at FF, and the

@@ -15,11 +15,13 @@ Testbench runs
 The bench's transmitter scrambles bytes 4 to 191 of every frame it sends
 with x^43 + 1 (*Interface of omx*, section Payload scrambling), from a start
 value drawn from the seed, and every check compares the output with the
-unscrambled bytes. Every run checks each output block: the header CRC and
-tributary, payload bytes 4 to 191 against the frames sent, with no loss,
-duplicate or reordering within a client, the justification count, idle and
-response blocks, a word held unchanged while ``odu_ready`` is low, and
-``odu_valid`` high from the end of the sweep on.
+unscrambled bytes. Every frame header that it sends carries the header CRC
+with the coset 0x5555 (*Interface of omx*, section OSU frames), and every
+output block's CRC is checked without it. Every run checks each output
+block: the header CRC and tributary, payload bytes 4 to 191 against the
+frames sent, with no loss, duplicate or reordering within a client, the
+justification count, idle and response blocks, a word held unchanged while
+``odu_ready`` is low, and ``odu_valid`` high from the end of the sweep on.
 
 ===================  ==================================================================
 run                  what it adds
@@ -39,7 +41,8 @@ run                  what it adds
 ``reset_lane``       lane 2's clock started after the sweep, each lane reset alone (one
                      while a word is held), core and lane together, 12 resets in a row
                      swept across the handshake, header patterns across two lane
-                     resets, from a random start state
+                     resets and zero payloads at scrambler ones across a third (see
+                     Header patterns), from a random start state
 ``lane_errors``      lanes swapped, lane IDs, BIP errors counted exactly, wrong lane IDs,
                      invalid headers below the unlock count, a marker pattern under a
                      data header, loss and regain of marker lock
@@ -51,7 +54,8 @@ run                  what it adds
                      the restart), and a core reset during a stop with no count
 ``delineation``      single and double header CRC errors in sync, unknown types, three
                      in a row back to hunt, frames at all 16 byte offsets, header
-                     patterns across four spoiled markers
+                     patterns across four spoiled markers, zero payloads at scrambler
+                     ones and at scrambler zeros across two more
 ``buffer_full``      a 100-frame queue, the buffer past full with ``odu_ready`` toggling
                      inside blocks, SLOT_CAP 4, refill to 126 frames
 ``config``           all 128 clients, every register kind in mid-traffic with clamps,
@@ -66,11 +70,17 @@ run                  what it adds
                      ``tests/cases``, every non-idle block compared per tributary
 ===================  ==================================================================
 
-The 12 runs take about 30 s together (29.6 s of processor time in the top's
-sign-off run, against 21.6 s on the same machine before the late lane clock,
-the header patterns and the calendar of 24 were added). The sign-off command runs them on the
-RTL, on the synthesized netlists and on the final netlists. These three
-additions have so far been run on the RTL only.
+The 12 runs take 32.3 s of processor time together in the top's sign-off
+run (33.0 s in the lane's). The figure recorded before the zero payloads
+and the longer stop of the late lane clock was 29.6 s, and 21.6 s before
+the late lane clock, the header patterns and the calendar of 24. The last
+additions
+lengthen ``delineation`` from 51.4 to 66.8 us of simulated time,
+``reset_lane`` from 66.6 to 84.4 us and ``reset_core`` from 41.2 to 48.8 us.
+The watchdog stops a run after 120 us (600 us in ``test_mode``). The
+sign-off command runs the bench on the RTL, on the synthesized netlists and
+on the final netlists. The late lane clock, the header patterns, the
+calendar of 24 and the zero payloads have so far been run on the RTL only.
 
 Late lane clock
 ---------------
@@ -78,12 +88,27 @@ Late lane clock
 ``reset_core`` and ``reset_lane`` begin with one lane's clock held low from
 power-up, while the other lanes run and carry valid blocks and every reset
 pin is low. The core reset is released after 19.3 ns and the sweep ends.
-Between 0.3 and 6 us later the held clock starts at 830.08 MHz with its lane
-reset still low, and the reset is released 19.3 ns after the clock's first
-edge. Once the first frame has come out, every BIP_ERR must read 1 at most
-(*Interface of omx*, section Counters) and DESKEW_ERR must read 0, since the
-lane's core side is held until its clock runs. Every other check of the run
-follows.
+Between 8.3 and 14 us later the held clock starts at 830.08 MHz with its
+lane reset still low, and the reset is released 19.3 ns after the clock's
+first edge. Once the first frame has come out, every BIP_ERR must read 1 at
+most (*Interface of omx*, section Counters) and DESKEW_ERR must read 0,
+since the lane's core side is held until its clock runs. Every other check
+of the run follows.
+
+The other lanes reach marker lock about 3.7 us after their release, and a
+hunt then holds a marker every 2.54 us, so the stop of 9,453 ns in both runs
+covers the lock and two held markers. A core side that left its hold while
+the clock was stopped would take the lane's power-up status, and the deskew
+control could hunt against the stopped lane, overflow at each marker held
+and count. With the stop of 0.3 to 6 us used before, the
+hold could not be seen to fail (section Failing inputs).
+
+100 ns after the sweep, with the clock still stopped, the bench also sends a
+read of LANE[n] for the held lane. A lane held in reset keeps the four lanes
+from aligning (*Interface of omx*, section Resets), so this configuration
+frame is never delineated, and the run fails if the read is answered. LANE
+bit 4 therefore cannot be read as 1 at the ports, and the held core side
+shows only in DESKEW_ERR, read after the lanes have come up.
 
 The outcome depends on the lane's power-up values, which the simulator draws
 from its seed and each flop's name. ``reset_core`` takes lane 0 with
@@ -92,24 +117,59 @@ the sign-off command gives every run. At these starts the receive path, when
 reset by ``rx_reset`` alone, counts 2. The gate-level runs give their own
 seeds after these.
 
+At other starts the RTL fails this check. With ``+verilator+seed+11`` or
+``+25``, ``reset_lane`` reads DESKEW_ERR 2 (seeds 1 to 25 tried), and with
+seeds 1, 6, 11 and 16 so does ``reset_core`` (seeds 1 to 24 tried). In the
+start examined (``reset_lane``, seed 11) the held lane's core-side request
+and the rx side's acknowledge both power up at 1. The core side takes the
+acknowledge, which the stopped rx clock never clears, as the answer to its
+request, drops the request when the core reset ends and leaves its hold two
+cycles later, without setting its wait flag. The sign-off seeds do not reach this state, so the runs pass
+there, and the fault stays open in the RTL.
+
 Header patterns
 ---------------
 
 From some frame on, one client sends its client frames back to back, and
 every ninth frame is a read of ALIGN. Each client frame carries a good OSU
 header at one payload offset (bytes o to o + 3, with the client ID taken
-from the sequence number, type 0x00 and the header CRC), or bytes 10 to 191
-filled with the CRC's two fixed points (0x5F 0xEA at an even sequence
-number, 0xAF 0xF5 at an odd one), which holds a good header at every second
-offset. After 600 ns of this the link loses its alignment once:
+from the sequence number, type 0x00 and the header CRC with the coset), or
+bytes 10 to 191 filled with one of the two fixed points of the header check
+(0x6F 0xEC at an even sequence number, 0x9F 0xF3 at an odd one), which holds
+a good header at every second offset. A fixed point is a byte pair whose CRC
+with the coset is the pair itself. The coset moved them, and the CRC's own
+fixed pairs (0x5F 0xEA and 0xAF 0xF5) no longer form a header.
+
+The third kind of pattern is zero payloads. The scrambler's start value is
+free (*Interface of omx*, section Payload scrambling), and with the
+scrambler at all ones and client frames of zero payload, every scrambled
+payload byte is 0xFF. Bytes 190 and 191 of each frame and the first two
+bytes of a client 0 header then read 0xFF 0xFF 0x00 0x00. Without the coset
+this is a good header, since the CRC of 0xFF 0xFF is 0x0000, and a hunt that
+meets it first locks two bytes early and drops every frame as one of an
+unknown type, while ALIGN still reads 0x5 (*Zokor-OMX specification*,
+section Delineation). The bench loads its scrambler with all ones, or all
+zeros, ahead of an idle frame with a zero payload. The block drops that
+frame, and its descrambler history has caught up by the next one. Client 0
+then sends its frames back to back. Each payload is zero except for the
+sequence number in bytes 4 to 7, which is sent again from payload bit 43
+on, so that the scrambler returns to its state, and bytes 8 to 191 of every
+frame go out as 0xFF, or 0x00. No reads are sent, because a configuration
+frame would move the scrambler. The all-zeros stream forms no header
+without the coset either, and is run as the other extreme of the start
+value.
+
+After 600 ns of a pattern the link loses its alignment once:
 
 =====================  ======================  ==============================================
 run                    event                   patterns
 =====================  ======================  ==============================================
-``delineation``        one bit of bytes 0 to   offsets 26, 100 and 178 and the fixed points,
-                       2 of one marker on one  each with DESKEW_ERR and that lane's BIP_ERR
-                       lane flipped            counted exactly once
-``reset_lane``         a lane reset            offset 178 and the fixed points
+``delineation``        one bit of bytes 0 to   offsets 26, 100 and 178, the fixed points and
+                       2 of one marker on one  zero payloads at scrambler ones and zeros,
+                       lane flipped            each with DESKEW_ERR and that lane's BIP_ERR
+                                               counted exactly once
+``reset_lane``         a lane reset            offset 178, the fixed points and zero
+                                               payloads at scrambler ones
 ``reset_core``         a core reset            offsets 26, 100 and 178 and the fixed points
 =====================  ======================  ==============================================
 
@@ -118,7 +178,10 @@ out within 9, 7.5 or 3.6 us of the event. Every client frame and every read
 sent after it must come out, the frames with their bytes and tributary and
 the reads answered with 0x0000_0005. Frames and reads that were in flight at
 the event or were sent before sync may be lost. The pattern runs on for
-1.5 us after sync.
+1.5 us after sync. Every client frame sent after the wait for sync has ended
+must come out too, unless the buffer model allows it to be dropped, which
+holds even when the wait has failed. Once the frames have drained, FRAMES_IN
+must equal the client frames that came out since the last core reset.
 
 Idle fill checks of release 1.3
 -------------------------------
@@ -149,7 +212,7 @@ run                  what the fill checks add
                      one. Word 11 is the write held across a block start
 ``reset_core``       before each of the three mid-traffic core resets a fill of 0xA5,
                      read back; after each reset a read of 0x00 and at least one idle
-                     block, checked against zero (73 to 84 a reset)
+                     block, checked against zero (65 to 86 a reset)
 ``line_rate_max``    a closing stretch with a fill of 0x5A in which the builder sends idle
                      blocks of its own while frames are queued (9 in the run), counted
                      and required
@@ -233,7 +296,10 @@ the repository with the same bench. The copies with the credit and stale
 flags held first tripped the RTL's own assertions, so they were run again
 without assertions, as the mutant check runs. For the header patterns the
 copy's bench also sent the payloads unscrambled, which is the link format
-that the delineator without its descrambler expects.
+that the delineator without its descrambler expects. For the zero payloads
+the coset was removed from the copy's delineator (``HEADER_COSET``) and from
+its bench's headers. The copy without the descrambler was run with the
+headers and fixed points of the coset.
 
 ================================================  =================  ================================================
 change                                            run                failed on
@@ -256,17 +322,33 @@ the lane's receive path reset by ``rx_reset``     ``reset_core``     BIP_ERR[0] 
 alone (``tests/bugs/late_rx_reset.patch``)                           started under its reset, 1 at most expected
 the same                                          ``reset_lane``     BIP_ERR[2] read 2 after lane 2's clock
                                                                      started under its reset
+the handshake's wait for an earlier acknowledge   ``reset_lane``     DESKEW_ERR read 2 after lane 2's clock started
+left out of its block rule (``start`` is the                         under its reset, at simulator seeds 2, 7, 11, 17
+local reset alone)                                                   and 25 of 1 to 25 (11 and 25 fail on the RTL
+                                                                     too). With the stop of 1,453 ns, no start of
+                                                                     the two runs failed in 10, although in 2 of
+                                                                     them the core side had left its hold
 no payload descrambler in the delineator, and     ``delineation``    no frame within 9 us of the spoiled marker at
-payloads sent unscrambled                                            offsets 26 and 178 and with the fixed points,
-                                                                     with 0 of 643 or 644 client frames and 0 of 81
-                                                                     reads out. Offset 100 was delivered.
-the same                                          ``reset_core``     no frame within 3.6 us of the core reset at
-                                                                     offset 178 and with the fixed points, with 0 of
-                                                                     306 frames and 0 of 38 reads out. Offsets 26
-                                                                     and 100 were delivered.
-the same                                          ``reset_lane``     no frame within 7.5 us of the lane reset at
-                                                                     offset 178 and with the fixed points, with 0 of
-                                                                     538 frames and 0 of 67 reads out
+payloads sent unscrambled                                            offset 26 and with the fixed points, with 0 of
+                                                                     643 client frames and 0 of 81 reads out, and 0
+                                                                     of 89 frames sent after the wait. Offsets 100
+                                                                     and 178 were delivered.
+the same                                          ``reset_lane``     no frame within 7.5 us of the lane reset with
+                                                                     the fixed points, with 0 of 538 frames and 0 of
+                                                                     67 reads out. Offset 178 was delivered.
+the same                                          ``reset_core``     passed, every pattern delivered
+no coset in the delineator's header check, and    ``delineation``    no frame within 9 us of the spoiled marker with
+headers sent without it                                              zero payloads at scrambler ones, with 0 of 724
+                                                                     client frames out and 0 of 101 sent after the
+                                                                     wait. The same with ``+seed=2`` to ``7``. At
+                                                                     scrambler zeros 105 of 277 came out, as with
+                                                                     the coset.
+the same                                          ``reset_lane``     no frame within 7.5 us of the lane reset with
+                                                                     zero payloads at scrambler ones, with 0 of 605
+                                                                     frames out and 0 of 101 sent after the wait.
+                                                                     The same with ``+seed=4`` and ``5``. With
+                                                                     ``+seed=2`` and ``3`` the hunt met the real
+                                                                     header first, and 105 of 507 and 508 came out.
 ================================================  =================  ================================================
 
 With the late_rx_reset patch, ``make bench-bugs`` sees these two runs fail
@@ -289,13 +371,25 @@ top 28 of 30 mutants over all modules and 18 of 20 in control logic are
 caught, and in the lane 26 of 30 and 18 of 20. These are the figures and the
 survivors of the earlier runs on commit f8ff998, and both levels meet the
 bars. On the gated RTL of release 1.2 the top's sample catches 27 of 30
-over all modules and 18 of 20 in control logic, with one new survivor
-(calendar position bit 4, below), and the lane's figures are unchanged. Every survivor was examined, and none can be caught at the ports, for
-the reasons below. The three survivors in ``omx_reset_handshake`` all sit in
-the rx side of an elastic buffer (``u_rx_handshake``). They were examined
-again on the current RTL in a unit harness of the elastic buffer (see
-Handshake survivors), and no test was added for them. A number in the table
-is the mutant's number in that level's ``mutants.csv``.
+over all modules and 18 of 20 in control logic, and the lane's figures are
+unchanged. The one new survivor, calendar ``next_position[4]`` stuck at 0
+(``omx_interleaver``, top, mutant 29, drawn on commit ``92d487b``), left the
+calendar cycling through positions 0 to 15 unseen, because no run used a
+position past 15. The configuration run now closes position 19 in a
+calendar of 24, which kills it (section Failing inputs). On the RTL with
+the header coset and the present bench, the top's checks reach 99.48% of
+lines and 99.23% of branches, and catch 28 of 30 mutants over all modules
+and 18 of 20 in control logic (2 more proved equivalent), mutant 29 in
+``config``. Its four survivors are of kinds in the table below: the rx
+request term of lane 3's handshake, the BIP parity term, a cut meeting a
+stored word 11 and the output FIFO push while bypassed. Every remaining
+survivor was examined, and none can be caught at the ports, for the reasons
+below. The
+three survivors in ``omx_reset_handshake`` all sit in the rx side of an
+elastic buffer (``u_rx_handshake``). They were examined again on the current
+RTL in a unit harness of the elastic buffer (see Handshake survivors), and
+no test was added for them. A number in the table is the mutant's number in
+that level's ``mutants.csv``.
 
 =====================================  ==============================================================
 survivor                               reason
@@ -350,14 +444,6 @@ cut meeting a stored word 11           A slot is freed only after its word 11 is
 (``omx_frame_buffer``)                 never meet that word of the same slot.
 output FIFO push while bypassed        Client words never take the bypass, since a choice is made
 (``omx_builder``)                      with at least 7 words ahead.
-calendar ``next_position[4]`` stuck    Drawn by the top's sample on the gated RTL of release 1.2
-at 0 (``omx_interleaver``, top,        (commit ``92d487b``). The calendar then cycles through
-mutant 29)                             positions 0 to 15 only. The calendar run uses lengths 1
-                                       and 8, and entries past 15 are written only by the
-                                       configuration run, with a random preferred client whose
-                                       effect on the choices the bench does not check exactly. The
-                                       bench is locked in this release, so no run was added and the
-                                       survivor stands as a known weakness.
 =====================================  ==============================================================
 
 Handshake survivors
@@ -853,19 +939,38 @@ Known weaknesses
   open.
 - A payload computed against the state of the link's payload scrambler can
   still form a good header on the link, as on any link scrambled this way.
-  The bench sends no such payload.
+  The bench sends none, apart from the jump of its scrambler ahead of the
+  idle frame that starts the zero payloads, which acts as such a payload in
+  a frame that the block drops.
 - A header pattern at one offset o catches a delineator that locks on it
   only when the hunt meets the pattern before a real header, which depends
   on where in the frame the lanes realign (about o/192 of the time). The
-  fixed points, with a good header at every second offset, are met first
-  nearly always. Without the descrambler, offset 100 in ``delineation`` and
-  offsets 26 and 100 in ``reset_core`` were still delivered.
+  fixed points of the header check, with a good header at every second
+  offset, are met first unless the hunt starts on the word that holds the
+  real header. Without the descrambler, offsets 100 and 178 in
+  ``delineation``, offset 178 in ``reset_lane`` and every pattern in
+  ``reset_core`` were still delivered, so the missing descrambler is caught
+  by two runs of three. Likewise the zero payloads at scrambler ones catch a
+  delineator without the coset only when the hunt meets offset 190 before
+  the real header, which it did in 10 of 12 events (``+seed=1`` to ``7`` of
+  ``delineation``, ``1`` to ``5`` of ``reset_lane``).
 - The late lane clock shows the receive path reset by ``rx_reset`` alone
   only at some power-up values, so the two runs that catch it rest on their
   seeds and on the names of the lane's flops, from which the simulator draws
   the start values. If a change moves the draw, ``make bench-bugs`` reports
-  the patch as not caught. Both runs start the held clock 1,453 ns after the
-  sweep, because that delay is their first draw from the bench's seed.
+  the patch as not caught. Both runs start the held clock 9,453 ns after the
+  sweep, because 8 us plus their first draw from the bench's seed (1,453 ns)
+  gives that delay.
+- At some power-up values the RTL releases the core side of a lane whose
+  clock is stopped, and DESKEW_ERR counts 2 (section Late lane clock). The
+  seeds that the sign-off command gives the two runs do not reach those
+  values, so the bench passes with the fault open.
+- LANE bit 4 cannot be read as 1 at the ports, because a lane whose core
+  side is held keeps the four lanes from aligning and no configuration frame
+  is delineated in that time. The read of LANE[n] sent during the late
+  clock's stop only shows that no command is executed then. That the core
+  side stays held while the clock is stopped shows at the ports only as
+  DESKEW_ERR reading 0 once the lanes are up.
 - The synchronizer output in the receive path's reset also keeps the lane's
   overflow toggle from changing twice at a late clock start, which no port
   shows. The deskew control flushes while the late lane's core side is held,
