@@ -10,7 +10,7 @@ has one supply domain (VDD and VSS), five functional clocks and one scan
 clock.
 
 Both levels are signed off in the modes ``func``, ``scan_shift`` and
-``scan_capture``. The current release is 1.4, commit @REL@ (run record
+``scan_capture``. The current release is 1.4, commit ``c13e8f0`` (run record
 ``release_1_4``): both levels laid out again from the RTL with IDLE_FILL
 of release 1.3 and two mends (section Release 1.4). In its closing run
 (``make signoff`` from a fresh clone with an empty build folder) the lane
@@ -50,7 +50,7 @@ the payloads hold, except a payload computed against the scrambler's state.
 Every hand-off file of both levels is new, since both levels were laid out
 again. The lanes' capture clock ranges moved by 16, 14.5 and 12 ps at SS,
 TT and FF (section Scan), because each lane's ``core_clk`` pin now has a
-buffer of its own at the top. The power at TT on the workload is @POWER@ mW
+buffer of its own at the top. The power at TT on the workload is 43.417 mW
 (release 1.3: 42.864 mW).
 
 Hand-off set
@@ -238,42 +238,45 @@ are counted from the top's clock pin, or from the lane's ``rx_clk`` pin for
 the rx clocks.
 
 ============================================  ===============  ======  ===============  ==================
-figure (run ``release_1_2_1``)                SS               TT      FF               report
+figure (run ``release_1_4``)                  SS               TT      FF               report
 ============================================  ===============  ======  ===============  ==================
-``core_clk`` mean arrival at the top's        424.5 ps         315.8   254.8 ps         sign-off of ``omx``
+``core_clk`` mean arrival at the top's        422.7 ps         313.6   251.9 ps         sign-off of ``omx``
 port registers
-``core_clk`` latest arrival at a register or  468.4 ps         342.2   277.2 ps         clock report
+``core_clk`` latest arrival at a register or  485.2 ps         358.2   286.7 ps         clock report
 SRAM pin, top and lanes
-``core_clk`` skew, top and lanes              43.0 ps          30.1    28.1 ps          clock report
-``scan_clk`` mean arrival at the top's port   436.0 ps         323.6   260.8 ps         sign-off of ``omx``
+``core_clk`` skew, top and lanes              66.8 ps          49.2    39.3 ps          clock report
+``scan_clk`` mean arrival at the top's port   433.3 ps         320.9   257.5 ps         sign-off of ``omx``
 registers
-``rx_clkN`` mean arrival at the lane's        191.7 ps         138.2   108.1 ps         sign-off of
+``rx_clkN`` mean arrival at the lane's        192.2 ps         138.6   108.4 ps         sign-off of
 registers, from the lane pin                                                            ``omx_lane``
-``rx_clkN`` latest arrival from the lane pin  215.8 to 217.5   154.7   120.6 to 121.3   clock report
+``rx_clkN`` latest arrival from the lane pin  213.9 to 214.9   153.0   119.3 to 119.7   clock report
                                               ps               to      ps
-                                                               155.8
+                                                               153.7
 ============================================  ===============  ======  ===============  ==================
 
-In release 1.2 the same figures were 463.7, 551.3, 83.3 and 475.4 ps at
-SS for the first four rows, in release 1.1.3 414.6, 460.4, 38.6 and
-425.5 ps. Release 1.2 gated clocks at the top, and release 1.2.1 copies
-each register gate at its flops and uses the copies as leaves of the tree,
-balances every leaf and each SRAM clock pin to the mean arrival of the
-top's registers, and builds the top's tree with no skew on purpose
+In release 1.2.1 the first four figures were 424.5, 468.4, 43.0 and
+436.0 ps at SS. Release 1.4 drives each lane's ``core_clk`` pin from a
+buffer of its own and keeps distant SRAM gates off a shared feed, which
+brought the SRAM pins and the lanes later than before and the skew to
+66.8 ps (run record ``release_1_4``). In release 1.2 the same figures were
+463.7, 551.3, 83.3 and 475.4 ps at SS, in release 1.1.3 414.6, 460.4, 38.6
+and 425.5 ps. Release 1.2 gated clocks at the top, and release 1.2.1
+copies each register gate at its flops and uses the copies as leaves of
+the tree, balances every leaf and each SRAM clock pin to the mean arrival
+of the top's registers, and builds the top's tree with no skew on purpose
 (*Zokor-OMX specification*, sections Core tree and Gate copies). Each
-lane's ``core_clk`` leaf is set so that the lane's registers take it with
-the top's, and on the routed wires they come about 10 ps after the top's
-mean: the latest sink is a register of lane 1 and the earliest a top
-register (``u_config.read_tag[3]``). Every pin of the top's tree keeps the
-flow's clock-path slew limit of 58.5 ps (57.1 ps at SS). The lanes' clock
-pins drive their port buffers with no root buffer between. The
-``scan_clk`` arrival at the top's registers lies close to ``core_clk``'s,
-because the lanes' ``scan_clk`` pins hang on a branch of their own.
+lane's ``core_clk`` pin has a buffer of its own beside it, and the leaf
+behind it is set so that the lane's registers take the clock with the
+top's. Every pin of the top's tree keeps the flow's clock-path slew limit
+of 58.5 ps (51.6 ps at SS). The lanes' clock pins drive their port buffers
+with no root buffer between. The ``scan_clk`` arrival at the top's
+registers lies close to ``core_clk``'s, because the lanes' ``scan_clk``
+pins hang on a branch of their own.
 
 Between its ``rx_clkN`` pin and the lane's pin the top places a port
-buffer and a clock buffer, the same for every lane. That path takes 31.6 to
-35.1 ps late and 27.3 to 30.5 ps early at SS, 21.3 to 23.5 ps late and 18.5
-to 20.5 ps early at TT, and 15.4 to 16.9 ps late and 13.4 to 14.8 ps early
+buffer and a clock buffer, the same for every lane. That path takes 32.3 to
+34.7 ps late and 27.9 to 30.1 ps early at SS, 21.7 to 23.2 ps late and 18.9
+to 20.2 ps early at TT, and 15.7 to 16.7 ps late and 13.7 to 14.6 ps early
 at FF (clock report). The SerDes reference counted from the top pin is
 therefore about 227 ps at SS, 162 ps at TT and 125 ps at FF, the path's
 late delay and the lane's mean arrival.
@@ -388,23 +391,24 @@ least as well, or the drop below no longer holds.
 
 The limit of 3% static drop per rail is shared between the levels, because
 their drops add. The sign-off command solves the drop at the typical corner
-at the power of the workload run, and reports it as 0.15% in the lane and
-1.24% at the top of its 0.7 V supply.
+at the power of the workload run, and reports it as 0.145% in the lane and
+0.985% at the top of its 0.7 V supply.
 
 ==============================  =====================  =======================
 level                           share of 3% at 0.63 V  static drop, worst rail
-                                                       (``release_1_2_1``)
+                                                       (``release_1_4``)
 ==============================  =====================  =======================
-``omx_lane``                    0.5%, 3.2 mV           1.047 mV
-``omx``                         2.5%, 15.8 mV          8.68 mV
-both levels, worst cases added  3%, 18.9 mV            9.73 mV
+``omx_lane``                    0.5%, 3.2 mV           1.016 mV
+``omx``                         2.5%, 15.8 mV          6.893 mV
+both levels, worst cases added  3%, 18.9 mV            7.91 mV
 ==============================  =====================  =======================
 
 The top's drop was 6.67 mV in release 1.2 and 13.220 mV in release 1.1.3.
 The SRAM clock gates of release 1.2 took most of the macros' current
 away. In release 1.2.1 the gate copies and the tree buffers above them
-toggle in every cycle, and the worst point is a tree buffer beside banks
-2 and 3 (8.68 mV on VSS). The top's grid is that of release 1.1.3.
+toggle in every cycle, and the worst point was a tree buffer beside banks
+2 and 3 (8.68 mV on VSS). In release 1.4 the drop is 6.893 mV. The top's
+grid is that of release 1.1.3.
 
 The SRAM read powers used for IR are the estimates of the requirements,
 3.0 mW for each 256 x 128 bank, 1.5 mW for each 128 x 64 regfile and
@@ -415,19 +419,18 @@ stated power in the drop analysis: in releases 1.2 and 1.2.1 3.45 to 3.47 mW a b
 7.35 and 3.99 mW before the clock gates).
 
 The top's power in the workload run (17.7 us of simulated traffic) is
-42.79 mW, against 42.21 mW in release 1.2 and 77.52 mW in release 1.1.3,
+43.42 mW, against 42.79 mW in release 1.2.1 and 77.52 mW in release 1.1.3,
 made up as follows:
 
-==========================================  ===========  ===========  ===========
-part (sign-off of ``omx``)                  1.1.3        1.2          1.2.1
-==========================================  ===========  ===========  ===========
-top cells                                   13.08 mW     6.46 mW      7.04 mW
-nine SRAM macros, Liberty power             32.82 mW     4.12 mW      4.13 mW
-SRAM estimates added                        22.00 mW     22.00 mW     22.00 mW
-four lanes, 2.41 mW each (sign-off of       9.62 mW      9.62 mW      9.62 mW
-``omx_lane``)
-total                                       77.52 mW     42.21 mW     42.79 mW
-==========================================  ===========  ===========  ===========
+==========================================  ===========  ===========  ===========  ===========
+part (sign-off of ``omx``)                  1.1.3        1.2          1.2.1        1.4
+==========================================  ===========  ===========  ===========  ===========
+top cells                                   13.08 mW     6.46 mW      7.04 mW      7.55 mW
+nine SRAM macros, Liberty power             32.82 mW     4.12 mW      4.13 mW      4.12 mW
+SRAM estimates added                        22.00 mW     22.00 mW     22.00 mW     22.00 mW
+four lanes (sign-off of ``omx_lane``)       9.62 mW      9.62 mW      9.62 mW      9.74 mW
+total                                       77.52 mW     42.21 mW     42.79 mW     43.42 mW
+==========================================  ===========  ===========  ===========  ===========
 
 The clock gates of release 1.2 clock each SRAM pin only in the cycles in
 which its macro is accessed, and each gated register group only when it
@@ -451,27 +454,22 @@ chain ``k``    flops                         length      shift at 100 MHz
 =============  ============================  ==========  ========================
 2N             lane N, ``rx_clk`` domain     1,085       10.85 us
 2N + 1         lane N, ``core_clk`` domain   1,937       19.37 us
-8              top, ``core_clk`` domain      1,360       13.60 us
-9              top, ``core_clk`` domain      1,371       13.71 us
-10             top, ``core_clk`` domain      1,365       13.65 us
-11             top, ``core_clk`` domain      1,358       13.58 us
+8              top, ``core_clk`` domain      1,375       13.75 us
+9              top, ``core_clk`` domain      1,375       13.75 us
+10             top, ``core_clk`` domain      1,375       13.75 us
+11             top, ``core_clk`` domain      1,372       13.72 us
 =============  ============================  ==========  ========================
 
 A full load or unload therefore takes 1,937 shift cycles, 19.37 us. The
-chains hold 17,542 scan flops, which are every register except the two
-flops of each reset synchronizer. The lengths of chains 9 and 10 are
-release 1.3's: its ECO put the 16 new flops into them, at the nearest hop
-between two flops of free leaves (``reports/scan_chains.txt`` in the
-ECO's build folder, written by ``make scan-chains``); release 1.2.1's
-chains 8 to 10 hold 1,360 flops each. Each scan flop passes its scan input to
+chains hold 17,585 scan flops, which are every register except the two
+flops of each reset synchronizer. Each scan flop passes its scan input to
 an inverted output, so bits are inverted at every flop along a chain. The
 chain order is written by the scan stitch to ``reports/scan_chains.txt`` in
-each level's build folder. Since release 1.2.1 each of the top's chains
-enters and leaves each gated register group once (*Zokor-OMX
-specification*, section Scan order). The chain lengths come from that
-report in the run ``release_1_2_1`` (the same as in release 1.0), where the
-project's scan shift and capture simulations passed on both levels' final
-netlists.
+each level's build folder (``make scan-chains`` prints the top's). Each of
+the top's chains enters and leaves each gated register group once
+(*Zokor-OMX specification*, section Scan order). The chain lengths come
+from that report in the run ``release_1_4``, where the project's scan shift
+and capture simulations passed on both levels' final netlists.
 
 =================  ===============  ============  ===========================================
 state              ``test_mode``    ``scan_en``   behaviour
@@ -522,10 +520,10 @@ pin                                 state
 ``scan_en`` falls after the last shift edge of the load and rises after the
 capture edge, within the same 4000 ps budget as the other signal ports. The
 constraints of every mode hold ``scan_en`` constant, so the sign-off does
-not time its change; the flat report times it from the port to all 18,064
-SE pins of both levels, scan flops and clock gates. In the run
-``release_1_2_1`` it met this budget with 3303.0 ps of setup margin at SS
-and 63.7 ps of hold margin at FF.
+not time its change; the flat report times it from the port to every SE
+pin of both levels, scan flops and clock gates. In the run
+``release_1_4`` it met this budget with 2822.6 ps of setup margin at SS
+and 128.5 ps of hold margin at FF, to all 18,128 SE pins.
 
 The reset synchronizers are bypassed by ``test_mode``, so each reset pin
 feeds one scan flop of its domain: ``core_reset_trunk`` at the top and
@@ -550,31 +548,31 @@ lane so that the lane's two trees reach their registers together
 signed off against the arrival range below at each pin, and the top's
 clock report checks the real arrivals against it and the difference of the
 two mean register arrivals against the balance window. Figures from the
-capture clock report of the run ``release_1_2_1``, derated early to late, counted
+capture clock report of the run ``release_1_4``, derated early to late, counted
 from the ``scan_clk`` port:
 
 ========  ========  ====================  ====================  ================
 corner    lane      ``core_clk`` pin      ``scan_clk`` pin      rx minus core
 ========  ========  ====================  ====================  ================
-SS        budget    201.5 to 264.5 ps     211.5 to 277.5 ps     within 15 ps
-          0         220.8 to 256.5 ps     225.4 to 260.9 ps     -10.0 ps
-          1         220.8 to 256.5 ps     224.0 to 259.2 ps     -11.7 ps
-          2         213.5 to 248.3 ps     217.2 to 251.4 ps     -9.1 ps
-          3         218.0 to 253.6 ps     234.6 to 271.6 ps     +4.9 ps
-TT        budget    150 to 198 ps         155 to 205 ps         within 12 ps
-          0         165.0 to 191.1 ps     170.6 to 196.3 ps     -1.7 ps
-          1         164.8 to 190.9 ps     169.0 to 194.4 ps     -3.4 ps
-          2         158.5 to 183.7 ps     162.1 to 186.7 ps     -2.0 ps
-          3         162.8 to 188.8 ps     171.3 to 197.4 ps     +3.1 ps
-FF        budget    123.5 to 161.5 ps     122.5 to 163.5 ps     within 10 ps
-          0         134.0 to 154.4 ps     139.2 to 158.9 ps     +2.1 ps
-          1         133.8 to 154.1 ps     137.3 to 156.8 ps     +0.3 ps
-          2         128.1 to 147.6 ps     130.6 to 149.2 ps     +0.8 ps
-          3         132.3 to 152.5 ps     135.0 to 154.4 ps     +1.0 ps
+SS        budget    217.5 to 280.5 ps     227.5 to 293.5 ps     within 15 ps
+          0         234.4 to 273.2 ps     233.7 to 271.2 ps     -9.3 ps
+          1         236.0 to 274.7 ps     233.9 to 271.2 ps     -10.7 ps
+          2         232.8 to 271.0 ps     245.5 to 284.4 ps     +5.1 ps
+          3         235.7 to 274.2 ps     239.8 to 278.5 ps     -3.8 ps
+TT        budget    164.5 to 212.5 ps     169.5 to 219.5 ps     within 12 ps
+          0         176.8 to 205.3 ps     178.5 to 205.8 ps     -1.3 ps
+          1         177.0 to 205.3 ps     177.9 to 204.9 ps     -2.1 ps
+          2         175.0 to 202.9 ps     184.3 to 212.3 ps     +6.9 ps
+          3         177.0 to 205.1 ps     176.7 to 204.0 ps     -3.1 ps
+FF        budget    135.5 to 173.5 ps     134.5 to 175.5 ps     within 10 ps
+          0         144.7 to 167.2 ps     146.4 to 167.3 ps     +1.8 ps
+          1         144.0 to 166.1 ps     145.3 to 166.0 ps     +1.5 ps
+          2         142.8 to 164.6 ps     148.6 to 169.8 ps     +6.4 ps
+          3         144.1 to 166.0 ps     140.1 to 160.5 ps     -3.8 ps
 ========  ========  ====================  ====================  ================
 
-Every lane pin keeps at least 4.6 ps of room at both ends of its range
-(5.7 ps at SS, 6.9 ps at TT), and the largest balance is lane 1's -11.7 ps
+Every lane pin keeps at least 5.6 ps of room at both ends of its range
+(5.8 ps at SS, 7.2 ps at TT), and the largest balance is lane 1's -10.7 ps
 at SS, inside the window of 15 ps. The lane closes its crossings in
 capture with the launch at the earliest arrival of one pin and the
 capture at the latest of the other, so a chip that clocks these pins
@@ -582,13 +580,10 @@ anywhere within the budget keeps the lane's capture timing. Since a lane's
 two ranges hold a fixed offset, a chip must also keep the spans across
 the lanes that the clock report checks: the latest ``scan_clk`` pin less
 the earliest ``core_clk`` pin at most 72 ps at SS and 36 ps at FF, the
-reverse at most 49 and 35 ps. Its capture hold slack is +33.7 ps at SS,
-+20.7 ps at TT and +10.1 ps at FF (sign-off of ``omx_lane``); the top's is
-+39.8, +25.1 and +15.2 ps. The ranges were moved with release 1.2.1 by
-31.5, 23.5 and 17.5 ps at SS, TT and FF, with their widths and the offset
-between the pins kept, because the gate copies brought the top's core
-insertion from 551.3 to 468.4 ps; the lane's timing is the same under the
-moved ranges.
+reverse at most 49 and 35 ps. The ranges were moved with release 1.4 by 16,
+14.5 and 12 ps at SS, TT and FF, with their widths and the offset between
+the pins kept, because each lane's ``core_clk`` pin now has a buffer of its
+own; the lane's views are the same under the moved ranges.
 The lane's Gray pointers take their capture pads on a path that only
 ``test_mode`` selects (*Zokor-OMX specification*, section Capture clock
 balance), so the pads do not lie on their functional path.
@@ -632,17 +627,14 @@ Sign-off coverage
 The sign-off command judges each level by its configuration
 (``signoff/omx_lane.toml``, ``signoff/omx.toml``) over the locked limits.
 The lane is signed off first, and the top's run reads the lane's report,
-its power and its routed views. From release 1.3 the top is signed off by
-the ECO's configuration, ``signoff/omx_eco.toml``, which includes the same
-limits and tables, reads the patched RTL and testbench, and adds the
-frozen check against release 1.2.1's final top with the ECO's goals.
-Its release runs gave SIGNOFF PASS with the same checks as the table
-below, and ``frozen`` besides.
+its power and its routed views. Release 1.3's top was signed off by the
+ECO's configuration, ``signoff/omx_eco.toml``, which adds a frozen check;
+from release 1.4 ``signoff/omx.toml`` signs off the top again.
 
 ==============================  ==========================================  ==========================================
 check                           ``omx_lane``                                ``omx``
 ==============================  ==========================================  ==========================================
-verdict (``release_1_2_1``)     SIGNOFF PASS                                SIGNOFF PASS
+verdict (``release_1_4``)       SIGNOFF PASS                                SIGNOFF PASS
 testbench, coverage, mutants,   on RTL, synthesized and final netlists      on RTL, synthesized and final netlists
 gate simulation
 equivalence with the RTL        with ``scan_en`` at 0, scan outputs not     with ``scan_en`` at 0, scan outputs not
@@ -656,7 +648,7 @@ setup and hold                  the three modes at SS, TT and FF,           the 
                                 capture clocks                              pin. Paths inside a lane are not timed.
                                                                             ``scan_en`` is constant in every mode
 SRAM timing and power           none in the lane                            typical-only views, derated 10%
-DRC                             13,425 markers in 13 rules that stock       74,770 markers in 18 rules that stock
+DRC                             13,613 markers in 13 rules that stock       74,186 markers in 18 rules that stock
                                 blocks break too are not judged             blocks break too are not judged. The deck
                                                                             ran on 106 of 527 windows, and the SRAMs
                                                                             are black boxes
@@ -675,49 +667,53 @@ top's run sees only through the lane views. They run on the final layouts
 of both levels together (``make layout-reports``).
 
 =============================================  ================================  =========  ======
-report (``release_1_2_1``)                     figure                            limit      result
+report (``release_1_4``)                       figure                            limit      result
 =============================================  ================================  =========  ======
-flat timing over top and lanes, ``func``       setup +42.9 ps at SS, hold        0          pass
-                                               +11.1 ps at FF
-flat timing over top and lanes,                setup +89.5 ps at SS, hold        0          pass
-``scan_shift``                                 +35.0 ps at SS, +11.1 ps at FF
-flat timing over top and lanes,                setup +5379.5 ps at SS, hold      0          pass
-``scan_capture``                               +35.0 ps at SS, +11.1 ps at FF;
+flat timing over top and lanes, ``func``       setup +44.2 ps at SS, hold        0          pass
+                                               +6.1 ps at FF
+flat timing over top and lanes,                setup +91.7 ps at SS, hold        0          pass
+``scan_shift``                                 +20.5 ps at SS, +6.1 ps at FF
+flat timing over top and lanes,                setup +5414.3 ps at SS, hold      0          pass
+``scan_capture``                               +20.5 ps at SS, +6.1 ps at FF;
                                                7,768 of 7,768 crossing ends
                                                with a hold check
-enables of the 538 clock gates, every mode,    setup +69.4 ps (``func``, SS),    0          pass
-SS, TT and FF                                  hold +68.0 ps (FF)
-``scan_en`` to 18,064 SE pins under its        setup +3303.0 ps at SS, hold      0          pass
-budget, ``scan_capture``                       +158.5 ps at SS, +63.7 ps at FF
-capture clock balance, rx minus core           -11.7 to +4.9 ps at SS, -3.4 to   15, 12,    pass
-registers, worst lane                          +3.1 ps at TT, +0.3 to +2.1 ps    10 ps
+enables of the 543 clock gates, every mode,    setup +73.0 ps (``func``, SS),    0          pass
+SS, TT and FF                                  hold +62.6 ps (FF)
+``scan_en`` to 18,128 SE pins under its        setup +2822.6 ps at SS, hold      0          pass
+budget, ``scan_capture``                       +297.9 ps at SS, +128.5 ps at FF
+capture clock balance, rx minus core           -10.7 to +5.1 ps at SS, -3.1 to   15, 12,    pass
+registers, worst lane                          +6.9 ps at TT, -3.8 to +6.4 ps    10 ps
                                                at FF
 capture clock pins against the budget          all 8 pins at 3 corners within,   budget     pass
-                                               4.6 ps of room or more
-Gray-bus spread, worst of 8 buses, SS          98.4 ps (release 1.2: 100.4,      250 ps     pass
+                                               5.6 ps of room or more
+Gray-bus spread, worst of 8 buses, SS          103.5 ps (release 1.2.1: 98.4,    250 ps     pass
                                                release 1.0: 101.1)
-scan capture simulation, bits compared         36,264 lane, 210,312 top, no      all        pass
+scan capture simulation, bits compared         36,264 lane, 211,020 top, no      all        pass
                                                mismatch, none left out
 =============================================  ================================  =========  ======
 
 The clock figures of these reports are in the section Clocks. In the same
-run the SLVT share was 0.4% of the cells of both levels (limit 32%), and
-the four-state check on the final netlists, with all 538 clock gates
-watched, the latency harness and the scan shift simulation passed.
+run the SLVT share was 0.5% of the cells of both levels (limit 32%), and
+the four-state check on the final netlists, with every clock gate watched,
+the latency harness and the scan shift simulation passed.
 
 Open items
 ==========
 
-No sign-off item is pending after the run ``release_1_2_1`` (the pending
+No sign-off item is pending after the run ``release_1_4`` (the pending
 list ``signoff/pending`` is absent). These items remain open outside the
 sign-off checks.
 
 ====================================  ==================================================================
 item                                  state
 ====================================  ==================================================================
-planned size                          60,541 routed cells against the 102,000 of the requirements. The
+planned size                          61,249 routed cells against the 102,000 of the requirements. The
                                       corrected size is given in *Zokor-OMX specification*, section
                                       Planned size
 memory test                           the block has no memory self-test; the SRAM contents are unknown
                                       after a scan test, and a core reset rewrites the state memories
+late lane clock at power-up           open fault: at some power-up values of a stopped lane's reset
+                                      handshake the core side leaves its hold when the core reset ends,
+                                      and DESKEW_ERR can count 2 while the clock is stopped
+                                      (*Interface of omx*, section Resets; *Design review*, row V2)
 ====================================  ==================================================================

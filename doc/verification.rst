@@ -937,6 +937,14 @@ Known weaknesses
   block as the builder's own when three frames were queued at the start of
   the block before it, which holds only while every calendar position is
   open.
+- The bounds in *Interface of omx* from a frame's last block on the lanes to
+  its first possible choice (30 core cycles) and to a command's execution
+  (21 cycles) rest on a probe run once with the latency harness at random
+  lane phases, which found at most 26 and 20 cycles over about 57,000
+  frames, and on a count of the waits that the probe cannot reach: a
+  synchronizer bit that resolves a cycle late, up to four cycles in the
+  frame buffer's write skid and one for the state port. The probe is not
+  kept, and no run checks the bounds.
 - A payload computed against the state of the link's payload scrambler can
   still form a good header on the link, as on any link scrambled this way.
   The bench sends none, apart from the jump of its scrambler ahead of the

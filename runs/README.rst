@@ -48,6 +48,10 @@ release_1_2_1 (release)   ``omx_lane``   GDS     +89    0        +11.0  0       
 release_1_2_1 (release)   ``omx``        GDS     +45    0        +15.3  0          0       0           24,778 (53%, with macros)
 release_1_3, trial 1      ``omx``        ECO     +40    0        +15.3  0          0       0           n/a
 release_1_3 (release)     ``omx``        ECO     +39    0        +15.3  0          0       0           24,805 (53%, with macros)
+release_1_4, trial 1      ``omx``        GDS     +45    0        +14.2  0          0       0           24,890 (53%, with macros)
+release_1_4, trial 13     ``omx``        GDS     +49    0        +15.4  0          0       0           24,871 (53%, with macros)
+release_1_4 (closing)     ``omx_lane``   GDS     +92    0        +6.1   0          0       0           1,651 (66%)
+release_1_4 (closing)     ``omx``        GDS     +49    0        +15.4  0          0       0           24,871 (53%, with macros)
 ========================  =============  ======  =====  =======  =====  =========  ======  ==========  ========================
 
 The records:
@@ -133,5 +137,10 @@ The records:
   release 1.2.1's routed top, its goals, queries, new flops and chains,
   the five trials of the ECO stage on release 1.2.1's build, and the
   figures before and after.
+- ``release_1_4.rst``: release 1.4, the two mends of the lane's reset and
+  of the delineation (payload scrambling and a header CRC coset) laid out
+  from the RTL with IDLE_FILL, the trials of the top's clock tree stage on
+  the new netlist, the capture ranges moved, and the closing run from a
+  fresh clone.
 - ``releases.rst``: every release with its commit, its changes, its main
   figures and the records behind it.

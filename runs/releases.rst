@@ -8,7 +8,7 @@ sign-off command with ``--release`` at each level on the same build and
 handed off by ``make handoff``. From release 1.1 on, the figures that the
 build records in ``runs/signoff.csv`` are committed first, and that commit
 is the release. Every release gives SIGNOFF PASS at both levels in each of
-its modes, with every project report passing. Release 1.3 is the current
+its modes, with every project report passing. Release 1.4 is the current
 one, and each release replaces the one before it.
 
 =======  ===========  ==========================  =================================================
@@ -35,6 +35,10 @@ release  commit       record                      change
 1.3      ``310e377``  ``release_1_3.rst``         the IDLE_FILL register, as an ECO on release
                                                   1.2.1's routed top with the RTL and testbench
                                                   changes as patches (rows E1 to E5)
+1.4      ``c13e8f0``  ``release_1_4.rst``         the lane's receive path reset from the first rx
+                                                  edge, payload scrambling and a header CRC coset
+                                                  on the link, both levels laid out again from the
+                                                  RTL with IDLE_FILL (rows V1, V2)
 =======  ===========  ==========================  =================================================
 
 Main figures
@@ -58,6 +62,7 @@ release  lane setup    lane hold     top setup     top hold      lane IR     top
 1.2      +93.8         +10.1         +55.5         +14.1         0.150%      0.953%      42.206 mW    83.3 / 100.4
 1.2.1    +93.8         +10.1         +47.4         +15.2         0.150%      1.240%      42.790 mW    43.0 / 98.4
 1.3      +93.8         +10.1         +33.7         +15.2         0.150%      1.240%      42.864 mW    43.0 / 98.5
+1.4      +94.4         +5.9          +54.5         +15.2         0.145%      0.985%      43.417 mW    66.8 / 103.5
 =======  ============  ============  ============  ============  ==========  ==========  ===========  ===========
 
 Release 1.0
@@ -239,3 +244,19 @@ closing run was the first build of ``6531ea8``, after five
 trials of the ECO stage on release 1.2.1's build (``release_1_3.rst``).
 Its release runs came from a second fresh clone, of ``310e377``, since the
 first build was lost with its machine, and gave the recorded figures.
+
+Release 1.4
+===========
+
+Release 1.4 mends two faults of release 1.3. A lane whose rx clock started
+under a held reset counted two BIP errors that were never sent, since its
+receive flops moved from their power-up values on the first edge. A header
+pattern in client payloads captured the delineation after a loss of
+alignment. The receive path is now reset by the synchronizer output as
+well, and the link scrambles every frame's payload and puts a coset on the
+header CRC, a change of the format that the client mapper sends. IDLE_FILL
+is part of the RTL, and both levels were laid out again from it, so
+release 1.3's ECO stage no longer runs. The new netlist needed two changes
+of the top's clock tree stage before its clock report passed: SRAM gates
+share a feed only within 30 um, and each lane's ``core_clk`` pin has a
+buffer of its own (``release_1_4.rst``).
