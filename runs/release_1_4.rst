@@ -200,3 +200,22 @@ What was not run
 - Gate-level runs of the new testbench checks ran only inside the
   sign-off command's ``gatesim`` (on the synthesized and final netlists at
   its own seeds).
+
+Release runs
+============
+
+With ``c13e8f0`` checked out in the same clone, the sign-off command judged
+the same build with the release bars, and ``make handoff`` wrote the
+hand-off set:
+
+::
+
+  signoff run signoff/omx_lane.toml -D build=build -j 8 --release
+  SIGNOFF PASS omx_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  signoff run signoff/omx.toml -D build=build -j 8 --release
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS omx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  build/handoff/manifest.csv: 30 files from c13e8f0b84d759663063c82866b68a15b3c55bdb
+
+The hand-off files were not compared with release 1.3's, since both levels
+were laid out again and every file differs.

@@ -93,8 +93,9 @@ in the tree outside the build and CI; they run at commit `8574759`. The top's cl
 `core_clk` pin a buffer of its own and keeps the SRAM gates of distant
 macros off a shared feed, and the lanes' capture ranges moved with it
 (run record, section Clock trees on the new netlist). Both levels give
-SIGNOFF PASS in `func`, `scan_shift` and `scan_capture`, and every project
-report passes. [runs/releases.rst](runs/releases.rst) lists every release
+SIGNOFF PASS in `func`, `scan_shift` and `scan_capture`, in the closing run
+from a fresh clone and again under the release bars on the same build, and
+every project report passes. [runs/releases.rst](runs/releases.rst) lists every release
 with its commit, its changes and its main figures. Release 1.3 (commit
 `310e377`) stays buildable from its commit.
 
