@@ -489,12 +489,11 @@ The words that arrive while the clock is stopped are lost, so the lane
 usually loses its lock when the clock runs again, which counts as a loss of
 marker lock if the lanes are hunting. When a core reset comes while a lane
 clock is stopped, the lane's core side stays held in reset (LANE bit 4) until
-the clock runs again, and no deskew error is counted in that time. This
-does not hold at a power-up at which the lane's clock is stopped and its
-handshake flops start with the acknowledge of the rx side and the request
-of the core side both at 1. The core side then leaves its hold when the core
-reset ends, and DESKEW_ERR can count while the clock is stopped (2 in the
-testbench at such starts). This is a known fault of the design.
+the clock runs again, and no deskew error is counted in that time. The same
+holds at a power-up with the lane's clock stopped and its ``rx_rst_nN`` low,
+from any power-up state of the lane. When the clock then starts under the
+held reset, the lane comes up as a lane whose clock ran from power-up would.
+It counts no deskew error and no BIP mismatch.
 
 After a lane reset is released, the lane locks again (block lock within about
 450 ``rx_clk`` cycles of valid data, marker lock with the second marker after

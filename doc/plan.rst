@@ -30,7 +30,8 @@ which is one payload block every 12 cycles.
 Control registers use synchronous reset. Storage flops (buffer and FIFO
 entries, data registers) and synchronizer flops have no reset, since their
 contents are qualified by control flops. A reset handshake resets only its
-acknowledge, and its other flops settle from that (section Elastic buffer).
+acknowledge, which its local reset also holds low without a clock edge, and
+its other flops settle from that (section Elastic buffer).
 Only the reset synchronizers have asynchronous set or clear, because no
 ASAP7 scan flop has an asynchronous reset.
 
@@ -134,7 +135,12 @@ has dropped. While either side blocks, the write side drops arriving blocks
 and the read side moves no entry.
 
 A side holds its acknowledge low while its local reset is asserted, so a
-request is acknowledged only once the other side's reset has ended. This adds
+request is acknowledged only once the other side's reset has ended. The
+acknowledge that crosses is the flop gated by the local reset, so it is low
+from the reset's assertion on, before any edge of the side's own clock. On
+the rx side the local reset is asserted at once by the pin synchronizer, so a
+lane whose clock has not run since power-up still shows an acknowledge of 0
+while its ``rx_rst_n`` is low. This adds
 at most one synchronizer round trip to the hold of the requesting side,
 because the request that the other side raises in its reset holds it for as
 long. No request waits for the other side to leave reset before it rises, so
@@ -675,14 +681,24 @@ the first rx edge, also when ``rx_clk`` starts under a held reset, so every
 receive flop takes its reset value on that edge, and ``rx_reset`` keeps the
 reset one cycle after the synchronizer releases. The status toggles of a
 lane whose clock starts late therefore change at most once, from their
-power-up value to zero, and its BIP_ERR counts at most one, as with a
-running clock. The handshake's flops on the rx side keep their power-up
-values until that first edge, though, and one such start still differs at
-the ports (*Design review*, row V2, open): with the rx acknowledge and the
-core side's request both at 1, the core side takes the acknowledge as the
-answer to its request when the core reset ends, leaves its hold while the
-lane clock is still stopped, and the deskew control can count errors
-against the stopped lane. At the top the core flops follow the core reset two stages after the
+power-up value to zero. The BIP toggle crosses gated by the same reset, so
+it reads 0 from the reset's assertion on and that change is never seen, and
+BIP_ERR counts nothing, as with a running clock.
+
+Up to the first rx edge the rx side's other flops keep their power-up values,
+and the core side must not take any of them for a reset state. The
+handshake's acknowledge is gated by the local reset (section Elastic
+buffer), so the core side's request, raised in the core reset or left at 1
+from power-up, stays up after the core reset and holds the lane's core side
+until the rx side answers, which needs the rx clock. Everything else that
+the core side samples from the rx side is used only while that hold is
+released: the write pointer is ignored while the core side blocks, the
+deskew control treats a held lane as out of lock, and the overflow flag is
+cleared while the lane is held. Lock state and lane ID do read at their
+power-up values in LANE while the clock is stopped, but no command can be
+delineated then, since the held lane keeps the lanes from aligning.
+
+At the top the core flops follow the core reset two stages after the
 synchronizer, so a core clock that starts under a held reset moves them from
 their power-up values until the reset reaches them, as at any power-up. No
 port shows this, since the output and every lane's core side stay in reset
@@ -700,7 +716,8 @@ local reset raises a request. Its blocks stop, and the other lanes overflow
 and report deskew errors. After a core reset the handshake cannot finish
 without the lane clock, so the lane's core side stays held (status bit 4)
 until the clock runs again, and the deskew control waits in FLUSH without
-errors, except after the power-up start named above.
+errors. This holds from every power-up state of the lane, as long as its
+``rx_rst_n`` is low while the clock is stopped.
 
 Clocks and clock trees
 ======================
@@ -1788,7 +1805,12 @@ every start state of the handshake flops, and the release over two lanes. It
 confirms that an acknowledge held low in reset is the only reset that the
 handshake needs, that a reset at the handshake must then last over a cycle
 of the other clock, and that the marker period must exceed the blocks that
-one lane can hold beyond its marker, which 1024 blocks do by far.
+one lane can hold beyond its marker, which 1024 blocks do by far. It also
+powers up with the lane clock stopped under a held lane reset and ends the
+core reset before that clock runs. The core side then stays held only
+because the crossing acknowledge is low from the reset's assertion on.
+With the registered acknowledge alone it leaves its hold on a power-up
+value of 1.
 
 RTL freeze
 ==========
