@@ -9,6 +9,7 @@ MODELS := lane_link queue_state
 
 # each pair is model:constant, run with the constant set to false and expected to fail
 BROKEN := lane_link:WAIT_ACK_LOW lane_link:CLEAR_ON_ACK lane_link:HOLD_CYCLE lane_link:RESET_SPANS_PEER \
+    lane_link:ACK_LOW_IN_RESET \
     queue_state:BYPASS queue_state:CHOICE_SPACING
 BROKEN_ENCODERS := crc coset scrambler marker payload
 

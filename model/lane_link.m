@@ -16,6 +16,8 @@ const
   HOLD_CYCLE : true;
   -- a reset lasts over a cycle of the other clock and one more of its own
   RESET_SPANS_PEER : true;
+  -- the acknowledge that crosses is low while the local reset is asserted
+  ACK_LOW_IN_RESET : true;
 
 type
   lane_t : 0..LANES-1;
@@ -43,6 +45,7 @@ type
 
   handshake_side_t : record
     state : handshake_t;
+    -- registered acknowledge, gated by the local reset where it crosses
     ack : boolean;
     hold : boolean;
     seen_request : boolean;
@@ -78,6 +81,10 @@ var
   armed : boolean;
   owned : boolean;
   quiet : boolean;
+  -- The rx clock of lane 0 has not run since power-up and its reset has been
+  -- asserted throughout. A core reset may then end after one core cycle.
+  rx_stopped_in_reset : boolean;
+  core_reset_seen : boolean;
 
 function is_marker(tag : tag_t) : boolean;
 begin
@@ -97,6 +104,16 @@ begin
     return 3;
   end;
   return age;
+end;
+
+function acknowledge(side : handshake_side_t; reset : boolean) : boolean;
+begin
+  return side.ack & !(reset & ACK_LOW_IN_RESET);
+end;
+
+function acknowledge_withdrawn(side : handshake_side_t; reset : boolean) : boolean;
+begin
+  return side.withdrawn | (side.ack & reset & ACK_LOW_IN_RESET);
 end;
 
 function long_enough(age : reset_age_t; at_handshake : boolean) : boolean;
@@ -166,33 +183,35 @@ begin
   return side.seen_request | (side.state = REQ & (side.seen_ack | !CLEAR_ON_ACK));
 end;
 
-procedure check_messages(side : handshake_side_t; peer : handshake_side_t);
+procedure check_messages(side : handshake_side_t; reset : boolean;
+                         peer : handshake_side_t; peer_reset : boolean);
 begin
-  if peer.ack & !side.seen_ack then
+  if acknowledge(peer, peer_reset) & !side.seen_ack then
     assert side.state = REQ "acknowledge rises with no request";
   end;
-  if !peer.ack & side.seen_ack & !peer.withdrawn then
+  if !acknowledge(peer, peer_reset) & side.seen_ack & !acknowledge_withdrawn(peer, peer_reset) then
     assert side.state != REQ "acknowledge falls under a request";
   end;
   if peer.state = REQ & !side.seen_request then
-    assert !side.ack "request rises before the last acknowledge fell";
+    assert !acknowledge(side, reset) "request rises before the last acknowledge fell";
   end;
   if peer.state != REQ & side.seen_request then
     assert side.ack | side.withdrawn "request falls before it was acknowledged";
   end;
 end;
 
-procedure step_handshake(var side : handshake_side_t; peer : handshake_side_t; reset : boolean);
+procedure step_handshake(var side : handshake_side_t; reset : boolean;
+                         peer : handshake_side_t; peer_reset : boolean);
 begin
   if armed then
-    check_messages(side, peer);
+    check_messages(side, reset, peer, peer_reset);
   end;
   side.ack := side.seen_request & !reset;
   side.withdrawn := side.seen_request & reset;
   side.hold := reset | side.state != IDLE | side.seen_request;
   side.state := next_request_state(side, reset);
   side.seen_request := peer.state = REQ;
-  side.seen_ack := peer.ack;
+  side.seen_ack := acknowledge(peer, peer_reset);
 end;
 
 -- block from the lane, marker lock restarts at a marker after a reset
@@ -287,8 +306,10 @@ begin
   read_copy_suspect := read_jumped;
   read_jumped := false;
 
-  step_handshake(rx, core, source[0].reset);
+  step_handshake(rx, source[0].reset, core, core_reset);
   end_rx_cycle(0);
+  rx_stopped_in_reset := false;
+  core_reset_seen := false;
   if source[0].reset then
     source[0].reset_age := age_own_cycle(source[0].reset_age);
   end;
@@ -467,7 +488,7 @@ begin
   write_copy_suspect := write_jumped;
   write_jumped := false;
 
-  step_handshake(core, rx, core_reset);
+  step_handshake(core, core_reset, rx, source[0].reset);
   if handshake_clear() then
     armed := true;
   end;
@@ -516,10 +537,13 @@ rule "core reset asserted"
 begin
   core_reset := true;
   core_reset_age := 0;
+  if rx_stopped_in_reset then
+    core_reset_seen := true;
+  end;
 end;
 
 rule "core reset released"
-  core_reset & long_enough(core_reset_age, true)
+  core_reset & (long_enough(core_reset_age, true) | (rx_stopped_in_reset & core_reset_age >= 1))
 ==>
 begin
   core_reset := false;
@@ -581,6 +605,8 @@ ruleset resets : 0..7 do
     armed := false;
     owned := false;
     quiet := false;
+    rx_stopped_in_reset := source[0].reset;
+    core_reset_seen := rx_stopped_in_reset & core_reset;
   end;
 end;
 end;
@@ -594,6 +620,9 @@ invariant "fifo slots beyond the count are idle"
       slot >= count[lane] -> isundefined(fifo[lane][slot])
     end
   end;
+
+invariant "core side held while the rx side has not run in its reset"
+  rx_stopped_in_reset & core_reset_seen -> blocked(core, core_reset);
 
 liveness "handshakes resolve and the lanes align once resets stop"
   !quiet | (aligned & handshake_clear());
