@@ -31,8 +31,8 @@ export LANE_VIEW = omx_lane
 .PHONY: all synth floorplan place views pictures ci ci-flow ci-bench check-floorplan check-floorplan-top \
     equivalence signoff model clean FORCE
 .PHONY: route gds route-lane route-top
-.PHONY: ci-bench-top ci-bench-lane checks xcheck xcheck-netlist latency layout-reports flat-timing clock-report slvt-share scan-shift scan-capture synth-lane floorplan-lane place-lane synth-top floorplan-top place-top
-.PHONY: handoff pin-order gray-report tree-report scan-chains bench-bugs
+.PHONY: ci-seeds ci-bench-top ci-bench-lane checks xcheck xcheck-netlist latency layout-reports flat-timing clock-report slvt-share scan-shift scan-capture synth-lane floorplan-lane place-lane synth-top floorplan-top place-top
+.PHONY: handoff pin-order gray-report tree-report scan-chains bench-bugs bench-seeds
 .DELETE_ON_ERROR:
 
 all: place
@@ -202,7 +202,7 @@ $(LANE)/equivalence.pass: $(LANE)/6_place.odb
 SIGNOFF_LANE ?= signoff/omx_lane.toml
 SIGNOFF_TOP ?= signoff/omx.toml
 
-ci: ci-bench ci-flow checks
+ci: ci-bench ci-flow checks ci-seeds
 
 # the two levels' function checks run side by side under make -j
 ci-bench: ci-bench-top ci-bench-lane
@@ -230,6 +230,34 @@ bench-bugs:
 	    fi; \
 	done; exit $$status
 
+ci-seeds:
+	$(MAKE) bench-seeds SEED_GROUPS="reset_core:1,6,11,16,30 reset_lane:11,25"
+
+# The runs that start a lane clock late under its held reset, at simulator
+# seeds 1 to 32, at most twelve runs to a bench and the benches side by side.
+# The power-up state of every flop follows the seed. A group is a run and a
+# range or a comma list of seeds; CI takes the seeds at which release 1.4
+# failed.
+SEED_GROUPS ?= reset_core:1-12 reset_core:13-24 reset_core:25-32 reset_lane:1-12 reset_lane:13-24 reset_lane:25-32
+bench-seeds:
+	@rm -rf $(BUILD)/seeds; mkdir -p $(BUILD)/seeds; \
+	for group in $(SEED_GROUPS); do \
+	    test=$${group%%:*}; seeds=$${group#*:}; name=$${test}_$$(echo $$seeds | tr , _); \
+	    case $$seeds in *-*) seeds=$$(seq $${seeds%-*} $${seeds#*-});; *) seeds=$$(echo $$seeds | tr , ' ');; esac; \
+	    runs=$$(for seed in $$seeds; do echo $$test:$$seed; done); \
+	    $(PYTHON) scripts/seed_design.py design.json $(BUILD)/seeds/$$name.json $$runs || exit 1; \
+	    log=$(BUILD)/seeds/$$name.log; \
+	    ( signoff run $(SIGNOFF_TOP) -D build=$(BUILD)/seeds/$$name -D design=$(BUILD)/seeds/$$name.json \
+	          --only design,bench -j 2 -v --out $(BUILD)/signoff/seeds_$$name > $$log 2>&1; \
+	      if grep -q "^PASS  design" $$log && grep -q "^PASS  bench" $$log; then \
+	          echo "seeds $$group: pass, $$(grep -c '^ *pass run/test=' $$log) runs"; \
+	      else \
+	          echo "seeds $$group: FAIL, see $$log"; grep "run/test=.*\(BENCH FAIL\|ERROR\)" $$log; \
+	      fi > $(BUILD)/seeds/$$name.result ) & \
+	done; wait; \
+	cat $(BUILD)/seeds/*.result; \
+	test $$(ls $(BUILD)/seeds/*.result | wc -l) -eq $$(echo $(SEED_GROUPS) | wc -w) && ! grep -q FAIL $(BUILD)/seeds/*.result
+
 # four-state reset check, latency and eligibility loop, on the signed top's RTL
 checks: xcheck latency
 xcheck:
@@ -252,7 +280,7 @@ SIGNOFF_FINAL = signoff/$(FINAL_NAME).toml
 signoff: $(LANE)/omx_lane.gds $(TOP)/omx.gds
 	signoff run $(SIGNOFF_LANE) -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/omx_lane $(SIGNOFF_FLAGS)
 	signoff run $(SIGNOFF_FINAL) -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/$(FINAL_NAME) $(SIGNOFF_FLAGS)
-	$(MAKE) -k layout-reports tree-report xcheck-netlist checks bench-bugs
+	$(MAKE) -k layout-reports tree-report xcheck-netlist checks bench-bugs bench-seeds
 
 # the project's own checks on the final layouts of the lane and the signed top
 FINAL_LAYOUTS = $(LANE)/11_final.odb $(FINAL_TOP)/11_final.odb

@@ -102,8 +102,8 @@
     "plusargs": [
       "+test=workload",
       "+test=line_rate_max",
-      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=reset_lane +verilator+rand+reset+2",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_lane +verilator+rand+reset+2 +verilator+seed+11",
       "+test=lane_errors",
       "+test=skew",
       "+test=lane_loss",

@@ -70,8 +70,8 @@ run                  what it adds
                      ``tests/cases``, every non-idle block compared per tributary
 ===================  ==================================================================
 
-The 12 runs take 32.3 s of processor time together in the top's sign-off
-run (33.0 s in the lane's). The figure recorded before the zero payloads
+The 12 runs take 29.7 s of processor time together in the top's sign-off
+run (29.5 s in the lane's). The figure recorded before the zero payloads
 and the longer stop of the late lane clock was 29.6 s, and 21.6 s before
 the late lane clock, the header patterns and the calendar of 24. The last
 additions
@@ -90,10 +90,12 @@ power-up, while the other lanes run and carry valid blocks and every reset
 pin is low. The core reset is released after 19.3 ns and the sweep ends.
 Between 8.3 and 14 us later the held clock starts at 830.08 MHz with its
 lane reset still low, and the reset is released 19.3 ns after the clock's
-first edge. Once the first frame has come out, every BIP_ERR must read 1 at
-most (*Interface of omx*, section Counters) and DESKEW_ERR must read 0,
-since the lane's core side is held until its clock runs. Every other check
-of the run follows.
+first edge. The held lane must then come up as a lane whose clock ran from
+power-up (*Interface of omx*, section Resets), so once the first frame has
+come out, DESKEW_ERR must read 0 and the held lane's BIP_ERR must read 0.
+The other lanes' resets end during the sweep, before BIP_ERR counts
+(*Interface of omx*, section Counters), and they carry no errors, so their
+BIP_ERR must read 0 as well. Every other check of the run follows.
 
 The other lanes reach marker lock about 3.7 us after their release, and a
 hunt then holds a marker every 2.54 us, so the stop of 9,453 ns in both runs
@@ -111,21 +113,18 @@ bit 4 therefore cannot be read as 1 at the ports, and the held core side
 shows only in DESKEW_ERR, read after the lanes have come up.
 
 The outcome depends on the lane's power-up values, which the simulator draws
-from its seed and each flop's name. ``reset_core`` takes lane 0 with
-``+verilator+seed+10``, and ``reset_lane`` takes lane 2 with seed 1, which
-the sign-off command gives every run. At these starts the receive path, when
-reset by ``rx_reset`` alone, counts 2. The gate-level runs give their own
-seeds after these.
+from its seed and each flop's name (``+verilator+rand+reset+2``). Both runs
+take ``+verilator+seed+11`` in the sign-off runs. At that start
+``reset_core`` fails with each of the three late-lane patches in
+``tests/bugs/`` and ``reset_lane`` with two of them (section Failing
+inputs). The gate-level runs give their own seeds after these.
 
-At other starts the RTL fails this check. With ``+verilator+seed+11`` or
-``+25``, ``reset_lane`` reads DESKEW_ERR 2 (seeds 1 to 25 tried), and with
-seeds 1, 6, 11 and 16 so does ``reset_core`` (seeds 1 to 24 tried). In the
-start examined (``reset_lane``, seed 11) the held lane's core-side request
-and the rx side's acknowledge both power up at 1. The core side takes the
-acknowledge, which the stopped rx clock never clears, as the answer to its
-request, drops the request when the core reset ends and leaves its hold two
-cycles later, without setting its wait flag. The sign-off seeds do not reach this state, so the runs pass
-there, and the fault stays open in the RTL.
+``make bench-seeds`` runs both at seeds 1 to 32 through the sign-off
+command's bench check, and ``make signoff`` includes it. CI runs
+``make ci-seeds``, the seven starts at which the RTL without the
+acknowledge gate reads DESKEW_ERR 2 (``reset_core`` at seeds 1, 6, 11, 16
+and 30, ``reset_lane`` at 11 and 25). On the present RTL all 64 runs pass,
+with every BIP_ERR at 0.
 
 Header patterns
 ---------------
@@ -221,7 +220,7 @@ run                  what the fill checks add
 Each fill check was seen to fail on a deliberate bug in ``tests/bugs/``.
 ``make bench-bugs`` applies each patch there to a copy of ``rtl/`` and
 ``tb/`` and expects the bench to fail (section Failing inputs lists the
-fourth patch):
+three late-lane patches):
 
 ====================  ==========================================  ==========================================
 patch                 bug                                         first line printed
@@ -318,16 +317,22 @@ a lane held in reset no longer a lock fault       ``lane_loss``      DESKEW_ERR 
 calendar ``next_position[4]`` stuck at 0          ``config``         0 idle blocks in 153 with position 19 closed,
                                                                      ``closed position 19 does not give one idle
                                                                      block in 24``
-the lane's receive path reset by ``rx_reset``     ``reset_core``     BIP_ERR[0] read 2 after lane 0's clock
-alone (``tests/bugs/late_rx_reset.patch``)                           started under its reset, 1 at most expected
-the same                                          ``reset_lane``     BIP_ERR[2] read 2 after lane 2's clock
-                                                                     started under its reset
+the receive path, handshake and BIP gate reset    ``reset_core``     BIP_ERR[0] read 1 and DESKEW_ERR 2 after lane
+by ``rx_reset`` alone                                                0's clock started under its reset
+(``tests/bugs/late_rx_reset.patch``)
+the same                                          ``reset_lane``     passed at seed 11
+the rx acknowledge taken straight from its flop   ``reset_core``,    DESKEW_ERR read 2 after the held lane's clock
+(``tests/bugs/leftover_acknowledge.patch``)       ``reset_lane``     started under its reset
+the BIP toggle crossing without the reset gate    ``reset_core``,    BIP_ERR[0] read 1 (``reset_core``) and
+(``tests/bugs/stale_bip_toggle.patch``)           ``reset_lane``     BIP_ERR[2] read 1 (``reset_lane``) after the
+                                                                     held lane's clock started under its reset
 the handshake's wait for an earlier acknowledge   ``reset_lane``     DESKEW_ERR read 2 after lane 2's clock started
 left out of its block rule (``start`` is the                         under its reset, at simulator seeds 2, 7, 11, 17
-local reset alone)                                                   and 25 of 1 to 25 (11 and 25 fail on the RTL
-                                                                     too). With the stop of 1,453 ns, no start of
-                                                                     the two runs failed in 10, although in 2 of
-                                                                     them the core side had left its hold
+local reset alone)                                                   and 25 of 1 to 25 (11 and 25 failed on the RTL
+                                                                     too, before its acknowledge was gated). With
+                                                                     the stop of 1,453 ns, no start of the two runs
+                                                                     failed in 10, although in 2 of them the core
+                                                                     side had left its hold
 no payload descrambler in the delineator, and     ``delineation``    no frame within 9 us of the spoiled marker at
 payloads sent unscrambled                                            offset 26 and with the fixed points, with 0 of
                                                                      643 client frames and 0 of 81 reads out, and 0
@@ -351,10 +356,12 @@ the same                                          ``reset_lane``     no frame wi
                                                                      header first, and 105 of 507 and 508 came out.
 ================================================  =================  ================================================
 
-With the late_rx_reset patch, ``make bench-bugs`` sees these two runs fail
-and the other ten pass. Over seeds 1 to 24 and all four lanes, the patched
-copy counted 2 in 10 of 96 power-ups (``reset_core`` cut short after its
-reads of BIP_ERR), and the RTL never counted more than 1.
+With each late-lane patch, ``make bench-bugs`` sees the runs in the table
+fail and the other runs pass. The late_rx_reset patch also takes the
+synchronizer output out of the handshake's local reset, which then keeps
+its power-up value while the clock is stopped, so ``reset_core`` reads
+DESKEW_ERR 2 besides the BIP count. With the leftover_acknowledge patch,
+each of the seven starts of ``make ci-seeds`` reads DESKEW_ERR 2.
 
 Coverage and mutants
 ====================
@@ -382,13 +389,17 @@ lines and 99.23% of branches, and catch 28 of 30 mutants over all modules
 and 18 of 20 in control logic (2 more proved equivalent), mutant 29 in
 ``config``. Its four survivors are of kinds in the table below: the rx
 request term of lane 3's handshake, the BIP parity term, a cut meeting a
-stored word 11 and the output FIFO push while bypassed. Every remaining
-survivor was examined, and none can be caught at the ports, for the reasons
-below. The
-three survivors in ``omx_reset_handshake`` all sit in the rx side of an
-elastic buffer (``u_rx_handshake``). They were examined again on the current
-RTL in a unit harness of the elastic buffer (see Handshake survivors), and
-no test was added for them. A number in the table is the mutant's number in
+stored word 11 and the output FIFO push while bypassed. With the
+acknowledge and the BIP toggle gated by the lane's reset and the late-lane
+runs at seed 11, the top reaches the same 99.48% and 99.23% and catches 29
+of 30 and 18 of 20 (2 more proved equivalent), and the lane reaches every
+line and branch and catches 26 of 30 and 18 of 20 (1 more proved
+equivalent). Each of their survivors is of a kind in the table below.
+Every remaining survivor was examined, and none can be caught at the ports,
+for the reasons below. The three survivors in ``omx_reset_handshake`` all
+sit in the rx side of an elastic buffer (``u_rx_handshake``). They were
+examined again on the current RTL in a unit harness of the elastic buffer
+(see Handshake survivors), and no test was added for them. A number in the table is the mutant's number in
 that level's ``mutants.csv``.
 
 =====================================  ==============================================================
@@ -962,17 +973,20 @@ Known weaknesses
   delineator without the coset only when the hunt meets offset 190 before
   the real header, which it did in 10 of 12 events (``+seed=1`` to ``7`` of
   ``delineation``, ``1`` to ``5`` of ``reset_lane``).
-- The late lane clock shows the receive path reset by ``rx_reset`` alone
-  only at some power-up values, so the two runs that catch it rest on their
-  seeds and on the names of the lane's flops, from which the simulator draws
-  the start values. If a change moves the draw, ``make bench-bugs`` reports
-  the patch as not caught. Both runs start the held clock 9,453 ns after the
-  sweep, because 8 us plus their first draw from the bench's seed (1,453 ns)
-  gives that delay.
-- At some power-up values the RTL releases the core side of a lane whose
-  clock is stopped, and DESKEW_ERR counts 2 (section Late lane clock). The
-  seeds that the sign-off command gives the two runs do not reach those
-  values, so the bench passes with the fault open.
+- The three late-lane patches fail only at some power-up values, so the
+  sign-off runs catch them through seed 11 and the names of the lane's
+  flops, from which the simulator draws the start values. If a change moves
+  the draw, ``make bench-bugs`` reports a patch as not caught. Both runs
+  start the held clock 9,453 ns after the sweep, because 8 us plus their
+  first draw from the bench's seed (1,453 ns) gives that delay, and only
+  lanes 0 and 2 are started late.
+- Seeds 1 to 32 of the two runs are a sample of the lane's power-up states,
+  not all of them. That the held lane comes up clean from every power-up
+  state rests on that sample, on the link model, which holds the core side
+  blocked from every power-up state of the handshake with the lane clock
+  stopped (*Zokor-OMX specification*, section Protocol models), and on the
+  reasoning of its section Reset lengths. The seed sweep runs on the RTL
+  only.
 - LANE bit 4 cannot be read as 1 at the ports, because a lane whose core
   side is held keeps the four lanes from aligning and no configuration frame
   is delineated in that time. The read of LANE[n] sent during the late
@@ -981,5 +995,5 @@ Known weaknesses
   DESKEW_ERR reading 0 once the lanes are up.
 - The synchronizer output in the receive path's reset also keeps the lane's
   overflow toggle from changing twice at a late clock start, which no port
-  shows. The deskew control flushes while the late lane's core side is held,
-  and DESKEW_ERR read 0 with and without the late_rx_reset patch.
+  shows, since the deskew control flushes while the late lane's core side is
+  held.
