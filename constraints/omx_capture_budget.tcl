@@ -4,14 +4,14 @@
 # the lane closes its crossings under them. Each corner's pair is centred
 # on the arrivals of a top built by this flow (scripts/capture_ranges.py).
 set capture_core_pin {
-    slow {217.5 280.5}
-    typical {164.5 212.5}
-    fast {135.5 173.5}
+    slow {214.5 277.5}
+    typical {162 210}
+    fast {132.5 170.5}
 }
 set capture_scan_pin {
-    slow {227.5 293.5}
-    typical {169.5 219.5}
-    fast {134.5 175.5}
+    slow {224.5 290.5}
+    typical {167 217}
+    fast {131.5 172.5}
 }
 
 # Each range is as wide as the lane closes under, so the top keeps its
