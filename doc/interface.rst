@@ -420,8 +420,9 @@ exception is the first overflow in a hunt since the lanes were last aligned,
 since a lane was last out of marker lock or held in reset, or since a core
 reset. It restarts the hunt without a count, because a hunt after a core
 reset can start between the markers of one period. BIP_ERR[n] counts only
-from the end of the initialization sweep, and a reset of lane n can add one
-count to it.
+from the end of the initialization sweep. A reset of lane n can add one
+count to it, and a mismatch in the lane's last rx cycle before the reset can
+go uncounted.
 
 LANE
 ----

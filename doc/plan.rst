@@ -30,8 +30,7 @@ which is one payload block every 12 cycles.
 Control registers use synchronous reset. Storage flops (buffer and FIFO
 entries, data registers) and synchronizer flops have no reset, since their
 contents are qualified by control flops. A reset handshake resets only its
-acknowledge, which its local reset also holds low without a clock edge, and
-its other flops settle from that (section Elastic buffer).
+acknowledge, and its other flops settle from that (section Elastic buffer).
 Only the reset synchronizers have asynchronous set or clear, because no
 ASAP7 scan flop has an asynchronous reset.
 
@@ -135,15 +134,16 @@ has dropped. While either side blocks, the write side drops arriving blocks
 and the read side moves no entry.
 
 A side holds its acknowledge low while its local reset is asserted, so a
-request is acknowledged only once the other side's reset has ended. The
-acknowledge that crosses is the flop gated by the local reset, so it is low
-from the reset's assertion on, before any edge of the side's own clock. On
-the rx side the local reset is asserted at once by the pin synchronizer, so a
-lane whose clock has not run since power-up still shows an acknowledge of 0
-while its ``rx_rst_n`` is low. This adds
-at most one synchronizer round trip to the hold of the requesting side,
+request is acknowledged only once the other side's reset has ended. This
+adds at most one synchronizer round trip to the hold of the requesting side,
 because the request that the other side raises in its reset holds it for as
-long. No request waits for the other side to leave reset before it rises, so
+long. The rx side's acknowledge crosses gated by the lane reset, which the
+pin synchronizer asserts at once, so it is low from the reset's assertion
+on, before any rx edge. A lane whose clock has not run since power-up
+therefore shows an acknowledge of 0 while its ``rx_rst_n`` is low. The gate
+can end a level of the acknowledge early, with the outcome of a reset one rx
+edge sooner. The core side's acknowledge crosses from its flop, because the
+core clock runs whenever the core reset is asserted. No request waits for the other side to leave reset before it rises, so
 the two handshakes cannot hold each other, and any start state of their flops
 resolves. The acknowledge is the only flop of the handshake with a reset. When
 both sides are in reset, as at power-up, the request and waiting flops of each
@@ -629,9 +629,12 @@ registers its ``core_reset`` pin once more. ``rx_rst_nN`` is synchronized in
 its lane and registered once, and the synchronizer output and its register
 both reset the receive path (section Reset lengths). In both test modes the synchronizers are
 bypassed by ``test_mode``, so each pin feeds one scan flop of its domain
-(``core_reset_trunk`` at the top, ``rx_reset`` in each lane). In
+(``core_reset_trunk`` at the top, ``rx_reset`` in each lane). In each lane
+the bypassed pin also resets the receive path directly and gates the rx
+acknowledge and the BIP toggle ahead of their core-side synchronizers. In
 ``scan_capture`` the tester holds every reset pin inactive, so those flops
-capture the inactive level.
+capture the inactive level and the gates follow the scan-loaded
+``rx_reset``.
 
 A lane reset alone resets that lane's receive path, and through the
 handshake its elastic buffer and deskew FIFO on both sides. The deskew
@@ -686,15 +689,19 @@ it reads 0 from the reset's assertion on and that change is never seen, and
 BIP_ERR counts nothing, as with a running clock.
 
 Up to the first rx edge the rx side's other flops keep their power-up values,
-and the core side must not take any of them for a reset state. The
-handshake's acknowledge is gated by the local reset (section Elastic
+and the core side must not take any of them for a reset state. The rx
+side's acknowledge crosses gated by the lane reset (section Elastic
 buffer), so the core side's request, raised in the core reset or left at 1
 from power-up, stays up after the core reset and holds the lane's core side
 until the rx side answers, which needs the rx clock. Everything else that
 the core side samples from the rx side is used only while that hold is
 released: the write pointer is ignored while the core side blocks, the
 deskew control treats a held lane as out of lock, and the overflow flag is
-cleared while the lane is held. Lock state and lane ID do read at their
+cleared while the lane is held. An rx request left at 1 from power-up is
+taken as a request, so the core side clears its read pointer and
+acknowledges it. This changes nothing while the core side's own request
+holds it, and the rx side drops the request once its reset has run. Lock
+state and lane ID do read at their
 power-up values in LANE while the clock is stopped, but no command can be
 delineated then, since the held lane keeps the lanes from aligning.
 

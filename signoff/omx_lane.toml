@@ -161,9 +161,9 @@ reason = "Gray pointers of the elastic buffer, each bit into a two-flop omx_sync
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_elastic_buffer.u_rx_handshake.request", "u_elastic_buffer.u_rx_handshake.acknowledge_q", "u_elastic_buffer.u_core_handshake.request", "u_elastic_buffer.u_core_handshake.acknowledge_q"]
-gated_by = ["rx_reset", "u_rx_reset_sync.u_stage2", "core_reset_q"]
-reason = "four-phase reset handshake of the elastic buffer, whose levels are held until the other side answers; each acknowledge is gated by its side's local reset, which only pulls it low and releases after the acknowledge register has been cleared, so it changes once per event"
+from = ["u_elastic_buffer.u_rx_handshake.request", "u_elastic_buffer.u_rx_handshake.acknowledge", "u_elastic_buffer.u_core_handshake.request", "u_elastic_buffer.u_core_handshake.acknowledge"]
+gated_by = ["rx_reset", "u_rx_reset_sync.u_stage2"]
+reason = "four-phase reset handshake of the elastic buffer, whose levels are held until the other side answers; the rx acknowledge is gated by the lane reset, which pulls it low at its assertion and releases only after the acknowledge register has been cleared, so the gate can end a level early, with the outcome of a reset one rx edge sooner, and never raises it"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -174,13 +174,13 @@ reason = "lock state and lane number, levels that change only on lock and loss o
 scheme = "synchroniser"
 from = ["bip_toggle", "u_elastic_buffer.overflow_toggle"]
 gated_by = ["rx_reset", "u_rx_reset_sync.u_stage2"]
-reason = "event toggles that change at most every second rx cycle, so each level lasts at least 2.408 ns, longer than two core cycles (1.882 ns), and every change passes the two stages; the core side compares each with its last value and keeps a sticky overflow flag or counts the BIP change; the BIP toggle is gated by the lane reset, which pulls it to its reset value at once and releases after the toggle register has been cleared"
+reason = "event toggles that change at most every second rx cycle, so each level lasts at least 2.408 ns, longer than two core cycles (1.882 ns), and every change passes the two stages; the core side compares each with its last value and keeps a sticky overflow flag or counts the BIP change; the BIP toggle is gated by the lane reset, which pulls it to its reset value at its assertion and releases only after the toggle register has been cleared, so a level can end early, with the outcome of a reset one rx edge sooner"
 
 [[crossing]]
 scheme = "reset"
-from = ["core_reset_q", "rx_reset", "u_rx_reset_sync.u_stage2"]
-to = ["u_elastic_buffer.u_rx_handshake.u_peer_sync.stage1[0]", "u_elastic_buffer.u_core_handshake.u_peer_sync.stage1[0]", "u_status_sync.stage1[2]"]
-reason = "each side's local reset gates the acknowledge and the BIP toggle that leave its domain, so that both read as reset from the reset's assertion on, and reaches the other domain only through those bits' two-flop synchronizers"
+from = ["rx_reset", "u_rx_reset_sync.u_stage2"]
+to = ["u_elastic_buffer.u_core_handshake.u_peer_sync.stage1[0]", "u_status_sync.stage1[2]"]
+reason = "the lane reset gates the rx acknowledge and the BIP toggle, so that both read as reset from the reset's assertion on, also while rx_clk is stopped, and reaches the core domain only through those bits' two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"
