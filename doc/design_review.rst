@@ -354,11 +354,64 @@ V1     high      The scrambler's start value is free, and at all ones with zero 
                  next client 0 header (0x00 0x00) form a good header two bytes     any legal header, is then good. Output blocks keep the CRC        *Verification*), and the same run without the coset, which
                  early. A hunt locks there and drops every frame as an unknown     without the coset.                                                fails; model tests of the same window.
                  type while ALIGN still reads 5.
-V2     medium    A lane whose clock is stopped at power-up can hold an             The plan states the wait in the block rule, which the RTL         Late lane clock checks of ``reset_core`` and ``reset_lane``,
-                 acknowledge of 1 with no request. The plan's block rule for the   already holds. Open in the RTL: a start with the rx acknowledge   with a stop of 9.45 us: DESKEW_ERR 0 and every BIP_ERR at most
-                 elastic buffer named the local reset, the own request and the     and the core side's request both at 1 still releases the core     1 at the sign-off seeds. At seeds 11 and 25 of ``reset_lane``
-                 other side's request, but not the wait for an earlier             side when the core reset ends, since the stopped rx clock never   and 1, 6, 11 and 16 of ``reset_core`` DESKEW_ERR reads 2, the
-                 acknowledge to fall, so by the plan the core side left its hold   clears that acknowledge (*Verification*, section Late lane        open fault.
-                 one cycle after the core reset and the deskew control could       clock).
-                 count errors against a stopped lane.
+V2     medium    A lane whose clock is stopped at power-up can hold an             The plan states the wait in the block rule, which the RTL of      Late lane clock checks of ``reset_core`` and ``reset_lane`` with
+                 acknowledge of 1 with no request. The plan's block rule for the   release 1.4 already held. A start with the rx acknowledge and     a stop of 9.45 us: DESKEW_ERR 0 and every BIP_ERR 0, at seed 11
+                 elastic buffer named the local reset, the own request and the     the core side's request both at 1 was still released when the     in the sign-off runs and at seeds 1 to 32 in ``make
+                 other side's request, but not the wait for an earlier             core reset ended, since the stopped rx clock never cleared that   bench-seeds``. Without the gate they fail at seeds 11 and 25 of
+                 acknowledge to fall, so by the plan the core side left its hold   acknowledge. Release 1.5 gates the crossing acknowledge with the  ``reset_lane`` and 1, 6, 11, 16 and 30 of ``reset_core``
+                 one cycle after the core reset and the deskew control could       local reset, which the pin synchronizer asserts without an rx     (``tests/bugs/leftover_acknowledge.patch``). Link model check of
+                 count errors against a stopped lane.                              edge, and the BIP toggle with the same reset (*Zokor-OMX          a power-up with the lane clock stopped.
+                                                                                   specification*, section Reset lengths).
+=====  ========  ================================================================  ================================================================  ================================================================
+
+Release 1.5 plan
+================
+
+The change of release 1.5, the gate of the rx acknowledge and of the BIP
+toggle by the lane reset, was reviewed against the requirements, the
+specification, the interface, the lane's RTL, its constraints and its
+crossing entries, with simulations of the testbench and of an elastic
+buffer bench of the review's own from random power-up states. It found the
+four faults below, and the RTL, the plan or the reasons were changed for
+each. The review read the first form of the change, which gated both sides'
+acknowledges, and row H2 moved the gate to the rx side. Found sound in that
+form: the late-lane runs pass at seeds 1 to 160 of each run with every
+BIP_ERR and DESKEW_ERR at 0, also with the lane reset released while the
+clock is still stopped (seeds 1 to 24); the elastic-buffer bench fails at
+0 of 2,000 seeds with resets of each side, both together, a second reset
+soon after the first, resets in each cycle of a handshake and stopped rx
+clocks, where release 1.4's RTL fails at 43; resets down to 2 ns at the pin
+still pass, so the minimum of 19.3 ns holds; the stale write pointer, lock
+state, lane ID and overflow toggle reach no counter and no decision of the
+deskew control while the lane is held; the new crossing paths meet their
+470 ps bound with 109.5 ps to spare at SS and hold by 18.8 ps in
+``scan_capture`` at FF on the first routed lane.
+
+=====  ========  ================================================================  ================================================================  ================================================================
+id     severity  failing case                                                      fix                                                               covered by
+=====  ========  ================================================================  ================================================================  ================================================================
+H1     medium    With the gate in the lane, synthesis merged the reset             The bypass is built from kit cells in ``omx_reset_sync``          Sign-off crossing check of the lane: 11 of 11 items pass.
+                 synchronizer's test bypass (``test_mode ? ~rst_n_in :             (``u_pin_inv``, ``u_select_inv``, ``u_mux``), as the clock mux
+                 stage2_qn``) into an OA222 cell with the consensus term           is. The lane reset's path through the two gates into the core
+                 ``!rst_n_in | stage2_qn``. Case analysis on ``test_mode`` cannot  side's synchronizers is listed as a reset crossing, and the
+                 cut that term, so in func the sign-off crossing check found       gated registers' entries name the gate.
+                 ``rx_rst_n`` reaching every receive flop and a core-side first
+                 stage, 137 crossings without an entry.
+H2     low       Gated in ``omx_reset_handshake``, the core side's acknowledge     The gate stands on the rx side only, in ``omx_elastic_buffer``,   Crossing entries that name only the lane reset in ``gated_by``;
+                 was ``acknowledge_q && !core_reset_q``. When the rx request       and ``omx_reset_handshake`` is as in release 1.4. The core        bench runs ``reset_core`` and ``reset_lane`` at seeds 1 to 32
+                 reaches the core side's synchronizer output in the cycle before   side's acknowledge crosses from its flop.                         (``make bench-seeds``).
+                 the core reset reaches the lane, both inputs change on one edge
+                 and the gate can glitch into the rx side's first stage (1 to 8
+                 times a run in the testbench). On the core side the gate holds
+                 nothing, since ``core_reset_q`` is a register of the running
+                 core clock.
+H3     low       The gate ends a level of the rx acknowledge or of the BIP toggle  The reasons and the specification say that the gate can end a     Wording only, no test.
+                 at the reset's assertion, which can come a fraction of an rx      level early, with the outcome of a reset one rx edge sooner. The
+                 cycle after the level rose (0.116 ns seen), while the crossing    interface says that a BIP mismatch in the last rx cycle before a
+                 reasons claimed levels of at least two rx cycles.                 lane reset can go uncounted.
+H4     low       The changed specification said that the core side uses no other   Specification sections Elastic buffer, Reset lengths and Domains  Wording only; the late-lane runs cover the stale request.
+                 rx-side value while held, but an rx request left at 1 from        state both: the stale request makes the core side clear its read
+                 power-up is taken as a request, and it did not say that in test   pointer and acknowledge, which changes nothing while its own
+                 mode the bypassed ``rx_rst_n`` now reaches two core-side first    request holds it.
+                 stages through the gates.
 =====  ========  ================================================================  ================================================================  ================================================================
