@@ -793,7 +793,11 @@ that net came 31.5 ps after the others once routed. The driver of each
 feed that took a gate therefore steps up through the tree's buffer cells,
 and at the strongest its own driver where that drives nothing else, while
 the registers behind it come more than 5 ps after the mean of all the
-top's registers.
+top's registers. A step moves the macros on that feed, so the feeds are
+chosen again until no driver steps. The gates choose in order of how many
+of their nets can bring the macro within 15 ps of the mean, fewest first,
+so that a gate with several good nets does not take the only one that
+another gate within 30 um has.
 
 Each lane's ``core_clk`` pin also has a leaf buffer of its own. The builder
 balances the pin against the lane's insertion from the view, but in one

@@ -262,9 +262,40 @@ proc group_feeds {gate feeds taken} {
     return [expr {[llength $allowed] ? $allowed : [lrange $feeds 0 0]}]
 }
 
+# The gates whose feeds can reach the target fewest times choose first, so
+# that a gate with other good feeds never takes the one that a later gate
+# needs. In one build two bank gates took the regfiles' feed for a gain of
+# 6 ps, and the span then left the regfile gates feeds 52 ps late or 59 ps
+# early.
+proc feed_order {} {
+    set counted {}
+    foreach entry $::sram_buffers {
+        lassign $entry name leaf macro_pin gate feeds
+        set weakest [lindex $::sram_clock_buffers 0]
+        set strongest [lindex $::sram_clock_buffers end]
+        set block [ord::get_db_block]
+        set start_feed [[$block findITerm $gate/CLK] getNet]
+        set start_master [[[$block findInst $name] getMaster] getName]
+        set target [mean_late_arrival $::top_registers]
+        set reach 0
+        foreach feed $feeds {
+            set early [macro_arrival $gate $feed $name $strongest $macro_pin]
+            set late [macro_arrival $gate $feed $name $weakest $macro_pin]
+            if {$target > $early - $::sram_feed_window && $target < $late + $::sram_feed_window} {
+                incr reach
+            }
+        }
+
+        # back where it stood, so that the next gate is judged on the same tree
+        macro_arrival $gate $start_feed $name $start_master $macro_pin
+        lappend counted [list $reach $entry]
+    }
+    return [lmap item [lsort -integer -index 0 $counted] {lindex $item 1}]
+}
+
 proc choose_sram_feeds {} {
     set taken {}
-    foreach entry $::sram_buffers {
+    foreach entry [feed_order] {
         lassign $entry name leaf macro_pin gate feeds
         set target [mean_late_arrival $::top_registers]
         set feeds [group_feeds $gate $feeds $taken]
@@ -315,6 +346,7 @@ proc registers_behind {inst} {
 proc step_feed_drivers {} {
     set block [ord::get_db_block]
     set feed_drivers {}
+    set stepped_drivers 0
     foreach entry $::sram_buffers {
         set gate [$block findInst [lindex $entry 3]]
         set driver [net_driver [[$gate findITerm CLK] getNet]]
@@ -341,6 +373,7 @@ proc step_feed_drivers {} {
                 estimate_parasitics -placement
                 if {[mean_late_arrival $registers] - [mean_late_arrival $::top_registers] < $offset} {
                     set stepped 1
+                    incr stepped_drivers
                     lappend steps "[$driver getName] [lindex $::clock_buffers [expr {$at + 1}]]"
                 } else {
                     $driver swapMaster [[ord::get_db] findMaster [lindex $::clock_buffers $at]]
@@ -362,10 +395,28 @@ proc step_feed_drivers {} {
             [expr {[mean_late_arrival $registers] - [mean_late_arrival $::top_registers]}] \
             [expr {[llength $steps] ? [join $steps ", "] : "no step"}]]
     }
+    return $stepped_drivers
 }
-step_feed_drivers
-choose_sram_feeds
-step_feed_drivers
+
+# A driver that steps moves the macros on its feed, so the feeds are chosen
+# again until no driver steps, and the macros keep the arrivals of the last
+# choice. In one build a step after the last choice clocked a regfile 24 ps
+# earlier than chosen.
+set feed_rounds 0
+while {1} {
+    incr feed_rounds
+    if {$feed_rounds > 1} {
+        choose_sram_feeds
+    }
+    if {![step_feed_drivers]} {
+        break
+    }
+    if {$feed_rounds == 4} {
+        choose_sram_feeds
+        puts "feed drivers still stepping after 4 rounds, the last choice stands"
+        break
+    }
+}
 
 # The builder gives each lane's core_clk pin a leaf of its own, but counts
 # the lane's registers behind it from the view, and in one build left them
@@ -410,27 +461,35 @@ if {[info exists lane_clock_pins]} {
                 }
             }
         }
+        # The pin's own buffer is sized with the leaf. With the leaf alone the
+        # steps were too coarse: in one build two lanes on one feed came 11 ps
+        # after the top's mean and the other two within 2 ps, and the capture
+        # spans across the lanes went over their bounds.
         set best ""
         foreach feed $feeds {
             $leaf_input disconnect
             $leaf_input connect $feed
             foreach master $lane_clock_leaf_buffers {
                 $leaf swapMaster [[ord::get_db] findMaster $master]
-                estimate_parasitics -placement
-                set lane [expr {[get_property $pin arrival_max_rise] + $lane_core_insertion}]
-                set offset [expr {$lane - [mean_late_arrival $top_registers]}]
-                if {$best eq "" || abs($offset) < abs($best_offset)} {
-                    set best [list $feed $master]
-                    set best_offset $offset
+                foreach pin_master $lane_clock_pin_buffers {
+                    $pin_buffer swapMaster [[ord::get_db] findMaster $pin_master]
+                    estimate_parasitics -placement
+                    set lane [expr {[get_property $pin arrival_max_rise] + $lane_core_insertion}]
+                    set offset [expr {$lane - [mean_late_arrival $top_registers]}]
+                    if {$best eq "" || abs($offset) < abs($best_offset)} {
+                        set best [list $feed $master $pin_master]
+                        set best_offset $offset
+                    }
                 }
             }
         }
-        lassign $best feed master
+        lassign $best feed master pin_master
         $leaf_input disconnect
         $leaf_input connect $feed
         $leaf swapMaster [[ord::get_db] findMaster $master]
-        puts [format "%s: %s on %s, lane registers %+.1f ps from the top's mean, edge %.1f ps" \
-            $pin_name $master [$feed getName] $best_offset [get_property $pin slew_max_rise]]
+        $pin_buffer swapMaster [[ord::get_db] findMaster $pin_master]
+        puts [format "%s: %s on %s and %s at the pin, lane registers %+.1f ps from the top's mean, edge %.1f ps" \
+            $pin_name $master [$feed getName] $pin_master $best_offset [get_property $pin slew_max_rise]]
     }
     estimate_parasitics -placement
 }

@@ -149,6 +149,10 @@ dict for {net pins} $clock_misses {
         puts "clock slew: $eco_clock_buffer before [llength $pins] pins of $net"
     }
 }
+if {[info exists scan_branch_pins]} {
+    size_branch_drivers
+    set branch_off [scan_branch_off 1.0]
+}
 if {$branch_off} {
     tune_scan_branch "" eco 1 1.0
 }

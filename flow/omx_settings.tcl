@@ -94,9 +94,13 @@ set clock_path_slew_limit 58.5
 set lane_clock_pins u_lane*/core_clk
 set lane_clock_leaf_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set lane_clock_pin_buffer BUFx8_ASAP7_75t_L
+set lane_clock_pin_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 # An SRAM clock pin's buffer keeps the pin's edge at or under 40 ps at SS.
 set sram_clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set sram_feed_tolerance 5
+# a feed counts as one that can bring a macro to the registers' mean when
+# the mean lies within this many ps of the arrivals that its cells give
+set sram_feed_window 15
 # gates within this reach share a feed: a bank pair's lie 2 um apart, the
 # pairs 54 um and the regfiles and the calendar up to 49 um
 set sram_feed_span 30
@@ -121,6 +125,8 @@ set clock_cluster_diameter 30
 set scan_branch_pins u_lane*/scan_clk
 set scan_branch_head BUFx16f_ASAP7_75t_L
 set scan_branch_driver BUFx12f_ASAP7_75t_L
+# sizes that the ECO round may give a lane's branch driver
+set scan_branch_drivers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set scan_branch_delay BUFx2_ASAP7_75t_L
 set scan_branch_stages 20
 # first estimate of one stage's delay in ps, before a change measures it

@@ -259,6 +259,37 @@ proc lane_capture_insertions {} {
     set capture_insertions [dict create SS [lane_insertion SS] FF [lane_insertion FF]]
 }
 
+# Each lane's driver takes the size that brings the lane nearest its
+# balance at SS and FF. A resize keeps the wires, so it is timed exactly on
+# the extracted ones, and its steps are finer than a stage's (about 15 ps at
+# SS and 7 ps at FF). In one build a lane wanted 4 ps later at SS and 10.5 ps
+# earlier at FF, and a stage taken off left it 15.9 ps early at SS.
+proc size_branch_drivers {} {
+    lane_capture_insertions
+    protect_branch 0
+    set report [open $::build/reports/scan_clock_branch_drivers.txt w]
+    dict for {lane entry} [branch_lanes] {
+        lassign $entry driver stages
+        set best ""
+        foreach master $::scan_branch_drivers {
+            $driver swapMaster [[ord::get_db] findMaster $master]
+            set error [branch_error [branch_shortfall $lane]]
+            if {$best eq "" || $error < $best_error} {
+                set best $master
+                set best_error $error
+            }
+        }
+        $driver swapMaster [[ord::get_db] findMaster $best]
+        set shortfall [branch_shortfall $lane]
+        set line [format "driver %s %s short SS %.1f FF %.1f" $lane $best [dict get $shortfall SS] \
+            [dict get $shortfall FF]]
+        puts $line
+        puts $report $line
+    }
+    close $report
+    protect_branch 1
+}
+
 # Each round adds a stage to a lane, or takes its last one out, where that
 # brings the lane nearer its target, and estimates the wires again unless
 # estimate is empty. The delay of one stage is taken from the last change.
