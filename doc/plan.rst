@@ -1819,7 +1819,8 @@ of the other clock, and that the marker period must exceed the blocks that
 one lane can hold beyond its marker, which 1024 blocks do by far. It also
 powers up with the lane clock stopped under a held lane reset and ends the
 core reset before that clock runs. The core side then stays held only
-because the crossing acknowledge is low from the reset's assertion on.
+because the rx side's crossing acknowledge is low from the lane reset's
+assertion on.
 With the registered acknowledge alone it leaves its hold on a power-up
 value of 1.
 

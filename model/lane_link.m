@@ -16,7 +16,7 @@ const
   HOLD_CYCLE : true;
   -- a reset lasts over a cycle of the other clock and one more of its own
   RESET_SPANS_PEER : true;
-  -- the acknowledge that crosses is low while the local reset is asserted
+  -- the rx acknowledge that crosses is low while the lane reset is asserted
   ACK_LOW_IN_RESET : true;
 
 type
@@ -106,14 +106,14 @@ begin
   return age;
 end;
 
-function acknowledge(side : handshake_side_t; reset : boolean) : boolean;
+function acknowledge(side : handshake_side_t; reset : boolean; gated : boolean) : boolean;
 begin
-  return side.ack & !(reset & ACK_LOW_IN_RESET);
+  return side.ack & !(reset & gated & ACK_LOW_IN_RESET);
 end;
 
-function acknowledge_withdrawn(side : handshake_side_t; reset : boolean) : boolean;
+function acknowledge_withdrawn(side : handshake_side_t; reset : boolean; gated : boolean) : boolean;
 begin
-  return side.withdrawn | (side.ack & reset & ACK_LOW_IN_RESET);
+  return side.withdrawn | (side.ack & reset & gated & ACK_LOW_IN_RESET);
 end;
 
 function long_enough(age : reset_age_t; at_handshake : boolean) : boolean;
@@ -183,35 +183,35 @@ begin
   return side.seen_request | (side.state = REQ & (side.seen_ack | !CLEAR_ON_ACK));
 end;
 
-procedure check_messages(side : handshake_side_t; reset : boolean;
-                         peer : handshake_side_t; peer_reset : boolean);
+procedure check_messages(side : handshake_side_t; reset : boolean; gated : boolean;
+                         peer : handshake_side_t; peer_reset : boolean; peer_gated : boolean);
 begin
-  if acknowledge(peer, peer_reset) & !side.seen_ack then
+  if acknowledge(peer, peer_reset, peer_gated) & !side.seen_ack then
     assert side.state = REQ "acknowledge rises with no request";
   end;
-  if !acknowledge(peer, peer_reset) & side.seen_ack & !acknowledge_withdrawn(peer, peer_reset) then
+  if !acknowledge(peer, peer_reset, peer_gated) & side.seen_ack & !acknowledge_withdrawn(peer, peer_reset, peer_gated) then
     assert side.state != REQ "acknowledge falls under a request";
   end;
   if peer.state = REQ & !side.seen_request then
-    assert !acknowledge(side, reset) "request rises before the last acknowledge fell";
+    assert !acknowledge(side, reset, gated) "request rises before the last acknowledge fell";
   end;
   if peer.state != REQ & side.seen_request then
     assert side.ack | side.withdrawn "request falls before it was acknowledged";
   end;
 end;
 
-procedure step_handshake(var side : handshake_side_t; reset : boolean;
-                         peer : handshake_side_t; peer_reset : boolean);
+procedure step_handshake(var side : handshake_side_t; reset : boolean; gated : boolean;
+                         peer : handshake_side_t; peer_reset : boolean; peer_gated : boolean);
 begin
   if armed then
-    check_messages(side, reset, peer, peer_reset);
+    check_messages(side, reset, gated, peer, peer_reset, peer_gated);
   end;
   side.ack := side.seen_request & !reset;
   side.withdrawn := side.seen_request & reset;
   side.hold := reset | side.state != IDLE | side.seen_request;
   side.state := next_request_state(side, reset);
   side.seen_request := peer.state = REQ;
-  side.seen_ack := acknowledge(peer, peer_reset);
+  side.seen_ack := acknowledge(peer, peer_reset, peer_gated);
 end;
 
 -- block from the lane, marker lock restarts at a marker after a reset
@@ -306,7 +306,7 @@ begin
   read_copy_suspect := read_jumped;
   read_jumped := false;
 
-  step_handshake(rx, source[0].reset, core, core_reset);
+  step_handshake(rx, source[0].reset, true, core, core_reset, false);
   end_rx_cycle(0);
   rx_stopped_in_reset := false;
   core_reset_seen := false;
@@ -488,7 +488,7 @@ begin
   write_copy_suspect := write_jumped;
   write_jumped := false;
 
-  step_handshake(core, core_reset, rx, source[0].reset);
+  step_handshake(core, core_reset, false, rx, source[0].reset, true);
   if handshake_clear() then
     armed := true;
   end;
