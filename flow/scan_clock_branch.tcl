@@ -262,8 +262,9 @@ proc lane_capture_insertions {} {
 # Each lane's driver takes the size that brings the lane nearest its
 # balance at SS and FF. A resize keeps the wires, so it is timed exactly on
 # the extracted ones, and its steps are finer than a stage's (about 15 ps at
-# SS and 7 ps at FF). In one build a lane wanted 4 ps later at SS and 10.5 ps
-# earlier at FF, and a stage taken off left it 15.9 ps early at SS.
+# SS and 7 ps at FF). In one build a lane's pin wanted to come 4 ps earlier
+# at SS and 10.5 ps earlier at FF, and the stage taken off moved it 19.9 ps
+# at SS, which left it 15.9 ps early there.
 proc size_branch_drivers {} {
     lane_capture_insertions
     protect_branch 0
