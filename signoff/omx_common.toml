@@ -80,12 +80,6 @@ reason = "asynchronous assertion at the pin, released through the two-flop reset
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n"]
-to = ["core_reset_trunk"]
-reason = "test bypass of the reset synchronizer, which passes the pin only while test_mode is 1, and test_mode is 0 in func"
-
-[[crossing]]
-scheme = "other"
 from = ["rx_rst_n*"]
 to = ["u_lane*.rx_rst_n"]
 reason = "asynchronous lane reset into the lane's own reset synchronizer, which the lane's sign-off checks"
