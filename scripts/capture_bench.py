@@ -21,7 +21,10 @@ LEVEL_INPUTS = {
     "omx": [("rx_data0", 32), ("rx_data1", 32), ("rx_data2", 32), ("rx_data3", 32), ("odu_ready", 1)],
 }
 
-REGISTER = re.compile(r"^((?:[A-Za-z_]\w*(?:\[\d+\])*\.)*[A-Za-z_]\w*(?:\[\d+\])*)\$_DFFE?_P+_$")
+# Synthesis names each flop after its register and the flop type that it
+# inferred: $_DFF_P_ and $_DFFE_PP_, and with a synchronous reset
+# $_SDFF_PP0_, $_SDFF_PP1_, $_SDFFE_PP0P_ and $_SDFFE_PP1P_.
+REGISTER = re.compile(r"^((?:[A-Za-z_]\w*(?:\[\d+\])*\.)*[A-Za-z_]\w*(?:\[\d+\])*)\$_(?:DFFE?_P+|SDFFE?_PP[01]P?)_$")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?=,\s*\.|$)", re.S)
 DECLARATION = re.compile(r"^\s*(input|output|wire)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|\w+)\s*;", re.M)
