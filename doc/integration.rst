@@ -10,21 +10,38 @@ has one supply domain (VDD and VSS), five functional clocks and one scan
 clock.
 
 Both levels are signed off in the modes ``func``, ``scan_shift`` and
-``scan_capture``. The current release is 1.4, commit ``c13e8f0`` (run record
-``release_1_4``): both levels laid out again from the RTL with IDLE_FILL
-of release 1.3 and two mends (section Release 1.4). In its closing run
-(``make signoff`` from a fresh clone with an empty build folder) the lane
-and the top each give SIGNOFF PASS, and the project's own checks pass on
-the same layouts. Figures in this document come from that build unless
-another release is named. Release 1.3 (commit ``310e377``, run
-``release_1_3``) added IDLE_FILL as an ECO on the routed top of release
-1.2.1 (commit ``1a380bf``, run ``release_1_2_1``), which rebuilt the top's
-core tree and scan order after the clock gates of release 1.2. Release
-1.1.3 (commit ``dcf7d16``) widened the top's M9 straps, release 1.1
-(commit ``d53b7c5``) added the capture mode, and release 1.0 (commit
-``79682ae``) signed off ``func`` and ``scan_shift`` only. Figures that rest
-on the SRAM views, which are typical only, are estimates. The ports, their
-formats and the registers are specified in *Interface of omx*.
+``scan_capture``. The current release is 1.5, commit ``b8eb15d`` (run
+record ``release_1_5``): both levels laid out again with a reset fix in the
+lane and changes to the top's clock tree (section Release 1.5). Its closing
+build was made by ``make signoff`` from a fresh clone with an empty build
+folder, and its sign-off runs were repeated on the same layouts after a fix
+of the top's crossing entries. In that build the lane and the top each give
+SIGNOFF PASS, and the project's own checks pass on the same layouts, the
+scan capture simulation only after its mapping of flop names was mended
+(section Sign-off coverage). Figures in this document come from that build
+unless another release is named. Release 1.4 (commit ``c13e8f0``, run
+``release_1_4``) laid both levels out again from the RTL with IDLE_FILL of
+release 1.3 and two mends (section Release 1.4). Release 1.3 (commit
+``310e377``, run ``release_1_3``) added IDLE_FILL as an ECO on the routed
+top of release 1.2.1 (commit ``1a380bf``, run ``release_1_2_1``), which
+rebuilt the top's core tree and scan order after the clock gates of release
+1.2. Release 1.1.3 (commit ``dcf7d16``) widened the top's M9 straps,
+release 1.1 (commit ``d53b7c5``) added the capture mode, and release 1.0
+(commit ``79682ae``) signed off ``func`` and ``scan_shift`` only. Figures
+that rest on the SRAM views, which are typical only, are estimates. The
+ports, their formats and the registers are specified in *Interface of omx*.
+
+Release 1.5
+===========
+
+Release 1.5 changes no port, pin, register, format or reset length. A lane
+whose ``rx_clkN`` is stopped at power-up with its ``rx_rst_nN`` low now
+keeps its core side held until the clock runs, from every power-up state,
+and when the clock starts under the held reset the lane comes up as a lane
+whose clock ran from power-up would, with no deskew error and no BIP
+mismatch counted (*Interface of omx*, section Resets). Before, DESKEW_ERR
+could count 2 at some power-up states and BIP_ERR of that lane could count
+1. Both levels were laid out again, so every hand-off file is new.
 
 Release 1.4
 ===========
@@ -38,14 +55,9 @@ headers fail the check, so the block never reaches frame sync. The output
 format is unchanged, and so are the ports, the pins and their order, the
 outline, the registers and the reset lengths.
 
-A lane whose ``rx_clkN`` starts after power-up under a held ``rx_rst_nN``
-now counts at most one in its BIP_ERR, as a lane with a running clock does.
-At some power-up values of the lane's reset handshake the lane's core side
-still leaves its hold while the clock is stopped, and DESKEW_ERR can count
-then (*Interface of omx*, section Resets). A core reset once every lane
-clock runs clears that count. After a
-loss of alignment the delineator finds the real frame boundary whatever
-the payloads hold, except a payload computed against the scrambler's state.
+After a loss of alignment the delineator finds the real frame boundary
+whatever the payloads hold, except a payload computed against the
+scrambler's state.
 
 Every hand-off file of both levels is new, since both levels were laid out
 again. The lanes' capture clock ranges moved by 16, 14.5 and 12 ps at SS,
@@ -238,47 +250,51 @@ are counted from the top's clock pin, or from the lane's ``rx_clk`` pin for
 the rx clocks.
 
 ============================================  ===============  ======  ===============  ==================
-figure (run ``release_1_4``)                  SS               TT      FF               report
+figure (run ``release_1_5``)                  SS               TT      FF               report
 ============================================  ===============  ======  ===============  ==================
-``core_clk`` mean arrival at the top's        422.7 ps         313.6   251.9 ps         sign-off of ``omx``
+``core_clk`` mean arrival at the top's        424.7 ps         317.6   257.1 ps         sign-off of ``omx``
 port registers
-``core_clk`` latest arrival at a register or  485.2 ps         358.2   286.7 ps         clock report
+``core_clk`` latest arrival at a register or  488.5 ps         359.0   286.3 ps         clock report
 SRAM pin, top and lanes
-``core_clk`` skew, top and lanes              66.8 ps          49.2    39.3 ps          clock report
-``scan_clk`` mean arrival at the top's port   433.3 ps         320.9   257.5 ps         sign-off of ``omx``
+``core_clk`` skew, top and lanes              57.7 ps          38.6    28.3 ps          clock report
+``scan_clk`` mean arrival at the top's port   435.8 ps         325.2   263.1 ps         sign-off of ``omx``
 registers
-``rx_clkN`` mean arrival at the lane's        192.2 ps         138.6   108.4 ps         sign-off of
+``rx_clkN`` mean arrival at the lane's        198.5 ps         145.1   114.4 ps         sign-off of
 registers, from the lane pin                                                            ``omx_lane``
-``rx_clkN`` latest arrival from the lane pin  213.9 to 214.9   153.0   119.3 to 119.7   clock report
+``rx_clkN`` latest arrival from the lane pin  220.2 to 221.3   160.5   126.2 to 126.6   clock report
                                               ps               to      ps
-                                                               153.7
+                                                               161.1
 ============================================  ===============  ======  ===============  ==================
 
-In release 1.2.1 the first four figures were 424.5, 468.4, 43.0 and
-436.0 ps at SS. Release 1.4 drives each lane's ``core_clk`` pin from a
-buffer of its own and keeps distant SRAM gates off a shared feed, which
-brought the SRAM pins and the lanes later than before and the skew to
-66.8 ps (run record ``release_1_4``). In release 1.2 the same figures were
-463.7, 551.3, 83.3 and 475.4 ps at SS, in release 1.1.3 414.6, 460.4, 38.6
-and 425.5 ps. Release 1.2 gated clocks at the top, and release 1.2.1
-copies each register gate at its flops and uses the copies as leaves of
-the tree, balances every leaf and each SRAM clock pin to the mean arrival
-of the top's registers, and builds the top's tree with no skew on purpose
-(*Zokor-OMX specification*, sections Core tree and Gate copies). Each
-lane's ``core_clk`` pin has a buffer of its own beside it, and the leaf
-behind it is set so that the lane's registers take the clock with the
-top's. Every pin of the top's tree keeps the flow's clock-path slew limit
-of 58.5 ps (51.6 ps at SS). The lanes' clock pins drive their port buffers
-with no root buffer between. The ``scan_clk`` arrival at the top's
-registers lies close to ``core_clk``'s, because the lanes' ``scan_clk``
-pins hang on a branch of their own.
+In release 1.4 the first four figures were 422.7, 485.2, 66.8 and 433.3 ps
+at SS, in release 1.2.1 424.5, 468.4, 43.0 and 436.0 ps, in release 1.2
+463.7, 551.3, 83.3 and 475.4 ps, and in release 1.1.3 414.6, 460.4, 38.6
+and 425.5 ps. Release 1.2 gated clocks at the top, and release 1.2.1 copies
+each register gate at its flops and uses the copies as leaves of the tree,
+balances every leaf and each SRAM clock pin to the mean arrival of the
+top's registers, and builds the top's tree with no skew on purpose
+(*Zokor-OMX specification*, sections Core tree and Gate copies). Release
+1.4 drives each lane's ``core_clk`` pin from a buffer of its own and keeps
+distant SRAM gates off a shared feed, which brought the SRAM pins and the
+lanes later than before and the skew to 66.8 ps (run record
+``release_1_4``). Release 1.5 lets the SRAM gates choose their feeds in
+order of how few feeds can bring the macro within 15 ps of the registers'
+mean, sizes each lane's pin buffer with its leaf, and sizes each lane's
+``scan_clk`` branch driver in the ECO round (run record ``release_1_5``).
+The buffer at each lane's ``core_clk`` pin and the leaf behind it are set
+so that the lane's registers take the clock with the top's. Every pin of
+the top's tree keeps the flow's clock-path slew limit of 58.5 ps (54.5 ps
+at SS). The lanes' clock pins drive their port buffers with no root buffer
+between. The ``scan_clk`` arrival at the top's registers lies close to
+``core_clk``'s, because the lanes' ``scan_clk`` pins hang on a branch of
+their own.
 
 Between its ``rx_clkN`` pin and the lane's pin the top places a port
-buffer and a clock buffer, the same for every lane. That path takes 32.3 to
-34.7 ps late and 27.9 to 30.1 ps early at SS, 21.7 to 23.2 ps late and 18.9
-to 20.2 ps early at TT, and 15.7 to 16.7 ps late and 13.7 to 14.6 ps early
+buffer and a clock buffer, the same for every lane. That path takes 32.1 to
+34.6 ps late and 27.8 to 30.0 ps early at SS, 21.6 to 23.1 ps late and 18.8
+to 20.2 ps early at TT, and 15.6 to 16.6 ps late and 13.6 to 14.5 ps early
 at FF (clock report). The SerDes reference counted from the top pin is
-therefore about 227 ps at SS, 162 ps at TT and 125 ps at FF, the path's
+therefore about 233 ps at SS, 168 ps at TT and 131 ps at FF, the path's
 late delay and the lane's mean arrival.
 
 Resets
@@ -391,24 +407,26 @@ least as well, or the drop below no longer holds.
 
 The limit of 3% static drop per rail is shared between the levels, because
 their drops add. The sign-off command solves the drop at the typical corner
-at the power of the workload run, and reports it as 0.145% in the lane and
-0.985% at the top of its 0.7 V supply.
+at the power of the workload run, and reports it as 0.174% in the lane and
+1.323% at the top of its 0.7 V supply.
 
 ==============================  =====================  =======================
 level                           share of 3% at 0.63 V  static drop, worst rail
-                                                       (``release_1_4``)
+                                                       (``release_1_5``)
 ==============================  =====================  =======================
-``omx_lane``                    0.5%, 3.2 mV           1.016 mV
-``omx``                         2.5%, 15.8 mV          6.893 mV
-both levels, worst cases added  3%, 18.9 mV            7.91 mV
+``omx_lane``                    0.5%, 3.2 mV           1.215 mV
+``omx``                         2.5%, 15.8 mV          9.263 mV
+both levels, worst cases added  3%, 18.9 mV            10.48 mV
 ==============================  =====================  =======================
 
 The top's drop was 6.67 mV in release 1.2 and 13.220 mV in release 1.1.3.
 The SRAM clock gates of release 1.2 took most of the macros' current
 away. In release 1.2.1 the gate copies and the tree buffers above them
 toggle in every cycle, and the worst point was a tree buffer beside banks
-2 and 3 (8.68 mV on VSS). In release 1.4 the drop is 6.893 mV. The top's
-grid is that of release 1.1.3.
+2 and 3 (8.68 mV on VSS). In release 1.4 the drop was 6.893 mV on VSS. In
+release 1.5 the worst point is again a clock leaf buffer in the gap
+between banks 2 and 3, at 9.263 mV on VDD. The top's grid is that of
+release 1.1.3.
 
 The SRAM read powers used for IR are the estimates of the requirements,
 3.0 mW for each 256 x 128 bank, 1.5 mW for each 128 x 64 regfile and
@@ -419,18 +437,18 @@ stated power in the drop analysis: in releases 1.2 and 1.2.1 3.45 to 3.47 mW a b
 7.35 and 3.99 mW before the clock gates).
 
 The top's power in the workload run (17.7 us of simulated traffic) is
-43.42 mW, against 42.79 mW in release 1.2.1 and 77.52 mW in release 1.1.3,
-made up as follows:
+43.52 mW, against 43.42 mW in release 1.4, 42.79 mW in release 1.2.1 and
+77.52 mW in release 1.1.3, made up as follows:
 
-==========================================  ===========  ===========  ===========  ===========
-part (sign-off of ``omx``)                  1.1.3        1.2          1.2.1        1.4
-==========================================  ===========  ===========  ===========  ===========
-top cells                                   13.08 mW     6.46 mW      7.04 mW      7.55 mW
-nine SRAM macros, Liberty power             32.82 mW     4.12 mW      4.13 mW      4.12 mW
-SRAM estimates added                        22.00 mW     22.00 mW     22.00 mW     22.00 mW
-four lanes (sign-off of ``omx_lane``)       9.62 mW      9.62 mW      9.62 mW      9.74 mW
-total                                       77.52 mW     42.21 mW     42.79 mW     43.42 mW
-==========================================  ===========  ===========  ===========  ===========
+==========================================  ===========  ===========  ===========  ===========  ===========
+part (sign-off of ``omx``)                  1.1.3        1.2          1.2.1        1.4          1.5
+==========================================  ===========  ===========  ===========  ===========  ===========
+top cells                                   13.08 mW     6.46 mW      7.04 mW      7.55 mW      7.63 mW
+nine SRAM macros, Liberty power             32.82 mW     4.12 mW      4.13 mW      4.12 mW      4.12 mW
+SRAM estimates added                        22.00 mW     22.00 mW     22.00 mW     22.00 mW     22.00 mW
+four lanes (sign-off of ``omx_lane``)       9.62 mW      9.62 mW      9.62 mW      9.74 mW      9.78 mW
+total                                       77.52 mW     42.21 mW     42.79 mW     43.42 mW     43.52 mW
+==========================================  ===========  ===========  ===========  ===========  ===========
 
 The clock gates of release 1.2 clock each SRAM pin only in the cycles in
 which its macro is accessed, and each gated register group only when it
@@ -438,7 +456,7 @@ loads. The macros' views charge their clock energy at every clocked edge
 whatever the enables, and a compiled SRAM draws less when deselected, so
 the saving on the macros is an estimate and an upper bound, and every
 macro figure rests on typical-only views. Without the added estimates the
-figure is 20.79 mW. The block's own sign-off configuration sets a goal of
+figure is 21.52 mW. The block's own sign-off configuration sets a goal of
 at most 60.0 mW on this figure.
 
 Scan
@@ -468,7 +486,7 @@ chain order is written by the scan stitch to ``reports/scan_chains.txt`` in
 each level's build folder (``make scan-chains`` prints the top's). Each of
 the top's chains enters and leaves each gated register group once
 (*Zokor-OMX specification*, section Scan order). The chain lengths come
-from that report in the run ``release_1_4``, where the project's scan shift
+from that report in the run ``release_1_5``, where the project's scan shift
 and capture simulations passed on both levels' final netlists.
 
 =================  ===============  ============  ===========================================
@@ -522,8 +540,8 @@ capture edge, within the same 4000 ps budget as the other signal ports. The
 constraints of every mode hold ``scan_en`` constant, so the sign-off does
 not time its change; the flat report times it from the port to every SE
 pin of both levels, scan flops and clock gates. In the run
-``release_1_4`` it met this budget with 2822.6 ps of setup margin at SS
-and 128.5 ps of hold margin at FF, to all 18,128 SE pins.
+``release_1_5`` it met this budget with 3264.7 ps of setup margin at SS
+and 37.0 ps of hold margin at FF, to all 18,130 SE pins.
 
 The reset synchronizers are bypassed by ``test_mode``, so each reset pin
 feeds one scan flop of its domain: ``core_reset_trunk`` at the top and
@@ -548,32 +566,32 @@ lane so that the lane's two trees reach their registers together
 signed off against the arrival range below at each pin, and the top's
 clock report checks the real arrivals against it and the difference of the
 two mean register arrivals against the balance window. Figures from the
-capture clock report of the run ``release_1_4``, derated early to late, counted
+capture clock report of the run ``release_1_5``, derated early to late, counted
 from the ``scan_clk`` port:
 
 ========  ========  ====================  ====================  ================
 corner    lane      ``core_clk`` pin      ``scan_clk`` pin      rx minus core
 ========  ========  ====================  ====================  ================
-SS        budget    217.5 to 280.5 ps     227.5 to 293.5 ps     within 15 ps
-          0         234.4 to 273.2 ps     233.7 to 271.2 ps     -9.3 ps
-          1         236.0 to 274.7 ps     233.9 to 271.2 ps     -10.7 ps
-          2         232.8 to 271.0 ps     245.5 to 284.4 ps     +5.1 ps
-          3         235.7 to 274.2 ps     239.8 to 278.5 ps     -3.8 ps
-TT        budget    164.5 to 212.5 ps     169.5 to 219.5 ps     within 12 ps
-          0         176.8 to 205.3 ps     178.5 to 205.8 ps     -1.3 ps
-          1         177.0 to 205.3 ps     177.9 to 204.9 ps     -2.1 ps
-          2         175.0 to 202.9 ps     184.3 to 212.3 ps     +6.9 ps
-          3         177.0 to 205.1 ps     176.7 to 204.0 ps     -3.1 ps
-FF        budget    135.5 to 173.5 ps     134.5 to 175.5 ps     within 10 ps
-          0         144.7 to 167.2 ps     146.4 to 167.3 ps     +1.8 ps
-          1         144.0 to 166.1 ps     145.3 to 166.0 ps     +1.5 ps
-          2         142.8 to 164.6 ps     148.6 to 169.8 ps     +6.4 ps
-          3         144.1 to 166.0 ps     140.1 to 160.5 ps     -3.8 ps
+SS        budget    214.5 to 277.5 ps     224.5 to 290.5 ps     within 15 ps
+          0         229.2 to 267.9 ps     230.1 to 266.9 ps     -5.7 ps
+          1         229.3 to 268.0 ps     237.5 to 274.3 ps     +0.4 ps
+          2         227.8 to 265.1 ps     226.6 to 262.0 ps     -10.1 ps
+          3         226.1 to 263.6 ps     233.7 to 271.5 ps     +1.7 ps
+TT        budget    162 to 210 ps         167 to 217 ps         within 12 ps
+          0         173.4 to 201.9 ps     176.6 to 203.3 ps     +3.8 ps
+          1         173.4 to 202.0 ps     180.5 to 207.0 ps     +6.6 ps
+          2         169.7 to 196.7 ps     170.6 to 196.0 ps     -0.1 ps
+          3         169.2 to 196.7 ps     172.4 to 199.0 ps     +3.9 ps
+FF        budget    132.5 to 170.5 ps     131.5 to 172.5 ps     within 10 ps
+          0         142.4 to 165.0 ps     145.4 to 166.3 ps     +7.0 ps
+          1         142.4 to 164.9 ps     147.3 to 168.0 ps     +8.1 ps
+          2         137.6 to 158.6 ps     138.0 to 157.6 ps     +3.4 ps
+          3         137.8 to 159.4 ps     136.8 to 156.8 ps     +2.9 ps
 ========  ========  ====================  ====================  ================
 
-Every lane pin keeps at least 5.6 ps of room at both ends of its range
-(5.8 ps at SS, 7.2 ps at TT), and the largest balance is lane 1's -10.7 ps
-at SS, inside the window of 15 ps. The lane closes its crossings in
+Every lane pin keeps at least 2.1 ps of room at both ends of its range at
+SS, 3.6 ps at TT and 4.5 ps at FF, and the largest balance is lane 2's
+-10.1 ps at SS, inside the window of 15 ps. The lane closes its crossings in
 capture with the launch at the earliest arrival of one pin and the
 capture at the latest of the other, so a chip that clocks these pins
 anywhere within the budget keeps the lane's capture timing. Since a lane's
@@ -582,8 +600,10 @@ the lanes that the clock report checks: the latest ``scan_clk`` pin less
 the earliest ``core_clk`` pin at most 72 ps at SS and 36 ps at FF, the
 reverse at most 49 and 35 ps. The ranges were moved with release 1.4 by 16,
 14.5 and 12 ps at SS, TT and FF, with their widths and the offset between
-the pins kept, because each lane's ``core_clk`` pin now has a buffer of its
-own; the lane's views are the same under the moved ranges.
+the pins kept, because each lane's ``core_clk`` pin then got a buffer of
+its own. The lane's views are the same under the moved ranges. Release 1.5
+moved them again by -3, -2.5 and -3 ps at SS, TT and FF to centre them on
+the lanes' pins, with the widths and the offset kept.
 The lane's Gray pointers take their capture pads on a path that only
 ``test_mode`` selects (*Zokor-OMX specification*, section Capture clock
 balance), so the pads do not lie on their functional path.
@@ -634,7 +654,7 @@ from release 1.4 ``signoff/omx.toml`` signs off the top again.
 ==============================  ==========================================  ==========================================
 check                           ``omx_lane``                                ``omx``
 ==============================  ==========================================  ==========================================
-verdict (``release_1_4``)       SIGNOFF PASS                                SIGNOFF PASS
+verdict (``release_1_5``)       SIGNOFF PASS                                SIGNOFF PASS
 testbench, coverage, mutants,   on RTL, synthesized and final netlists      on RTL, synthesized and final netlists
 gate simulation
 equivalence with the RTL        with ``scan_en`` at 0, scan outputs not     with ``scan_en`` at 0, scan outputs not
@@ -648,7 +668,7 @@ setup and hold                  the three modes at SS, TT and FF,           the 
                                 capture clocks                              pin. Paths inside a lane are not timed.
                                                                             ``scan_en`` is constant in every mode
 SRAM timing and power           none in the lane                            typical-only views, derated 10%
-DRC                             13,613 markers in 13 rules that stock       74,186 markers in 18 rules that stock
+DRC                             13,106 markers in 13 rules that stock       75,345 markers in 18 rules that stock
                                 blocks break too are not judged             blocks break too are not judged. The deck
                                                                             ran on 106 of 527 windows, and the SRAMs
                                                                             are black boxes
@@ -667,53 +687,56 @@ top's run sees only through the lane views. They run on the final layouts
 of both levels together (``make layout-reports``).
 
 =============================================  ================================  =========  ======
-report (``release_1_4``)                       figure                            limit      result
+report (``release_1_5``)                       figure                            limit      result
 =============================================  ================================  =========  ======
-flat timing over top and lanes, ``func``       setup +44.2 ps at SS, hold        0          pass
-                                               +6.1 ps at FF
-flat timing over top and lanes,                setup +91.7 ps at SS, hold        0          pass
-``scan_shift``                                 +20.5 ps at SS, +6.1 ps at FF
-flat timing over top and lanes,                setup +5414.3 ps at SS, hold      0          pass
-``scan_capture``                               +20.5 ps at SS, +6.1 ps at FF;
+flat timing over top and lanes, ``func``       setup +39.2 ps at SS, hold        0          pass
+                                               +10.9 ps at FF
+flat timing over top and lanes,                setup +80.7 ps at SS, hold        0          pass
+``scan_shift``                                 +33.2 ps at SS, +10.9 ps at FF
+flat timing over top and lanes,                setup +5414.9 ps at SS, hold      0          pass
+``scan_capture``                               +33.2 ps at SS, +10.9 ps at FF;
                                                7,768 of 7,768 crossing ends
                                                with a hold check
-enables of the 543 clock gates, every mode,    setup +73.0 ps (``func``, SS),    0          pass
-SS, TT and FF                                  hold +62.6 ps (FF)
-``scan_en`` to 18,128 SE pins under its        setup +2822.6 ps at SS, hold      0          pass
-budget, ``scan_capture``                       +297.9 ps at SS, +128.5 ps at FF
-capture clock balance, rx minus core           -10.7 to +5.1 ps at SS, -3.1 to   15, 12,    pass
-registers, worst lane                          +6.9 ps at TT, -3.8 to +6.4 ps    10 ps
+enables of the 545 clock gates, every mode,    setup +71.6 ps (``func``, SS),    0          pass
+SS, TT and FF                                  hold +69.6 ps (FF)
+``scan_en`` to 18,130 SE pins under its        setup +3264.7 ps at SS, hold      0          pass
+budget, ``scan_capture``                       +114.0 ps at SS, +37.0 ps at FF
+capture clock balance, rx minus core           -10.1 to +1.7 ps at SS, -0.1 to   15, 12,    pass
+registers, worst lane                          +6.6 ps at TT, +2.9 to +8.1 ps    10 ps
                                                at FF
 capture clock pins against the budget          all 8 pins at 3 corners within,   budget     pass
-                                               5.6 ps of room or more
-Gray-bus spread, worst of 8 buses, SS          103.5 ps (release 1.2.1: 98.4,    250 ps     pass
-                                               release 1.0: 101.1)
+                                               2.1 ps of room or more
+Gray-bus spread, worst of 8 buses, SS          102.9 ps (release 1.4: 103.5,     250 ps     pass
+                                               release 1.2.1: 98.4, release
+                                               1.0: 101.1)
 scan capture simulation, bits compared         36,264 lane, 211,020 top, no      all        pass
                                                mismatch, none left out
 =============================================  ================================  =========  ======
 
 The clock figures of these reports are in the section Clocks. In the same
-run the SLVT share was 0.5% of the cells of both levels (limit 32%), and
+run the SLVT share was 0.7% of the cells of both levels (limit 32%), and
 the four-state check on the final netlists, with every clock gate watched,
-the latency harness and the scan shift simulation passed.
+the latency harness and the scan shift simulation passed. The scan capture
+simulation stopped there on both levels before any pattern ran, because
+it could not map 111 flops of the lane and 1,776 of the top to RTL
+registers. Synthesis now infers synchronous resets behind the reset
+synchronizer's bypass, which is built from cells, and the script did not
+take the names of those flops. The script was mended to take them and run
+again on the same build, which gave the figures above.
 
 Open items
 ==========
 
-No sign-off item is pending after the run ``release_1_4`` (the pending
+No sign-off item is pending after the run ``release_1_5`` (the pending
 list ``signoff/pending`` is absent). These items remain open outside the
 sign-off checks.
 
 ====================================  ==================================================================
 item                                  state
 ====================================  ==================================================================
-planned size                          61,249 routed cells against the 102,000 of the requirements. The
+planned size                          61,585 routed cells against the 102,000 of the requirements. The
                                       corrected size is given in *Zokor-OMX specification*, section
                                       Planned size
 memory test                           the block has no memory self-test; the SRAM contents are unknown
                                       after a scan test, and a core reset rewrites the state memories
-late lane clock at power-up           open fault: at some power-up values of a stopped lane's reset
-                                      handshake the core side leaves its hold when the core reset ends,
-                                      and DESKEW_ERR can count 2 while the clock is stopped
-                                      (*Interface of omx*, section Resets; *Design review*, row V2)
 ====================================  ==================================================================

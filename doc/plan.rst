@@ -693,17 +693,17 @@ and the core side must not take any of them for a reset state. The rx
 side's acknowledge crosses gated by the lane reset (section Elastic
 buffer), so the core side's request, raised in the core reset or left at 1
 from power-up, stays up after the core reset and holds the lane's core side
-until the rx side answers, which needs the rx clock. Everything else that
-the core side samples from the rx side is used only while that hold is
-released: the write pointer is ignored while the core side blocks, the
-deskew control treats a held lane as out of lock, and the overflow flag is
-cleared while the lane is held. An rx request left at 1 from power-up is
-taken as a request, so the core side clears its read pointer and
-acknowledges it. This changes nothing while the core side's own request
-holds it, and the rx side drops the request once its reset has run. Lock
-state and lane ID do read at their
-power-up values in LANE while the clock is stopped, but no command can be
-delineated then, since the held lane keeps the lanes from aligning.
+until the rx side answers, which needs the rx clock. An rx request left at
+1 from power-up is taken as a request, so the core side clears its read
+pointer and acknowledges it. This changes nothing while the core side's own
+request holds it, and the rx side drops the request once its reset has run.
+Everything else that the core side samples from the rx side is used only
+while the hold is released: the write pointer is ignored while the core
+side blocks, the deskew control treats a held lane as out of lock, and the
+overflow flag is cleared while the lane is held. Lock state and lane ID do
+read at their power-up values in LANE while the clock is stopped, but no
+command can be delineated then, since the held lane keeps the lanes from
+aligning.
 
 At the top the core flops follow the core reset two stages after the
 synchronizer, so a core clock that starts under a held reset moves them from

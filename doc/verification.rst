@@ -71,7 +71,10 @@ run                  what it adds
 ===================  ==================================================================
 
 The 12 runs take 29.7 s of processor time together in the top's sign-off
-run (29.5 s in the lane's). The figure recorded before the zero payloads
+run on an idle machine (29.5 s in the lane's). In the closing run of
+release 1.5, with other jobs beside it, they took 41.6 s at the top and
+34.5 s in the lane, and the sign-off command noted the top's figure as over
+the 40 s at which gate simulation and mutants become slow. The figure recorded before the zero payloads
 and the longer stop of the late lane clock was 29.6 s, and 21.6 s before
 the late lane clock, the header patterns and the calendar of 24. The last
 additions
@@ -390,11 +393,13 @@ and 18 of 20 in control logic (2 more proved equivalent), mutant 29 in
 ``config``. Its four survivors are of kinds in the table below: the rx
 request term of lane 3's handshake, the BIP parity term, a cut meeting a
 stored word 11 and the output FIFO push while bypassed. With the
-acknowledge and the BIP toggle gated by the lane's reset and the late-lane
-runs at seed 11, the top reaches the same 99.48% and 99.23% and catches 29
-of 30 and 18 of 20 (2 more proved equivalent), and the lane reaches every
-line and branch and catches 26 of 30 and 18 of 20 (1 more proved
-equivalent). Each of their survivors is of a kind in the table below.
+rx acknowledge and the BIP toggle gated by the lane's reset and the
+late-lane runs at seed 11 (the closing run of release 1.5), the top reaches
+the same 99.48% and 99.22% and catches 28 of 30 and 18 of 20 (2 more proved
+equivalent), with the same four survivors, and the lane reaches every line
+and branch and catches 26 of 30 and 18 of 20 (1 more proved equivalent),
+with survivors 0, 5, 15, 29, 94 and 100. Each survivor is of a kind in the
+table below.
 Every remaining survivor was examined, and none can be caught at the ports,
 for the reasons below. The three survivors in ``omx_reset_handshake`` all
 sit in the rx side of an elastic buffer (``u_rx_handshake``). They were

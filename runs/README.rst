@@ -52,6 +52,8 @@ release_1_4, trial 1      ``omx``        GDS     +45    0        +14.2  0       
 release_1_4, trial 13     ``omx``        GDS     +49    0        +15.4  0          0       0           24,871 (53%, with macros)
 release_1_4 (closing)     ``omx_lane``   GDS     +92    0        +6.1   0          0       0           1,651 (66%)
 release_1_4 (closing)     ``omx``        GDS     +49    0        +15.4  0          0       0           24,871 (53%, with macros)
+release_1_5 (closing)     ``omx_lane``   GDS     +81    0        +10.9  0          0       0           1,663 (66%)
+release_1_5 (closing)     ``omx``        GDS     +49    0        +14.3  0          0       0           24,823 (53%, with macros)
 ========================  =============  ======  =====  =======  =====  =========  ======  ==========  ========================
 
 The records:
@@ -142,5 +144,9 @@ The records:
   from the RTL with IDLE_FILL, the trials of the top's clock tree stage on
   the new netlist, the capture ranges moved, and the closing run from a
   fresh clone.
+- ``release_1_5.rst``: release 1.5, the mend of a lane clock stopped at
+  power-up (the rx acknowledge and the BIP toggle gated by the lane reset),
+  the six trials of the top's clock tree stage on the new netlists, and
+  the closing run from a fresh clone.
 - ``releases.rst``: every release with its commit, its changes, its main
   figures and the records behind it.

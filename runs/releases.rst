@@ -8,7 +8,7 @@ sign-off command with ``--release`` at each level on the same build and
 handed off by ``make handoff``. From release 1.1 on, the figures that the
 build records in ``runs/signoff.csv`` are committed first, and that commit
 is the release. Every release gives SIGNOFF PASS at both levels in each of
-its modes, with every project report passing. Release 1.4 is the current
+its modes, with every project report passing. Release 1.5 is the current
 one, and each release replaces the one before it.
 
 =======  ===========  ==========================  =================================================
@@ -39,6 +39,11 @@ release  commit       record                      change
                                                   edge, payload scrambling and a header CRC coset
                                                   on the link, both levels laid out again from the
                                                   RTL with IDLE_FILL (rows V1, V2)
+1.5      ``b8eb15d``  ``release_1_5.rst``         a lane clock stopped at power-up keeps the core
+                                                  side held (rx acknowledge and BIP toggle gated
+                                                  by the lane reset), the top's SRAM feeds, lane
+                                                  pin buffers and branch drivers chosen anew, both
+                                                  levels laid out again (rows V2, H1 to H4)
 =======  ===========  ==========================  =================================================
 
 Main figures
@@ -63,6 +68,7 @@ release  lane setup    lane hold     top setup     top hold      lane IR     top
 1.2.1    +93.8         +10.1         +47.4         +15.2         0.150%      1.240%      42.790 mW    43.0 / 98.4
 1.3      +93.8         +10.1         +33.7         +15.2         0.150%      1.240%      42.864 mW    43.0 / 98.5
 1.4      +94.4         +5.9          +54.5         +15.2         0.145%      0.985%      43.417 mW    66.8 / 103.5
+1.5      +86.9         +9.7          +46.5         +13.9         0.174%      1.323%      43.521 mW    57.7 / 102.9
 =======  ============  ============  ============  ============  ==========  ==========  ===========  ===========
 
 Release 1.0
@@ -260,3 +266,18 @@ release 1.3's ECO stage no longer runs. The new netlist needed two changes
 of the top's clock tree stage before its clock report passed: SRAM gates
 share a feed only within 30 um, and each lane's ``core_clk`` pin has a
 buffer of its own (``release_1_4.rst``).
+
+Release 1.5
+===========
+
+Release 1.5 mends the last fault of a lane whose rx clock is stopped at
+power-up under a held reset. The rx side's handshake acknowledge kept its
+power-up value, and at some power-up states the core side took it as the
+answer to its own request, left its hold while the clock was stopped and
+counted deskew errors. A BIP toggle that powered up at 1 counted one
+mismatch. Both now cross gated by the lane reset. The top's clock tree
+stage needed three changes on the new netlist before its clock report
+passed: the SRAM gates choose their feeds in a new order and again after
+every round of driver steps, each lane pin's buffer is sized with its
+leaf, and the ECO round sizes each lane's ``scan_clk`` branch driver
+(``release_1_5.rst``).

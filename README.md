@@ -12,47 +12,47 @@ and placed four times in the top `omx` (core clock 1.0625 GHz, deskew
 control, delineator, configuration, queue manager, interleaver, block builder
 and nine SRAM macros).
 
-![routed top level, release 1.4](runs/images/omx_release_1_4.png)
+![routed top level, release 1.5](runs/images/omx_release_1_5.png)
 
-The routed top level of release 1.4 from its closing build (run record
-`runs/release_1_4.rst`).
+The routed top level of release 1.5 from its closing build (run record
+`runs/release_1_5.rst`).
 
 ## Targets and results
 
-Figures in this section are release 1.4's and come from its closing build
-(run record `runs/release_1_4.rst`, commit `c13e8f0`): the sign-off command's
+Figures in this section are release 1.5's and come from its closing build
+(run record `runs/release_1_5.rst`, commit `b8eb15d`): the sign-off command's
 reports of the lane and of the top, the project's layout reports on the
-same layouts, the testbench and the latency harness. Release 1.3's figures
+same layouts, the testbench and the latency harness. Release 1.4's figures
 stand beside them. Figures that rest on the SRAM macros' typical-only views
 are estimates. Slack is the worst over the three modes and the SS, TT and
 FF corners.
 
-| target | limit | `omx_lane` | `omx` | release 1.3 (lane / top) | state |
+| target | limit | `omx_lane` | `omx` | release 1.4 (lane / top) | state |
 |---|---|---|---|---|---|
 | sign-off command | SIGNOFF PASS | PASS | PASS | PASS / PASS | signed off |
-| setup, every mode, with OCV | slack >= 0 | +94.4 ps | +54.5 ps | +93.8 / +33.7 ps | met |
-| hold, every mode, SS, TT and FF | slack >= 0 | +5.9 ps | +15.2 ps | +10.1 / +15.2 ps | met |
-| flat timing over top and lanes, `func` | slack >= 0 | | setup +44.2 ps, hold +6.1 ps | +27.7 / +11.1 ps | met |
-| flat timing, `scan_capture` | slack >= 0 | | hold +20.5 ps SS, +6.1 ps FF | +35.0 / +11.1 ps | met |
-| clock gate enables, every mode | slack >= 0 | | setup +73.0 ps, hold +62.6 ps | +69.4 / +68.1 ps | met |
-| `scan_en` to every SE pin, `scan_capture` | slack >= 0 | | setup +2822.6 ps, hold +128.5 ps | +3298.6 / +62.8 ps | met |
-| room of the lanes' capture clocks in their ranges | 2 ps | | 5.8 / 7.2 / 5.6 ps (SS / TT / FF) | 4.2 / 6.0 / 2.1 ps | met |
-| scan capture simulation | every bit | 36,264 bits | 211,020 bits | 36,264 / 210,504 | met |
-| core_clk skew over top and lanes | 100 ps | 14 ps | 66.8 ps | 20 / 43.0 ps | met |
-| slew on the top's core tree (flow limit) | 58.5 ps | | 51.6 ps | 57.1 ps | met |
-| core_clk insertion delay | 595 ps | 191 ps (mean) | 485.2 ps | 195 / 469.1 ps | met |
-| rx_clk skew, each lane | 80 ps | | 8.6 ps | 10.3 ps | met |
-| rx_clk insertion from the lane pin | 350 ps | | 213.9 to 214.9 ps | 215.8 to 217.6 ps | met |
-| Gray-bus spread, worst of 8 buses | 250 ps | | 103.5 ps | 98.5 ps | met |
-| SLVT share of cells | 32% | 0.2% | 1.0% (whole 0.5%) | 0.2 / 0.8% | met |
-| static IR drop per rail | 0.5% lane, 2.5% top | 0.145% | 0.985% | 0.150 / 1.240% | met |
-| power, workload at TT | top at most 60.0 mW (goal) | 2.436 mW | 43.417 mW (estimate) | 2.406 / 42.864 mW | met |
+| setup, every mode, with OCV | slack >= 0 | +86.9 ps | +46.5 ps | +94.4 / +54.5 ps | met |
+| hold, every mode, SS, TT and FF | slack >= 0 | +9.7 ps | +13.9 ps | +5.9 / +15.2 ps | met |
+| flat timing over top and lanes, `func` | slack >= 0 | | setup +39.2 ps, hold +10.9 ps | +44.2 / +6.1 ps | met |
+| flat timing, `scan_capture` | slack >= 0 | | hold +33.2 ps SS, +10.9 ps FF | +20.5 / +6.1 ps | met |
+| clock gate enables, every mode | slack >= 0 | | setup +71.6 ps, hold +69.6 ps | +73.0 / +62.6 ps | met |
+| `scan_en` to every SE pin, `scan_capture` | slack >= 0 | | setup +3264.7 ps, hold +37.0 ps | +2822.6 / +128.5 ps | met |
+| room of the lanes' capture clocks in their ranges | 2 ps | | 2.1 / 3.6 / 4.5 ps (SS / TT / FF) | 5.8 / 7.2 / 5.6 ps | met |
+| scan capture simulation | every bit | 36,264 bits | 211,020 bits | 36,264 / 211,020 | met |
+| core_clk skew over top and lanes | 100 ps | 14.7 ps | 57.7 ps | 14 / 66.8 ps | met |
+| slew on the top's core tree (flow limit) | 58.5 ps | | 54.5 ps | 51.6 ps | met |
+| core_clk insertion delay | 595 ps | 197 ps (mean) | 488.5 ps | 191 / 485.2 ps | met |
+| rx_clk skew, each lane | 80 ps | | 8.5 ps | 8.6 ps | met |
+| rx_clk insertion from the lane pin | 350 ps | | 220.2 to 221.3 ps | 213.9 to 214.9 ps | met |
+| Gray-bus spread, worst of 8 buses | 250 ps | | 102.9 ps | 103.5 ps | met |
+| SLVT share of cells | 32% | 0.2% | 1.2% (whole 0.7%) | 0.2 / 1.0% | met |
+| static IR drop per rail | 0.5% lane, 2.5% top | 0.174% | 1.323% | 0.145 / 0.985% | met |
+| power, workload at TT | top at most 60.0 mW (goal) | 2.444 mW | 43.521 mW (estimate) | 2.436 / 43.417 mW | met |
 | selection to first word | 8 cycles | | 8 cycles | 8 cycles | met, no margin |
 | occupancy update and next choice | 2 cycles | | 2 cycles | 2 cycles | met |
 | core cycles per payload block | at most 12.0 | | 12.000 | 12.000 | met |
 | data blocks in per core cycle | at least 1.98 | | 1.9868 | 1.9868 | met |
 | die area (frozen outline) | 2,742 / 48,871 um2 | 2,741.5 um2 | 48,871 um2 | the same | met |
-| placed cells, four lanes and top | about 102,000 (estimate) | 8,117 each | 28,781 (whole 61,249) | 8,180 / 28,075 | estimate corrected, see below |
+| placed cells, four lanes and top | about 102,000 (estimate) | 8,268 each | 28,513 (whole 61,585) | 8,117 / 28,781 | estimate corrected, see below |
 
 The power goal is the project's own, set in the top's sign-off
 configuration for release 1.2; it is not one of the block's stated
@@ -72,32 +72,32 @@ size by unit (section Planned size). No logic was added to reach a size.
 
 ## Current release
 
-The current release is 1.4, commit `c13e8f0`. It mends two faults of release
-1.3 in the RTL and lays both levels out again from it:
+The current release is 1.5, commit `b8eb15d`. It mends one fault of the
+lane in the RTL and lays both levels out again from it. A lane whose rx
+clock is stopped at power-up with its reset held now keeps its core side
+held until the clock runs, from every power-up state, and comes up as a
+lane whose clock ran from power-up would, with no deskew error and no BIP
+mismatch counted (*Interface of omx*, section Resets). The rx side's
+reset handshake acknowledge and its BIP toggle cross gated by the lane
+reset, which the pin synchronizer asserts without an rx edge, so their
+power-up values are never taken for a reset state. Before, DESKEW_ERR
+could read 2 at some power-up states and that lane's BIP_ERR 1. Ports,
+pins, registers, link format and reset lengths are those of release 1.4.
 
-- A lane whose rx clock starts under a held reset no longer counts BIP
-  errors that were never sent. The reset synchronizer's output now resets
-  the receive path together with its register, so every receive flop takes
-  its reset value on the first rx edge.
-- A header pattern in client payloads can no longer capture the frame
-  delineation after a loss of alignment. The payload of every frame
-  (bytes 4 to 191) is scrambled on the link by x^43 + 1, and the header CRC
-  carries the coset 0x5555 (*Interface of omx*, sections OSU frames and
-  Payload scrambling). **The client mapper must send this format.**
-
-IDLE_FILL of release 1.3 is part of the RTL, so make lays the top out from
-`rtl/` and signs it off with `signoff/omx.toml`. Release 1.3's ECO stage
+The top's clock tree stage chooses the SRAM gates' feeds in a new order
+and again after every round of feed driver steps, sizes each lane pin's
+buffer with its leaf, and the ECO round sizes each lane's `scan_clk`
+branch driver on the extracted wires (run record, section Layout trials).
+The reset synchronizer's test bypass is built from cells, as the clock
+mux is. Both levels give SIGNOFF PASS in `func`, `scan_shift` and
+`scan_capture`, in the closing run and again under the release bars on the
+same build, and every project report passes. Release 1.3's ECO stage
 (`flow/idle_fill_eco.tcl` and `flow/idle_fill_settings.tcl`), its patches
-in `eco/` and its sign-off configuration `signoff/omx_eco.toml` are kept
-in the tree outside the build and CI; they run at commit `8574759`. The top's clock tree stage gives each lane's
-`core_clk` pin a buffer of its own and keeps the SRAM gates of distant
-macros off a shared feed, and the lanes' capture ranges moved with it
-(run record, section Clock trees on the new netlist). Both levels give
-SIGNOFF PASS in `func`, `scan_shift` and `scan_capture`, in the closing run
-from a fresh clone and again under the release bars on the same build, and
-every project report passes. [runs/releases.rst](runs/releases.rst) lists every release
-with its commit, its changes and its main figures. Release 1.3 (commit
-`310e377`) stays buildable from its commit.
+in `eco/` and its sign-off configuration `signoff/omx_eco.toml` are kept in
+the tree outside the build and CI; they run at commit `8574759`.
+[runs/releases.rst](runs/releases.rst) lists every release with its
+commit, its changes and its main figures. Release 1.4 (commit `c13e8f0`)
+stays buildable from its commit.
 
 ## State
 
@@ -108,28 +108,21 @@ coverage 99.5% of the top's lines and 100% of the lane's, mutant bars met
 at both levels), constraints for the three modes at both levels, the flow
 from RTL to GDS at both levels, the hand-off set, the integration notes,
 the project's reports, the clock gates of release 1.2, the core tree and
-scan order of release 1.2.1, IDLE_FILL of release 1.3, and release 1.4's
-two mends with their tests and the review of their plan (rows V1 and V2).
-No sign-off item is pending (`signoff/pending` is absent), and every target
-is met. Open is one fault of the design, found by the review of the release
-plan and shown by the testbench at other seeds than the sign-off's (row V2
-of the review, *Interface of omx*, section Resets): at a power-up with a
-lane's clock stopped and its handshake flops starting with the rx
-acknowledge and the core-side request both at 1, the lane's core side
-leaves its hold when the core reset ends, and DESKEW_ERR can count 2 while
-the clock is stopped. It predates release 1.4 and is not mended in it. The verification is summarized in
-[doc/verification.rst](doc/verification.rst), with every surviving mutant,
-the scan-shift assertion behind the exceptions inside one clock, the tests
-of each mend and the deliberate bugs that they catch
-(`make bench-bugs`), and each project check seen to fail once.
+scan order of release 1.2.1, IDLE_FILL of release 1.3, release 1.4's two
+mends, and release 1.5's mend of a lane clock stopped at power-up with its
+tests and the review of its change (rows V2 and H1 to H4). No sign-off item
+is pending (`signoff/pending` is absent), every target is met, and no
+fault of the design is known to be open. The verification is summarized
+in [doc/verification.rst](doc/verification.rst), with every surviving
+mutant, the scan-shift assertion behind the exceptions inside one clock,
+the tests of each mend and the deliberate bugs that they catch (`make
+bench-bugs`), and each project check seen to fail once.
 
-Worse than release 1.3, within their limits: the lane's hold slack (+5.9
-against +10.1 ps at FF) and the flat hold in `func` and capture at FF
-(+6.1 against +11.1 ps), on lane paths that the new lane netlist repaired
-to smaller margins; the top's core skew (66.8 against 43.0 ps at SS),
-because the SRAM pins and the lane pins now stand on separate feeds and
-buffers; the Gray-bus spread (103.5 against 98.5 ps) (run record, section
-What is worse).
+Worse than release 1.4, within their limits: the lane's setup slack
+(+86.9 against +94.4 ps) and the top's (+46.5 against +54.5 ps), the
+lanes' capture rooms (2.1 against 5.8 ps at SS), the top's IR drop (1.323%
+against 0.985%), the flat `func` setup (+39.2 against +44.2 ps) and the
+power (+0.104 mW) (run record, section What is worse).
 
 Known weaknesses:
 
@@ -144,10 +137,12 @@ Known weaknesses:
   rest on a probe of the latency harness at random lane phases (at most 26
   and 20 over about 57,000 frames) and on a count of the waits that it did
   not reach, not on a proof; the probe is not kept.
-- The late-lane-clock tests rest on chosen seeds, since the simulator draws
-  the flops' power-up values from the seed and the flop names. At the
-  sign-off seeds they pass; at seeds that reach the open fault above they
-  read DESKEW_ERR 2.
+- The late-lane-clock tests draw the flops' power-up values from the
+  simulator's seed, and seeds 1 to 32 of two runs (`make bench-seeds`) are
+  a sample of the power-up states. That every power-up state comes up
+  clean rests on that sample, on the link model and on the specification's
+  reasoning (section Reset lengths). Only lanes 0 and 2 start late, and at
+  one delay.
 - The SRAM figures rest on typical-only views and are estimates. The
   saving of the SRAM clock gates, 28.7 mW of the 35.3 mW, is an upper
   bound, since the views charge the clock energy at every clocked edge
@@ -166,7 +161,9 @@ Known weaknesses:
 - Each bit of a Gray pointer passes one AOI22 cell, selected by
   `test_mode`, between its register and its first synchronizer stage.
   `test_mode` is constant in every mode, and the sign-off's crossing check,
-  which judges structure only, and the equivalence check accept it.
+  which judges structure only, and the equivalence check accept it. The rx
+  acknowledge and the BIP toggle pass a gate of the lane reset in the same
+  place, which the crossing check accepts as listed reset crossings.
 - The gate copies put the gating at the leaves, so the tree down to the
   register gates toggles in every cycle.
 - The project's equivalence flow proves the lane's placed netlist only. The
@@ -176,6 +173,9 @@ Known weaknesses:
 - The lanes' groups that load at the gearbox's block rate, at just under
   half the rx cycles, are left ungated (specification, section Clock
   gates).
+- The lanes' capture rooms (2.1 ps at SS) are near the aim of 2 ps, and the
+  top's clock tree stage reaches them by choices that move with every new
+  netlist (run record, section Layout trials).
 
 ## Building and testing
 
@@ -186,8 +186,8 @@ The test command, which CI runs from `.ci/run`, is
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
 on both levels, the lane's flow through placement with its checks, the
 equivalence proof of the placed lane against the RTL, the early sign-off of
-both levels, the floorplan and scan check, the four-state reset check and
-the latency harness.
+both levels, the floorplan and scan check, the four-state reset check, the
+latency harness and the late-lane-clock runs at seven seeds.
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on the lane and on the top and then the project's own
 layout reports (flat timing in the three modes, clock and capture clock
@@ -195,8 +195,10 @@ reports, Gray-bus spread, pin order, SLVT share, scan shift, scan capture,
 the core tree census and the top's hold buffers by path), the four-state
 check on the netlists and on the RTL, the latency harness, and `make
 bench-bugs`, which applies each deliberate bug in `tests/bugs/` to a copy of
-the RTL and testbench and requires the testbench to fail. `make
-scan-chains` prints the top's chains. After a change that moves the main
+the RTL and testbench and requires the testbench to fail, and `make
+bench-seeds`, which runs the late-lane-clock runs at simulator seeds 1 to
+32 (CI runs `make ci-seeds`, the seven seeds at which release 1.4 failed).
+`make scan-chains` prints the top's chains. After a change that moves the main
 figures, `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`,
 and `SIGNOFF_FLAGS=--release` applies the release bars.
 The flow stops before detailed routing when the global route ends with any
