@@ -282,3 +282,22 @@ What was not run
 - The bench's 12 runs took 41.6 s of processor time at the top in the
   closing run, with other jobs beside it, and the sign-off command noted
   them as over 40 s (29.7 s on an idle machine).
+
+Release runs
+============
+
+With ``b8eb15d`` checked out in the same clone, the sign-off command judged
+the same build with the release bars, and ``make handoff`` wrote the
+hand-off set:
+
+::
+
+  signoff run signoff/omx_lane.toml -D build=build -j 8 --release
+  SIGNOFF PASS omx_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  signoff run signoff/omx.toml -D build=build -j 8 --release
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS omx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  build/handoff/manifest.csv: 30 files from b8eb15df8128fcbee4bd4978fd28b46d602cfd74
+
+Every hand-off file of both levels is new, since both levels were laid out
+again.

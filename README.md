@@ -65,8 +65,8 @@ The skew, insertion, room, Gray, flat-timing and latency figures come from
 the project's own reports (`make layout-reports`, `make latency`), since
 the sign-off command counts clock skew only over a level's own registers
 and times the top with the lanes' views. The planned size was an estimate:
-the lane synthesizes to 6,090 cells against the estimated 21,000, the
-top's own logic to 24,283 against 18,000, and the deepest deskew setting
+the lane synthesizes to 6,047 cells against the estimated 21,000, the
+top's own logic to 23,930 against 18,000, and the deepest deskew setting
 (28) was chosen to come nearest. The specification gives the corrected
 size by unit (section Planned size). No logic was added to reach a size.
 
@@ -90,8 +90,10 @@ buffer with its leaf, and the ECO round sizes each lane's `scan_clk`
 branch driver on the extracted wires (run record, section Layout trials).
 The reset synchronizer's test bypass is built from cells, as the clock
 mux is. Both levels give SIGNOFF PASS in `func`, `scan_shift` and
-`scan_capture`, in the closing run and again under the release bars on the
-same build, and every project report passes. Release 1.3's ECO stage
+`scan_capture`, in the closing build and again under the release bars on
+the same build, and every project report passes there, the scan capture
+check once its mapping of flop names was mended (run record, section
+Closing run). Release 1.3's ECO stage
 (`flow/idle_fill_eco.tcl` and `flow/idle_fill_settings.tcl`), its patches
 in `eco/` and its sign-off configuration `signoff/omx_eco.toml` are kept in
 the tree outside the build and CI; they run at commit `8574759`.
